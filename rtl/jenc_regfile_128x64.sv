@@ -1,0 +1,26 @@
+// Lane input buffer SRAM wrapper (kit macro fakeregfile_128x64, one read and one write port)
+module jenc_regfile_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Both ports run on the one lane clock. The macro has no use for a partial
+  // write here, so the write mask is tied to all ones.
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule

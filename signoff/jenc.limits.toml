@@ -1,0 +1,71 @@
+# Hallingdal-JENC top level, from the specification's targets
+kind = "block"
+kit = "asap7"
+
+# planned top-level cells (15,000), doubled as a ceiling
+cells = 30000
+
+[timing]
+
+[[timing.clock]]
+name = "clk_enc"
+modes = ["func", "lanes_off"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func", "lanes_off"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift at 100 MHz on every clock port
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# coefficients from the adjacent quantizer
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func", "lanes_off"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# coded stream to the DMA
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func", "lanes_off"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# register port
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "lanes_off"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# 3% at 1.25 times full load is 2.4% at the workload's power, 1.8% of it for the top
+[limits]
+ir_drop_pct = 1.8
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power for IR, each accessed every cycle
+[power]
+macro_mw.fakeram_256x64 = 2.0
+
+# 2.4 Gpixel/s in 4:2:0 plus 10% is 3.96 coefficients a cycle at 1.0 GHz
+[[goal]]
+figure = "bench_coeff_per_kcycle"
+min = 3960

@@ -1,0 +1,35 @@
+# Hallingdal-JENC lane partition, from the specification's targets
+kind = "block"
+kit = "asap7"
+
+# planned lane cells (24,000), doubled as a ceiling
+cells = 48000
+
+[timing]
+
+[[timing.clock]]
+name = "clk_enc"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# 3% at 1.25 times full load is 2.4% at the workload's power, 0.6% of it inside the lane
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power for IR, each accessed every cycle
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x128 = 3.0

@@ -1,4 +1,8 @@
-// Interval merger: reads the lanes in interval order, stuffs, inserts RST markers and feeds the output FIFO
+// Interval merger: takes the lanes' completed intervals in interval order (lane 0 after every frame end,
+// else the next lane), reads their chunks into a return buffer and passes them, with an RST marker after
+// every interval but a frame's last, to the stuffing compaction and on to the output FIFO.
+// A read is issued only while the return buffer has a slot for it, because its data comes back exactly
+// 7 cycles after the request register with no flow control. Stuffing growth is absorbed behind the buffer.
 module jenc_merger (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,15 +30,309 @@ module jenc_merger (
   output logic             frame_sent
 );
 
-  // Port list only for now; the body follows
-  assign rd_req = '0;
-  assign rd_addr = '0;
-  assign ivl_release = '0;
-  assign m_axis_tdata = '0;
-  assign m_axis_tkeep = '0;
-  assign m_axis_tvalid = 1'b0;
-  assign m_axis_tlast = 1'b0;
-  assign merger_idle = 1'b1;
-  assign frame_sent = 1'b0;
+  localparam int SLOTS = 12;
+  localparam int READ_LATENCY = 7;
+
+  // Event queues, two per lane, head in entry 0
+  logic [3:0][1:0][11:0] queue_bytes;
+  logic [3:0][1:0]       queue_last;
+  logic [3:0][1:0]       queue_used;
+  logic [3:0]            queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_used <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        queue_used[k] <= queue_used[k] + {1'b0, ivl_done[k]} - {1'b0, queue_pop[k]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (ivl_done[k] && queue_used[k] - {1'b0, queue_pop[k]} == 2'd0) begin
+        queue_bytes[k][0] <= ivl_bytes[k];
+        queue_last[k][0] <= ivl_last[k];
+      end else if (queue_pop[k]) begin
+        queue_bytes[k][0] <= queue_bytes[k][1];
+        queue_last[k][0] <= queue_last[k][1];
+      end
+      if (ivl_done[k]) begin
+        queue_bytes[k][1] <= ivl_bytes[k];
+        queue_last[k][1] <= ivl_last[k];
+      end
+    end
+  end
+
+  // Interval sequence
+  logic [1:0]  next_lane;
+  logic        active;
+  logic [1:0]  active_lane;
+  logic        active_last;
+  logic        active_empty;
+  logic [8:0]  chunk;
+  logic [8:0]  final_chunk;
+  logic [3:0]  tail_count;
+  logic        start;
+  logic [11:0] start_bytes;
+  logic        issue;
+  logic        issue_final;
+  logic [3:0]  slots_used;
+  logic [3:0]  alloc_slot;
+  logic        pop;
+
+  assign start = !active && queue_used[next_lane] != 2'd0;
+  assign start_bytes = queue_bytes[next_lane][0];
+  assign issue = active && slots_used != 4'(SLOTS);
+  assign issue_final = issue && (active_empty || chunk == final_chunk);
+
+  always_comb begin
+    queue_pop = '0;
+    queue_pop[next_lane] = start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_lane <= 2'd0;
+      active <= 1'b0;
+    end else begin
+      if (start) begin
+        active <= 1'b1;
+      end else if (issue_final) begin
+        active <= 1'b0;
+        next_lane <= active_last ? 2'd0 : active_lane + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      active_lane <= next_lane;
+      active_last <= queue_last[next_lane][0];
+      active_empty <= start_bytes == 12'd0;
+      final_chunk <= 9'((start_bytes - 12'd1) >> 3);
+      tail_count <= {start_bytes[2:0] == 3'd0, start_bytes[2:0]};
+      chunk <= 9'd0;
+    end else if (issue) begin
+      chunk <= chunk + 9'd1;
+    end
+  end
+
+  // Lane requests
+  // The release leaves one cycle after the interval's last read, so the lane sees it after every read.
+  logic       release_due;
+  logic [1:0] release_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req <= '0;
+      release_due <= 1'b0;
+      ivl_release <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        rd_req[k] <= issue && !active_empty && active_lane == 2'(k);
+        ivl_release[k] <= release_due && release_lane == 2'(k);
+      end
+      release_due <= issue_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rd_addr <= chunk;
+    end
+    if (issue_final) begin
+      release_lane <= active_lane;
+    end
+  end
+
+  // Return buffer slots
+  logic [SLOTS-1:0][63:0] slot_data;
+  logic [SLOTS-1:0][3:0]  slot_count;
+  logic [SLOTS-1:0]       slot_end;
+  logic [SLOTS-1:0]       slot_frame_end;
+  logic [SLOTS-1:0]       slot_ready;
+  logic [3:0]             head_slot;
+
+  // Read return pipeline
+  // Stage 0 lines up with rd_req; the captured data lines up with stage 7.
+  logic [READ_LATENCY:0]      flight_valid;
+  logic [READ_LATENCY:0][3:0] flight_slot;
+  logic [63:0]                return_data;
+  logic                       capture;
+  logic [3:0]                 capture_slot;
+
+  assign capture = flight_valid[READ_LATENCY];
+  assign capture_slot = flight_slot[READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    return_data <= rd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[READ_LATENCY-1:0], issue && !active_empty};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_slot <= {flight_slot[READ_LATENCY-1:0], alloc_slot};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_slot <= '0;
+      head_slot <= '0;
+      slots_used <= '0;
+      slot_ready <= '0;
+    end else begin
+      if (issue) begin
+        alloc_slot <= alloc_slot == 4'(SLOTS - 1) ? 4'd0 : alloc_slot + 4'd1;
+      end
+      if (pop) begin
+        head_slot <= head_slot == 4'(SLOTS - 1) ? 4'd0 : head_slot + 4'd1;
+      end
+      slots_used <= slots_used + {3'd0, issue} - {3'd0, pop};
+      for (int s = 0; s < SLOTS; s++) begin
+        if ((capture && capture_slot == 4'(s)) || (issue && active_empty && alloc_slot == 4'(s))) begin
+          slot_ready[s] <= 1'b1;
+        end else if (pop && head_slot == 4'(s)) begin
+          slot_ready[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (issue && alloc_slot == 4'(s)) begin
+        slot_count[s] <= active_empty ? 4'd0 : (chunk == final_chunk ? tail_count : 4'd8);
+        slot_end[s] <= issue_final;
+        slot_frame_end[s] <= issue_final && active_last;
+      end
+      if (capture && capture_slot == 4'(s)) begin
+        slot_data[s] <= return_data;
+      end
+    end
+  end
+
+  // Pieces to the stuffing compaction
+  logic        piece_valid;
+  logic        piece_ready;
+  logic [63:0] piece_data;
+  logic [3:0]  piece_count;
+  logic        piece_marker;
+  logic        piece_frame_end;
+  logic        marker_due;
+  logic [2:0]  marker_index;
+  logic        piece_load;
+
+  assign piece_load = !piece_valid || piece_ready;
+  assign pop = piece_load && !marker_due && slot_ready[head_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piece_valid <= 1'b0;
+      marker_due <= 1'b0;
+      marker_index <= 3'd0;
+    end else if (piece_load) begin
+      piece_valid <= marker_due || slot_ready[head_slot];
+      if (marker_due) begin
+        marker_due <= 1'b0;
+        marker_index <= marker_index + 3'd1;
+      end else if (pop) begin
+        marker_due <= slot_end[head_slot] && !slot_frame_end[head_slot];
+        if (slot_frame_end[head_slot]) begin
+          marker_index <= 3'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (piece_load && marker_due) begin
+      piece_data <= {48'd0, 5'b11010, marker_index, 8'hFF};
+      piece_count <= 4'd2;
+      piece_marker <= 1'b1;
+      piece_frame_end <= 1'b0;
+    end else if (pop) begin
+      piece_data <= slot_data[head_slot];
+      piece_count <= slot_count[head_slot];
+      piece_marker <= 1'b0;
+      piece_frame_end <= slot_frame_end[head_slot];
+    end
+  end
+
+  // Stuffing compaction
+  logic        wr_valid;
+  logic [63:0] wr_data;
+  logic        wr_last;
+  logic [3:0]  wr_count;
+  logic        wr_room;
+  logic        wr_last_room;
+  logic        stuffer_busy;
+
+  jenc_stuffer u_stuffer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .piece_valid     (piece_valid),
+    .piece_ready     (piece_ready),
+    .piece_data      (piece_data),
+    .piece_count     (piece_count),
+    .piece_marker    (piece_marker),
+    .piece_frame_end (piece_frame_end),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .wr_last         (wr_last),
+    .wr_count        (wr_count),
+    .wr_room         (wr_room),
+    .wr_last_room    (wr_last_room),
+    .busy            (stuffer_busy)
+  );
+
+  // Output FIFO
+  logic fifo_empty;
+
+  jenc_out_fifo u_out_fifo (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .wr_valid      (wr_valid),
+    .wr_data       (wr_data),
+    .wr_last       (wr_last),
+    .wr_count      (wr_count),
+    .wr_room       (wr_room),
+    .wr_last_room  (wr_last_room),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .fifo_empty    (fifo_empty),
+    .frame_sent    (frame_sent)
+  );
+
+  // Idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merger_idle <= 1'b0;
+    end else begin
+      merger_idle <= queue_used == '0 && !active && !release_due && ivl_release == 4'd0 && slots_used == 4'd0
+                     && !piece_valid && !marker_due && !stuffer_busy && fifo_empty;
+    end
+  end
+
+  // Checks
+  assert property (@(posedge clk) disable iff (!rst_n) capture == $past(|rd_req, READ_LATENCY));
+  assert property (@(posedge clk) disable iff (!rst_n) return_data != 64'd0 |-> capture);
+  assert property (@(posedge clk) disable iff (!rst_n) capture |-> !slot_ready[capture_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) slots_used <= 4'(SLOTS));
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> slots_used != 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_req) && $onehot0(ivl_release));
+  for (genvar k = 0; k < 4; k++) begin : g_queue_check
+    assert property (@(posedge clk) disable iff (!rst_n) ivl_done[k] |-> queue_used[k] != 2'd2 || queue_pop[k]);
+  end
 
 endmodule

@@ -104,6 +104,17 @@ module jenc_huffman (
     end
   end
 
+  logic [20:0] dc_entry;
+
+  always_comb begin
+    dc_entry = '0;
+    for (int c = 0; c < 13; c++) begin
+      if (size_q == 4'(c)) begin
+        dc_entry = size_chroma_q ? dc_chroma_q[c] : dc_luma_q[c];
+      end
+    end
+  end
+
   logic        lookup_valid_q;
   logic        lookup_dc_q;
   logic [20:0] lookup_dc_entry_q;
@@ -123,7 +134,7 @@ module jenc_huffman (
 
   always_ff @(posedge clk) begin
     lookup_dc_q <= size_dc_q;
-    lookup_dc_entry_q <= size_chroma_q ? dc_chroma_q[size_q] : dc_luma_q[size_q];
+    lookup_dc_entry_q <= dc_entry;
     lookup_size_q <= size_q;
     lookup_bits_q <= size_bits_q & ~(12'hFFF << size_q);
     lookup_chroma_q <= size_chroma_q;

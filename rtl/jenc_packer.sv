@@ -1,8 +1,8 @@
 // Bit packer
 // Appends each symbol's code and magnitude bits, MSB first, to a 128-bit accumulator and writes every full word
 // to the bank, byte i of the interval in bits 8*(i%16)+7:8*(i%16) of word i/16. The first stage holds the only
-// loop, the interval's bit pointer, and left-aligns the symbol with its padding; the second shifts it into place
-// from registers. At the interval's last symbol we pad with ones to a byte, write the last partial word (and the
+// loop, the interval's bit pointer, and left-aligns the symbol with its padding; the next two shift it into place
+// from registers, by bits and then by bytes. At the interval's last symbol we pad with ones to a byte, write the last partial word (and the
 // spill word if the symbol crossed a word boundary), then report the byte count one cycle after the last write.
 module jenc_packer (
   input  logic         clk,
@@ -25,15 +25,17 @@ module jenc_packer (
   logic [14:0] pointer_q;
   logic        open_q;
   logic [14:0] sum;
+  logic [7:0]  end_bits;
+  logic        round_up;
   logic [2:0]  pad;
-  logic [5:0]  total;
-  logic [34:0] aligned;
+  logic [6:0]  pad_bits;
   logic [11:0] bytes;
 
   assign sum = pointer_q + 15'(code_len);
-  assign pad = code_last ? 3'd0 - sum[2:0] : 3'd0;
-  assign total = 6'(code_len) + 6'(pad);
-  assign aligned = {code_bits, 7'h7F} << (5'd28 - code_len);
+  assign end_bits = 8'(pointer_q[6:0]) + 8'(code_len);
+  assign round_up = code_last && (end_bits[2:0] != 3'd0);
+  assign pad = code_last ? 3'd0 - end_bits[2:0] : 3'd0;
+  assign pad_bits = ~(7'h7F >> pad);
   assign bytes = sum[14:3] + 12'(sum[2:0] != 3'd0);
 
   always_ff @(posedge clk) begin
@@ -46,9 +48,38 @@ module jenc_packer (
     end
   end
 
+  logic        align_valid_q;
+  logic [34:0] align_field_q;
+  logic [6:0]  align_offset_q;
+  logic [7:0]  align_word_q;
+  logic [7:0]  align_end_q;
+  logic        align_last_q;
+  logic [11:0] align_bytes_q;
+  logic        align_frame_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_valid_q <= 1'b0;
+    end else begin
+      align_valid_q <= code_valid;
+    end
+  end
+
+  // The left shift drops code bits above the symbol's length
+  always_ff @(posedge clk) begin
+    align_field_q <= {code_bits, pad_bits} << (5'd28 - code_len);
+    align_offset_q <= pointer_q[6:0];
+    align_word_q <= pointer_q[14:7];
+    align_end_q <= round_up ? {end_bits[7:3] + 5'd1, 3'd0} : end_bits;
+    align_last_q <= code_last;
+    align_bytes_q <= bytes;
+    align_frame_q <= code_frame;
+  end
+
+  // Bit offset within the byte
   logic        place_valid_q;
-  logic [34:0] place_field_q;
-  logic [6:0]  place_offset_q;
+  logic [41:0] place_field_q;
+  logic [3:0]  place_offset_q;
   logic [7:0]  place_word_q;
   logic [7:0]  place_end_q;
   logic        place_last_q;
@@ -59,22 +90,25 @@ module jenc_packer (
     if (!rst_n) begin
       place_valid_q <= 1'b0;
     end else begin
-      place_valid_q <= code_valid;
+      place_valid_q <= align_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    place_field_q <= aligned & ~({35{1'b1}} >> total);
-    place_offset_q <= pointer_q[6:0];
-    place_word_q <= pointer_q[14:7];
-    place_end_q <= 8'(pointer_q[6:0]) + 8'(total);
-    place_last_q <= code_last;
-    place_bytes_q <= bytes;
-    place_frame_q <= code_frame;
+    place_field_q <= {align_field_q, 7'd0} >> align_offset_q[2:0];
+    place_offset_q <= align_offset_q[6:3];
+    place_word_q <= align_word_q;
+    place_end_q <= align_end_q;
+    place_last_q <= align_last_q;
+    place_bytes_q <= align_bytes_q;
+    place_frame_q <= align_frame_q;
   end
 
   // Placement; accumulator bit 127 is the word's first bit
-  logic [162:0] placed;
+  // Bits past position 162 of the word are never occupied
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [169:0] placed;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [127:0] merged;
   logic [34:0]  spill;
   logic         wrap;
@@ -87,9 +121,9 @@ module jenc_packer (
   logic         write;
   logic [127:0] write_bits;
 
-  assign placed = {place_field_q, 128'd0} >> place_offset_q;
-  assign merged = accumulator_q | placed[162:35];
-  assign spill = placed[34:0];
+  assign placed = {place_field_q, 128'd0} >> {place_offset_q, 3'd0};
+  assign merged = accumulator_q | placed[169:42];
+  assign spill = placed[41:7];
   assign wrap = place_end_q[7];
   assign spill_word = wrap && (place_end_q[6:0] != 7'd0);
   assign write = tail_q || (place_valid_q && (wrap || (place_last_q && (place_end_q != 8'd0))));

@@ -196,11 +196,22 @@ module jenc_scanner #(
   // DC difference against the component's predictor; component 3 codes as Cr
   logic [11:0] predictor_q [3];
   logic [1:0]  predictor_index;
+  logic [11:0] predicted;
   logic [12:0] predictor;
   logic [12:0] coef_wide;
 
   assign predictor_index = fetch_comp_q[1] ? 2'd2 : fetch_comp_q;
-  assign predictor = fetch_first_q ? 13'd0 : {predictor_q[predictor_index][11], predictor_q[predictor_index]};
+
+  always_comb begin
+    predicted = '0;
+    for (int c = 0; c < 3; c++) begin
+      if (predictor_index == 2'(c)) begin
+        predicted = predictor_q[c];
+      end
+    end
+  end
+
+  assign predictor = fetch_first_q ? 13'd0 : {predicted[11], predicted};
   assign coef_wide = {fetch_coef_q[11], fetch_coef_q};
 
   always_ff @(posedge clk) begin

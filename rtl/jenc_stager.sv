@@ -45,7 +45,18 @@ module jenc_stager #(
   logic       accept;
   logic       block_loaded;
 
-  assign beat_ready = !full_q[load_slot_q];
+  logic load_full;
+
+  always_comb begin
+    load_full = 1'b1;
+    for (int s = 0; s < STAGE_BLOCKS; s++) begin
+      if (load_slot_q == SLOT_BITS'(s)) begin
+        load_full = full_q[s];
+      end
+    end
+  end
+
+  assign beat_ready = !load_full;
   assign accept = beat_valid && beat_ready;
   assign block_loaded = accept && (load_beat_q == 4'd15);
 
@@ -105,19 +116,35 @@ module jenc_stager #(
   end
 
   // Head block and coefficient fetch
-  assign head_full = full_q[read_slot_q];
+  always_comb begin
+    head_full = 1'b0;
+    head_mask = '0;
+    head_comp = '0;
+    head_first = 1'b0;
+    head_last = 1'b0;
+    head_frame = 1'b0;
+    fetch_coef = '0;
+    for (int s = 0; s < STAGE_BLOCKS; s++) begin
+      if (read_slot_q == SLOT_BITS'(s)) begin
+        head_full = full_q[s];
+        head_mask = mask_q[s];
+        head_comp = comp_q[s];
+        head_first = first_q[s];
+        head_last = last_q[s];
+        head_frame = frame_q[s];
+      end
+      if (fetch_slot == SLOT_BITS'(s)) begin
+        fetch_coef = coef_q[s][fetch_pos];
+      end
+    end
+  end
+
   assign head_slot = read_slot_q;
-  assign head_mask = mask_q[read_slot_q];
-  assign head_comp = comp_q[read_slot_q];
-  assign head_first = first_q[read_slot_q];
-  assign head_last = last_q[read_slot_q];
-  assign head_frame = frame_q[read_slot_q];
-  assign fetch_coef = coef_q[fetch_slot][fetch_pos];
 
   assign stager_idle = (full_q == '0) && (load_beat_q == 4'd0);
 
   // Release only a loaded block, and never load into a held one
   assert property (@(posedge clk) disable iff (!rst_n) head_release |-> head_full);
-  assert property (@(posedge clk) disable iff (!rst_n) block_loaded |-> !full_q[load_slot_q]);
+  assert property (@(posedge clk) disable iff (!rst_n) block_loaded |-> !load_full);
 
 endmodule

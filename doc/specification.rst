@@ -1,0 +1,445 @@
+Hallingdal-JENC specification
+=============================
+
+Hallingdal-JENC is the restart-interval JPEG entropy coder of the camera SoC. It takes quantized 8x8
+blocks in zigzag order from the quantizer, four 12-bit coefficients a cycle, and hands the DMA the
+baseline entropy-coded scan with its restart markers, eight bytes a cycle. It runs at 1.0 GHz on ASAP7.
+
+The work is split over four identical lanes and a top. Each lane codes whole restart intervals. The top
+deals intervals out to the lanes in turn and merges their coded bytes back in interval order. The lanes
+sit on VDD_ENC, which the board switches off while the camera streams raw. The top stays on VDD_AON and
+keeps its registers while the lanes are off.
+
+The ports, registers and the rules that the testbench checks are in the Hallingdal-JENC interface
+specification, and the reference model (``model/jenc_model.py``) defines the coded output bit for bit.
+
+Data flow
+---------
+
+A restart interval is one MCU of 4:2:0, six blocks in the order Y0 Y1 Y2 Y3 Cb Cr, so 96 input beats
+of four coefficients. A frame is a sequence of whole intervals ending with ``s_axis_tlast``.
+
+The distributor counts beats itself. It sends interval k of a frame to lane k mod 4 and starts again at
+lane 0 after every frame end. Each lane buffers the beats, stages whole blocks in flops, finds the
+nonzero coefficients, codes DC against per-component predictors that reset at every interval start,
+looks up the Huffman codes and packs one symbol a cycle into one of its two coded-interval banks. At the
+end of the interval it pads with 1 bits to a byte and reports the interval done with its byte count.
+
+The merger reads the lanes in interval order, eight bytes a request. It stuffs a zero byte after every
+0xFF, puts ``RSTn`` (0xFF 0xD0+n) between two intervals of a frame and packs the bytes into 64-bit
+words for the output FIFO. The marker count n starts at 0 in every frame and wraps after 7. A frame
+always starts in a new word, and its last word carries ``m_axis_tlast`` with ``tkeep`` marking its
+bytes.
+
+As an example, a frame of ten intervals goes to lanes 0, 1, 2, 3, 0, 1, 2, 3, 0, 1. Its output is the
+stuffed bytes of interval 0, then 0xFF 0xD0, interval 1, 0xFF 0xD1, and so on up to 0xFF 0xD7 before
+interval 8 and 0xFF 0xD0 again before interval 9. No marker follows interval 9. With standard tables
+and all coefficients zero, each interval codes to the four bytes 0x28 0xA2 0x8A 0x00, so this frame is
+58 bytes, seven full words and a last word of two bytes.
+
+Units
+-----
+
+============================ ======== ===================================================================
+Unit (module)                Level    What it does
+============================ ======== ===================================================================
+distributor                  top      Registers ``s_axis``, counts beats and blocks, checks framing,
+(``jenc_distributor``)                steers each interval to its lane over a registered broadcast bus
+                                      with a valid per lane, and holds a credit per lane
+lane boundary                top      One per lane, south of it: forward registers for every lane input,
+(``jenc_lane_boundary``)              a clamp and a boundary register for every lane output
+repeater registers           top      One register stage on every signal that crosses the top between a
+                                      lane boundary and the merger, distributor or power control
+merger (``jenc_merger``)     top      Event queues two deep per lane, lane reads, stuffing compaction,
+                                      marker insertion, byte fill pointer, words to the output FIFO
+output FIFO                  top      512 x 64 in two 256x64 SRAMs, word pointers, a word's bank is its
+(``jenc_out_fifo``)                   address parity, two-word write buffer and read prefetch, and a flop
+                                      queue of frame-end word addresses and byte counts
+register block               top      Control, status, error flags, frame count and table staging, on
+(``jenc_regs``)                       ``clk_enc``
+register port                top      The ``clk_cfg`` front end and the four-phase level handshake into
+(``jenc_cfg_port``)                   ``clk_enc``, with both reset synchronizers' cross-passing
+power control                top      Power-good synchronizer, power-up and power-down sequence, lane
+(``jenc_power_ctrl``)                 root clock gates, lane reset, clamp enable
+input buffer                 lane     128x64 register file used as a FIFO of beats, credit to the
+(``jenc_lane_inbuf``)                 distributor
+block stager                 lane     Loads 16 beats into one of ``STAGE_BLOCKS`` block registers and
+(``jenc_stager``)                     builds the block's 64-bit nonzero mask while it loads
+scanner (``jenc_scanner``)   lane     One symbol a cycle: the DC difference first, then next-nonzero
+                                      search with ZRL for runs over 15, and EOB only when coefficient 63
+                                      is zero
+Huffman lookup               lane     AC codes from the 256x64 table SRAM (luma half and chroma half),
+(``jenc_huffman``)                    DC codes for categories 0 to 12 from flops
+packer (``jenc_packer``)     lane     Appends up to 28 bits a cycle to a bit accumulator, writes 128-bit
+                                      words to the claimed bank and pads the interval with ones
+banks and read port          lane     Two 256x128 SRAMs in ping-pong, interval-done events, reads of
+(``jenc_lane_banks``)                 8-byte chunks at a fixed latency, release of a bank
+============================ ======== ===================================================================
+
+The stager, scanner, Huffman lookup and packer are grouped in ``jenc_coder``, which ``jenc_lane``
+instantiates once with the input buffer and the banks around it. Every lane input is registered at the
+lane's edge and every lane output leaves from a flop.
+
+Lane coding rate
+~~~~~~~~~~~~~~~~
+
+A block costs max(16, symbols) cycles with ``STAGE_BLOCKS`` of 2 or more, because the next block loads
+while the current one is coded. A block has at most 64 symbols, so the worst interval takes 384 cycles
+plus at most 3 cycles of overhead for the interval. Four lanes receive one interval each in 4 x 96 = 384
+input cycles, so a lane may spend no cycle between blocks. With ``STAGE_BLOCKS`` of 1 the block would
+cost 16 plus its symbols, 80 cycles for a dense block, which is why only 2 and 3 are accepted.
+
+A coded symbol is at most 28 bits (a 16-bit code and 12 magnitude bits), because a coefficient of -2048
+and a DC difference of up to 4095 both fall in category 12. The worst interval is therefore
+6 x 64 x 28 bits, which is 1,344 bytes, and a bank of 256 words of 128 bits (4,096 bytes) holds it
+with room to spare.
+
+Memories
+--------
+
+There are 18 SRAMs, all ASAP7 kit macros behind wrappers of our own. The kit's simulation models of these
+macros are stubs, so we keep our own behavioural models in ``rtl/macros/`` for simulation only.
+
+========================= =========================== ============== ======== ====== ===================
+Use                       Macro (wrapper)             Size (um)      Per lane In top Ports
+========================= =========================== ============== ======== ====== ===================
+input buffer              ``fakeregfile_128x64``      8.36 x 33.6    1               1R1W, one clock
+                          (``jenc_regfile_128x64``)
+AC tables                 ``fakeram_256x64``          16.72 x 42.0   1               1RW
+                          (``jenc_ram_256x64``)
+coded banks               ``fakeram_256x128``         16.72 x 84.0   2               1RW
+                          (``jenc_ram_256x128``)
+output FIFO               ``fakeram_256x64``          16.72 x 42.0            2      1RW
+                          (``jenc_ram_256x64``)
+========================= =========================== ============== ======== ====== ===================
+
+The macro views are typical-only, so they are timed with a 10% derate, and every figure that rests on
+them is an estimate. Their clock-to-output is 218 ps before the derate (240 ps after), so read data
+goes straight into a flop with no logic in front of it, and it is valid only in the cycle after the
+read. The pins sit on M4 along the west long edge in R0, and M5 and above are free over the macros.
+
+The table SRAM is read every cycle while a lane codes and has no write mask. Tables are therefore
+written only while the encoder is disabled and idle, and a table entry is staged as two 32-bit halves
+and written to every lane as one 64-bit word.
+
+Clocks and resets
+-----------------
+
+============ ========== ========= ====================================================================
+Clock        Port       Period    Domain
+============ ========== ========= ====================================================================
+``clk_enc``  clk_enc    1.0 ns    everything but the register port's front end
+``clk_cfg``  clk_cfg    5.0 ns    the register port's front end, asynchronous to ``clk_enc``
+scan shift   both       10 ns     every scan flop, in mode ``shift``
+============ ========== ========= ====================================================================
+
+Each lane gets its clock through a root clock gate in the top, next to the lane's clock pin, so an
+idle lane stops its whole tree. The gate is open while the lane is not idle and for 15 cycles after
+anything is launched toward the lane (a beat, a table write, a read, a release or a change of the lane
+reset). The event reaches the lane pin one cycle after launch and the lane's registered ``lane_idle``
+falls two cycles later, and it comes back to the power control through the boundary and repeater
+registers, so the power control sees the lane busy about 6 cycles after the launch. The 15 cycles leave
+a margin of about 9. The gate is open
+while the lane reset is asserted during a power sequence, forced closed while the lanes are off, and
+open whenever ``test_mode`` is 1. The top's own units have branch gates, and synthesis adds leaf
+gates. Every gate is an ICGx1 behind ``jenc_clock_gate``, with SE on ``test_mode``.
+
+The clocks meet only in the register port, in the passing of each synchronized reset to the other
+domain, and at ``enc_pwr_good``, which is asynchronous and has its own synchronizer in the power
+control. In the register port the request and acknowledge are levels through two-flop synchronizers
+(``jenc_sync``), and the address and data are held stable while they cross, so their paths are bounded
+by a maximum delay of one ``clk_enc`` period rather than cut.
+
+Both resets are asynchronous and active low. Each passes a two-flop synchronizer in its own domain,
+and every flop uses a synchronous reset from that synchronizer, because the kit's scan flops have no
+asynchronous reset. A domain is in reset from the edge at which its synchronized reset goes low until
+the edge at which it returns high. While it is, no port that it serves accepts a transfer:
+``s_axis_tready`` and ``m_axis_tvalid`` are 0 during ``clk_enc`` reset, and ``cfg_ack`` is 0 during
+either reset. Each domain's synchronized reset is also passed, synchronized, to the other domain.
+
+A reset of ``clk_enc`` alone clears everything on that clock. The distributor drops the frame in
+progress, the merger and output FIFO drop their contents, the register block returns CTRL, ERROR,
+TABLES and FRAMES to 0, and the power control returns to the off state at once with the clamps set, the
+lane reset asserted and the lane clocks stopped. The lanes keep whatever state they had, behind the
+clamps, until the next power-up resets them. The enc half of the register handshake returns to idle,
+and the front end sees the synchronized reset and does the same. A request that software holds through
+the reset is served once both resets have ended.
+
+A reset of ``clk_cfg`` alone clears only the front end of the register port and, through the passed
+reset, the enc half of the handshake. Coding, registers, tables and the power state go on untouched.
+An access that the enc side had already taken when the reset arrived is done exactly once, so a write
+lands. Software repeats any access whose ``cfg_ack`` it did not see. A repeated write is harmless
+everywhere except in ERROR, where a repeated clear can also clear a flag that was set again in between.
+
+Each reset must be held for at least 50 ns (10 ``clk_cfg`` periods), alone or with the other. A reset
+must last until the other half of the handshake has gone idle and its idle level has crossed back, so
+that neither half leaves reset while it can still see a stale request or acknowledge. For a ``clk_cfg``
+reset that is 2 periods through its own synchronizer, a few ``clk_enc`` cycles for the enc half to see
+it and drop its acknowledge, and up to 3 periods for that level to come back, about 6 periods (30 ns).
+For a ``clk_enc`` reset the front end sees the passed reset within 3 ``clk_cfg`` periods and drops its
+request at the next edge, and the request takes about 3 ns to come back, about 25 ns in all. That
+leaves at least 20 ns of margin. On ``clk_enc`` every flop resets at the same edge, so no pipeline
+needs draining, and 50 ns is 50 cycles of reset there. The lanes are not reset by ``enc_rst_n``
+directly. Their own reset comes from the power control and is held for 16 clocked cycles at every
+power-up.
+
+Modes
+-----
+
+============== ======================================================================================
+Mode           What is timed
+============== ======================================================================================
+``func``       everything at speed, both clocks
+``lanes_off``  the top alone, with the clamp enable at 1 and ``test_mode`` at 0 by case analysis, so
+               no path starts in a lane
+``shift``      scan shift at 100 MHz on both clock ports, ``scan_en`` and ``test_mode`` at 1, clamps
+               open, lanes powered
+============== ======================================================================================
+
+The clamps act only while ``test_mode`` is 0, so scan shift passes through them, and scan test needs
+VDD_ENC up. There are 20 scan chains. Lane k carries chains 4k to 4k+3 on its own four chains, and the
+top's own flops form chains 16 to 19.
+
+Power domains
+-------------
+
+VDD_ENC feeds only the four lanes, and VDD_AON feeds the top, clamps and power control included. VSS is
+shared. Every top cell is on VDD_AON and every lane cell on VDD_ENC, so the UPF has one domain for the
+top and one for the lanes. The library has no isolation cell, so the UPF's isolation strategy names the
+clamp gates in the top (``jenc_clamp``, an AND with the clamp enable), which drive every lane output to
+0 while clamped. There is no power switch on chip. The board's PMIC switches VDD_ENC, and
+``enc_pwr_good`` tells the top that it is up.
+
+Power-up starts only when CTRL.LANE_POWER is 1 and the synchronized ``enc_pwr_good`` is 1. Both are
+sampled as levels, so a reset that returns LANE_POWER to 0 while VDD_ENC is still up cannot restart
+the lanes. The sequence is:
+
+1. The lane clocks run with the lane reset asserted for 16 cycles.
+2. The lane reset is released, and the power control waits 8 more cycles.
+3. The clamps are released and STATUS.LANES_ON rises.
+4. Software loads the tables, sets TABLES.TABLES_VALID and then CTRL.ENABLE.
+
+Power-down is started by software and ends with VDD_ENC free to fall:
+
+1. Software clears CTRL.ENABLE, which stops new frames at the next frame boundary, and waits for
+   STATUS.IDLE.
+2. Software clears CTRL.LANE_POWER. The power control starts once the encoder is idle.
+3. The clamps are set, the lane reset is asserted with the clocks running for 8 cycles, and then the
+   lane clocks stop.
+4. TABLES_VALID is cleared and STATUS.LANES_OFF rises. Only now may VDD_ENC fall.
+
+If ``enc_pwr_good`` falls while the lanes are on, the clamps are set at once and the same sequence
+follows, with TABLES_VALID cleared. Table contents are lost with the lanes, so the distributor keeps
+``s_axis_tready`` at 0 between frames until software has reloaded them.
+
+Power grid
+~~~~~~~~~~
+
+Each lane has its own grid up to M6, with its supply pins on M6. The top's grid uses M1 and M2 rails
+and M5 to M7 over the top's own area, which is the south strip and the north-east corner, with a macro
+grid over both FIFO banks, and M8 and M9 straps over the whole die. Bumps are on M9 at a 50 um pitch.
+VDD_ENC bumps and straps lie only over the lanes and feed each lane's grid from above. VDD_AON bumps and
+straps lie over the strip and the north-east corner.
+
+Partitions and floorplan
+------------------------
+
+There are two levels. The lane partition ``jenc_lane`` is hardened once and placed four times, all in
+R0. The top ``jenc`` contains the four lanes as macros.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is a 2:1 rectangle (width twice the height) at 53% utilization on the routed layout, counting
+standard cells, taps and macros over the core, with every pin on the south edge and routing on M1 to
+M6. Because the 53% is measured after routing, the outline is sized from the expected routed cell
+area and not from synthesis.
+
+============================================ ======================= ===========================
+Item                                         Derivation              Value
+============================================ ======================= ===========================
+macros, per lane                             280.9 + 702.2 +         3,792 um2
+                                             2 x 1,404.5
+standard cells after synthesis               plan estimate           about 3,000 um2
+scan                                         +11 to 13%              3,330 to 3,390 um2
+clock tree, hold buffers, repair             +8 to 24%               3,600 to 4,200 um2 routed
+core at 53%                                  (cells + macros) / 0.53 13,950 to 15,080 um2
+core at 2:1                                  height = sqrt(area / 2) 83.5 to 86.8 um tall,
+                                                                     167 to 174 um wide
+minimum core height                          312 rows of 0.27 um     84.24 um
+routed cells that fill that height at 53%    0.53 x 2 x 84.24^2      3,730 um2
+                                             - 3,792
+============================================ ======================= ===========================
+
+The coded banks must stand upright, because ASAP7 macros may be placed only in R0, R180, MX or MY (a
+bank turned by 90 degrees cannot be manufactured in this FinFET process). An upright bank is 84 um
+tall, so the core must be at least 84.24 um tall, and each bank spans the whole height of the core.
+The core height is the larger of that minimum and the 2:1 height at 53% of the expected routed area.
+The expected routed area depends on ``STAGE_BLOCKS``, which trial synthesis sets to 2 or 3 (whichever
+brings the lane nearer 24,000 instances). The figures above are estimates until that synthesis and the
+first routed lane have run, and the outline is recomputed from them. Below about 3,730 um2 of routed
+cells the minimum height sets the outline, and utilization then comes out under 53%. The lane is
+neither padded nor cut to change that.
+
+Inside the lane, the two banks stand upright at the east end, near the read port and interval status
+pins at the east end of the south edge, in R0 or MY so that each bank's pin edge faces the logic that
+drives it. The AC table SRAM and the input buffer stand upright along the north edge at the west end,
+above the coefficient and table pins at the west end of the south edge. The clock pin is in the middle
+of the south edge, and the logic fills the space between and below the macros.
+
+Top
+~~~
+
+The four lanes sit in a row along the north edge of the top, at most 10 um apart. The top's logic is a
+strip along the south of them. The distributor sits at the west end beside the ``s_axis`` pins and the
+merger at the east end beside the ``m_axis`` pins. The two FIFO banks stand upright in the north-east
+corner beside lane 3, with the merger below them. The register port and power control sit in the middle
+of the south edge next to their pins. A clamp row and the boundary registers of each lane sit directly
+south of that lane's pins. The top routes signals on M2 to M7.
+
+======== ===========================================================================================
+Edge     Top pins
+======== ===========================================================================================
+west     ``s_axis_*``
+east     ``m_axis_*``
+south    ``cfg_*``, ``clk_cfg``, ``cfg_rst_n``, ``enc_pwr_good``, ``clk_enc``, ``enc_rst_n``,
+         ``scan_*``, ``test_mode``
+north    none
+======== ===========================================================================================
+
+With lane cores of 167 to 174 um, a row of four lanes with 10 um channels and the FIFO corner (two
+banks of 16.72 um plus their halo) gives a die about 750 to 780 um wide, before the lanes' own core
+margins. The strip's height follows from the top's trial synthesis and placement. These are estimates.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+The sensor gives 2.4 Gpixel/s, which in 4:2:0 is 1.5 samples a pixel, 3.6 G coefficients a second.
+With 10% margin that is 3.96 G coefficients a second, or 3.96 coefficients a cycle at 1.0 GHz. The
+input bus carries 4 a cycle.
+
+Four lanes with the worst interval of 384 + 3 cycles take 4 x 384 coefficients in 387 cycles, which is
+3.969 coefficients a cycle, 0.2% over the target. One more cycle of overhead an interval would miss it
+(3.959), so the 3-cycle limit is exact. The workload run of the testbench feeds one frame of 256
+intervals of dense blocks with ``s_axis_tvalid`` and ``m_axis_tready`` always high, and prints
+``FIGURE coeff_per_kcycle N`` over the second half of the run. Its goal is at least 3,960.
+
+The merger writes at most 8 bytes a cycle, so it holds the input rate while the stream, after stuffing
+and markers, stays under 16 bits a coefficient at four coefficients a cycle. The dense workload codes
+to 117,029 bytes for 98,304 coefficients, 9.5 bits a coefficient (workload case written by
+``model/gen_cases.py``). Images that code worse back-pressure the input through the banks, the lane
+buffers and ``s_axis_tready``, and nothing is lost.
+
+Lane read
+~~~~~~~~~
+
+A read takes exactly 7 cycles from the merger's request register to the data in the merger, with no
+flow control on the return.
+
+====== ===============================================================================================
+Cycle  Stage
+====== ===============================================================================================
+t      merger request register (``rd_req``, ``rd_addr``)
+t+1    top forward register in the lane boundary, at the lane pin
+t+2    lane input register
+t+3    SRAM clocked
+t+4    lane output register (``rd_data`` at the lane pin)
+t+5    top boundary register, with the clamp in front
+t+6    top repeater register, at the merger's input, holding the OR of the four lanes
+t+7    merger input register
+====== ===============================================================================================
+
+``ivl_release`` follows the path of ``rd_req`` exactly, so a release never overtakes a read.
+``ivl_done``, ``ivl_bytes`` and ``ivl_last`` reach the merger two cycles after the lane pin, as
+``rd_data`` does. The merger issues a request only while its return buffer has room for every request
+in flight, and it counts 16 output bytes for each chunk in flight, since stuffing can double it.
+
+The longest top hop of this path is between lane 0's read port, near the east end of lane 0, and the
+merger at the east end of the die, about 580 um of M6 and M7 with repeaters, which is about 16% more
+than the 500 um budgeted for one cycle. This is an estimate from the outline above, and the top's
+timing run decides whether the hop closes at 1.0 ns.
+
+Input credit
+~~~~~~~~~~~~
+
+A lane's ``coef_ready`` is 1 while at least 16 of the 128 buffer entries are free. When it falls, at
+most about 7 more beats can arrive: the lane's registered credit, the boundary and repeater registers
+on the way back, the distributor's decision, and the distributor, forward and lane input registers on
+the way in. The 16 entries leave a margin of about 9 beats. The buffer holds 128 beats, 1.3 intervals.
+
+Timing loops and cell mix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three loops must close in one cycle at the slow corner (SS, 0.63 V, 100 C) with 30 ps of uncertainty
+and 5% OCV: the scanner's next-nonzero search with its position update, the packer's bit pointer with
+its 28-bit append, and the merger's fill pointer. Only the pointer is inside the merger's loop, and its
+byte shifts are fed forward from registers. The merger's stuffing compaction (8 bytes in, up to 16 out)
+is the worst cone in the top. SLVT cells are at most 25% of all instances, counted flat over both
+levels.
+
+============================== ==================================================================
+Port budget                    Derivation
+============================== ==================================================================
+``s_axis_*`` input             400 ps outside, so 570 ps for the port to its first register
+                               after 30 ps of uncertainty
+``m_axis_*`` output            500 ps outside, so 470 ps from the last register to the port
+``cfg_*``                      2.25 ns outside of the 5.0 ns period, so 2.72 ns inside
+SRAM read data                 240 ps clock-to-output after derate, so about 730 ps for the wire
+                               to the capture flop
+============================== ==================================================================
+
+IR drop
+~~~~~~~
+
+The static drop limit is 3% at 1.25 times the dense workload's power. Static drop scales with
+current, so that is 2.4% at the workload's power, which is what sign-off measures. Because the drops of
+the two levels add, the lane's own grid gets 0.6% (4.2 mV of the nominal 0.7 V) and the top 1.8%
+(12.6 mV), from bump to lane pin or top cell. The SRAM estimates for IR are 3.0, 2.0 and 1.5 mW for
+the 256x128, 256x64 and 128x64 macros, each accessed every cycle, so 9.5 mW of SRAM in each lane and
+4.0 mW in the top.
+
+Idle power
+~~~~~~~~~~
+
+Between triggers the block idles with its lanes powered. Idle standard-cell power must be at most 15%
+of the full-load standard-cell power. Leaf gating alone cannot reach this because the clock tree itself
+burns more, so every lane's whole tree stops at its root gate and the top's units stop at their branch
+gates. What is left running is the top's clock trunk up to those gates and the register port. The
+figure follows from the power run on the routed design with the workload's activity and an idle run.
+
+Size
+~~~~
+
+The estimates are 24,000 instances a lane and 15,000 in the top, 111,000 in all. ``STAGE_BLOCKS`` is
+the sizing parameter. The first synthesis is run at 2 and 3, and the value nearer 24,000 instances is
+kept. If the lane is still off that estimate, the planned size is corrected and the design is neither
+padded nor cut.
+
+Main sizes and margins
+----------------------
+
+============================== ================ ================ ==================================
+Item                           Worst case       Capacity         Margin
+============================== ================ ================ ==================================
+coefficient rate               3.96 a cycle     3.969 a cycle    0.2%, exact at 3 overhead cycles
+merger output rate             4.8 bytes a      8 bytes a cycle  1.7 times on the workload
+                               cycle (workload)
+coded bank                     1,344 bytes      4,096 bytes      3.0 times
+``ivl_bytes``                  1,344            4,095 (12 bits)  3.0 times
+``rd_addr``                    168 chunks       512 (9 bits)     3.0 times
+output FIFO                    337 words (one   512 words        1.5 times
+                               worst interval
+                               after stuffing)
+input credit                   about 7 beats    16 entries       about 9 beats
+root gate hold                 about 6 cycles   15 cycles        about 9 cycles
+lane read                      at most 7 cycles exactly 7        none, fixed by design
+reset length                   30 ns            50 ns            20 ns
+lane core height               84.24 um         83.5 to 86.8 um  estimate, from trial synthesis
+IR drop, lane                  0.6%             from IR run      from IR run
+IR drop, top                   1.8%             from IR run      from IR run
+============================== ================ ================ ==================================
+
+The worst interval after stuffing is 2 x 1,344 bytes plus a marker, 2,690 bytes or 337 words.

@@ -224,14 +224,48 @@ module jenc_merger (
   logic        piece_ready;
   logic [63:0] piece_data;
   logic [3:0]  piece_count;
-  logic        piece_marker;
+  logic [7:0]  piece_mask;
+  logic [7:0]  piece_flags;
   logic        piece_frame_end;
   logic        marker_due;
   logic [2:0]  marker_index;
   logic        piece_load;
 
+  logic [63:0] head_data;
+  logic [3:0]  head_count;
+  logic        head_ready;
+  logic        head_end;
+  logic        head_frame_end;
+  logic [7:0]  head_mask;
+  logic [7:0]  head_flags;
+
+  always_comb begin
+    head_data = '0;
+    head_count = '0;
+    head_ready = 1'b0;
+    head_end = 1'b0;
+    head_frame_end = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (head_slot == 4'(s)) begin
+        head_data = slot_data[s];
+        head_count = slot_count[s];
+        head_ready = slot_ready[s];
+        head_end = slot_end[s];
+        head_frame_end = slot_frame_end[s];
+      end
+    end
+  end
+
+  // Bytes that are kept and bytes that take a stuffed zero, set up here to shorten the stuffing cone
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      head_mask[i] = 4'(i) < head_count;
+      head_flags[i] = head_mask[i] && head_data[8*i +: 8] == 8'hFF;
+    end
+  end
+
   assign piece_load = !piece_valid || piece_ready;
-  assign pop = piece_load && !marker_due && slot_ready[head_slot];
+  assign pop = piece_load && !marker_due && head_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,13 +273,13 @@ module jenc_merger (
       marker_due <= 1'b0;
       marker_index <= 3'd0;
     end else if (piece_load) begin
-      piece_valid <= marker_due || slot_ready[head_slot];
+      piece_valid <= marker_due || head_ready;
       if (marker_due) begin
         marker_due <= 1'b0;
         marker_index <= marker_index + 3'd1;
       end else if (pop) begin
-        marker_due <= slot_end[head_slot] && !slot_frame_end[head_slot];
-        if (slot_frame_end[head_slot]) begin
+        marker_due <= head_end && !head_frame_end;
+        if (head_frame_end) begin
           marker_index <= 3'd0;
         end
       end
@@ -256,13 +290,15 @@ module jenc_merger (
     if (piece_load && marker_due) begin
       piece_data <= {48'd0, 5'b11010, marker_index, 8'hFF};
       piece_count <= 4'd2;
-      piece_marker <= 1'b1;
+      piece_mask <= 8'h03;
+      piece_flags <= 8'h00;
       piece_frame_end <= 1'b0;
     end else if (pop) begin
-      piece_data <= slot_data[head_slot];
-      piece_count <= slot_count[head_slot];
-      piece_marker <= 1'b0;
-      piece_frame_end <= slot_frame_end[head_slot];
+      piece_data <= head_data;
+      piece_count <= head_count;
+      piece_mask <= head_mask;
+      piece_flags <= head_flags;
+      piece_frame_end <= head_frame_end;
     end
   end
 
@@ -282,7 +318,8 @@ module jenc_merger (
     .piece_ready     (piece_ready),
     .piece_data      (piece_data),
     .piece_count     (piece_count),
-    .piece_marker    (piece_marker),
+    .piece_mask      (piece_mask),
+    .piece_flags     (piece_flags),
     .piece_frame_end (piece_frame_end),
     .wr_valid        (wr_valid),
     .wr_data         (wr_data),

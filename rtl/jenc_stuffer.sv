@@ -1,6 +1,6 @@
 // Stuffing compaction: a piece of up to 8 bytes is expanded to at most 16 by a zero after every 0xFF
-// (a marker piece is passed unstuffed), registered, and then appended at the byte fill point of a
-// 24-byte packing register that hands out one 64-bit word a cycle. Only the fill count closes a loop in
+// (a marker piece comes with no stuff flags), registered, and then appended at the byte fill point of a
+// 23-byte packing register that hands out one 64-bit word a cycle. Only the fill count closes a loop in
 // one cycle; the item and the fill count that place the bytes both come straight from registers.
 module jenc_stuffer (
   input  logic        clk,
@@ -11,7 +11,8 @@ module jenc_stuffer (
   output logic        piece_ready,
   input  logic [63:0] piece_data,
   input  logic [3:0]  piece_count,
-  input  logic        piece_marker,
+  input  logic [7:0]  piece_mask,
+  input  logic [7:0]  piece_flags,
   input  logic        piece_frame_end,
 
   // Words out
@@ -26,29 +27,25 @@ module jenc_stuffer (
 );
 
   // Stuffing
-  logic [7:0]       stuff_flag;
   logic [7:0][3:0]  stuff_pos;
-  logic [15:0][7:0] stuff_bytes;
+  logic [14:0][7:0] stuff_bytes;
   logic [4:0]       stuff_count;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      stuff_flag[i] = 4'(i) < piece_count && piece_data[8*i +: 8] == 8'hFF && !piece_marker;
-    end
-    for (int i = 0; i < 8; i++) begin
       stuff_pos[i] = 4'(i);
       for (int j = 0; j < i; j++) begin
-        stuff_pos[i] = stuff_pos[i] + {3'd0, stuff_flag[j]};
+        stuff_pos[i] = stuff_pos[i] + {3'd0, piece_flags[j]};
       end
     end
     stuff_count = {1'b0, piece_count};
     for (int i = 0; i < 8; i++) begin
-      stuff_count = stuff_count + {4'd0, stuff_flag[i]};
+      stuff_count = stuff_count + {4'd0, piece_flags[i]};
     end
-    for (int q = 0; q < 16; q++) begin
+    for (int q = 0; q < 15; q++) begin
       stuff_bytes[q] = 8'h00;
       for (int i = 0; i < 8; i++) begin
-        if (4'(i) < piece_count && stuff_pos[i] == 4'(q)) begin
+        if (piece_mask[i] && stuff_pos[i] == 4'(q)) begin
           stuff_bytes[q] = piece_data[8*i +: 8];
         end
       end
@@ -57,7 +54,7 @@ module jenc_stuffer (
 
   // Item register
   logic         item_valid;
-  logic [127:0] item_data;
+  logic [119:0] item_data;
   logic [4:0]   item_count;
   logic         item_frame_end;
   logic         item_take;
@@ -81,11 +78,11 @@ module jenc_stuffer (
   end
 
   // Packing register
-  // pack_fill counts the bytes held (0..24). A frame end sets pack_flush, which sends the rest as the
+  // pack_fill counts the bytes held (0..24, the last always a stuffed zero that is not stored). A frame end sets pack_flush, which sends the rest as the
   // frame's last word before the next frame's first byte is taken, so every frame starts a new word.
   // An end item with no bytes flushes from the item register instead, because the word that leaves
   // in the cycle it would be taken may already be the frame's last.
-  logic [191:0] pack_data;
+  logic [183:0] pack_data;
   logic [4:0]   pack_fill;
   logic         pack_flush;
   logic         empty_end;
@@ -95,8 +92,8 @@ module jenc_stuffer (
   logic         emit;
   logic         flush_done;
   logic [4:0]   fill_after;
-  logic [191:0] kept;
-  logic [191:0] placed;
+  logic [183:0] kept;
+  logic [183:0] placed;
 
   assign empty_end = item_valid && item_frame_end && item_count == 5'd0 && !pack_flush;
   assign ending = pack_flush || empty_end;
@@ -107,7 +104,7 @@ module jenc_stuffer (
   assign fill_after = emit ? (final_word ? 5'd0 : pack_fill - 5'd8) : pack_fill;
   assign item_take = item_valid && (!ending || flush_done) && fill_after <= 5'd8;
 
-  assign kept = emit ? {64'd0, pack_data[191:64]} : pack_data;
+  assign kept = emit ? {64'd0, pack_data[183:64]} : pack_data;
   assign placed = {64'd0, item_data} << {fill_after[3:0], 3'b000};
 
   always_ff @(posedge clk) begin
@@ -133,5 +130,7 @@ module jenc_stuffer (
   assert property (@(posedge clk) disable iff (!rst_n) pack_fill <= 5'd24);
   assert property (@(posedge clk) disable iff (!rst_n) item_valid |-> item_count <= 5'd16);
   assert property (@(posedge clk) disable iff (!rst_n) piece_valid |-> piece_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (!rst_n) piece_valid |-> piece_mask == 8'((9'd1 << piece_count) - 9'd1));
+  assert property (@(posedge clk) disable iff (!rst_n) piece_valid |-> (piece_flags & ~piece_mask) == 8'd0);
 
 endmodule

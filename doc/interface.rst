@@ -112,11 +112,13 @@ The output follows the AXI4-Stream rules. Once ``m_axis_tvalid`` is 1, the word 
 until ``m_axis_tready`` takes them. ``m_axis_tvalid`` is 0 while ``clk_enc`` is in reset.
 
 No word waits for a partner in the output FIFO, so a frame's last word leaves without any later input.
-With the input idle after a frame and ``m_axis_tready`` at 1, the frame's last word must appear and
-STATUS.IDLE must return to 1 with no further input. The testbench allows 10,000 cycles from the
-frame's last beat. The worst case is about 6,100 cycles: each lane can hold two coded intervals and
-about two more in its buffer and stager, so 16 intervals of at most 337 words each after stuffing, plus
-512 words already in the FIFO, leave at one word a cycle.
+With the input idle after a frame and ``m_axis_tready`` at 1, the frame's last word appears and
+STATUS.IDLE returns to 1 with no further input, within a time set only by the work still inside the
+design. In the worst case that is about 6,100 cycles after the frame's last beat: each lane can hold two
+coded intervals and about two more in its buffer and stager, so 16 intervals of at most 337 words each
+after stuffing, plus 512 words already in the FIFO, leave at one word a cycle. A frame of one interval
+sent to idle lanes leaves within about 700 cycles of its last beat (at most five blocks of 64 cycles
+still to code, 337 words out, and the pipelines).
 
 Register port
 -------------

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone, by working
+concrete cases through it. Every finding below was checked against the plan and fixed there, and no
+requirement was eased. The architecture changes that followed were reviewed in the same way, and
+their cases are in the second table. The specification and the interface specification already hold
+every fix.
+
+The last column names the testbench run (``+test=NAME``) or the check that covers the finding. Checks
+marked planned are not yet in the repository, and the finding stays open for them until they run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one staging block a dense block costs 16 + 64 cycles, so four lanes take 1,536 coefficients in 480
+       cycles, 3.2 a cycle against the 3.96 needed
+     - serious
+     - ``STAGE_BLOCKS`` is 2 or 3 only, and the value nearer 24,000 instances is kept
+     - ``+test=workload`` (``FIGURE coeff_per_kcycle``), and a run record of the lane's instances at 2 and 3
+       (planned)
+   * - R2
+     - The table SRAM has no write mask, so writing a 32-bit luma half zeroes the chroma half of the same
+       entry
+     - serious
+     - Each entry is staged as two 32-bit halves and written to the lanes as one 64-bit word, luma half first
+     - ``+test=tables`` (second table set loaded entry by entry, luma and chroma blocks against the model)
+   * - R3
+     - -2048 at AC, and DC steps of +4095 or -4095, need category 12. With a 16-bit code that is a 28-bit
+       symbol and a 13th DC category
+     - serious
+     - 28-bit append path in the packer, and 13 DC categories
+     - ``+test=edge`` (16-bit codes for DC 11 and 12 and AC sizes 10 to 12, a 1,344-byte interval)
+   * - R4
+     - After power-up the idle lanes' root gates close, so table writes, reads after the frame end and the
+       synchronous lane reset never get a clock edge
+     - serious
+     - The gate stays open while the lane is busy, while anything sent to it is on its way, while its reset is
+       asserted and in ``test_mode``
+     - ``+test=power`` (power-down, power-up and table reload after idle) and ``+test=reset_enc``. The
+       four-state power simulation with unknown lane outputs while off, and the idle power run with the
+       gates as built, are planned
+   * - R5
+     - The clamp enable is a scan flop. When shift data sets it, every lane ``scan_out`` reaches the top as 0
+       and every lane chain fails
+     - serious
+     - The clamp acts only while ``test_mode`` is 0, and ``shift`` sets it by case analysis
+     - scan shift simulation through every chain, started with the clamp register clamping (planned)
+   * - R6
+     - With toggle handshakes, ``enc_rst_n`` alone raises ``cfg_ack`` for a write never done, and
+       ``cfg_rst_n`` alone makes the enc side write 0 to address 0
+     - serious
+     - Four-phase level handshake, each reset passed to the other side, ``cfg_ack`` 0 during either reset, 50
+       ns minimum reset
+     - ``+test=reset_enc``, ``+test=reset_cfg``, ``+test=reset_min``
+   * - R7
+     - A FIFO that writes two words at a time holds a frame's odd last word until a partner arrives, which may
+       be never
+     - serious
+     - Word pointers, bank by address parity, single words written and read when no partner follows
+     - ``+test=frames`` (odd and even word counts, back to back and then idle, with a bound on the last word)
+   * - R8
+     - The FIFO's 64-bit words hold no ``tlast`` or ``tkeep``, so a 3-byte last word followed at once by the
+       next frame looks like 8 bytes
+     - serious
+     - A flop queue of frame-end word addresses and byte counts beside the FIFO, and the merger stalls while
+       it is full
+     - ``+test=frames`` (back-to-back frames with last words of 1 to 8 bytes, with and without a stalling
+       sink)
+   * - R9
+     - EOB after every block gives 65 symbols when coefficient 63 is nonzero, which a decoder reads as the
+       next block's DC
+     - minor
+     - EOB only when coefficient 63 is zero
+     - ``+test=edge`` (coefficient 63 nonzero, and 62 nonzero with 63 zero), and the model's self-test
+   * - R10
+     - The FIFO banks and merger in the north-east corner had no VDD_AON straps. Feeding 4 mW from the strip
+       drops about 85 mV against 1.8%
+     - serious
+     - The top's VDD_AON area is the strip and the north-east corner, with M5 to M7, a macro grid over both
+       banks and bumps over the corner
+     - IR drop check of sign-off on the top (VDD_AON and VSS) and the top's IR map (planned)
+   * - R11
+     - An outline sized for 3,000 um2 of synthesized cells lands at 58 to 62% after scan, tree, hold buffers
+       and repair
+     - serious
+     - The outline is sized from the expected routed cell area
+     - utilization check on the placed and routed lane, both figures in the runs table (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - ``ivl_done`` was a level that stayed high for a few cycles after a release, so the merger could take
+       the same interval twice
+     - ``ivl_done`` is a one-cycle event with ``ivl_bytes`` and ``ivl_last``, the merger queues two events a
+       lane, and ``ivl_release`` passes the same registers as ``rd_req``
+     - ``+test=workload`` and ``+test=sparse`` (every interval compared once against the model), and the
+       lane's read and release assertions
+   * - C2
+     - The lane's root gate could close while an ``ivl_release`` or a beat was still on its way to the lane
+     - The gate stays open from any launch toward the lane until the lane's updated ``lane_idle`` has come
+       back, and is forced closed only while off
+     - ``+test=power`` and ``+test=backpressure`` (gates closing between frames and under a stalling sink)
+   * - C3
+     - A table write could reach a lane that was still coding
+     - A commit is accepted only while the encoder is disabled and idle, else it is dropped with
+       ERROR.TABLE_WRITE, and disabling acts at frame boundaries
+     - ``+test=framing`` (commits while enabled and inside a frame, rejected with ERROR.TABLE_WRITE)
+   * - C4
+     - A reset that arrives before VDD_ENC has fallen could start the lanes again
+     - Power-up needs LANE_POWER at 1 and the synchronized ``enc_pwr_good`` at 1 as levels, and reset returns
+       LANE_POWER to 0 with the clamps set
+     - ``+test=power`` (lanes stay off after reset and across a supply cycle until LANE_POWER is set)
+   * - C5
+     - Coded banks turned by 90 degrees cannot be manufactured in this FinFET process
+     - Macros are placed only in R0, R180, MX or MY. The banks stand upright and the lane core is at least
+       84.24 um tall
+     - placement check of sign-off (illegal macro) and the floorplan check of macro orientation in CI
+       (planned)

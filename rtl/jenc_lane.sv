@@ -151,22 +151,6 @@ module jenc_lane #(
     .read_busy      (read_busy)
   );
 
-  // Table write in flight
-  // The pin register and two more cycles are counted, which covers a table
-  // write that the Huffman unit registers once more before its memory.
-  logic [1:0] table_write_delay;
-  logic       table_busy;
-
-  always_ff @(posedge clk_enc) begin
-    if (!rst_n) begin
-      table_write_delay <= '0;
-    end else begin
-      table_write_delay <= {table_write_delay[0], tbl_we_q};
-    end
-  end
-
-  assign table_busy = tbl_we_q || (table_write_delay != 2'b00);
-
   // Status
   // The raw pins take part so that lane_idle falls in the cycle after a
   // transfer reaches the lane, before its pin register has acted.
@@ -174,7 +158,7 @@ module jenc_lane #(
   logic lane_quiet;
 
   assign pin_activity = coef_valid || tbl_we || rd_req || ivl_release;
-  assign lane_quiet = !coef_valid_q && !ivl_release_q && !table_busy && !read_busy
+  assign lane_quiet = !coef_valid_q && !tbl_we_q && !ivl_release_q && !read_busy
                    && inbuf_empty && coding_idle && banks_empty;
 
   always_ff @(posedge clk_enc) begin

@@ -135,6 +135,8 @@ module jenc_distributor (
   end
 
   // Broadcast bus
+  // The bus loads on the ready flop alone, without the late tvalid, to keep s_axis_tvalid off the 68-bit enable.
+  // A beat that loads without tvalid carries no coef_valid, so the boundaries ignore it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 4'd0;
@@ -143,7 +145,7 @@ module jenc_distributor (
       last_q <= 1'b0;
     end else begin
       valid_q <= {4{fire}} & (4'd1 << lane_q);
-      if (fire) begin
+      if (ready_q) begin
         data_q <= s_axis_tdata;
         user_q <= {beat_component, frame_end};
         last_q <= interval_end;

@@ -1,6 +1,6 @@
 // Block scanner
 // Issues one symbol a cycle from the head block: its DC difference first, then each nonzero AC coefficient with
-// ZRL lower_nonzero runs over 15, and EOB when the last nonzero lies lower_nonzero position 63. The search loop keeps only two
+// ZRL for runs over 15, and EOB when the last nonzero lies before position 63. The search loop keeps only two
 // 64-bit masks, the nonzero positions not yet coded and the positions below the current one plus 16, so that the
 // next nonzero and the ZRL test are a prefix OR and a wide NOR. Positions, runs, the coefficient fetch and the DC
 // difference follow in two pipeline stages.

@@ -229,15 +229,17 @@ order, and only the entries that change need to be written again.
 Power control
 -------------
 
-Power-up starts when CTRL.LANE_POWER is 1 and STATUS.PWR_GOOD is 1, both as levels. The lane clocks
-run with the lane reset asserted for 16 cycles, the reset is released, 8 cycles later the clamps open,
-and STATUS.LANES_ON rises. The tables are invalid after a power-up and must be loaded.
+The power-up and power-down sequences are given in the Hallingdal-JENC specification, Power domains.
+At the ports they show as follows.
+
+Power-up starts when CTRL.LANE_POWER is 1 and STATUS.PWR_GOOD is 1, both as levels, and ends with
+STATUS.LANES_ON at 1. The tables are invalid after a power-up and must be loaded before TABLES_VALID is
+set.
 
 Power-down starts when CTRL.LANE_POWER is 0 and the encoder is idle (no frame in progress, every lane
-idle and the merger idle). The clamps are set, the lane reset is asserted with the clocks running for
-8 cycles, the clocks stop, TABLES_VALID is cleared and STATUS.LANES_OFF rises. VDD_ENC may fall only
-after that. The software sequence is: clear CTRL.ENABLE, wait for STATUS.IDLE, clear CTRL.LANE_POWER,
-wait for STATUS.LANES_OFF, then let the PMIC switch VDD_ENC off.
+idle and the merger idle). It ends with TABLES_VALID at 0 and STATUS.LANES_OFF at 1, and VDD_ENC may
+fall only after that. The software sequence is: clear CTRL.ENABLE, wait for STATUS.IDLE, clear
+CTRL.LANE_POWER, wait for STATUS.LANES_OFF, then let the PMIC switch VDD_ENC off.
 
 If STATUS.PWR_GOOD falls while the lanes are on or coming up, the clamps are set at once and the
 power-down sequence follows, with TABLES_VALID cleared, whether or not a frame is in progress. The
@@ -394,5 +396,5 @@ clock gate in the top stays open while the lane is not idle and for 15 cycles af
 toward the lane, so the lane never misses an input and its ``lane_idle`` is always current when the
 gate closes. The gate is forced closed while the lanes are off, and ``test_mode`` opens it.
 
-``rst_n`` is synchronous. It is held for 16 clocked cycles at every power-up and for 8 at every
-power-down.
+``rst_n`` is synchronous, and the power control holds it with the lane clock running at every
+power-up and power-down.

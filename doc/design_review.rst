@@ -94,7 +94,8 @@ First review
        and repair
      - serious
      - The outline is sized from the expected routed cell area
-     - utilization check on the placed and routed lane, both figures in the runs table (planned)
+     - ``signoff/check_floorplan.py`` (utilization) on the placed and the routed lane, with both figures in
+       the runs table once the lane has been routed
 
 Second review
 -------------
@@ -132,5 +133,5 @@ Second review
      - Coded banks turned by 90 degrees cannot be manufactured in this FinFET process
      - Macros are placed only in R0, R180, MX or MY. The banks stand upright and the lane core is at least
        84.24 um tall
-     - placement check of sign-off (illegal macro) and the floorplan check of macro orientation in CI
-       (planned)
+     - placement check of sign-off (illegal macro) and ``signoff/check_floorplan.py`` (macro orientation)
+       in CI

@@ -48,7 +48,8 @@ module jenc_regs
   logic [5:0]  error;
   logic [31:0] staged_luma;
   logic [15:0] frames;
-  logic [31:0] read_data;
+  logic [15:0] read_data;
+  logic [15:0] read_held;
 
   // Address decode
   assign write = acc_valid & acc_we;
@@ -149,12 +150,15 @@ module jenc_regs
     endcase
   end
 
+  // No register has bits above 15, so only the low half is stored.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acc_rdata <= '0;
+      read_held <= '0;
     end else if (acc_valid) begin
-      acc_rdata <= acc_we ? 32'd0 : read_data;
+      read_held <= acc_we ? 16'd0 : read_data;
     end
   end
+
+  assign acc_rdata = {16'd0, read_held};
 
 endmodule

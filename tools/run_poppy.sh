@@ -1,0 +1,8 @@
+#!/usr/bin/env bash
+# Four-state simulation with Poppy: run_poppy.sh FILELIST TOP [OPTIONS AND PLUSARGS]
+set -euo pipefail
+
+filelist=$1
+top=$2
+shift 2
+exec poppy sim -f "$filelist" --top "$top" --threads "${SIM_THREADS:-1}" "$@"

@@ -9,6 +9,12 @@ add_global_connection -net VDD_ENC -inst_pattern {^u_lane[0-3]$} -pin_pattern {^
 add_global_connection -net VDD_AON -inst_pattern {^(?!u_lane[0-3]$).*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+# M8 and M9 resistance
+# The platform gives these layers none, which stops the grid's drop analysis (PSM-0021), so they take the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_ENC
 
 # Top grid

@@ -1,0 +1,14 @@
+# Top level, functional mode
+
+create_clock -name clk_enc -period 1000 [get_ports clk_enc]
+create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
+
+source constraints/common.sdc
+
+# Typical-only SRAM views
+# The kit gives the output FIFO's macro a typical view only, so its delays get 10% each way at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+source constraints/jenc/crossings.sdc
+source constraints/jenc/ports.sdc

@@ -1,0 +1,64 @@
+include = "signoff/jenc.limits.toml"
+design = "designs/jenc.json"
+
+[files]
+synth = "build/jenc/synth.v"
+def = "build/jenc/final.def"
+gds = "build/jenc/final.gds"
+
+# Kit SRAMs, simulated by our own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jenc/func.sdc"]
+
+[[mode]]
+name = "lanes_off"
+sdc = ["constraints/jenc/lanes_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jenc/shift.sdc"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "static"
+from = ["enc_rst_n", "cfg_rst_n", "enc_pwr_good"]
+modes = ["shift"]
+reason = "the tester holds both resets and power-good steady through the whole shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["enc_rst_n", "cfg_rst_n"]
+modes = ["func", "lanes_off"]
+reason = "outside resets, asserted at any time and released through a two-flop synchronizer of their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["enc_pwr_good"]
+reason = "the board's power-good flag for VDD_ENC, which changes at any time"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
+         "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]",
+         "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]",
+         "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "the top nibble of each 16-bit coefficient slot carries no data and is ignored by the interface"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's four chains are stitched by the flow, and lane chains pass through the clamps to scan_out"

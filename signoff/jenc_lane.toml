@@ -1,0 +1,52 @@
+include = "signoff/jenc_lane.limits.toml"
+design = "designs/jenc_lane.json"
+
+[files]
+synth = "build/jenc_lane/synth.v"
+def = "build/jenc_lane/final.def"
+gds = "build/jenc_lane/final.gds"
+
+# Kit SRAMs, simulated by our own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Port budgets
+# Every lane port faces a register of the top's boundary row, and each side gets half the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jenc_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jenc_lane/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four lane chains are stitched by the flow after the first placement"

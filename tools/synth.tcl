@@ -1,0 +1,52 @@
+# gatesyn script: one level of Hallingdal-JENC at the slow corner
+# Settings come from the environment that tools.mk sets up.
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Libraries
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Design rules
+# Registers keep their names and polarity so that sign-off's register-by-register checks can follow them.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+if {$::env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+
+# Sources
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $setting
+}
+foreach box $::env(SYNTH_BLACKBOXES) {
+  lappend parameters -blackbox $box
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+
+# Results
+write_netlist $out/synth.v
+report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_cell_usage -flat > $out/cells.txt
+report_checks -path_count 10 > $out/paths.txt
+report_self_check > $out/self_check.txt

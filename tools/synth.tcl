@@ -8,16 +8,14 @@ file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries
-foreach lib $::env(SYNTH_LIBS) {
+source flow/common/libraries.tcl
+foreach lib [concat $asap7_ss_libs $asap7_macro_libs] {
   read_liberty $lib
 }
-foreach lib $::env(SYNTH_MACRO_LIBS) {
-  read_liberty $lib
-}
-foreach lef $::env(SYNTH_LEFS) {
+foreach lef [concat [list $asap7_tech_lef] $asap7_cell_lefs] {
   read_lef $lef
 }
-set_dont_use $::env(SYNTH_DONT_USE)
+set_dont_use $asap7_dont_use
 
 # Design rules
 # Registers keep their names and polarity so that sign-off's register-by-register checks can follow them.

@@ -1,0 +1,134 @@
+# Hallingdal-JENC: synthesis, layout and checks of both levels. Tool commands are in tools/tools.mk.
+
+include tools/tools.mk
+
+STAGE_BLOCKS ?= 2
+LANE := build/jenc_lane
+TOP := build/jenc
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call design_files,designs/jenc_lane.json)
+TOP_RTL := $(call design_files,designs/jenc.json)
+LANE_SDC := constraints/common.sdc constraints/jenc_lane/func.sdc constraints/jenc_lane/shift.sdc
+TOP_SDC := constraints/common.sdc $(wildcard constraints/jenc/*.sdc)
+SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
+
+.PHONY: all lane-synth lane-floorplan lane-global lane-place lane-early lane-checks top-synth ci-flow \
+	eqcheck-lane check-selftest clean FORCE
+all: lane-place
+
+# Content stamps
+# A stage's stamp holds the checksums of its inputs and settings and is rewritten only when they change, so a stage
+# is redone when what it reads changes, never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Run a layout stage of a level: $(1) level, $(2) script, $(3) log name
+define layout_stage
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) $(PNR) $(2) > $(1)/logs/$(3).log 2>&1 || { tail -20 $(1)/logs/$(3).log; exit 1; }
+endef
+
+# Lane synthesis
+$(LANE)/1_synth.stamp: FORCE
+	$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/common/libraries.tcl,STAGE_BLOCKS=$(STAGE_BLOCKS) $(SYNTH_VERSION))
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.stamp
+	@mkdir -p $(LANE)/logs
+	SYNTH_TOP=jenc_lane SYNTH_OUT=$(LANE)/synth SYNTH_RTL="$(LANE_RTL)" SYNTH_SDC=constraints/jenc_lane/func.sdc \
+	SYNTH_KEEP="jenc_ram_256x128 jenc_ram_256x64 jenc_regfile_128x64" SYNTH_PARAMETERS="STAGE_BLOCKS=$(STAGE_BLOCKS)" \
+	SYNTH_BLACKBOXES="$(SRAMS)" $(SYNTHESIZE) > $(LANE)/logs/1_synth.log 2>&1 || { tail -20 $(LANE)/logs/1_synth.log; exit 1; }
+	cp $(LANE)/synth/synth.v $@
+	@grep -h "FLOW-040" $(LANE)/logs/1_synth.log
+
+lane-synth: $(LANE)/1_synth.v
+
+# Lane floorplan, grid and scan swap
+$(LANE)/2_1_floorplan.stamp: $(LANE)/1_synth.v FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/floorplan.tcl $(LANE_SDC),$(PNR_VERSION))
+
+$(LANE)/2_1_floorplan.odb: $(LANE)/2_1_floorplan.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/floorplan.tcl,2_1_floorplan)
+
+$(LANE)/2_2_pdn.stamp: $(LANE)/2_1_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/pdn.tcl,$(PNR_VERSION))
+
+$(LANE)/2_2_pdn.odb: $(LANE)/2_2_pdn.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/pdn.tcl,2_2_pdn)
+
+lane-floorplan: $(LANE)/2_2_pdn.odb
+
+# Lane placement
+$(LANE)/3_1_global.stamp: $(LANE)/2_2_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/global_place.tcl $(LANE_SDC),$(PNR_VERSION))
+
+$(LANE)/3_1_global.odb: $(LANE)/3_1_global.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/global_place.tcl,3_1_global)
+
+$(LANE)/3_3_placed.stamp: $(LANE)/3_1_global.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/place.tcl $(LANE_SDC),$(PNR_VERSION))
+
+$(LANE)/3_3_placed.odb: $(LANE)/3_3_placed.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/place.tcl,3_3_placed)
+	@cat $(LANE)/reports/3_3_placed.slack.txt
+
+lane-global: $(LANE)/3_1_global.odb
+lane-place: $(LANE)/3_3_placed.odb
+
+# Layout checks
+# Each check is a short script on a saved stage, and fails the make on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply.
+LANE_MODES := func shift
+lane-checks: $(LANE)/3_1_global.odb
+	@mkdir -p $(LANE)/logs
+	@for mode in $(LANE_MODES); do for check in sdc constrained; do \
+	  CHECK_DB=$< CHECK_SDC=constraints/jenc_lane/$$mode.sdc $(PNR) flow/common/check_$$check.tcl \
+	    > $(LANE)/logs/check_$${check}_$$mode.log 2>&1 && echo "pass  $$check $$mode" \
+	    || { echo "FAIL  $$check $$mode"; grep -h "FLW-09" $(LANE)/logs/check_$${check}_$$mode.log | head -20; exit 1; }; \
+	done; done
+	@for check in macros supply; do \
+	  CHECK_DB=$< CHECK_GRID_ONLY=1 $(PNR) flow/common/check_$$check.tcl > $(LANE)/logs/check_$$check.log 2>&1 && echo "pass  $$check" \
+	    || { echo "FAIL  $$check"; grep -h "FLW-09" $(LANE)/logs/check_$$check.log | head -20; exit 1; }; \
+	done
+
+# Sign-off's early run on the placed lane
+lane-early: $(LANE)/3_3_placed.odb
+	$(SIGNOFF) run signoff/jenc_lane.toml -j 4 --early $(LANE)/3_3_placed.def --out build/signoff/jenc_lane.early
+
+# Continuous integration: lane synthesis through global placement, with the layout checks
+ci-flow: lane-global lane-checks
+
+# Equivalence of the last netlist of the CI flow with the RTL
+EQ_DIR := $(realpath build)/jenc_lane/eqcheck
+eqcheck-lane: $(LANE)/3_1_global.odb
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	$(REFERENCE) --top jenc_lane -G STAGE_BLOCKS=$(STAGE_BLOCKS) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQ_DIR)/inputs/reference.v $(LANE_RTL) > $(LANE)/logs/eqcheck_reference.log 2>&1
+	EQ_DB=$< EQ_NETLIST=$(EQ_DIR)/inputs/netlist.v $(PNR) tools/eqcheck_netlist.tcl > $(LANE)/logs/eqcheck_netlist.log 2>&1
+	cp -r $(realpath $(LANE))/synth/hints $(EQ_DIR)/inputs/hints
+	EQ_TOP=jenc_lane EQ_DIR=$(EQ_DIR) python3 tools/eqcheck_job.py > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
+	  echo "eqcheck exit $$status"; exit $$status
+
+# Top synthesis, with each lane a black box
+$(TOP)/1_synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk flow/common/libraries.tcl,$(SYNTH_VERSION))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp
+	@mkdir -p $(TOP)/logs
+	SYNTH_TOP=jenc SYNTH_OUT=$(TOP)/synth SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/jenc/func.sdc \
+	SYNTH_KEEP="jenc_ram_256x64 jenc_clock_gate jenc_sync jenc_clamp" SYNTH_PARAMETERS="" \
+	SYNTH_BLACKBOXES="$(SRAMS) jenc_lane" $(SYNTHESIZE) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
+	cp $(TOP)/synth/synth.v $@
+	@grep -h "FLOW-040" $(TOP)/logs/1_synth.log
+
+top-synth: $(TOP)/1_synth.v
+
+clean:
+	rm -rf $(LANE) $(TOP)
+
+FORCE:

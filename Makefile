@@ -15,7 +15,7 @@ SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-global lane-place lane-early lane-checks top-synth ci-flow \
-	eqcheck-lane check-selftest clean FORCE
+	eqcheck-lane clean FORCE
 all: lane-place
 
 # Content stamps

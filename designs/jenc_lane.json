@@ -33,6 +33,7 @@
       "rtl/jenc_clock_gate.sv",
       "rtl/jenc_sync.sv",
       "rtl/jenc_clamp.sv",
+      "rtl/jenc_gate_hold.sv",
       "rtl/jenc_repeater.sv",
       "rtl/jenc_lane_boundary.sv",
       "rtl/jenc_distributor.sv",

@@ -3,6 +3,11 @@
 create_clock -name clk_enc -period 1000 [get_ports clk_enc]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 
+# Functional setting
+# test_mode is tied low outside test, so the clamps and clock gates see only their functional controls and the
+# lane chains' feed-through to scan_out is no path here.
+set_case_analysis 0 [get_ports test_mode]
+
 source constraints/common.sdc
 
 # Typical-only SRAM views

@@ -27,8 +27,8 @@ set_output_delay {*}$register_port -max 2250 $register_outputs
 set_output_delay {*}$register_port -min 0 $register_outputs
 
 # Test ports
-# They are static in functional use, and get the same half cycle as the lane ports.
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# The same half cycle as the lane ports; test_mode has its case analysis in each mode instead.
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 500 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]

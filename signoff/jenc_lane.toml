@@ -50,3 +50,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four lane chains are stitched by the flow after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["coef_data[12]", "coef_data[13]", "coef_data[14]", "coef_data[15]",
+         "coef_data[28]", "coef_data[29]", "coef_data[30]", "coef_data[31]",
+         "coef_data[44]", "coef_data[45]", "coef_data[46]", "coef_data[47]",
+         "coef_data[60]", "coef_data[61]", "coef_data[62]", "coef_data[63]"]
+reason = "the top nibble of each 16-bit coefficient slot carries no data and is ignored by the interface"

@@ -46,10 +46,10 @@ name = "shift"
 sdc = ["constraints/jenc_lane/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the four lane chains are stitched by the flow after the first placement"
+reason = "the four lane chains are stitched by the flow after the first placement, and the flow puts test_mode on the SE pins of the clock gates that synthesis inferred"
 
 [[allow]]
 what = "unread_input"

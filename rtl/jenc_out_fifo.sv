@@ -48,7 +48,10 @@ module jenc_out_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
+    if (!rst_n) begin
+      wb_data <= 64'd0;
+      wb_addr <= 9'd0;
+    end else if (wr_valid) begin
       wb_data <= wr_data;
       wb_addr <= wr_ptr[8:0];
     end
@@ -75,13 +78,18 @@ module jenc_out_fifo (
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < END_DEPTH; i++) begin
-      if (end_push && end_slot == 3'(i)) begin
-        end_addr[i] <= wr_ptr;
-        end_count[i] <= wr_count;
-      end else if (end_pop && i < END_DEPTH - 1) begin
-        end_addr[i] <= end_addr[i+1];
-        end_count[i] <= end_count[i+1];
+    if (!rst_n) begin
+      end_addr <= '0;
+      end_count <= '0;
+    end else begin
+      for (int i = 0; i < END_DEPTH; i++) begin
+        if (end_push && end_slot == 3'(i)) begin
+          end_addr[i] <= wr_ptr;
+          end_count[i] <= wr_count;
+        end else if (end_pop && i < END_DEPTH - 1) begin
+          end_addr[i] <= end_addr[i+1];
+          end_count[i] <= end_count[i+1];
+        end
       end
     end
   end
@@ -229,16 +237,24 @@ module jenc_out_fifo (
     end
   end
 
+  // A take shifts the entry behind the head forward even when that entry was never loaded, so every entry
+  // is reset to keep the output word known after the queue runs empty.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (land_valid && queue_slot == 3'(i)) begin
-        queue_data[i] <= land_data;
-        queue_keep[i] <= land_keep;
-        queue_last[i] <= land_last;
-      end else if (take && i < QUEUE_DEPTH - 1) begin
-        queue_data[i] <= queue_data[i+1];
-        queue_keep[i] <= queue_keep[i+1];
-        queue_last[i] <= queue_last[i+1];
+    if (!rst_n) begin
+      queue_data <= '0;
+      queue_keep <= '0;
+      queue_last <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (land_valid && queue_slot == 3'(i)) begin
+          queue_data[i] <= land_data;
+          queue_keep[i] <= land_keep;
+          queue_last[i] <= land_last;
+        end else if (take && i < QUEUE_DEPTH - 1) begin
+          queue_data[i] <= queue_data[i+1];
+          queue_keep[i] <= queue_keep[i+1];
+          queue_last[i] <= queue_last[i+1];
+        end
       end
     end
   end

@@ -125,6 +125,19 @@ module jenc_out_fifo (
     end
   end
 
+  // Bank start-up
+  // The macro outputs and landing registers can take no reset, so we write zeros to row 0 of both banks
+  // during reset and read that row back in the first cycle after it, when the banks are always idle.
+  logic init_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_read <= 1'b1;
+    end else begin
+      init_read <= 1'b0;
+    end
+  end
+
   // Banks
   logic        bank0_ce;
   logic        bank0_we;
@@ -137,10 +150,10 @@ module jenc_out_fifo (
 
   assign row_even = wb_valid && !write_bank ? wb_addr[8:1] : rd_ptr[8:1];
   assign row_odd = wb_valid && write_bank ? wb_addr[8:1] : rd_ptr[8:1];
-  assign bank0_we = wb_valid && !write_bank;
-  assign bank1_we = wb_valid && write_bank;
-  assign bank0_ce = bank0_we || (read && !read_bank);
-  assign bank1_ce = bank1_we || (read && read_bank);
+  assign bank0_we = (wb_valid && !write_bank) || !rst_n;
+  assign bank1_we = (wb_valid && write_bank) || !rst_n;
+  assign bank0_ce = bank0_we || (read && !read_bank) || init_read;
+  assign bank1_ce = bank1_we || (read && read_bank) || init_read;
   assign bank0_addr = row_even;
   assign bank1_addr = row_odd;
 

@@ -50,17 +50,22 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (ivl_done[k] && queue_used[k] - {1'b0, queue_pop[k]} == 2'd0) begin
-        queue_bytes[k][0] <= ivl_bytes[k];
-        queue_last[k][0] <= ivl_last[k];
-      end else if (queue_pop[k]) begin
-        queue_bytes[k][0] <= queue_bytes[k][1];
-        queue_last[k][0] <= queue_last[k][1];
-      end
-      if (ivl_done[k]) begin
-        queue_bytes[k][1] <= ivl_bytes[k];
-        queue_last[k][1] <= ivl_last[k];
+    if (!rst_n) begin
+      queue_bytes <= '0;
+      queue_last <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (ivl_done[k] && queue_used[k] - {1'b0, queue_pop[k]} == 2'd0) begin
+          queue_bytes[k][0] <= ivl_bytes[k];
+          queue_last[k][0] <= ivl_last[k];
+        end else if (queue_pop[k]) begin
+          queue_bytes[k][0] <= queue_bytes[k][1];
+          queue_last[k][0] <= queue_last[k][1];
+        end
+        if (ivl_done[k]) begin
+          queue_bytes[k][1] <= ivl_bytes[k];
+          queue_last[k][1] <= ivl_last[k];
+        end
       end
     end
   end
@@ -107,7 +112,14 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!rst_n) begin
+      active_lane <= 2'd0;
+      active_last <= 1'b0;
+      active_empty <= 1'b0;
+      final_chunk <= 9'd0;
+      tail_count <= 4'd0;
+      chunk <= 9'd0;
+    end else if (start) begin
       active_lane <= next_lane;
       active_last <= queue_last[next_lane][0];
       active_empty <= start_bytes == 12'd0;
@@ -139,11 +151,16 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      rd_addr <= chunk;
-    end
-    if (issue_final) begin
-      release_lane <= active_lane;
+    if (!rst_n) begin
+      rd_addr <= 9'd0;
+      release_lane <= 2'd0;
+    end else begin
+      if (issue) begin
+        rd_addr <= chunk;
+      end
+      if (issue_final) begin
+        release_lane <= active_lane;
+      end
     end
   end
 
@@ -207,14 +224,21 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (issue && alloc_slot == 4'(s)) begin
-        slot_count[s] <= active_empty ? 4'd0 : (chunk == final_chunk ? tail_count : 4'd8);
-        slot_end[s] <= issue_final;
-        slot_frame_end[s] <= issue_final && active_last;
-      end
-      if (capture && capture_slot == 4'(s)) begin
-        slot_data[s] <= return_data;
+    if (!rst_n) begin
+      slot_count <= '0;
+      slot_end <= '0;
+      slot_frame_end <= '0;
+      slot_data <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (issue && alloc_slot == 4'(s)) begin
+          slot_count[s] <= active_empty ? 4'd0 : (chunk == final_chunk ? tail_count : 4'd8);
+          slot_end[s] <= issue_final;
+          slot_frame_end[s] <= issue_final && active_last;
+        end
+        if (capture && capture_slot == 4'(s)) begin
+          slot_data[s] <= return_data;
+        end
       end
     end
   end
@@ -287,7 +311,13 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (piece_load && marker_due) begin
+    if (!rst_n) begin
+      piece_data <= '0;
+      piece_count <= 4'd0;
+      piece_mask <= 8'd0;
+      piece_flags <= 8'd0;
+      piece_frame_end <= 1'b0;
+    end else if (piece_load && marker_due) begin
       piece_data <= {48'd0, 5'b11010, marker_index, 8'hFF};
       piece_count <= 4'd2;
       piece_mask <= 8'h03;

@@ -70,7 +70,11 @@ module jenc_stuffer (
   end
 
   always_ff @(posedge clk) begin
-    if (piece_ready && piece_valid) begin
+    if (!rst_n) begin
+      item_data <= '0;
+      item_count <= 5'd0;
+      item_frame_end <= 1'b0;
+    end else if (piece_ready && piece_valid) begin
       item_data <= stuff_bytes;
       item_count <= stuff_count;
       item_frame_end <= piece_frame_end;

@@ -105,7 +105,10 @@ module jenc_regs
   end
 
   always_ff @(posedge clk) begin
-    if (chroma_write && commit_allowed) begin
+    if (!rst_n) begin
+      tbl_addr <= 9'd0;
+      tbl_wdata <= 64'd0;
+    end else if (chroma_write && commit_allowed) begin
       tbl_addr <= entry;
       tbl_wdata <= {acc_wdata, staged_luma};
     end

@@ -1,0 +1,1501 @@
+// Top-level testbench of the encoder
+`timescale 1ns/1ps
+
+module jenc_tb;
+
+  // Register map
+  localparam logic [9:0] ADDR_CTRL = 10'h000;
+  localparam logic [9:0] ADDR_STATUS = 10'h001;
+  localparam logic [9:0] ADDR_ERROR = 10'h002;
+  localparam logic [9:0] ADDR_TABLES = 10'h003;
+  localparam logic [9:0] ADDR_FRAMES = 10'h004;
+  localparam logic [9:0] ADDR_DC_BASE = 10'h010;
+  localparam logic [9:0] ADDR_AC_BASE = 10'h200;
+
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_POWER = 32'h2;
+  localparam logic [31:0] CTRL_RUN = 32'h3;
+
+  localparam int STATUS_IDLE = 0;
+  localparam int STATUS_LANES_ON = 1;
+  localparam int STATUS_LANES_OFF = 2;
+  localparam int STATUS_TABLES_VALID = 3;
+  localparam int STATUS_PWR_GOOD = 4;
+
+  localparam logic [31:0] ERR_TABLE_WRITE = 32'h10;
+  localparam logic [31:0] ERR_CODE_LENGTH = 32'h20;
+
+  // Sizes
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_FRAMES = 256;
+  localparam int TABLE_LINES = 269;
+
+  // Limits
+  localparam int ERROR_LIMIT = 20;
+  localparam int ACK_TIMEOUT = 400;
+  localparam int STALL_TIMEOUT = 20000;
+  localparam int TLAST_BOUND = 1000;
+  localparam int TRIAL_STEPS = 18;
+  localparam real RESET_NS = 60.0;
+  localparam real MIN_RESET_NS = 50.0;
+  localparam real POWER_BOUND_NS = 1000.0;
+  localparam real IDLE_BOUND_NS = 3000.0;
+
+  // A domain is in reset from the second rising edge of its clock after its reset input falls, so a port is
+  // sampled from the third edge on. cfg_ack learns of enc_rst_n only through the synchronizers of both domains,
+  // so it gets two more clk_cfg edges there.
+  localparam int ENC_RESET_GRACE = 2;
+  localparam int CFG_RESET_GRACE = 2;
+  localparam int CFG_ENC_RESET_GRACE = 4;
+
+  // Clocks and resets
+  logic clk_enc;
+  logic clk_cfg;
+  logic enc_rst_n;
+  logic cfg_rst_n;
+
+  // Coefficient stream
+  logic [63:0] s_axis_tdata;
+  logic [2:0]  s_axis_tuser;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+
+  // Coded stream
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+
+  // Register port
+  logic        cfg_req;
+  logic        cfg_we;
+  logic [9:0]  cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  // Power and test
+  logic        enc_pwr_good;
+  logic        scan_en;
+  logic        test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  jenc dut (
+    .clk_enc       (clk_enc),
+    .enc_rst_n     (enc_rst_n),
+    .clk_cfg       (clk_cfg),
+    .cfg_rst_n     (cfg_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .cfg_req       (cfg_req),
+    .cfg_we        (cfg_we),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata),
+    .enc_pwr_good  (enc_pwr_good),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings
+  string       test_name;
+  int unsigned seed;
+  real         enc_period_ns;
+  real         cfg_period_ns;
+  real         cfg_phase_ns;
+  real         watchdog_us;
+
+  // Verdict
+  int          errors;
+  int          mismatches;
+  string       first_error;
+  int          frames_checked;
+  bit          judge;
+  bit          run_over;
+  bit          started;
+
+  // Random sources, one per process so the order of evaluation does not matter
+  int unsigned rng_source;
+  int unsigned rng_sink;
+  int unsigned rng_test;
+
+  // Case data
+  logic [67:0] beat_mem [MAX_BEATS];
+  logic [72:0] word_mem [MAX_WORDS];
+  logic [63:0] table_mem [TABLE_LINES];
+  logic [63:0] table_loaded [TABLE_LINES];
+  string       case_name;
+  int          beat_count;
+  int          word_count;
+  int          case_frames;
+  int          case_error;
+
+  // Source state
+  bit          source_on;
+  int          source_gap;
+  int          beat_next;
+  int          beats_accepted;
+  int          frames_in;
+  longint      frame_in_cycle [MAX_FRAMES];
+  longint      first_beat_cycle;
+  longint      half_beat_cycle;
+  longint      last_beat_cycle;
+  int          stall_run;
+  int          longest_stall;
+
+  // Sink state
+  bit          sink_armed;
+  int          sink_gap;
+  int          sink_hold;
+  int          word_index;
+  int          frames_out;
+  int          frames_out_case;
+  longint      frame_out_cycle [MAX_FRAMES];
+  longint      last_word_cycle;
+  bit          held_valid;
+  logic [72:0] held_word;
+
+  // Monitors
+  longint      cycle;
+  int          enc_reset_edges;
+  int          cfg_reset_edges;
+  int          enc_reset_cfg_edges;
+  logic        ack_before;
+
+  // Register master
+  bit          drop_on_cfg_reset;
+  realtime     ack_time;
+
+  // Handshake phases in which a trial reset fell, indexed by {cfg_req, cfg_ack}
+  bit [3:0]    phases_hit;
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int random_below(inout int unsigned state, input int limit);
+    return int'(next_random(state) % limit);
+  endfunction
+
+  // Every failed check is printed and counted, and the run goes on, because Verilator ends the
+  // simulation at the first $error. The single $error comes with the verdict.
+  function automatic void fail(input string message);
+    $display("CHECK FAILED at %0.3f ns: %s", $realtime, message);
+    if (errors == 0) first_error = message;
+    errors++;
+  endfunction
+
+  // Verdict
+  initial begin
+    #1;
+    wait (run_over || errors >= ERROR_LIMIT);
+    if (errors == 0 && frames_checked == 0) begin
+      errors = 1;
+      first_error = "no frame was compared";
+    end
+    if (errors == 0) begin
+      $display("run %s: %0d frames compared, %0d clk_enc cycles", test_name, frames_checked, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d failed checks, %0d word mismatches", test_name, errors, mismatches);
+      $display("BENCH FAIL %s: %s", test_name, first_error);
+      $error("%s", first_error);
+    end
+    $finish;
+  end
+
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // Clocks
+  task automatic run_clocks();
+    fork
+      forever #(enc_period_ns / 2.0) clk_enc = ~clk_enc;
+      begin
+        #(cfg_phase_ns);
+        forever #(cfg_period_ns / 2.0) clk_cfg = ~clk_cfg;
+      end
+    join_none
+  endtask
+
+  always @(posedge clk_enc) cycle <= cycle + 1;
+
+  // Case files
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic void read_meta(input string path);
+    int    fd;
+    int    split;
+    string line;
+    string key;
+    int    value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("missing case file %s", path));
+      run_over = 1'b1;
+    end
+    beat_count = -1;
+    word_count = -1;
+    case_frames = -1;
+    case_error = -1;
+    while ($fgets(line, fd) != 0) begin
+      split = -1;
+      for (int i = 0; i < line.len(); i++) begin
+        if (split < 0 && line.getc(i) == "=") split = i;
+      end
+      if (split > 0) begin
+        key = line.substr(0, split - 1);
+        value = line.substr(split + 1, line.len() - 1).atoi();
+        if (key == "beats") beat_count = value;
+        if (key == "words") word_count = value;
+        if (key == "frames") case_frames = value;
+        if (key == "error") case_error = value;
+      end
+    end
+    $fclose(fd);
+    if (beat_count <= 0 || beat_count > MAX_BEATS || word_count <= 0 || word_count > MAX_WORDS ||
+        case_frames <= 0 || case_frames > MAX_FRAMES || case_error < 0) begin
+      fail($sformatf("%s lacks a usable beats, words, frames or error line", path));
+      run_over = 1'b1;
+    end
+  endfunction
+
+  function automatic void load_case(input string name);
+    string base;
+    int    tlast_beats;
+    int    tlast_words;
+    base = {"tests/cases/", name};
+    read_meta({base, ".meta"});
+    if (!file_exists({base, ".beats.hex"}) || !file_exists({base, ".words.hex"})) begin
+      fail($sformatf("missing beats or words file of case %s", name));
+      run_over = 1'b1;
+    end
+    $readmemh({base, ".beats.hex"}, beat_mem, 0, beat_count - 1);
+    $readmemh({base, ".words.hex"}, word_mem, 0, word_count - 1);
+    tlast_beats = 0;
+    tlast_words = 0;
+    for (int i = 0; i < beat_count; i++) tlast_beats += int'(beat_mem[i][67] === 1'b1);
+    for (int i = 0; i < word_count; i++) tlast_words += int'(word_mem[i][72] === 1'b1);
+    if (tlast_words != case_frames || word_mem[word_count - 1][72] !== 1'b1 || beat_mem[beat_count - 1][67] !== 1'b1) begin
+      fail($sformatf("case %s: %0d frames in its meta, %0d tlast beats, %0d tlast words", name, case_frames,
+                     tlast_beats, tlast_words));
+      run_over = 1'b1;
+    end
+    case_name = name;
+  endfunction
+
+  // Keeps only the first frames of the loaded case
+  function automatic void truncate_case(input int frames);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < beat_count && seen < frames; i++) begin
+      if (beat_mem[i][67]) begin
+        seen++;
+        if (seen == frames) beat_count = i + 1;
+      end
+    end
+    seen = 0;
+    for (int i = 0; i < word_count && seen < frames; i++) begin
+      if (word_mem[i][72]) begin
+        seen++;
+        if (seen == frames) word_count = i + 1;
+      end
+    end
+    case_frames = frames;
+  endfunction
+
+  function automatic void load_table_file(input string name);
+    string path;
+    path = {"tests/cases/", name, ".tables.hex"};
+    if (!file_exists(path)) path = "tests/cases/tables.hex";
+    if (!file_exists(path)) begin
+      fail("missing table file tests/cases/tables.hex");
+      run_over = 1'b1;
+    end
+    $readmemh(path, table_mem);
+  endfunction
+
+  // Register port master, four-phase, on clk_cfg. It serves one request at a time from the test sequence, so
+  // the protocol is written once. It samples at the rising edge and drives at the falling edge, because a
+  // nonblocking drive from a suspended process lands before the rising edge in Verilator.
+  bit          request_write;
+  logic [9:0]  request_addr;
+  logic [31:0] request_data;
+  int          request_number;
+  int          reply_number;
+  logic [31:0] reply_data;
+  bit          reply_done;
+
+  initial begin
+    int count;
+    bit give_up;
+    request_number = 0;
+    reply_number = 0;
+    forever begin
+      wait (request_number != reply_number);
+      reply_done = 0;
+      reply_data = 'x;
+      give_up = 0;
+      @(negedge clk_cfg);
+      while (drop_on_cfg_reset && !cfg_rst_n) @(negedge clk_cfg);
+      cfg_we = request_write;
+      cfg_addr = request_addr;
+      cfg_wdata = request_data;
+      cfg_req = 1'b1;
+
+      count = 0;
+      forever begin
+        @(posedge clk_cfg);
+        if (drop_on_cfg_reset && !cfg_rst_n) begin
+          give_up = 1;
+          break;
+        end
+        if (cfg_ack === 1'b1) break;
+        count++;
+        if (count > ACK_TIMEOUT) begin
+          fail($sformatf("no cfg_ack within %0d clk_cfg cycles for a %s of 0x%03h", ACK_TIMEOUT,
+                         access_name(request_write), request_addr));
+          give_up = 1;
+          break;
+        end
+      end
+      if (!give_up) begin
+        reply_data = cfg_rdata;
+        ack_time = $realtime;
+        if (!request_write && $isunknown(cfg_rdata)) fail($sformatf("cfg_rdata unknown on a read of 0x%03h", request_addr));
+      end
+      @(negedge clk_cfg);
+      cfg_req = 1'b0;
+
+      if (!give_up) begin
+        count = 0;
+        forever begin
+          @(posedge clk_cfg);
+          if (cfg_ack === 1'b0) break;
+          count++;
+          if (count > ACK_TIMEOUT) begin
+            fail($sformatf("cfg_ack stuck high after the access to 0x%03h", request_addr));
+            give_up = 1;
+            break;
+          end
+        end
+        reply_done = !give_up;
+      end
+      reply_number = request_number;
+    end
+  end
+
+  task automatic cfg_access(input bit write, input logic [9:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit done);
+    request_write = write;
+    request_addr = addr;
+    request_data = data;
+    request_number++;
+    wait (reply_number == request_number);
+    rdata = reply_data;
+    done = reply_done;
+  endtask
+
+  task automatic cfg_write(input logic [9:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    cfg_access(1'b1, addr, data, unused, done);
+  endtask
+
+  task automatic cfg_read(input logic [9:0] addr, output logic [31:0] data);
+    bit done;
+    cfg_access(1'b0, addr, 32'h0, data, done);
+  endtask
+
+  task automatic expect_reg(input logic [9:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    cfg_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data, value,
+                     mask));
+  endtask
+
+  task automatic wait_status(input int field, input logic value, input real limit_ns, input string what);
+    logic [31:0] data;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      cfg_read(ADDR_STATUS, data);
+      if (data[field] === value) return;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: STATUS bit %0d not %b within %0.0f ns (STATUS 0x%08h)", what, field, value, limit_ns,
+                       data));
+        return;
+      end
+    end
+  endtask
+
+  // Resets, asserted at any moment
+  task automatic pulse_resets(input bit enc, input bit cfg, input real length_ns);
+    if (enc) enc_rst_n = 1'b0;
+    if (cfg) cfg_rst_n = 1'b0;
+    #(length_ns);
+    enc_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    if (enc) begin
+      frames_out = 0;
+      table_loaded = '{default: 'x};
+    end
+  endtask
+
+  // State right after an enc reset, with the lanes still off
+  task automatic check_reset_state(input string what);
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, {what, ", CTRL"});
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, {what, ", TABLES"});
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ", ERROR"});
+    expect_reg(ADDR_FRAMES, 32'hFFFF_FFFF, 32'h0, {what, ", FRAMES"});
+    wait_status(STATUS_LANES_OFF, 1'b1, POWER_BOUND_NS, {what, ", lanes off"});
+    expect_reg(ADDR_STATUS, 32'h0000_0F1E, 32'h0000_0014, {what, ", STATUS"});
+  endtask
+
+  // Bring-up
+  task automatic power_up();
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    wait_status(STATUS_LANES_ON, 1'b1, POWER_BOUND_NS, "power-up");
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0012, "STATUS after power-up");
+  endtask
+
+  task automatic write_entry(input int line, input logic [63:0] entry);
+    logic [9:0] addr;
+    addr = (line < 256) ? ADDR_AC_BASE + 10'(2 * line) : ADDR_DC_BASE + 10'(2 * (line - 256));
+    cfg_write(addr, entry[31:0]);
+    cfg_write(addr + 10'd1, entry[63:32]);
+  endtask
+
+  // Loads the entries of table_mem that differ from what the lanes hold, or all of them
+  task automatic write_tables(input bit all_entries);
+    int written;
+    written = 0;
+    for (int line = 0; line < TABLE_LINES; line++) begin
+      if (all_entries || table_loaded[line] !== table_mem[line]) begin
+        write_entry(line, table_mem[line]);
+        table_loaded[line] = table_mem[line];
+        written++;
+      end
+    end
+    $display("%0.0f ns: %0d table entries written", $realtime, written);
+  endtask
+
+  task automatic bring_up(input string tables);
+    power_up();
+    load_table_file(tables);
+    write_tables(1'b1);
+    cfg_write(ADDR_TABLES, 32'h1);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    expect_reg(ADDR_STATUS, 32'h0000_000E, 32'h0000_000A, "STATUS after bring-up");
+  endtask
+
+  task automatic disable_and_idle(input string what);
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    wait_status(STATUS_IDLE, 1'b1, IDLE_BOUND_NS, what);
+  endtask
+
+  // Stream control, changed only at the falling edge of clk_enc
+  task automatic start_stream(input int source_gap_percent, input int sink_gap_percent);
+    @(negedge clk_enc);
+    beat_next = 0;
+    beats_accepted = 0;
+    frames_in = 0;
+    frames_out_case = 0;
+    word_index = 0;
+    first_beat_cycle = -1;
+    half_beat_cycle = -1;
+    last_beat_cycle = -1;
+    longest_stall = 0;
+    stall_run = 0;
+    source_gap = source_gap_percent;
+    sink_gap = sink_gap_percent;
+    sink_armed = 1'b1;
+    source_on = 1'b1;
+  endtask
+
+  task automatic abort_stream();
+    source_on = 1'b0;
+    sink_armed = 1'b0;
+  endtask
+
+  task automatic wait_beats(input int count, input string what);
+    int quiet;
+    int seen;
+    quiet = 0;
+    seen = beats_accepted;
+    while (beats_accepted < count) begin
+      @(negedge clk_enc);
+      quiet = (beats_accepted == seen) ? quiet + 1 : 0;
+      seen = beats_accepted;
+      if (quiet > STALL_TIMEOUT) begin
+        fail($sformatf("%s: input stalled at beat %0d of case %s", what, beats_accepted, case_name));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until every beat is in and every word is out
+  task automatic wait_case_done();
+    int quiet;
+    int seen_beats;
+    int seen_words;
+    quiet = 0;
+    seen_beats = beats_accepted;
+    seen_words = word_index;
+    while (beats_accepted < beat_count || word_index < word_count) begin
+      @(negedge clk_enc);
+      if (beats_accepted == seen_beats && word_index == seen_words && sink_hold == 0) quiet++;
+      else quiet = 0;
+      seen_beats = beats_accepted;
+      seen_words = word_index;
+      if (quiet > STALL_TIMEOUT) begin
+        fail($sformatf("case %s stalled: %0d of %0d beats accepted, %0d of %0d words out", case_name, beats_accepted,
+                       beat_count, word_index, word_count));
+        abort_stream();
+        return;
+      end
+    end
+    source_on = 1'b0;
+    if (word_index == word_count && frames_out_case == case_frames) frames_checked += case_frames;
+  endtask
+
+  task automatic finish_case(input logic [31:0] error_expected);
+    wait_case_done();
+    wait_status(STATUS_IDLE, 1'b1, IDLE_BOUND_NS, {"idle after case ", case_name});
+    expect_reg(ADDR_STATUS, 32'h0000_0F0F, 32'h0000_0F0B, {"STATUS after case ", case_name});
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, error_expected, {"ERROR after case ", case_name});
+    expect_reg(ADDR_FRAMES, 32'hFFFF_FFFF, 32'(frames_out & 16'hFFFF), {"FRAMES after case ", case_name});
+    $display("%0.0f ns: case %s done, %0d beats, %0d words, %0d frames", $realtime, case_name, beats_accepted,
+             word_index, frames_out_case);
+  endtask
+
+  task automatic run_case(input string name, input int source_gap_percent, input int sink_gap_percent);
+    load_case(name);
+    start_stream(source_gap_percent, sink_gap_percent);
+    finish_case(32'(case_error));
+  endtask
+
+  // Source
+  always @(posedge clk_enc) begin
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (s_axis_tlast && frames_in < MAX_FRAMES) begin
+        frame_in_cycle[frames_in] = cycle;
+        frames_in++;
+      end
+      beats_accepted++;
+      if (beats_accepted == 1) first_beat_cycle = cycle;
+      if (beats_accepted == beat_count / 2) half_beat_cycle = cycle;
+      if (beats_accepted == beat_count) last_beat_cycle = cycle;
+    end
+
+    if (s_axis_tvalid && s_axis_tready === 1'b0 && enc_rst_n) begin
+      stall_run++;
+      if (stall_run > longest_stall) longest_stall = stall_run;
+    end else begin
+      stall_run = 0;
+    end
+
+    if (!source_on) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (!s_axis_tvalid || s_axis_tready === 1'b1) begin
+      if (beat_next < beat_count && random_below(rng_source, 100) >= source_gap) begin
+        {s_axis_tlast, s_axis_tuser, s_axis_tdata} <= beat_mem[beat_next];
+        s_axis_tvalid <= 1'b1;
+        beat_next++;
+      end else begin
+        // Garbage while idle, so a beat taken without tvalid shows up as a wrong word
+        s_axis_tdata <= {next_random(rng_source), next_random(rng_source)};
+        s_axis_tuser <= 3'(next_random(rng_source));
+        s_axis_tlast <= 1'(next_random(rng_source));
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Sink and scoreboard
+  always @(posedge clk_enc) begin
+    logic [72:0] expected;
+    logic [63:0] mask;
+    logic [72:0] seen;
+    seen = {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+
+    // AXI4-Stream: a word offered and not taken stays as it is
+    if (held_valid && enc_rst_n && judge) begin
+      if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell before the word was accepted");
+      else if (seen !== held_word) fail($sformatf("m_axis word changed while stalled: %019h then %019h", held_word, seen));
+    end
+    held_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready && enc_rst_n;
+    held_word = seen;
+
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (!sink_armed) begin
+        if (enc_rst_n) fail($sformatf("word %019h with no frame expected", seen));
+      end else if (word_index >= word_count) begin
+        fail($sformatf("case %s: word %019h beyond the %0d expected", case_name, seen, word_count));
+        mismatches++;
+      end else begin
+        expected = word_mem[word_index];
+        mask = '0;
+        for (int i = 0; i < 8; i++) if (expected[64 + i]) mask[8 * i +: 8] = 8'hFF;
+        if (m_axis_tlast !== expected[72] || m_axis_tkeep !== expected[71:64] ||
+            ((m_axis_tdata ^ expected[63:0]) & mask) !== 64'h0) begin
+          mismatches++;
+          fail($sformatf("case %s word %0d: got tlast %b tkeep %02h tdata %016h, expected tlast %b tkeep %02h tdata %016h",
+                         case_name, word_index, m_axis_tlast, m_axis_tkeep, m_axis_tdata, expected[72],
+                         expected[71:64], expected[63:0]));
+        end
+        word_index++;
+        last_word_cycle = cycle;
+      end
+      if (m_axis_tlast === 1'b1) begin
+        frames_out++;
+        if (sink_armed && frames_out_case < MAX_FRAMES) begin
+          frame_out_cycle[frames_out_case] = cycle;
+          frames_out_case++;
+        end
+      end
+    end
+
+    if (sink_hold > 0) begin
+      m_axis_tready <= 1'b0;
+      sink_hold--;
+    end else begin
+      m_axis_tready <= random_below(rng_sink, 100) >= sink_gap;
+    end
+  end
+
+  // Reset age in edges, as seen before the current edge
+  always @(posedge clk_enc) enc_reset_edges <= enc_rst_n ? 0 : enc_reset_edges + 1;
+
+  always @(posedge clk_cfg) begin
+    cfg_reset_edges <= cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    enc_reset_cfg_edges <= enc_rst_n ? 0 : enc_reset_cfg_edges + 1;
+  end
+
+  // Ports in reset, and unknown values once reset has acted
+  always @(posedge clk_enc) begin
+    if (!enc_rst_n && enc_reset_edges >= ENC_RESET_GRACE) begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready not low %0d clk_enc edges into enc reset", enc_reset_edges + 1));
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid not low %0d clk_enc edges into enc reset", enc_reset_edges + 1));
+    end else if (judge && enc_rst_n) begin
+      if ($isunknown(s_axis_tready)) fail("s_axis_tready unknown");
+      if ($isunknown(m_axis_tvalid)) fail("m_axis_tvalid unknown");
+      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tlast, m_axis_tkeep})) fail("m_axis_tlast or tkeep unknown");
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    if (!cfg_rst_n && cfg_reset_edges >= CFG_RESET_GRACE && cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack not low %0d clk_cfg edges into cfg reset", cfg_reset_edges + 1));
+    if (!enc_rst_n && enc_reset_cfg_edges >= CFG_ENC_RESET_GRACE && cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack not low %0d clk_cfg edges into enc reset", enc_reset_cfg_edges + 1));
+    if (judge && cfg_rst_n && enc_rst_n && $isunknown(cfg_ack)) fail("cfg_ack unknown");
+
+    // An acknowledge rising with no request is a phantom access
+    if (judge && cfg_ack === 1'b1 && ack_before === 1'b0 && cfg_req !== 1'b1 && cfg_rst_n && enc_rst_n)
+      fail("cfg_ack rose with no request");
+    ack_before = cfg_ack;
+  end
+
+  // Transfer trials: a reset at a chosen moment of one register access
+  task automatic reset_in_transfer(input bit enc, input bit cfg, input int trigger, input real delay_ns,
+                                   input real length_ns, input bit write, input logic [31:0] value,
+                                   output logic [31:0] rdata, output bit done, output realtime reset_start,
+                                   output realtime reset_end);
+    bit          access_done;
+    logic [31:0] access_data;
+    bit          fired;
+    access_done = 0;
+    fired = 0;
+    reset_start = 0;
+    reset_end = 0;
+    fork
+      cfg_access(write, ADDR_CTRL, value, access_data, access_done);
+      begin
+        fork
+          begin
+            wait (cfg_req === 1'b1);
+            if (trigger >= 1) wait (cfg_ack === 1'b1);
+            if (trigger >= 2) wait (cfg_req === 1'b0);
+            fired = 1;
+          end
+          #(ACK_TIMEOUT * cfg_period_ns);
+        join_any
+        if (fired) begin
+          #(delay_ns);
+          phases_hit[{cfg_req === 1'b1, cfg_ack === 1'b1}] = 1'b1;
+          reset_start = $realtime;
+          pulse_resets(enc, cfg, length_ns);
+          reset_end = $realtime;
+        end else begin
+          fail($sformatf("transfer trial: trigger %0d never came", trigger));
+        end
+      end
+    join
+    rdata = access_data;
+    done = access_done;
+  endtask
+
+  // Runs
+  task automatic test_workload();
+    int coefficients;
+    longint span;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    check_reset_state("after reset");
+    bring_up("workload");
+    load_case("workload");
+    start_stream(0, 0);
+    finish_case(32'(case_error));
+    span = half_beat_cycle >= 0 ? last_beat_cycle - half_beat_cycle : 0;
+    coefficients = 4 * (beat_count - beat_count / 2);
+    if (span > 0) begin
+      $display("FIGURE coeff_per_kcycle %0d", longint'(coefficients) * 1000 / span);
+      $display("FIGURE stream_start_ns %0d", longint'(real'(first_beat_cycle) * enc_period_ns));
+      $display("FIGURE stream_end_ns %0d", longint'(real'(last_word_cycle) * enc_period_ns));
+    end else begin
+      fail("workload throughput not measured");
+    end
+  endtask
+
+  task automatic test_sparse();
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    check_reset_state("after reset");
+
+    // Unmapped and write-only addresses
+    cfg_write(10'h005, 32'hFFFF_FFFF);
+    cfg_write(10'h00F, 32'hFFFF_FFFF);
+    cfg_write(10'h02A, 32'hFFFF_FFFF);
+    cfg_write(10'h1FF, 32'hFFFF_FFFF);
+    expect_reg(10'h005, 32'hFFFF_FFFF, 32'h0, "unmapped 0x005");
+    expect_reg(10'h02A, 32'hFFFF_FFFF, 32'h0, "unmapped 0x02A");
+    expect_reg(10'h1FF, 32'hFFFF_FFFF, 32'h0, "unmapped 0x1FF");
+    check_reset_state("after writes to unmapped addresses");
+
+    bring_up("sparse");
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RUN, "CTRL read back");
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h1, "TABLES read back");
+    expect_reg(ADDR_DC_BASE, 32'hFFFF_FFFF, 32'h0, "DC_LUMA[0] reads 0");
+    expect_reg(ADDR_DC_BASE + 10'd1, 32'hFFFF_FFFF, 32'h0, "DC_CHROMA[0] reads 0");
+    expect_reg(ADDR_AC_BASE + 10'd2, 32'hFFFF_FFFF, 32'h0, "AC_LUMA[1] reads 0");
+    expect_reg(10'h3FF, 32'hFFFF_FFFF, 32'h0, "AC_CHROMA[255] reads 0");
+
+    load_case("sparse");
+    start_stream(0, 0);
+    wait_beats(200, "sparse");
+    expect_reg(ADDR_STATUS, 32'h0000_0001, 32'h0, "STATUS.IDLE in a frame");
+    finish_case(32'(case_error));
+  endtask
+
+  task automatic test_backpressure();
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("sparse");
+    run_case("sparse", 30, 40);
+    run_case("lastword", 60, 20);
+
+    // Fill the output FIFO, the banks and the lane buffers until the input stops
+    load_case("workload");
+    start_stream(10, 30);
+    wait_beats(2000, "workload");
+    @(negedge clk_enc);
+    sink_hold = 4000;
+    wait_beats(12000, "workload");
+    @(negedge clk_enc);
+    sink_hold = 3000;
+    finish_case(32'(case_error));
+    $display("longest input stall %0d cycles", longest_stall);
+    if (longest_stall < 200) fail($sformatf("back-pressure never reached the input (longest stall %0d cycles)",
+                                            longest_stall));
+  endtask
+
+  task automatic test_tables();
+    bit luma;
+    bit chroma;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("sparse");
+    run_case("sparse", 0, 0);
+
+    // Second table set, entry by entry, with the encoder disabled and idle
+    disable_and_idle("idle before the reload");
+    load_table_file("tables2");
+    write_tables(1'b1);
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after a reload while disabled");
+    cfg_write(ADDR_TABLES, 32'h1);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+
+    load_case("tables2");
+    luma = 0;
+    chroma = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_mem[i][66:65] == 2'd0) luma = 1;
+      else chroma = 1;
+    end
+    if (!luma || !chroma) fail("case tables2 lacks luma or chroma blocks");
+    luma = 0;
+    for (int line = 0; line < TABLE_LINES; line++) if (table_mem[line][31:0] != table_mem[line][63:32]) luma = 1;
+    if (!luma) fail("the luma and chroma halves of the tables2 set are equal");
+    start_stream(0, 0);
+    finish_case(32'(case_error));
+  endtask
+
+  task automatic test_edge();
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("edge");
+    run_case("edge", 0, 0);
+  endtask
+
+  task automatic test_frames();
+    bit [8:0] lengths;
+    bit [1:0] parities;
+    longint latency;
+    int words;
+    int bytes;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("lastword");
+
+    load_case("lastword");
+    lengths = '0;
+    parities = '0;
+    words = 0;
+    for (int i = 0; i < word_count; i++) begin
+      words++;
+      if (word_mem[i][72]) begin
+        bytes = $countones(word_mem[i][71:64]);
+        lengths[bytes] = 1'b1;
+        parities[words % 2] = 1'b1;
+        words = 0;
+      end
+    end
+    if (lengths[8:1] != 8'hFF || parities != 2'b11)
+      fail($sformatf("case lastword covers last-word lengths %b (8..1) and word-count parities %b", lengths[8:1],
+                     parities));
+
+    // Back to back at full rate, then idle
+    start_stream(0, 0);
+    finish_case(32'(case_error));
+    latency = 0;
+    for (int k = 0; k < case_frames; k++) begin
+      if (frame_out_cycle[k] - frame_in_cycle[k] > latency) latency = frame_out_cycle[k] - frame_in_cycle[k];
+      if (frame_out_cycle[k] - frame_in_cycle[k] > TLAST_BOUND)
+        fail($sformatf("frame %0d: tlast left %0d cycles after its last beat, bound %0d", k,
+                       frame_out_cycle[k] - frame_in_cycle[k], TLAST_BOUND));
+    end
+    $display("FIGURE tlast_latency_cycles %0d", latency);
+
+    // Again with the sink stalling, so each last word waits with its tkeep
+    start_stream(0, 60);
+    finish_case(32'(case_error));
+  endtask
+
+  task automatic test_framing();
+    logic [31:0] errors_now;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("framing");
+    run_case("framing", 0, 0);
+
+    // Write one to clear, bit by bit
+    cfg_write(ADDR_ERROR, 32'h0);
+    cfg_read(ADDR_ERROR, errors_now);
+    if (errors_now !== 32'(case_error)) fail($sformatf("ERROR changed by a write of 0: 0x%08h", errors_now));
+    for (int b = 0; b < 6; b++) begin
+      cfg_write(ADDR_ERROR, 32'(1) << b);
+      errors_now = errors_now & ~(32'(1) << b);
+      expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, errors_now, $sformatf("ERROR after clearing bit %0d", b));
+    end
+
+    // Commits while enabled are dropped
+    load_table_file("sparse");
+    for (int line = 256; line < TABLE_LINES; line++) write_entry(line, ~table_mem[line]);
+    write_entry(8'h00, ~table_mem[8'h00]);
+    write_entry(8'h01, ~table_mem[8'h01]);
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, ERR_TABLE_WRITE, "ERROR after table writes while enabled");
+    cfg_write(ADDR_ERROR, ERR_TABLE_WRITE);
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after clearing TABLE_WRITE");
+
+    // Commits while disabled but inside a frame are dropped; the frame goes on
+    load_case("sparse");
+    start_stream(85, 0);
+    wait_beats(20, "sparse");
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    expect_reg(ADDR_STATUS, 32'h0000_0001, 32'h0, "STATUS.IDLE in a frame");
+    for (int line = 256; line < TABLE_LINES; line++) write_entry(line, ~table_mem[line]);
+    if (frames_in != 0) fail("the first sparse frame ended before the rejected writes were done");
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, ERR_TABLE_WRITE, "ERROR after table writes in a frame");
+    cfg_write(ADDR_ERROR, ERR_TABLE_WRITE);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    @(negedge clk_enc);
+    source_gap = 0;
+    finish_case(32'h0);
+
+    // Accepted while disabled and idle: a length-0 table
+    disable_and_idle("idle before the zerolen tables");
+    load_table_file("zerolen");
+    write_tables(1'b0);
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after accepted table writes");
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    run_case("zerolen", 0, 0);
+    cfg_write(ADDR_ERROR, ERR_CODE_LENGTH);
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after clearing CODE_LENGTH");
+  endtask
+
+  // Expected CTRL after a trial: a write acknowledged previous an enc reset is lost with it
+  task automatic check_trial(input string what, input bit enc, input bit write, input logic [31:0] value,
+                             input logic [31:0] previous, input logic [31:0] rdata, input bit done,
+                             input realtime reset_start, input realtime reset_end, inout logic [31:0] ctrl);
+    logic [31:0] now;
+    bit          after;
+    after = ack_time > reset_end;
+    if (enc) begin
+      if (!done) fail({what, ": access not completed"});
+      if (!write && rdata !== (after ? 32'h0 : previous))
+        fail($sformatf("%s: read gave 0x%08h, CTRL was 0x%08h before and 0 after the reset (reset %0.3f to %0.3f ns, ack %0.3f ns)",
+                       what, rdata, previous, reset_start, reset_end, ack_time));
+      ctrl = (write && after) ? value : 32'h0;
+    end else begin
+      if (!drop_on_cfg_reset && !done) fail({what, ": held access not completed"});
+      if (!write && done && rdata !== previous)
+        fail($sformatf("%s: read gave 0x%08h, CTRL was 0x%08h", what, rdata, previous));
+      if (write && (done || !drop_on_cfg_reset)) ctrl = value;
+    end
+    cfg_read(ADDR_CTRL, now);
+    if (enc || !write || done || !drop_on_cfg_reset) begin
+      if (now !== ctrl) fail($sformatf("%s: CTRL reads 0x%08h, expected 0x%08h", what, now, ctrl));
+    end else begin
+      if (now !== previous && now !== value)
+        fail($sformatf("%s: CTRL reads 0x%08h, neither 0x%08h nor 0x%08h", what, now, previous, value));
+      ctrl = now;
+    end
+  endtask
+
+  // A reset in every half clk_cfg cycle of a transfer, from the rising request to well after the acknowledge
+  task automatic transfer_trials(input bit enc, input bit cfg, input real length_ns, inout logic [31:0] ctrl,
+                                 input logic [31:0] value_a, input logic [31:0] value_b);
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    logic [31:0] value;
+    bit          done;
+    bit          write;
+    real         delay;
+    realtime     reset_start;
+    realtime     reset_end;
+    string       what;
+    string       reset_name;
+    reset_name = "cfg";
+    if (enc && cfg) reset_name = "both";
+    else if (enc) reset_name = "enc";
+    for (int step = 0; step < TRIAL_STEPS; step++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        write = kind == 0;
+        value = (step % 2) ? value_a : value_b;
+
+        // An enc reset clears CTRL, so it is set first to tell a read's old value from the reset value
+        if (enc) begin
+          cfg_write(ADDR_CTRL, value_a);
+          ctrl = value_a;
+        end
+        previous = ctrl;
+        delay = 0.3 + 0.5 * cfg_period_ns * step + 0.001 * random_below(rng_test, 400);
+        what = $sformatf("%s reset %0.3f ns into a %s", reset_name, delay, access_name(write));
+        reset_in_transfer(enc, cfg, 0, delay, length_ns, write, value, rdata, done, reset_start, reset_end);
+        check_trial(what, enc, write, value, previous, rdata, done, reset_start, reset_end, ctrl);
+        if (enc) begin
+          expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, {what, ", TABLES"});
+          expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ", ERROR"});
+        end
+      end
+    end
+  endtask
+
+  task automatic test_reset_enc();
+    logic [31:0] ctrl;
+    logic [31:0] rdata;
+    bit          done;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("sparse");
+
+    // Mid-traffic on the input side, then an access in the first clk_cfg cycle after the reset
+    load_case("sparse");
+    start_stream(30, 0);
+    wait_beats(300, "sparse");
+    abort_stream();
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    cfg_access(1'b1, ADDR_CTRL, CTRL_POWER, rdata, done);
+    if (!done) fail("write in the first cycle after enc reset not completed");
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_POWER, "CTRL after a write in the first cycle after enc reset");
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, "TABLES after enc reset");
+    expect_reg(ADDR_FRAMES, 32'hFFFF_FFFF, 32'h0, "FRAMES after enc reset");
+    wait_status(STATUS_LANES_ON, 1'b1, POWER_BOUND_NS, "power-up after enc reset");
+
+    // Mid-traffic on the output side: nothing stale may leave after the reset. The output is not compared, so
+    // the tables are not reloaded.
+    cfg_write(ADDR_TABLES, 32'h1);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    load_case("sparse");
+    @(negedge clk_enc);
+    sink_hold = 1000000;
+    start_stream(0, 0);
+    wait_beats(beat_count, "sparse");
+    repeat (500) @(negedge clk_enc);
+    abort_stream();
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    @(negedge clk_enc);
+    sink_hold = 0;
+    repeat (1000) @(negedge clk_enc);
+    check_reset_state("after enc reset with output pending");
+
+    // Each phase of a register transfer
+    ctrl = 32'h0;
+    phases_hit = '0;
+    transfer_trials(1'b1, 1'b0, RESET_NS, ctrl, CTRL_POWER, CTRL_POWER);
+    if (phases_hit[3:1] != 3'b111) fail($sformatf("transfer phases hit %b (both, request only, acknowledge only)",
+                                                phases_hit[3:1]));
+    $display("%0.0f ns: enc reset trials done, phases hit %b", $realtime, phases_hit);
+
+    // A clean frame
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    bring_up("sparse");
+    run_case("sparse", 0, 0);
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] ctrl;
+    logic [31:0] rdata;
+    bit          done;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("sparse");
+
+    // Transfers during traffic; the encoder must not notice
+    load_case("sparse");
+    start_stream(90, 10);
+    ctrl = CTRL_RUN;
+    phases_hit = '0;
+    drop_on_cfg_reset = 1'b0;
+    transfer_trials(1'b0, 1'b1, RESET_NS, ctrl, CTRL_RUN, CTRL_POWER);
+    if (phases_hit[3:1] != 3'b111) fail($sformatf("transfer phases hit %b (both, request only, acknowledge only)",
+                                                phases_hit[3:1]));
+    $display("%0.0f ns: cfg reset trials with the request held done, phases hit %b, %0d beats in", $realtime,
+             phases_hit, beats_accepted);
+    if (beats_accepted >= beat_count) fail("sparse input ended before the transfer trials");
+    drop_on_cfg_reset = 1'b1;
+    transfer_trials(1'b0, 1'b1, RESET_NS, ctrl, CTRL_RUN, CTRL_POWER);
+    drop_on_cfg_reset = 1'b0;
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    finish_case(32'(case_error));
+
+    // An access in the first cycle after cfg reset, with no request in flight
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+    cfg_access(1'b0, ADDR_CTRL, 32'h0, rdata, done);
+    if (!done || rdata !== CTRL_RUN) fail($sformatf("read in the first cycle after cfg reset gave 0x%08h", rdata));
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h1, "TABLES after cfg reset");
+    run_case("sparse", 0, 0);
+  endtask
+
+  task automatic test_reset_min();
+    // Trials: 0 enc alone, 1 cfg alone, 2 both at once, 3 enc leads, 4 cfg leads
+    int          kinds [10] = '{0, 1, 2, 3, 4, 0, 1, 2, 3, 4};
+    logic [31:0] ctrl;
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    bit          done;
+    bit          enc;
+    bit          cfg;
+    bit          write;
+    real         lead;
+    realtime     reset_start;
+    realtime     reset_end;
+    string       what;
+    pulse_resets(1'b1, 1'b1, MIN_RESET_NS);
+    bring_up("sparse");
+
+    // cfg reset during traffic and a held read
+    load_case("sparse");
+    start_stream(40, 20);
+    wait_beats(100 + random_below(rng_test, 200), "sparse");
+    reset_in_transfer(1'b0, 1'b1, random_below(rng_test, 3), 0.1 * random_below(rng_test, 60), MIN_RESET_NS, 1'b0,
+                      32'h0, rdata, done, reset_start, reset_end);
+    if (!done || rdata !== CTRL_RUN) fail($sformatf("held read across a minimum cfg reset gave 0x%08h", rdata));
+    finish_case(32'(case_error));
+
+    // Minimum resets at random moments of traffic, transfers and power sequences
+    load_case("sparse");
+    start_stream(40, 20);
+    wait_beats(50 + random_below(rng_test, 400), "sparse");
+    ctrl = CTRL_RUN;
+    for (int trial = 0; trial < 10; trial++) begin
+      enc = kinds[trial] != 1;
+      cfg = kinds[trial] != 0;
+      write = (trial % 2) == 0;
+      previous = ctrl;
+      what = $sformatf("minimum reset trial %0d (enc %b, cfg %b)", trial, enc, cfg);
+      if (kinds[trial] >= 3) begin
+        lead = 0.1 * random_below(rng_test, 300);
+        fork
+          cfg_access(write, ADDR_CTRL, CTRL_POWER, rdata, done);
+          begin
+            #(0.1 * random_below(rng_test, 300));
+            if (kinds[trial] == 3) enc_rst_n = 1'b0;
+            else cfg_rst_n = 1'b0;
+            #(lead);
+            if (kinds[trial] == 3) cfg_rst_n = 1'b0;
+            else enc_rst_n = 1'b0;
+            #(MIN_RESET_NS - lead);
+            if (kinds[trial] == 3) enc_rst_n = 1'b1;
+            else cfg_rst_n = 1'b1;
+            #(lead);
+            enc_rst_n = 1'b1;
+            cfg_rst_n = 1'b1;
+            frames_out = 0;
+          end
+        join
+        if (!done) fail({what, ": held access not completed"});
+        cfg_read(ADDR_CTRL, ctrl);
+        if (ctrl !== 32'h0 && ctrl !== (write ? CTRL_POWER : 32'h0))
+          fail($sformatf("%s: CTRL reads 0x%08h", what, ctrl));
+      end else begin
+        reset_in_transfer(enc, cfg, random_below(rng_test, 3), 0.1 * random_below(rng_test, 80), MIN_RESET_NS, write,
+                          CTRL_POWER, rdata, done, reset_start, reset_end);
+        check_trial(what, enc, write, CTRL_POWER, previous, rdata, done, reset_start, reset_end, ctrl);
+      end
+      if (enc) begin
+        abort_stream();
+        expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, {what, ", TABLES"});
+        expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ", ERROR"});
+        expect_reg(ADDR_FRAMES, 32'hFFFF_FFFF, 32'h0, {what, ", FRAMES"});
+      end
+
+      // Every other trial starts in the power-up sequence
+      if (trial % 2) begin
+        cfg_write(ADDR_CTRL, CTRL_POWER);
+        ctrl = CTRL_POWER;
+        #(5.0 * random_below(rng_test, 8));
+      end
+    end
+
+    // A clean frame
+    pulse_resets(1'b1, 1'b1, MIN_RESET_NS);
+    check_reset_state("after the last minimum reset");
+    bring_up("sparse");
+    run_case("sparse", 0, 0);
+  endtask
+
+  // Offers the first beat of the loaded case and checks that it is never taken
+  task automatic refuse_beats(input int cycles, input string what);
+    @(negedge clk_enc);
+    beat_next = 0;
+    beats_accepted = 0;
+    source_gap = 0;
+    source_on = 1'b1;
+    repeat (cycles) @(negedge clk_enc);
+    if (beats_accepted != 0) fail($sformatf("%s: a beat was accepted", what));
+    source_on = 1'b0;
+    @(negedge clk_enc);
+  endtask
+
+  task automatic test_power();
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    check_reset_state("after reset");
+    load_case("sparse");
+
+    // Off after reset: no power-up without LANE_POWER, no beat taken
+    #(300.0);
+    expect_reg(ADDR_STATUS, 32'h0000_0F1E, 32'h0000_0014, "STATUS 300 ns after reset");
+    refuse_beats(200, "lanes off after reset");
+
+    // LANE_POWER without power good waits for it
+    enc_pwr_good = 1'b0;
+    #(20.0);
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    #(300.0);
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0004, "STATUS with LANE_POWER and no power good");
+    enc_pwr_good = 1'b1;
+    wait_status(STATUS_LANES_ON, 1'b1, POWER_BOUND_NS, "power-up once power good rises");
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0012, "STATUS after power-up");
+
+    // Tables invalid with the encoder enabled, then valid with it disabled: no beat taken
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    refuse_beats(200, "enabled, tables invalid");
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    load_table_file("sparse");
+    write_tables(1'b1);
+    cfg_write(ADDR_TABLES, 32'h1);
+    refuse_beats(200, "tables valid, encoder disabled");
+
+    // Power-down requested in mid-frame takes effect after the frame
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    truncate_case(1);
+    start_stream(0, 0);
+    wait_beats(100, "sparse");
+    cfg_write(ADDR_CTRL, 32'h0);
+    wait_case_done();
+    wait_status(STATUS_LANES_OFF, 1'b1, IDLE_BOUND_NS, "power-down after the frame");
+    expect_reg(ADDR_STATUS, 32'h0000_0F1E, 32'h0000_0014, "STATUS after power-down");
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, "TABLES after power-down");
+    load_case("sparse");
+    refuse_beats(200, "lanes off after power-down");
+
+    // Supply off and back on: the lanes stay off
+    enc_pwr_good = 1'b0;
+    #(200.0);
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0004, "STATUS with the supply off");
+    enc_pwr_good = 1'b1;
+    #(300.0);
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0014, "STATUS with the supply back");
+
+    // An enc reset while off must not restart the lanes
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    #(500.0);
+    check_reset_state("enc reset while off");
+    #(500.0);
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0014, "STATUS 1 us after enc reset while off");
+    power_up();
+
+    // Power good falls while on: lanes off and tables invalid, back on by themselves
+    cfg_write(ADDR_TABLES, 32'h1);
+    enc_pwr_good = 1'b0;
+    wait_status(STATUS_LANES_OFF, 1'b1, POWER_BOUND_NS, "power-down on power good falling");
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0004, "STATUS after power good fell");
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, "TABLES after power good fell");
+    enc_pwr_good = 1'b1;
+    wait_status(STATUS_LANES_ON, 1'b1, POWER_BOUND_NS, "power-up on power good rising");
+
+    // Tables reloaded, then a frame
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    refuse_beats(200, "enabled, tables lost with power good");
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    table_loaded = '{default: 'x};
+    write_tables(1'b1);
+    cfg_write(ADDR_TABLES, 32'h1);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    run_case("sparse", 0, 0);
+  endtask
+
+  // Main sequence
+  initial begin
+    clk_enc = 1'b0;
+    clk_cfg = 1'b0;
+    enc_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tuser = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    enc_pwr_good = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    mismatches = 0;
+    first_error = "";
+    frames_checked = 0;
+    judge = 1'b0;
+    run_over = 1'b0;
+    started = 1'b0;
+    case_name = "none";
+    beat_count = 0;
+    word_count = 0;
+    case_frames = 0;
+    case_error = 0;
+    source_on = 1'b0;
+    source_gap = 0;
+    beat_next = 0;
+    beats_accepted = 0;
+    frames_in = 0;
+    first_beat_cycle = -1;
+    half_beat_cycle = -1;
+    last_beat_cycle = -1;
+    stall_run = 0;
+    longest_stall = 0;
+    sink_armed = 1'b0;
+    sink_gap = 0;
+    sink_hold = 0;
+    word_index = 0;
+    frames_out = 0;
+    frames_out_case = 0;
+    last_word_cycle = 0;
+    held_valid = 1'b0;
+    held_word = '0;
+    cycle = 0;
+    enc_reset_edges = 0;
+    cfg_reset_edges = 0;
+    enc_reset_cfg_edges = 0;
+    ack_before = 1'b0;
+    drop_on_cfg_reset = 1'b0;
+    ack_time = 0;
+    phases_hit = '0;
+    table_loaded = '{default: 'x};
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", enc_period_ns)) enc_period_ns = 1.0;
+    rng_source = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
+    rng_sink = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
+    rng_test = 32'h0BAD_F00D ^ (seed * 32'hC2B2_AE35);
+    if (rng_source == 0) rng_source = 1;
+    if (rng_sink == 0) rng_sink = 1;
+    if (rng_test == 0) rng_test = 1;
+
+    // clk_cfg runs a little off 5 ns so its phase against clk_enc sweeps through every value. Its edges fall on
+    // odd picoseconds, never on a clk_enc edge.
+    cfg_period_ns = 5.0 + 0.004 * (2 + seed % 5);
+    cfg_phase_ns = 1.233 + 0.002 * (seed % 97);
+    $display("run %s, seed %0d, clk_enc %0.3f ns, clk_cfg %0.3f ns", test_name, seed, enc_period_ns, cfg_period_ns);
+
+    case (test_name)
+      "workload": watchdog_us = 400.0;
+      "backpressure": watchdog_us = 400.0;
+      default: watchdog_us = 200.0;
+    endcase
+    run_clocks();
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run not finished after %0.0f us", watchdog_us));
+        run_over = 1'b1;
+      end
+    join_none
+
+    // Outputs are judged only once the first reset has acted
+    fork
+      begin
+        #(RESET_NS + 10.0 * enc_period_ns);
+        judge = 1'b1;
+      end
+    join_none
+
+    started = 1'b1;
+    if (!(test_name inside {"workload", "sparse", "backpressure", "tables", "edge", "frames", "framing", "reset_enc", "reset_cfg", "reset_min", "power"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      run_over = 1'b1;
+    end
+  end
+
+  // Anything left in flight shows up as an extra word before the verdict
+  task automatic end_test();
+    repeat (200) @(negedge clk_enc);
+    run_over = 1'b1;
+  endtask
+
+  // One process a run, so each is compiled on its own
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "sparse") begin
+      test_sparse();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tables") begin
+      test_tables();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "edge") begin
+      test_edge();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "frames") begin
+      test_frames();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "framing") begin
+      test_framing();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_enc") begin
+      test_reset_enc();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_cfg") begin
+      test_reset_cfg();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_min") begin
+      test_reset_min();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "power") begin
+      test_power();
+      end_test();
+    end
+  end
+
+endmodule

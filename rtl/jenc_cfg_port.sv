@@ -85,10 +85,15 @@ module jenc_cfg_port (
   end
 
   // Held access fields
-  // These have no reset on purpose. A cfg reset can arrive while the enc side is still taking the request in,
-  // and clearing the fields then would turn that access into a write of 0 to address 0.
+  // These are cleared only by the enc reset, never by the cfg reset. A cfg reset can arrive while the enc side
+  // is still taking the request in, and clearing the fields then would turn that access into a write of 0 to
+  // address 0. An enc reset abandons the access anyway.
   always_ff @(posedge clk_cfg) begin
-    if (cfg_start) begin
+    if (!enc_up_at_cfg) begin
+      hold_we <= 1'b0;
+      hold_addr <= 10'd0;
+      hold_wdata <= 32'd0;
+    end else if (cfg_start) begin
       hold_we <= cfg_we;
       hold_addr <= cfg_addr;
       hold_wdata <= cfg_wdata;
@@ -123,7 +128,11 @@ module jenc_cfg_port (
 
   // Access fields in clk_enc
   always_ff @(posedge clk_enc) begin
-    if (enc_start) begin
+    if (!enc_rst_sync) begin
+      acc_we <= 1'b0;
+      acc_addr <= 10'd0;
+      acc_wdata <= 32'd0;
+    end else if (enc_start) begin
       acc_we <= hold_we;
       acc_addr <= hold_addr;
       acc_wdata <= hold_wdata;

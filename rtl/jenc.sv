@@ -47,6 +47,7 @@ module jenc (
   logic [9:0]  acc_addr;
   logic [31:0] acc_wdata;
   logic [31:0] acc_rdata;
+  logic        cfg_up_enc;
   logic        ctrl_enable;
   logic        ctrl_lane_power;
   logic        tables_valid;
@@ -77,7 +78,8 @@ module jenc (
     .acc_we       (acc_we),
     .acc_addr     (acc_addr),
     .acc_wdata    (acc_wdata),
-    .acc_rdata    (acc_rdata)
+    .acc_rdata    (acc_rdata),
+    .cfg_up_enc   (cfg_up_enc)
   );
 
   // Power control
@@ -114,6 +116,7 @@ module jenc (
   jenc_regs u_regs (
     .clk               (clk_enc),
     .rst_n             (enc_rst_sync),
+    .cfg_up            (cfg_up_enc),
     .acc_valid         (acc_valid),
     .acc_we            (acc_we),
     .acc_addr          (acc_addr),

@@ -20,7 +20,8 @@ module jenc_cfg_port (
   output logic        acc_we,
   output logic [9:0]  acc_addr,
   output logic [31:0] acc_wdata,
-  input  logic [31:0] acc_rdata
+  input  logic [31:0] acc_rdata,
+  output logic        cfg_up_enc
 );
 
   logic        enc_up_at_cfg;
@@ -28,6 +29,7 @@ module jenc_cfg_port (
   logic        cfg_up_at_enc;
   logic        req_at_enc;
   logic        req_level;
+  logic        ack_q;
   logic        ack_level;
   logic        hold_we;
   logic [9:0]  hold_addr;
@@ -68,21 +70,26 @@ module jenc_cfg_port (
   );
 
   // cfg side handshake
-  assign cfg_start = cfg_req & ~req_level & ~cfg_ack & ~ack_at_cfg;
+  assign cfg_start = cfg_req & ~req_level & ~ack_q & ~ack_at_cfg;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_sync || !enc_up_at_cfg) begin
       req_level <= 1'b0;
-      cfg_ack <= 1'b0;
+      ack_q <= 1'b0;
     end else if (cfg_start) begin
       req_level <= 1'b1;
     end else if (req_level && ack_at_cfg) begin
       req_level <= 1'b0;
-      cfg_ack <= 1'b1;
-    end else if (cfg_ack && !cfg_req) begin
-      cfg_ack <= 1'b0;
+      ack_q <= 1'b1;
+    end else if (ack_q && !cfg_req) begin
+      ack_q <= 1'b0;
     end
   end
+
+  assign cfg_up_enc = cfg_up_at_enc;
+
+  // The acknowledge falls in the first cycle that either synchronized reset is low, not one edge later
+  assign cfg_ack = ack_q & cfg_rst_sync & enc_up_at_cfg;
 
   // Held access fields
   // These are cleared only by the enc reset, never by the cfg reset. A cfg reset can arrive while the enc side

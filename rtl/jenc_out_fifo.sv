@@ -272,7 +272,8 @@ module jenc_out_fifo (
     end
   end
 
-  assign m_axis_tvalid = queue_valid[0];
+  // The port closes in the first cycle of reset, as the distributor's tready does
+  assign m_axis_tvalid = queue_valid[0] & rst_n;
   assign m_axis_tdata = queue_data[0];
   assign m_axis_tkeep = queue_keep[0];
   assign m_axis_tlast = queue_last[0];

@@ -8,6 +8,7 @@ module jenc_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        cfg_up,
   input  logic        acc_valid,
   input  logic        acc_we,
   input  logic [9:0]  acc_addr,
@@ -153,9 +154,11 @@ module jenc_regs
     endcase
   end
 
-  // No register has bits above 15, so only the low half is stored.
+  // No register has bits above 15, so only the low half is stored. The read data is cleared by the register
+  // port's reset and not by the encoder's: an acknowledge already on its way to clk_cfg when enc_rst_n falls
+  // must still carry the value that was read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cfg_up) begin
       read_held <= '0;
     end else if (acc_valid) begin
       read_held <= acc_we ? 16'd0 : read_data;

@@ -278,7 +278,10 @@ A register access meets a reset as follows:
 * If ``cfg_rst_n`` falls after the ``clk_enc`` side has taken the request, the access is done exactly
   once (a write lands), and ``cfg_ack`` is not seen for it.
 * If ``enc_rst_n`` falls during an access, the reset clears whatever a write had already changed, and
-  the access is served again after the reset if software still holds ``cfg_req``.
+  the access is served again after the reset if software still holds ``cfg_req``. An acknowledge that
+  was already crossing to ``clk_cfg`` when the reset fell can still rise in the first 15 ns of the
+  reset. A read acknowledged so returns the value read before the reset, since the read data register
+  is cleared only by the ``clk_cfg`` reset.
 * Software repeats any access whose ``cfg_ack`` it did not see.
 * An access that starts in the first cycle after a reset ends is served normally.
 

@@ -49,6 +49,10 @@ module jenc_tb;
   localparam int CFG_RESET_GRACE = 2;
   localparam int CFG_ENC_RESET_GRACE = 4;
 
+  // The first reset starts from an unknown state, so there the ports are judged one edge later, once the
+  // registers behind them have taken their reset values.
+  localparam int START_GRACE = 1;
+
   // Clocks and resets
   logic clk_enc;
   logic clk_cfg;
@@ -146,6 +150,8 @@ module jenc_tb;
   int          case_error;
 
   // Source state
+  logic        source_valid;
+  logic [67:0] source_beat;
   bit          source_on;
   int          source_gap;
   int          beat_next;
@@ -159,6 +165,7 @@ module jenc_tb;
   int          longest_stall;
 
   // Sink state
+  logic        sink_ready;
   bit          sink_armed;
   int          sink_gap;
   int          sink_hold;
@@ -624,20 +631,36 @@ module jenc_tb;
     end
 
     if (!source_on) begin
-      s_axis_tvalid <= 1'b0;
+      source_valid <= 1'b0;
     end else if (!s_axis_tvalid || s_axis_tready === 1'b1) begin
       if (beat_next < beat_count && random_below(rng_source, 100) >= source_gap) begin
-        {s_axis_tlast, s_axis_tuser, s_axis_tdata} <= beat_mem[beat_next];
-        s_axis_tvalid <= 1'b1;
+        source_beat <= beat_mem[beat_next];
+        source_valid <= 1'b1;
         beat_next++;
       end else begin
         // Garbage while idle, so a beat taken without tvalid shows up as a wrong word
-        s_axis_tdata <= {next_random(rng_source), next_random(rng_source)};
-        s_axis_tuser <= 3'(next_random(rng_source));
-        s_axis_tlast <= 1'(next_random(rng_source));
-        s_axis_tvalid <= 1'b0;
+        source_beat[63:0] <= {next_random(rng_source), next_random(rng_source)};
+        source_beat[66:64] <= 3'(next_random(rng_source));
+        source_beat[67] <= 1'(next_random(rng_source));
+        source_valid <= 1'b0;
       end
     end
+  end
+
+  // Inputs change at the falling edge, so an output that follows an input without a register shows up
+  // between the clock edges
+  always @(negedge clk_enc) begin
+    {s_axis_tlast, s_axis_tuser, s_axis_tdata} <= source_beat;
+    s_axis_tvalid <= source_valid;
+    m_axis_tready <= sink_ready;
+  end
+
+  always @(negedge clk_enc) begin
+    logic [74:0] before_inputs;
+    before_inputs = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+    #(enc_period_ns / 4.0);
+    if (judge && enc_rst_n && before_inputs !== {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tkeep, m_axis_tdata})
+      fail("s_axis_tready or an m_axis output changed with the inputs, away from the clk_enc edge");
   end
 
   // Sink and scoreboard
@@ -685,10 +708,10 @@ module jenc_tb;
     end
 
     if (sink_hold > 0) begin
-      m_axis_tready <= 1'b0;
+      sink_ready <= 1'b0;
       sink_hold--;
     end else begin
-      m_axis_tready <= random_below(rng_sink, 100) >= sink_gap;
+      sink_ready <= random_below(rng_sink, 100) >= sink_gap;
     end
   end
 
@@ -702,7 +725,7 @@ module jenc_tb;
 
   // Ports in reset, and unknown values once reset has acted
   always @(posedge clk_enc) begin
-    if (!enc_rst_n && enc_reset_edges >= ENC_RESET_GRACE) begin
+    if (!enc_rst_n && enc_reset_edges >= ENC_RESET_GRACE + (judge ? 0 : START_GRACE)) begin
       if (s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready not low %0d clk_enc edges into enc reset", enc_reset_edges + 1));
       if (m_axis_tvalid !== 1'b0)
@@ -715,9 +738,9 @@ module jenc_tb;
   end
 
   always @(posedge clk_cfg) begin
-    if (!cfg_rst_n && cfg_reset_edges >= CFG_RESET_GRACE && cfg_ack !== 1'b0)
+    if (!cfg_rst_n && cfg_reset_edges >= CFG_RESET_GRACE + (judge ? 0 : START_GRACE) && cfg_ack !== 1'b0)
       fail($sformatf("cfg_ack not low %0d clk_cfg edges into cfg reset", cfg_reset_edges + 1));
-    if (!enc_rst_n && enc_reset_cfg_edges >= CFG_ENC_RESET_GRACE && cfg_ack !== 1'b0)
+    if (!enc_rst_n && enc_reset_cfg_edges >= CFG_ENC_RESET_GRACE + (judge ? 0 : START_GRACE) && cfg_ack !== 1'b0)
       fail($sformatf("cfg_ack not low %0d clk_cfg edges into enc reset", enc_reset_cfg_edges + 1));
     if (judge && cfg_rst_n && enc_rst_n && $isunknown(cfg_ack)) fail("cfg_ack unknown");
 
@@ -1309,6 +1332,9 @@ module jenc_tb;
     s_axis_tvalid = 1'b0;
     s_axis_tlast = 1'b0;
     m_axis_tready = 1'b0;
+    source_valid = 1'b0;
+    source_beat = '0;
+    sink_ready = 1'b0;
     cfg_req = 1'b0;
     cfg_we = 1'b0;
     cfg_addr = '0;

@@ -405,6 +405,8 @@ module jenc_tb;
         forever begin
           @(posedge clk_cfg);
           if (cfg_ack === 1'b0) break;
+          if (!request_write && cfg_rdata !== reply_data)
+            fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h while cfg_ack was high", reply_data, cfg_rdata));
           count++;
           if (count > ACK_TIMEOUT) begin
             fail($sformatf("cfg_ack stuck high after the access to 0x%03h", request_addr));
@@ -1139,6 +1141,20 @@ module jenc_tb;
     cfg_access(1'b0, ADDR_CTRL, 32'h0, rdata, done);
     if (!done || rdata !== CTRL_RUN) fail($sformatf("read in the first cycle after cfg reset gave 0x%08h", rdata));
     expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h1, "TABLES after cfg reset");
+
+    // A cfg reset between the two halves of a table entry leaves the staged luma half in place
+    disable_and_idle("idle before the split table writes");
+    for (int line = 0; line < TABLE_LINES; line++) begin
+      if (line < 2 || line == 8'hF0 || line >= 256) begin
+        logic [9:0] addr;
+        addr = (line < 256) ? ADDR_AC_BASE + 10'(2 * line) : ADDR_DC_BASE + 10'(2 * (line - 256));
+        cfg_write(addr, table_mem[line][31:0]);
+        pulse_resets(1'b0, 1'b1, RESET_NS);
+        cfg_write(addr + 10'd1, table_mem[line][63:32]);
+      end
+    end
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after the split table writes");
+    cfg_write(ADDR_CTRL, CTRL_RUN);
     run_case("sparse", 0, 0);
   endtask
 

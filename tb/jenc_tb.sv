@@ -41,6 +41,7 @@ module jenc_tb;
   localparam real MIN_RESET_NS = 50.0;
   localparam real POWER_BOUND_NS = 1000.0;
   localparam real IDLE_BOUND_NS = 3000.0;
+  localparam real ACK_IN_RESET_NS = 15.0;
 
   // A domain is in reset from the second rising edge of its clock after its reset input falls, so a port is
   // sampled from the third edge on. cfg_ack learns of enc_rst_n only through the synchronizers of both domains,
@@ -183,6 +184,8 @@ module jenc_tb;
   int          cfg_reset_edges;
   int          enc_reset_cfg_edges;
   logic        ack_before;
+  realtime     enc_reset_fall;
+  realtime     previous_cfg_edge;
 
   // Register master
   bit          drop_on_cfg_reset;
@@ -717,6 +720,8 @@ module jenc_tb;
     end
   end
 
+  always @(negedge enc_rst_n) enc_reset_fall = $realtime;
+
   // Reset age in edges, as seen before the current edge
   always @(posedge clk_enc) enc_reset_edges <= enc_rst_n ? 0 : enc_reset_edges + 1;
 
@@ -745,6 +750,11 @@ module jenc_tb;
     if (!enc_rst_n && enc_reset_cfg_edges >= CFG_ENC_RESET_GRACE + (judge ? 0 : START_GRACE) && cfg_ack !== 1'b0)
       fail($sformatf("cfg_ack not low %0d clk_cfg edges into enc reset", enc_reset_cfg_edges + 1));
     if (judge && cfg_rst_n && enc_rst_n && $isunknown(cfg_ack)) fail("cfg_ack unknown");
+
+    // An acknowledge already crossing when enc_rst_n falls may still rise, but only in its first 15 ns
+    if (cfg_ack === 1'b1 && ack_before === 1'b0 && !enc_rst_n && previous_cfg_edge - enc_reset_fall > ACK_IN_RESET_NS)
+      fail($sformatf("cfg_ack rose %0.3f ns into enc reset", previous_cfg_edge - enc_reset_fall));
+    previous_cfg_edge = $realtime;
 
     // An acknowledge rising with no request is a phantom access
     if (judge && cfg_ack === 1'b1 && ack_before === 1'b0 && cfg_req !== 1'b1 && cfg_rst_n && enc_rst_n)
@@ -1395,6 +1405,8 @@ module jenc_tb;
     cfg_reset_edges = 0;
     enc_reset_cfg_edges = 0;
     ack_before = 1'b0;
+    enc_reset_fall = 0;
+    previous_cfg_edge = 0;
     drop_on_cfg_reset = 1'b0;
     ack_time = 0;
     phases_hit = '0;

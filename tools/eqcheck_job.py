@@ -10,6 +10,12 @@ libraries = subprocess.run(
 clocks = os.environ.get("EQ_CLOCKS", "clk_enc").split()
 held = os.environ.get("EQ_CONSTANTS", "scan_en test_mode").split()
 
+# Where the reference leaves values open (x, undriven nets, full or parallel cases), synthesis may pick any of
+# them, so an x of the golden has to let any value pass.
+with open(os.path.join(folder, "inputs", "findings.txt")) as findings:
+    kinds = {line.split()[0] for line in findings if line.strip()}
+open_values = kinds & {"x", "undriven", "full_case", "parallel_case"}
+
 print("input_paths:")
 print("  - ['inputs/reference.v', 'inputs/reference.v.boxes']")
 print("  - ['inputs/netlist.v', 'inputs/reference.v.boxes']")
@@ -17,7 +23,7 @@ print(f"verilog_design1_top: '{top}'")
 print(f"verilog_design2_top: '{top}'")
 print("liberty_files: [" + ", ".join(f"'{lib}'" for lib in libraries) + "]")
 print("mode: replace")
-print("golden_x: free")
+print("golden_x: " + ("dont_care" if open_values else "free"))
 print("coarse_cells: true")
 print("clock_gates: as_enables")
 print("clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]")

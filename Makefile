@@ -107,7 +107,7 @@ EQ_DIR := $(realpath build)/jenc_lane/eqcheck
 eqcheck-lane: $(LANE)/3_1_global.odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	$(REFERENCE) --top jenc_lane -G STAGE_BLOCKS=$(STAGE_BLOCKS) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQ_DIR)/inputs/reference.v $(LANE_RTL) > $(LANE)/logs/eqcheck_reference.log 2>&1
+	  --remove-port scan_out --findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $(LANE_RTL) > $(LANE)/logs/eqcheck_reference.log 2>&1
 	EQ_DB=$< EQ_NETLIST=$(EQ_DIR)/inputs/netlist.v $(PNR) tools/eqcheck_netlist.tcl > $(LANE)/logs/eqcheck_netlist.log 2>&1
 	cp -r $(realpath $(LANE))/synth/hints $(EQ_DIR)/inputs/hints
 	EQ_TOP=jenc_lane EQ_DIR=$(EQ_DIR) python3 tools/eqcheck_job.py > $(EQ_DIR)/job.yaml

@@ -20,10 +20,20 @@ MACRO_LIBS = $(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(
 PNR = $(PIN) laypnr -threads $(THREADS) -exit
 PNR_VERSION = $(shell laypnr -version 2>&1 | head -1)
 
-# Equivalence
-EQCHECK = $(PIN) eqcheck
-EQCHECK_VERSION = $(shell eqcheck --version 2>&1 | head -1)
-REFERENCE = $(PIN) gatesyn ref
+# Equivalence of a saved layout stage with the RTL:
+# $(call prove_equal,TOP,DATABASE,FOLDER,RTL FILES,PARAMETERS,SYNTHESIS FOLDER,LOG PREFIX)
+# eqcheck refuses paths through a symbolic link and inputs in its own folder, so FOLDER is a real path and the
+# inputs lie one folder below it.
+define prove_equal
+	@rm -rf $(3) && mkdir -p $(3)/inputs
+	$(PIN) gatesyn ref --top $(1) $(foreach setting,$(5),-G $(setting)) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(3)/inputs/findings.txt -o $(3)/inputs/reference.v $(4) > $(7)_reference.log 2>&1
+	EQ_DB=$(2) EQ_NETLIST=$(3)/inputs/netlist.v $(PNR) tools/eqcheck_netlist.tcl > $(7)_netlist.log 2>&1
+	cp -r $(realpath $(6))/hints $(3)/inputs/hints
+	EQ_TOP=$(1) EQ_DIR=$(3) EQ_THREADS=$(THREADS) python3 tools/eqcheck_job.py > $(3)/job.yaml
+	cd $(3) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -h "Verdict" eqcheck.log | cut -c 1-300; \
+	  echo "exit $$status"; exit $$status
+endef
 
 # Sign-off
 SIGNOFF = signoff

@@ -103,16 +103,8 @@ lane-early: $(LANE)/3_3_placed.odb
 ci-flow: lane-global lane-checks
 
 # Equivalence of the last netlist of the CI flow with the RTL
-EQ_DIR := $(realpath build)/jenc_lane/eqcheck
 eqcheck-lane: $(LANE)/3_1_global.odb
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
-	$(REFERENCE) --top jenc_lane -G STAGE_BLOCKS=$(STAGE_BLOCKS) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $(LANE_RTL) > $(LANE)/logs/eqcheck_reference.log 2>&1
-	EQ_DB=$< EQ_NETLIST=$(EQ_DIR)/inputs/netlist.v $(PNR) tools/eqcheck_netlist.tcl > $(LANE)/logs/eqcheck_netlist.log 2>&1
-	cp -r $(realpath $(LANE))/synth/hints $(EQ_DIR)/inputs/hints
-	EQ_TOP=jenc_lane EQ_DIR=$(EQ_DIR) python3 tools/eqcheck_job.py > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; \
-	  echo "eqcheck exit $$status"; exit $$status
+	$(call prove_equal,jenc_lane,$<,$(realpath build)/jenc_lane/eqcheck,$(LANE_RTL),STAGE_BLOCKS=$(STAGE_BLOCKS),$(LANE)/synth,$(LANE)/logs/eqcheck)
 
 # Top synthesis, with each lane a black box
 $(TOP)/1_synth.stamp: FORCE

@@ -11,7 +11,7 @@ most of them clock gates. The same job on the synthesized netlist did not end wi
 
 The reference's findings name two sources of x: a read of the input buffer's three-entry prefetch queue that can
 pass its end, and an x constant. Synthesis may give those any value, so the netlist cannot agree with every value
-of the x. With an x of the reference allowed to take whatever value serves (``golden_x: dont_care``), which the
+of the x. With an x of the reference allowed to take whatever value serves, which the
 job now chooses whenever the findings name x, undriven nets or full or parallel cases, the synthesized netlist was
 proved equal in 90 s and the placed one in 7 s.
 

@@ -265,15 +265,18 @@ module jenc_tb;
     string line;
     string key;
     int    value;
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      fail($sformatf("missing case file %s", path));
-      run_over = 1'b1;
-    end
     beat_count = -1;
     word_count = -1;
     case_frames = -1;
     case_error = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("missing case file %s", path));
+      beat_count = 0;
+      word_count = 0;
+      run_over = 1'b1;
+      return;
+    end
     while ($fgets(line, fd) != 0) begin
       split = -1;
       for (int i = 0; i < line.len(); i++) begin
@@ -292,6 +295,8 @@ module jenc_tb;
     if (beat_count <= 0 || beat_count > MAX_BEATS || word_count <= 0 || word_count > MAX_WORDS ||
         case_frames <= 0 || case_frames > MAX_FRAMES || case_error < 0) begin
       fail($sformatf("%s lacks a usable beats, words, frames or error line", path));
+      beat_count = 0;
+      word_count = 0;
       run_over = 1'b1;
     end
   endfunction
@@ -302,9 +307,13 @@ module jenc_tb;
     int    tlast_words;
     base = {"tests/cases/", name};
     read_meta({base, ".meta"});
+    if (run_over) return;
     if (!file_exists({base, ".beats.hex"}) || !file_exists({base, ".words.hex"})) begin
       fail($sformatf("missing beats or words file of case %s", name));
+      beat_count = 0;
+      word_count = 0;
       run_over = 1'b1;
+      return;
     end
     $readmemh({base, ".beats.hex"}, beat_mem, 0, beat_count - 1);
     $readmemh({base, ".words.hex"}, word_mem, 0, word_count - 1);
@@ -347,6 +356,7 @@ module jenc_tb;
     if (!file_exists(path)) begin
       fail("missing table file tests/cases/tables.hex");
       run_over = 1'b1;
+      return;
     end
     $readmemh(path, table_mem);
   endfunction
@@ -752,7 +762,8 @@ module jenc_tb;
     if (judge && cfg_rst_n && enc_rst_n && $isunknown(cfg_ack)) fail("cfg_ack unknown");
 
     // An acknowledge already crossing when enc_rst_n falls may still rise, but only in its first 15 ns
-    if (cfg_ack === 1'b1 && ack_before === 1'b0 && !enc_rst_n && previous_cfg_edge - enc_reset_fall > ACK_IN_RESET_NS)
+    if (judge && cfg_ack === 1'b1 && ack_before === 1'b0 && !enc_rst_n &&
+        previous_cfg_edge - enc_reset_fall > ACK_IN_RESET_NS)
       fail($sformatf("cfg_ack rose %0.3f ns into enc reset", previous_cfg_edge - enc_reset_fall));
     previous_cfg_edge = $realtime;
 

@@ -1002,9 +1002,11 @@ module jenc_tb;
     source_gap = 0;
     finish_case(32'h0);
 
-    // Accepted while disabled and idle: a length-0 table
+    // Accepted while disabled and idle: a length-0 table. A wrong luma half staged first must be
+    // overwritten by the next one.
     disable_and_idle("idle before the zerolen tables");
     load_table_file("zerolen");
+    cfg_write(ADDR_AC_BASE + 10'd2, ~table_mem[1][31:0]);
     write_tables(1'b0);
     expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after accepted table writes");
     cfg_write(ADDR_CTRL, CTRL_RUN);
@@ -1289,6 +1291,10 @@ module jenc_tb;
     #(300.0);
     expect_reg(ADDR_STATUS, 32'h0000_0F1E, 32'h0000_0014, "STATUS 300 ns after reset");
     refuse_beats(200, "lanes off after reset");
+    load_table_file("sparse");
+    write_entry(256, table_mem[256]);
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, ERR_TABLE_WRITE, "ERROR after a table write with the lanes off");
+    cfg_write(ADDR_ERROR, ERR_TABLE_WRITE);
 
     // LANE_POWER without power good waits for it
     enc_pwr_good = 1'b0;

@@ -19,6 +19,35 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# Port budgets beside the specification's
+# The test ports get half a cycle each side, as the lane ports do; clocks, resets and power-good only a driver.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "lanes_off"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "lanes_off"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In shift every port gets half the shift period at each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Hardened lane partition; its LEF, GDS and Liberty join once the lane is routed
+[[macro]]
+name = "jenc_lane"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jenc/func.sdc"]

@@ -14,7 +14,7 @@ TOP_SDC := constraints/common.sdc $(wildcard constraints/jenc/*.sdc)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
 
-.PHONY: all lane-synth lane-floorplan lane-global lane-place lane-early lane-checks top-synth ci-flow \
+.PHONY: all lane-synth lane-floorplan lane-global lane-place lane-early lane-checks top-synth top-early ci-flow \
 	eqcheck-lane clean FORCE
 all: lane-place
 
@@ -119,6 +119,10 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	@grep -h "FLOW-040" $(TOP)/logs/1_synth.log
 
 top-synth: $(TOP)/1_synth.v
+
+# Sign-off's early run on the top's netlist, with the lanes as black boxes until their views exist
+top-early: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/jenc.toml -j 4 --early $< --out build/signoff/jenc.early
 
 clean:
 	rm -rf $(LANE) $(TOP)

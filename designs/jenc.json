@@ -81,7 +81,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "jenc_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -35,7 +35,7 @@ endef
 
 # Lane synthesis
 $(LANE)/1_synth.stamp: FORCE
-	$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk flow/common/libraries.tcl,STAGE_BLOCKS=$(STAGE_BLOCKS) $(SYNTH_VERSION))
+	$(call stamp,$(LANE_RTL) $(LANE_SDC) Makefile tools/synth.tcl tools/tools.mk flow/common/libraries.tcl,STAGE_BLOCKS=$(STAGE_BLOCKS) $(SYNTH_VERSION))
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	@mkdir -p $(LANE)/logs
@@ -43,7 +43,7 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	SYNTH_KEEP="jenc_ram_256x128 jenc_ram_256x64 jenc_regfile_128x64" SYNTH_PARAMETERS="STAGE_BLOCKS=$(STAGE_BLOCKS)" \
 	SYNTH_BLACKBOXES="$(SRAMS)" $(SYNTHESIZE) > $(LANE)/logs/1_synth.log 2>&1 || { tail -20 $(LANE)/logs/1_synth.log; exit 1; }
 	cp $(LANE)/synth/synth.v $@
-	@grep -h "FLOW-040" $(LANE)/logs/1_synth.log
+	@grep -h -E "^(cells|registers|area)" $(LANE)/synth/results.txt
 
 lane-synth: $(LANE)/1_synth.v
 
@@ -108,7 +108,7 @@ eqcheck-lane: $(LANE)/3_1_global.odb
 
 # Top synthesis, with each lane a black box
 $(TOP)/1_synth.stamp: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk flow/common/libraries.tcl,$(SYNTH_VERSION))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) Makefile tools/synth.tcl tools/tools.mk flow/common/libraries.tcl,$(SYNTH_VERSION))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	@mkdir -p $(TOP)/logs
@@ -116,7 +116,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	SYNTH_KEEP="jenc_ram_256x64 jenc_clock_gate jenc_sync jenc_clamp" SYNTH_PARAMETERS="" \
 	SYNTH_BLACKBOXES="$(SRAMS) jenc_lane" $(SYNTHESIZE) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 	cp $(TOP)/synth/synth.v $@
-	@grep -h "FLOW-040" $(TOP)/logs/1_synth.log
+	@grep -h -E "^(cells|registers|area)" $(TOP)/synth/results.txt
 
 top-synth: $(TOP)/1_synth.v
 

@@ -2,7 +2,7 @@ include = "signoff/jenc.limits.toml"
 design = "designs/jenc.json"
 
 [files]
-synth = "build/jenc/synth.v"
+synth = "build/jenc/1_synth.v"
 def = "build/jenc/final.def"
 gds = "build/jenc/final.gds"
 

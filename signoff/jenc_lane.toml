@@ -2,7 +2,7 @@ include = "signoff/jenc_lane.limits.toml"
 design = "designs/jenc_lane.json"
 
 [files]
-synth = "build/jenc_lane/synth.v"
+synth = "build/jenc_lane/1_synth.v"
 def = "build/jenc_lane/final.def"
 gds = "build/jenc_lane/final.gds"
 

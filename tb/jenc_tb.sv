@@ -189,6 +189,7 @@ module jenc_tb;
 
   // Register master
   bit          drop_on_cfg_reset;
+  int          release_delay;
   realtime     ack_time;
 
   // Handshake phases in which a trial reset fell, indexed by {cfg_req, cfg_ack}
@@ -410,7 +411,17 @@ module jenc_tb;
         ack_time = $realtime;
         if (!request_write && $isunknown(cfg_rdata)) fail($sformatf("cfg_rdata unknown on a read of 0x%03h", request_addr));
       end
-      @(negedge clk_cfg);
+      // A slow master may change the fields once cfg_ack is high and drop cfg_req only later. The fields
+      // then ask for a write of 0 to CTRL, which must never happen.
+      if (!give_up && release_delay > 0) begin
+        @(negedge clk_cfg);
+        cfg_we = 1'b1;
+        cfg_addr = ADDR_CTRL;
+        cfg_wdata = 32'h0;
+        repeat (release_delay) @(negedge clk_cfg);
+      end else begin
+        @(negedge clk_cfg);
+      end
       cfg_req = 1'b0;
 
       if (!give_up) begin
@@ -848,6 +859,13 @@ module jenc_tb;
     check_reset_state("after writes to unmapped addresses");
 
     bring_up("sparse");
+
+    // A master that changes the fields after cfg_ack and holds cfg_req on gets exactly one access
+    release_delay = 6;
+    cfg_write(ADDR_TABLES, 32'h1);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    expect_reg(ADDR_STATUS, 32'h0000_000E, 32'h0000_000A, "STATUS read by a slow master");
+    release_delay = 0;
     expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RUN, "CTRL read back");
     expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h1, "TABLES read back");
     expect_reg(ADDR_DC_BASE, 32'hFFFF_FFFF, 32'h0, "DC_LUMA[0] reads 0");
@@ -1173,6 +1191,9 @@ module jenc_tb;
         addr = (line < 256) ? ADDR_AC_BASE + 10'(2 * line) : ADDR_DC_BASE + 10'(2 * (line - 256));
         cfg_write(addr, table_mem[line][31:0]);
         pulse_resets(1'b0, 1'b1, RESET_NS);
+        cfg_read(ADDR_STATUS, rdata);
+        cfg_write(ADDR_CTRL, CTRL_POWER);
+        cfg_write(10'h005, ~table_mem[line][31:0]);
         cfg_write(addr + 10'd1, table_mem[line][63:32]);
       end
     end
@@ -1425,6 +1446,7 @@ module jenc_tb;
     enc_reset_fall = 0;
     previous_cfg_edge = 0;
     drop_on_cfg_reset = 1'b0;
+    release_delay = 0;
     ack_time = 0;
     phases_hit = '0;
     table_loaded = '{default: 'x};

@@ -91,3 +91,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's four chains are stitched by the flow, and lane chains pass through the clamps to scan_out"
+
+# The workload's steady stream, as the testbench marks it
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

@@ -58,3 +58,9 @@ names = ["coef_data[12]", "coef_data[13]", "coef_data[14]", "coef_data[15]",
          "coef_data[44]", "coef_data[45]", "coef_data[46]", "coef_data[47]",
          "coef_data[60]", "coef_data[61]", "coef_data[62]", "coef_data[63]"]
 reason = "the top nibble of each 16-bit coefficient slot carries no data and is ignored by the interface"
+
+# The workload's steady stream, as the testbench marks it
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-STAGE_BLOCKS ?= 2
+STAGE_BLOCKS ?= 3
 LANE := build/jenc_lane
 TOP := build/jenc
 

@@ -1,6 +1,6 @@
 // Lane partition: pin registers, input buffer, coding pipeline and coded banks
 module jenc_lane #(
-  parameter int STAGE_BLOCKS = 2
+  parameter int STAGE_BLOCKS = 3
 ) (
   input  logic        clk_enc,
   input  logic        rst_n,

@@ -124,6 +124,9 @@ top-synth: $(TOP)/1_synth.v
 top-early: $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/jenc.toml -j 4 --early $< --out build/signoff/jenc.early
 
+# Top level layout stages
+include flow/jenc/jenc.mk
+
 clean:
 	rm -rf $(LANE) $(TOP)
 

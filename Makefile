@@ -127,6 +127,11 @@ top-early: $(TOP)/1_synth.v
 # Top level layout stages
 include flow/jenc/jenc.mk
 
+# Landing checks (CI): model, sources and bench, lane flow, equivalence, layout targets, early sign-off
+.PHONY: ci
+ci:
+	bash .ci/checks
+
 clean:
 	rm -rf $(LANE) $(TOP)
 

@@ -1,0 +1,97 @@
+"""Finds the netlist, parasitics and layout of each level for the flat checks, newest stage first."""
+
+import os
+import shlex
+import subprocess
+
+LEVELS = ("jenc_lane", "jenc")
+CORNERS = ("SS", "FF", "TT")
+
+# Saved stages of the flow, newest first: routed ones are extracted, placed ones only estimated
+FLOW_STAGES = {
+    "jenc_lane": [("routed", "build/jenc_lane/final.odb"), ("routed", "build/jenc_lane/final.def"),
+                  ("placed", "build/jenc_lane/3_3_placed.odb")],
+    "jenc": [("routed", "build/jenc/final.odb"), ("routed", "build/jenc/final.def"),
+             ("placed", "build/jenc/3_3_placed.odb"), ("placed", "build/jenc/placed.odb")],
+}
+
+
+class ViewError(Exception):
+    pass
+
+
+class View:
+    def __init__(self, level, netlist, spef, layout, stage, source):
+        self.level = level
+        self.netlist = netlist
+        self.spef = spef
+        self.layout = layout
+        self.stage = stage
+        self.source = source
+
+    @property
+    def routed(self):
+        return self.stage == "routed"
+
+    def describe(self):
+        return f"{self.level}: {self.source}"
+
+
+def signoff_view(level):
+    out = os.path.join("build", "signoff", level)
+    netlist = os.path.join(out, "layout", "final.v")
+    spef = {corner: os.path.join(out, "parasitics", f"{corner}.spef") for corner in CORNERS}
+    layout = os.path.join(out, "layout", "final.def")
+    if all(os.path.isfile(path) for path in [netlist, layout] + list(spef.values())):
+        return View(level, netlist, spef, layout, "routed", f"sign-off run ({out}/layout/final.v, "
+                    "parasitics/CORNER.spef)")
+    return None
+
+
+def export_view(level, stage, database, scratch):
+    """Netlist and parasitics of a saved stage, written by a layout session into the scratch folder."""
+    out = os.path.join(scratch, "views", level)
+    netlist = os.path.join(out, "netlist.v")
+    spef = os.path.join(out, "parasitics.spef")
+    layout = os.path.join(out, "layout.def")
+    stamp = os.path.join(out, "source.txt")
+    key = f"{os.path.abspath(database)} {os.path.getmtime(database)} {stage}"
+    fresh = all(os.path.isfile(path) for path in (netlist, spef, layout, stamp)) and open(stamp).read() == key
+    if not fresh:
+        pnr = os.environ.get("PNR")
+        if not pnr:
+            raise ViewError("PNR (the layout tool's command from tools/tools.mk) is not set")
+        os.makedirs(out, exist_ok=True)
+        lane_lef = os.environ.get("LANE_LEF", "build/jenc_lane/jenc_lane.lef")
+        env = dict(os.environ, VIEW_DB=database, VIEW_OUT=out, VIEW_STAGE=stage,
+                   VIEW_LEFS=lane_lef if level == "jenc" else "")
+        log = os.path.join(out, "export.log")
+        with open(log, "w") as handle:
+            result = subprocess.run(shlex.split(pnr) + ["signoff/export_views.tcl"], stdout=handle,
+                                    stderr=subprocess.STDOUT, env=env, timeout=1800)
+        if result.returncode != 0 or not all(os.path.isfile(path) for path in (netlist, spef, layout)):
+            raise ViewError(f"export of {database} failed, log {log}")
+        with open(stamp, "w") as handle:
+            handle.write(key)
+    if stage == "routed":
+        source = f"flow's routed layout {database}, netlist and extraction of our own (one RC set for every corner)"
+    else:
+        source = (f"placed database {database}, netlist written from it and wires estimated from placement, "
+                  "ideal clocks: a development figure, not a sign-off one")
+    return View(level, netlist, {corner: spef for corner in CORNERS}, layout, stage, source)
+
+
+def resolve(level, scratch, require_routed=False):
+    view = signoff_view(level)
+    if view:
+        return view
+    for stage, database in FLOW_STAGES[level]:
+        if os.path.isfile(database):
+            if require_routed and stage != "routed":
+                break
+            return export_view(level, stage, database, scratch)
+    raise ViewError(f"no {'routed ' if require_routed else ''}layout of {level} under build/")
+
+
+def resolve_all(scratch, require_routed=False):
+    return {level: resolve(level, scratch, require_routed) for level in LEVELS}

@@ -982,6 +982,7 @@ module jenc_tb;
 
   task automatic test_framing();
     logic [31:0] errors_now;
+    int          first_frame;
     pulse_resets(1'b1, 1'b1, RESET_NS);
     bring_up("framing");
     run_case("framing", 0, 0);
@@ -1015,9 +1016,19 @@ module jenc_tb;
     if (frames_in != 0) fail("the first sparse frame ended before the rejected writes were done");
     expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, ERR_TABLE_WRITE, "ERROR after table writes in a frame");
     cfg_write(ADDR_ERROR, ERR_TABLE_WRITE);
-    cfg_write(ADDR_CTRL, CTRL_RUN);
+
+    // The frame finishes, and the next one waits for ENABLE
+    first_frame = 0;
+    while (!beat_mem[first_frame][67]) first_frame++;
+    first_frame++;
     @(negedge clk_enc);
     source_gap = 0;
+    wait_beats(first_frame, "first sparse frame with ENABLE cleared");
+    repeat (300) @(negedge clk_enc);
+    if (frames_in != 1 || beats_accepted != first_frame)
+      fail($sformatf("with ENABLE cleared, %0d beats and %0d frames went in, expected %0d and 1", beats_accepted,
+                     frames_in, first_frame));
+    cfg_write(ADDR_CTRL, CTRL_RUN);
     finish_case(32'h0);
 
     // Accepted while disabled and idle: a length-0 table. A wrong luma half staged first must be
@@ -1374,6 +1385,19 @@ module jenc_tb;
     enc_pwr_good = 1'b1;
     wait_status(STATUS_LANES_ON, 1'b1, POWER_BOUND_NS, "power-up on power good rising");
 
+    // LANE_POWER changed during a sequence: the lanes settle to the last level written
+    cfg_write(ADDR_CTRL, 32'h0);
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    wait_status(STATUS_LANES_ON, 1'b1, 2.0 * POWER_BOUND_NS, "lanes on after LANE_POWER 0 then 1");
+    cfg_write(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_LANES_OFF, 1'b1, POWER_BOUND_NS, "lanes going off after LANE_POWER 0");
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    cfg_write(ADDR_CTRL, 32'h0);
+    #(POWER_BOUND_NS);
+    expect_reg(ADDR_STATUS, 32'h0000_001E, 32'h0000_0014, "STATUS after LANE_POWER 1 then 0");
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    wait_status(STATUS_LANES_ON, 1'b1, POWER_BOUND_NS, "lanes on for the reload");
+
     // Tables reloaded, then a frame
     cfg_write(ADDR_CTRL, CTRL_RUN);
     refuse_beats(200, "enabled, tables lost with power good");
@@ -1382,7 +1406,15 @@ module jenc_tb;
     write_tables(1'b1);
     cfg_write(ADDR_TABLES, 32'h1);
     cfg_write(ADDR_CTRL, CTRL_RUN);
-    run_case("sparse", 0, 0);
+
+    // LANE_POWER cleared and set again inside a frame does nothing
+    load_case("sparse");
+    start_stream(0, 0);
+    wait_beats(100, "sparse");
+    cfg_write(ADDR_CTRL, CTRL_ENABLE);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    finish_case(32'(case_error));
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h1, "TABLES after LANE_POWER cleared and set in a frame");
   endtask
 
   // Main sequence

@@ -3,14 +3,17 @@
 set asap7 $::env(FLOW_HOME)/platforms/asap7
 set asap7_vts [expr {[info exists ::env(ASAP7_VTS)] ? $::env(ASAP7_VTS) : {L R}}]
 
-set asap7_ss_libs {}
-foreach vt $asap7_vts {
-  lappend asap7_ss_libs \
-    $asap7/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-    $asap7/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-    $asap7/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-    $asap7/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib \
-    $asap7/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+foreach corner {SS TT FF} {
+  set libs {}
+  foreach vt $asap7_vts {
+    lappend libs \
+      $asap7/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $asap7/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $asap7/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $asap7/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib \
+      $asap7/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+  }
+  set asap7_[string tolower $corner]_libs $libs
 }
 set asap7_srams {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set asap7_macro_libs [lmap sram $asap7_srams { string cat $asap7/lib/NLDM/$sram.lib }]

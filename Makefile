@@ -14,8 +14,8 @@ TOP_SDC := constraints/common.sdc $(wildcard constraints/jenc/*.sdc)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
 
-.PHONY: all lane-synth lane-floorplan lane-global lane-place lane-early lane-checks top-synth top-early ci-flow \
-	eqcheck-lane clean FORCE
+.PHONY: all lane-synth lane-floorplan lane-global lane-place lane-cts lane-route lane-gds lane-views lane lane-early \
+	lane-checks lane-signoff top-synth top-early ci-flow eqcheck-lane clean FORCE
 all: lane-place
 
 # Content stamps
@@ -79,6 +79,69 @@ $(LANE)/3_3_placed.odb: $(LANE)/3_3_placed.stamp
 lane-global: $(LANE)/3_1_global.odb
 lane-place: $(LANE)/3_3_placed.odb
 
+# Lane clock tree, with setup and hold repair at both corners
+$(LANE)/4_cts.stamp: $(LANE)/3_3_placed.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/cts.tcl $(LANE_SDC),$(PNR_VERSION))
+
+$(LANE)/4_cts.odb: $(LANE)/4_cts.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/cts.tcl,4_cts)
+	@cat $(LANE)/reports/4_cts.slack.txt
+
+lane-cts: $(LANE)/4_cts.odb
+
+# Lane routing and fill
+$(LANE)/5_2_route.stamp: $(LANE)/4_cts.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/route.tcl $(LANE_SDC),$(PNR_VERSION))
+
+$(LANE)/5_2_route.odb: $(LANE)/5_2_route.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/route.tcl,5_route)
+	@cat $(LANE)/reports/5_1_grt.slack.txt
+
+$(LANE)/6_1_fill.stamp: $(LANE)/5_2_route.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/finish.tcl,$(PNR_VERSION))
+
+$(LANE)/6_1_fill.odb: $(LANE)/6_1_fill.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/finish.tcl,6_1_fill)
+
+# Lane ECO on the routed database, which writes the final database, netlist and parasitics
+$(LANE)/final.stamp: $(LANE)/6_1_fill.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/eco.tcl $(LANE_SDC),$(PNR_VERSION))
+
+$(LANE)/final.def: $(LANE)/final.stamp
+	$(call layout_stage,$(LANE),flow/jenc_lane/eco.tcl,6_2_eco)
+	@cat $(LANE)/reports/final.slack.txt
+
+lane-route: $(LANE)/final.def
+
+# Lane GDS: the routed DEF with the kit's cell layouts; the kit's SRAMs have none
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+LANE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach sram,$(SRAMS),$(ASAP7)/lef/$(sram).lef)
+LANE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(LANE)/final.gds: $(LANE)/final.def flow/common/def_to_gds.py
+	python3 flow/common/def_to_gds.py --def $< --top jenc_lane --tech $(ASAP7)/KLayout/asap7.lyt \
+	  $(foreach lef,$(LANE_LEFS),--lef $(lef)) $(foreach gds,$(LANE_CELL_GDS),--gds $(gds)) \
+	  --allow-empty 'fake.*' --out $@ > $(LANE)/logs/7_gds.log 2>&1 || { tail -5 $(LANE)/logs/7_gds.log; exit 1; }
+
+lane-gds: $(LANE)/final.gds
+
+# Lane hand-off views: the LEF abstract and one Liberty model a corner, each corner in a session of its own
+LANE_CORNERS := ss tt ff
+LANE_VIEWS := $(LANE)/jenc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/jenc_lane_$(corner).lib)
+
+$(LANE)/views.stamp: $(LANE)/final.def FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/views.tcl constraints/jenc_lane/views.sdc,$(PNR_VERSION))
+
+$(LANE_VIEWS) &: $(LANE)/views.stamp
+	@for corner in $(LANE_CORNERS); do \
+	  VIEW_CORNER=$$corner BUILD_DIR=$(LANE) $(PNR) flow/jenc_lane/views.tcl > $(LANE)/logs/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+
+lane-views: $(LANE_VIEWS)
+lane: lane-gds lane-views
+
 # Layout checks
 # Each check is a short script on a saved stage, and fails the make on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply.
@@ -98,6 +161,10 @@ lane-checks: $(LANE)/3_1_global.odb
 # Sign-off's early run on the placed lane
 lane-early: $(LANE)/3_3_placed.odb
 	$(SIGNOFF) run signoff/jenc_lane.toml -j 4 --early $(LANE)/3_3_placed.def --out build/signoff/jenc_lane.early
+
+# Sign-off of the routed lane
+lane-signoff: lane-gds lane-views
+	$(SIGNOFF) run signoff/jenc_lane.toml -j 4
 
 # Continuous integration: lane synthesis through global placement, with the layout checks
 ci-flow: lane-global lane-checks

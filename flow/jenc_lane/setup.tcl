@@ -11,6 +11,9 @@ proc open_stage {name} {
   global build sdc asap7
   read_db $build/$name.odb
   read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $asap7/setRC.tcl
 }
 

@@ -1,0 +1,116 @@
+# Lane clock tree from the clk_enc pin, then setup and hold repair at both corners
+
+set asap7_corners {ss ff}
+source flow/jenc_lane/setup.tcl
+open_stage 3_3_placed
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would put the four SRAMs on a macro tree of their own, clocked well apart from the
+# registers that launch their inputs. We take their clock pins off the net for the build and hang each on the
+# nearest register leaf afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {![string match *clk [[$pin getMTerm] getName]]} continue
+    if {[$pin getNet] eq "NULL"} continue
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+utl::info FLW 20 "[llength $sram_clock_pins] SRAM clock pins taken off the clock net."
+
+# Tree
+# Skew is bounded, so that the port registers stay within the 30 ps of the mean that sign-off allows, and the
+# slew aim at the slow corner keeps the typical corner under its 60 ps at the clock pins.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 40 -max_slew 50
+
+# SRAM clock pins onto the register tree
+# Only leaves that reach clk_enc through buffers alone count, never one behind a clock gate.
+proc pin_center {pin} {
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc ungated {net root} {
+  while {$net ne $root} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+set root [[$block findBTerm clk_enc] getNet]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match {SDF*} [[$inst getMaster] getName]] && ![string match {DFF*} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  if {![ungated $net $root]} continue
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} { dict set leaves [$net getName] [list $net [pin_center $driver]] }
+  }
+}
+foreach pin $sram_clock_pins {
+  lassign [pin_center $pin] x y
+  set best ""
+  set best_distance 0
+  dict for {name leaf} $leaves {
+    lassign $leaf net location
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  utl::info FLW 21 [format "%s/%s on %s, %.1f um from its driver." [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Constraints after the tree
+# Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+file mkdir $build/reports
+report_clock_skew > $build/reports/4_cts.skew.txt
+foreach pin $sram_clock_pins {
+  report_arrival -scene ss [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] >> $build/reports/4_cts.sram_latency.txt
+}
+
+# Repair at both corners
+# Hold is repaired with a small margin, because the top reads this block from views and flat timing found
+# hold inside a block a few picoseconds worse than alone.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+
+# Legal places
+detailed_placement
+check_placement
+save_stage 4_cts
+
+# Reports
+estimate_parasitics -placement
+report_worst_slack -max > $build/reports/4_cts.slack.txt
+report_worst_slack -min >> $build/reports/4_cts.slack.txt
+report_tns -max >> $build/reports/4_cts.slack.txt
+report_tns -min >> $build/reports/4_cts.slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/4_cts.electrical.txt
+foreach corner {ss ff} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    > $build/reports/4_cts.setup_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+    > $build/reports/4_cts.hold_$corner.txt
+}
+report_design_area > $build/reports/4_cts.area.txt

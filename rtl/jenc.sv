@@ -753,10 +753,10 @@ module jenc (
   a_credit_budget: assert property (@(posedge clk_enc) FAR_CREDIT_LAG + LANE_CREDIT_LAG <= CREDIT_BEATS);
 
   // Clamps stay set while the lanes are held in reset
-  a_clamp_in_reset: assert property (@(posedge clk_enc) disable iff (!enc_rst_sync)
+  a_clamp_in_reset: assert property (@(posedge clk_enc) disable iff (enc_rst_sync !== 1'b1)
     !lane_rst_n |-> clamp_en);
 
-  a_clamp_at_lane_reset: assert property (@(posedge clk_enc) disable iff (!enc_rst_sync)
+  a_clamp_at_lane_reset: assert property (@(posedge clk_enc) disable iff (enc_rst_sync !== 1'b1)
     !(lane0_rst_n & lane1_rst_n & lane2_rst_n & lane3_rst_n) |-> clamp_en);
 
   // Beats follow the interval order
@@ -771,7 +771,7 @@ module jenc (
     end
   end
 
-  a_beat_to_interval_lane: assert property (@(posedge clk_enc) disable iff (!enc_rst_sync)
+  a_beat_to_interval_lane: assert property (@(posedge clk_enc) disable iff (enc_rst_sync !== 1'b1)
     (|coef_valid) |-> coef_valid == (4'd1 << expected_lane));
 
 endmodule

@@ -149,16 +149,16 @@ module jenc_cfg_port (
   // Handshake rules
   // The acknowledge level rises only in the cycle after the access, and cfg_ack rises only on that level while
   // a request is out and neither side is in reset.
-  ack_after_access : assert property (@(posedge clk_enc) disable iff (!enc_rst_sync)
+  ack_after_access : assert property (@(posedge clk_enc) disable iff (enc_rst_sync !== 1'b1)
     $rose(ack_level) |-> $past(acc_valid));
 
-  cfg_ack_after_ack : assert property (@(posedge clk_cfg) disable iff (!cfg_rst_sync)
+  cfg_ack_after_ack : assert property (@(posedge clk_cfg) disable iff (cfg_rst_sync !== 1'b1)
     $rose(cfg_ack) |-> $past(req_level) && $past(ack_at_cfg) && $past(cfg_rst_sync) && $past(enc_up_at_cfg));
 
   cfg_ack_low_in_reset : assert property (@(posedge clk_cfg)
     !cfg_rst_sync || !enc_up_at_cfg |=> !cfg_ack);
 
-  no_access_without_request : assert property (@(posedge clk_enc) disable iff (!enc_rst_sync)
+  no_access_without_request : assert property (@(posedge clk_enc) disable iff (enc_rst_sync !== 1'b1)
     acc_valid |-> $past(req_at_enc));
 
 endmodule

@@ -187,10 +187,10 @@ module jenc_distributor (
     credit_seen_q <= coef_ready;
   end
 
-  a_beat_has_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_has_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fire |-> credit_seen_q[lane_q]);
 
-  a_one_lane_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_lane_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(valid_q));
 
 endmodule

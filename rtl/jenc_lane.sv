@@ -184,8 +184,8 @@ module jenc_lane #(
     run_history <= {run_history[1:0], rst_n};
   end
 
-  read_latency: assert property (@(posedge clk_enc) disable iff (!rst_n) ($past(rd_req, 3) && run_history == 3'b111) |-> rd_returning);
-  read_no_extra: assert property (@(posedge clk_enc) disable iff (!rst_n) rd_returning |-> $past(rd_req, 3));
-  read_zero: assert property (@(posedge clk_enc) disable iff (!rst_n) !rd_returning |-> (rd_data == 64'd0));
+  read_latency: assert property (@(posedge clk_enc) disable iff (rst_n !== 1'b1) ($past(rd_req, 3) && run_history == 3'b111) |-> rd_returning);
+  read_no_extra: assert property (@(posedge clk_enc) disable iff (rst_n !== 1'b1) rd_returning |-> $past(rd_req, 3));
+  read_zero: assert property (@(posedge clk_enc) disable iff (rst_n !== 1'b1) !rd_returning |-> (rd_data == 64'd0));
 
 endmodule

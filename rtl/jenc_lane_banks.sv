@@ -155,11 +155,11 @@ module jenc_lane_banks (
   assign read_busy = rd_req || read_valid || rd_returning;
 
   // Protocol checks
-  claim_when_free: assert property (@(posedge clk) disable iff (!rst_n) bank_claim |-> bank_available);
-  write_when_claimed: assert property (@(posedge clk) disable iff (!rst_n) word_we |-> claimed[write_bank]);
-  end_when_claimed: assert property (@(posedge clk) disable iff (!rst_n) ivl_end |-> claimed[write_bank]);
-  read_when_full: assert property (@(posedge clk) disable iff (!rst_n) rd_req |-> full[read_bank]);
-  release_when_full: assert property (@(posedge clk) disable iff (!rst_n) ivl_release |-> full[read_bank]);
-  no_collision: assert property (@(posedge clk) disable iff (!rst_n) (bank_write & bank_read) == 2'b00);
+  claim_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_claim |-> bank_available);
+  write_when_claimed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_we |-> claimed[write_bank]);
+  end_when_claimed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ivl_end |-> claimed[write_bank]);
+  read_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_req |-> full[read_bank]);
+  release_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ivl_release |-> full[read_bank]);
+  no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_write & bank_read) == 2'b00);
 
 endmodule

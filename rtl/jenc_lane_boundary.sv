@@ -175,7 +175,7 @@ module jenc_lane_boundary #(
     end
   end
 
-  a_beats_within_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beats_within_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     late_beats_q <= 5'(CREDIT_LAG));
 
 endmodule

@@ -140,7 +140,7 @@ module jenc_lane_inbuf (
   assign inbuf_empty = (stored == 8'd0) && !read_pending && !capture_valid && (queue_count == 2'd0);
 
   // Overflow and queue bounds
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (stored != 8'(DEPTH)));
-  queue_bound: assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && queue_count == 2'(PREFETCH_DEPTH)));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> (stored != 8'(DEPTH)));
+  queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && queue_count == 2'(PREFETCH_DEPTH)));
 
 endmodule

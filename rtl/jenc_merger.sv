@@ -392,14 +392,14 @@ module jenc_merger (
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) capture == $past(|rd_req, READ_LATENCY));
-  assert property (@(posedge clk) disable iff (!rst_n) return_data != 64'd0 |-> capture);
-  assert property (@(posedge clk) disable iff (!rst_n) capture |-> !slot_ready[capture_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) slots_used <= 4'(SLOTS));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> slots_used != 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_req) && $onehot0(ivl_release));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture == $past(|rd_req, READ_LATENCY));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) return_data != 64'd0 |-> capture);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture |-> !slot_ready[capture_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots_used <= 4'(SLOTS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> slots_used != 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(rd_req) && $onehot0(ivl_release));
   for (genvar k = 0; k < 4; k++) begin : g_queue_check
-    assert property (@(posedge clk) disable iff (!rst_n) ivl_done[k] |-> queue_used[k] != 2'd2 || queue_pop[k]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ivl_done[k] |-> queue_used[k] != 2'd2 || queue_pop[k]);
   end
 
 endmodule

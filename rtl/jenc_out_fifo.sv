@@ -290,13 +290,13 @@ module jenc_out_fifo (
   assign fifo_empty = used == 10'd0 && pending == 3'd0;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) wr_valid |-> wr_room);
-  assert property (@(posedge clk) disable iff (!rst_n) wr_valid && wr_last |-> wr_last_room);
-  assert property (@(posedge clk) disable iff (!rst_n) wr_valid && wr_last |-> wr_count != 4'd0 && wr_count <= 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_n) used <= 10'd512);
-  assert property (@(posedge clk) disable iff (!rst_n) read |-> used != 10'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) land_valid |-> queue_slot < 3'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pending <= 3'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) rd_ptr - land_ptr <= 10'd2 && wr_ptr - rd_ptr == used);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_valid |-> wr_room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_valid && wr_last |-> wr_last_room);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wr_valid && wr_last |-> wr_count != 4'd0 && wr_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) used <= 10'd512);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read |-> used != 10'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) land_valid |-> queue_slot < 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending <= 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rd_ptr - land_ptr <= 10'd2 && wr_ptr - rd_ptr == used);
 
 endmodule

@@ -177,6 +177,6 @@ module jenc_packer (
   assign packer_idle = !open_q && !place_valid_q && !tail_q && !done_q && !ivl_end;
 
   // The spill word never meets a full word of the next interval
-  assert property (@(posedge clk) disable iff (!rst_n) tail_q |-> !(place_valid_q && wrap));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tail_q |-> !(place_valid_q && wrap));
 
 endmodule

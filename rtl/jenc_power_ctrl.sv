@@ -163,13 +163,13 @@ module jenc_power_ctrl (
   end
 
   // Sequence rules
-  clamps_while_not_on : assert property (@(posedge clk) disable iff (!rst_n)
+  clamps_while_not_on : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !lane_rst_n || !lanes_on |-> clamp_en);
 
-  gates_open_in_sequence : assert property (@(posedge clk) disable iff (!rst_n)
+  gates_open_in_sequence : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !lane_rst_n && !lanes_off |-> lane_clk_en == 4'hF);
 
-  gates_closed_when_off : assert property (@(posedge clk) disable iff (!rst_n)
+  gates_closed_when_off : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lanes_off |-> lane_clk_en == 4'd0 && clamp_en && !lane_rst_n);
 
 endmodule

@@ -246,7 +246,7 @@ module jenc_scanner #(
   assign scanner_idle = !busy_q && !issue_valid_q && !fetch_valid_q && !sym_valid;
 
   // A new interval starts only with a bank to code into
-  assert property (@(posedge clk) disable iff (!rst_n) bank_claim |-> bank_available);
-  assert property (@(posedge clk) disable iff (!rst_n) issue_valid_q && !issue_dc_q && !issue_zrl_q && !issue_eob_q |-> run < 6'd16);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_claim |-> bank_available);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_valid_q && !issue_dc_q && !issue_zrl_q && !issue_eob_q |-> run < 6'd16);
 
 endmodule

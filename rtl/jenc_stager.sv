@@ -144,7 +144,7 @@ module jenc_stager #(
   assign stager_idle = (full_q == '0) && (load_beat_q == 4'd0);
 
   // Release only a loaded block, and never load into a held one
-  assert property (@(posedge clk) disable iff (!rst_n) head_release |-> head_full);
-  assert property (@(posedge clk) disable iff (!rst_n) block_loaded |-> !load_full);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_release |-> head_full);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) block_loaded |-> !load_full);
 
 endmodule

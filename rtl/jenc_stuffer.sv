@@ -131,10 +131,10 @@ module jenc_stuffer (
   assign busy = item_valid || pack_fill != 5'd0 || pack_flush;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) pack_fill <= 5'd24);
-  assert property (@(posedge clk) disable iff (!rst_n) item_valid |-> item_count <= 5'd16);
-  assert property (@(posedge clk) disable iff (!rst_n) piece_valid |-> piece_count <= 4'd8);
-  assert property (@(posedge clk) disable iff (!rst_n) piece_valid |-> piece_mask == 8'((9'd1 << piece_count) - 9'd1));
-  assert property (@(posedge clk) disable iff (!rst_n) piece_valid |-> (piece_flags & ~piece_mask) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pack_fill <= 5'd24);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) item_valid |-> item_count <= 5'd16);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) piece_valid |-> piece_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) piece_valid |-> piece_mask == 8'((9'd1 << piece_count) - 9'd1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) piece_valid |-> (piece_flags & ~piece_mask) == 8'd0);
 
 endmodule

@@ -37,3 +37,7 @@ endef
 
 # Sign-off
 SIGNOFF = signoff
+
+# Simulation: four-state runs of a file list, and runs that also write a SAIF of the nets
+SIMULATE = tools/run_poppy.sh
+SIMULATE_ACTIVITY = tools/sim_activity.sh

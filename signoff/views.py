@@ -21,8 +21,9 @@ class ViewError(Exception):
 
 
 class View:
-    def __init__(self, level, netlist, spef, layout, stage, source):
+    def __init__(self, level, netlist, spef, layout, stage, source, database=None):
         self.level = level
+        self.database = database or layout
         self.netlist = netlist
         self.spef = spef
         self.layout = layout
@@ -78,7 +79,7 @@ def export_view(level, stage, database, scratch):
     else:
         source = (f"placed database {database}, netlist written from it and wires estimated from placement, "
                   "ideal clocks: a development figure, not a sign-off one")
-    return View(level, netlist, {corner: spef for corner in CORNERS}, layout, stage, source)
+    return View(level, netlist, {corner: spef for corner in CORNERS}, layout, stage, source, database)
 
 
 def resolve(level, scratch, require_routed=False):

@@ -1,0 +1,33 @@
+# Own checks of the targets that the sign-off command does not measure (signoff/README.rst)
+
+OWN_CHECKS := check-flat-timing check-slvt check-read-latency check-scan-shift check-idle-power check-ir-maps
+CHECKS_ENV = PNR="$(PNR)" SIMULATOR=$(SIMULATE) SIMULATOR_ACTIVITY=$(SIMULATE_ACTIVITY) SIM_THREADS=1
+CHECKS_RUN = $(PIN) env $(CHECKS_ENV) python3
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Four threads at most, on the pinned cores
+$(OWN_CHECKS): THREADS = 4
+
+check-flat-timing:
+	$(CHECKS_RUN) signoff/flat_timing.py
+
+check-slvt:
+	$(CHECKS_RUN) signoff/slvt_share.py
+
+check-read-latency:
+	$(CHECKS_RUN) signoff/read_latency.py
+
+check-scan-shift:
+	$(CHECKS_RUN) signoff/scan_shift.py
+
+check-idle-power:
+	$(CHECKS_RUN) signoff/idle_power.py
+
+# Reads the full-load activity and powers that check-idle-power leaves in build/checks/idle_power
+check-ir-maps:
+	$(CHECKS_RUN) signoff/ir_maps.py
+
+# Every check, each run even when an earlier one fails
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

@@ -3,6 +3,7 @@
 OWN_CHECKS := check-flat-timing check-slvt check-read-latency check-scan-shift check-idle-power check-ir-maps
 CHECKS_ENV = PNR="$(PNR)" SIMULATOR=$(SIMULATE) SIMULATOR_ACTIVITY=$(SIMULATE_ACTIVITY) SIM_THREADS=1
 CHECKS_RUN = $(PIN) env $(CHECKS_ENV) python3
+CHECKS_BUILD ?= build/checks
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -10,23 +11,23 @@ CHECKS_RUN = $(PIN) env $(CHECKS_ENV) python3
 $(OWN_CHECKS): THREADS = 4
 
 check-flat-timing:
-	$(CHECKS_RUN) signoff/flat_timing.py
+	$(CHECKS_RUN) signoff/flat_timing.py --scratch $(CHECKS_BUILD)/flat_timing
 
 check-slvt:
-	$(CHECKS_RUN) signoff/slvt_share.py
+	$(CHECKS_RUN) signoff/slvt_share.py --scratch $(CHECKS_BUILD)/slvt_share
 
 check-read-latency:
-	$(CHECKS_RUN) signoff/read_latency.py
+	$(CHECKS_RUN) signoff/read_latency.py --scratch $(CHECKS_BUILD)/read_latency
 
 check-scan-shift:
-	$(CHECKS_RUN) signoff/scan_shift.py
+	$(CHECKS_RUN) signoff/scan_shift.py --scratch $(CHECKS_BUILD)/scan_shift
 
 check-idle-power:
-	$(CHECKS_RUN) signoff/idle_power.py
+	$(CHECKS_RUN) signoff/idle_power.py --scratch $(CHECKS_BUILD)/idle_power
 
-# Reads the full-load activity and powers that check-idle-power leaves in build/checks/idle_power
+# Reads the full-load activity and powers that check-idle-power leaves behind
 check-ir-maps:
-	$(CHECKS_RUN) signoff/ir_maps.py
+	$(CHECKS_RUN) signoff/ir_maps.py --scratch $(CHECKS_BUILD)/ir_maps --power $(CHECKS_BUILD)/idle_power
 
 # Every check, each run even when an earlier one fails
 own-checks:

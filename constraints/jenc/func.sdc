@@ -7,6 +7,9 @@ create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 # test_mode is tied low outside test, so the clamps and clock gates see only their functional controls and the
 # lane chains' feed-through to scan_out is no path here.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is high only while the tester shifts. No mode captures at speed, so outside shift it is held low and
+# the scan inputs of the flops and lanes carry no path.
+set_case_analysis 0 [get_ports scan_en]
 
 source constraints/common.sdc
 

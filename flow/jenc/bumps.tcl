@@ -1,7 +1,7 @@
 # Bump feed points of the top for sign-off's static IR drop, written as a TOML include
 
 source flow/jenc/setup.tcl
-load_stage pdn
+open_stage 2_2_pdn
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,14 +1,13 @@
 # Top level floorplan: lanes along the north edge, FIFO banks in the north-east corner, logic strip along the south
 
 source flow/jenc/setup.tcl
+source flow/common/scan.tcl
 
-read_lef $asap7_tech_lef
-foreach lef [concat $asap7_cell_lefs $asap7_macro_lefs [list $lane_lef]] {
-  read_lef $lef
-}
+read_physical_views
 read_timing_views
-read_verilog $netlist
-link_design jenc
+read_verilog $build/1_synth.v
+link_design $design
+read_sdc $sdc
 set_dont_use $asap7_dont_use
 
 set db [ord::get_db]
@@ -16,12 +15,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Macros
+# The lane's size is read from its LEF, so the floorplan follows the outline that the lane comes out at.
 set lane_master [$db findMaster jenc_lane]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set bank_master [$db findMaster fakeram_256x64]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+proc by_name {a b} {
+  string compare [$a getName] [$b getName]
+}
 set lanes {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -31,8 +34,9 @@ foreach inst [$block getInsts] {
     lappend banks $inst
   }
 }
-set lanes [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $lanes]
-set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+set lanes [lsort -command by_name $lanes]
+set banks [lsort -command by_name $banks]
+utl::info FLW 12 [format "Lane outline %.3f x %.3f um." $lane_width $lane_height]
 
 # Cell area of the netlist
 set cell_area 0.0
@@ -46,22 +50,28 @@ foreach inst [$block getInsts] {
 
 # Expected routed cell area
 # The planned 15,000 instances at the netlist's mean cell size are the floor while synthesis has fewer. Scan adds
-# up to 13% and the clock tree, hold buffers and repair up to 24% more. The first synthesis (9,710 cells, 1,685 um2)
-# gives 2,600 um2 at 15,000 instances and about 3,650 um2 routed.
+# up to 13% and the clock tree, hold buffers and repair up to 24% more.
+set planned_instances 15000
 set routed_area [expr {$cell_area / $cell_count * max($cell_count, $planned_instances) * 1.13 * 1.24}]
 
 # Placement grid
 # Lane pins lie on M5 tracks (0.048 um) and rows on 0.054 um sites, so lanes go on multiples of 0.432 um in x.
-# FIFO bank pins lie on M4 tracks, 0.048 um in y. Rows are 0.27 um, and the core is a whole number of sites wide.
+# FIFO bank pins lie on M4 tracks, 0.048 um in y. Rows are 0.27 um.
 set step_x 0.432
 set step_y 0.048
 set row_height 0.27
+set site_width 0.054
 set margin_x [expr {3 * $step_x}]
 set margin_y [expr {4 * $row_height}]
 
+# Keep-out
+# No row comes within 2 um of a lane or a bank, so that the lanes' edge cells and the banks' pins keep their
+# escapes, and the rows beside a macro stay long enough for taps.
+set keep_out 2.0
+
 # Lane row
-# 4 x 182.57 um lanes with gaps of 4.32 um (at most 10) come to 744 um. Their pins face the strip, so the gaps
-# carry no wires and only keep the lane grids apart.
+# Gaps of 4.32 um (at most 10) between lanes. Their pins face the strip, so the gaps carry no wires, hold no rows
+# inside the keep-outs, and only keep the lane grids apart.
 set lane_gap 4.32
 set lane_x {}
 set x $margin_x
@@ -73,10 +83,9 @@ foreach lane $lanes {
 # North-east corner
 # Bank 0 (pins east) stands beside lane 3 and bank 1 (pins west) on the east edge. The 20 um channel between their
 # pin edges holds the FIFO's write buffer, read prefetch and about five hold buffers on each of 146 bank inputs,
-# some 250 um2 at 30% over the 42 um of the banks. The merger fills the corner below them.
+# some 250 um2 at 30% over the 42 um of the banks, inside the keep-outs of both. The merger fills the corner below.
 set bank_channel 19.872
 set bank0_x $x
-set site_width 0.054
 set core_right [expr {$bank0_x + 2 * $bank_width + $bank_channel}]
 set core_right [expr {$margin_x + ceil(($core_right - $margin_x) / $site_width) * $site_width}]
 set bank1_x [expr {$core_right - $bank_width}]
@@ -85,10 +94,11 @@ set bank1_x [expr {$core_right - $bank_width}]
 # At 30% the cells alone would need routed_area / (core width x 0.30), about 15 um. The buses that cross between
 # lane 1 and lane 2 (beats 68, table writes 74, read data of lanes 0 and 1 128, interval status 28, read requests
 # 13: about 330 wires) take some 19 um of M4 and M6 at half use, and a 16 um bump pad must lie over the strip
-# clear of the lanes, so the strip is at least 27 um. That leaves the top's cells at about 12% of its own area.
+# clear of the lanes, so the strip is at least 27 um. Its height is also 5.4 um over a whole number of 10.8 um
+# strap pitches, which puts the lanes' M8 straps on the tracks of the top grid's, VSS beside VSS.
 set core_width [expr {$core_right - $margin_x}]
 set strip_height [expr {max($routed_area / ($core_width * 0.30), 27.0)}]
-set strip_height [expr {ceil($strip_height / $row_height) * $row_height}]
+set strip_height [expr {5.4 + ceil(($strip_height - 5.4) / 10.8 - 1e-9) * 10.8}]
 set lane_y [expr {$margin_y + $strip_height}]
 set core_top [expr {$lane_y + $lane_height}]
 set bank_y [expr {floor(($core_top - $bank_height) / $step_y) * $step_y}]
@@ -100,7 +110,7 @@ initialize_floorplan \
   -core_area [list $margin_x $margin_y $core_right $core_top] \
   -site asap7sc7p5t
 source $asap7/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Macro placement
 foreach lane $lanes x $lane_x {
@@ -113,28 +123,91 @@ foreach inst [concat $lanes $banks] {
 }
 
 # Rows and taps
-# Row pieces under 10 um (the gaps between lanes, and lane 3 to bank 0) are dropped, since they would get no tap.
+# Row pieces under 10 um (lane 3 to bank 0 once the keep-outs are cut) are dropped, since they would get no tap.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
-  -halo_width_x 1.08 -halo_width_y 0.54 -row_min_width 10
+  -halo_width_x $keep_out -halo_width_y $keep_out -row_min_width 10
 
 # Pins
 proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
 set middle [expr {($margin_x + $core_right) / 2}]
-set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:$margin_y-[expr {$lane_y - 1}]
-set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:$margin_y-[expr {$bank_y - 1}]
+set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:$margin_y-[expr {$lane_y - $keep_out}]
+set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:$margin_y-[expr {$bank_y - $keep_out}]
 set_io_pin_constraint -pin_names [port_names {cfg_* clk_cfg enc_pwr_good clk_enc enc_rst_n}] \
   -region bottom:[expr {$middle - 100}]-[expr {$middle + 100}]
 set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5
 
+# Lane root clock gates
+# Each lane's root gate stands in the first free place of the row right under the keep-out, straight below the
+# lane's clock pin, and is fixed there, so that the gated clock is one short wire and the whole lane tree lies
+# behind the gate.
+set gate_row_y [expr {$margin_y + floor(($lane_y - $keep_out - $margin_y) / $row_height - 1) * $row_height}]
+set gate_row ""
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {abs($row_y - round($gate_row_y * $dbu)) < 2} {
+    set gate_row $row
+    break
+  }
+}
+if {$gate_row eq ""} {
+  utl::error FLW 13 "No row at y = $gate_row_y um for the lane root gates."
+}
+proc row_is_free {x0 x1 y0 y1} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach lane $lanes {
+  regexp {(\d+)$} [$lane getName] -> k
+  set gate [$block findInst u_lane_gate$k/u_icg]
+  set pin_box [[$lane findITerm clk_enc] getBBox]
+  set site [expr {round($site_width * $dbu)}]
+  set x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$gate getMaster] getWidth] / 2) / $site * $site}]
+  set y [lindex [$gate_row getOrigin] 1]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  while {![row_is_free $x [expr {$x + $width}] $y [expr {$y + $height}]]} {
+    incr x $site
+  }
+  $gate setOrient [$gate_row getOrient]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  utl::info FLW 14 [format "%s at (%.3f, %.3f) um, under the clock pin at %.3f um." [$gate getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]]
+}
+
+# Scan flops
+# The swap makes new instances, so it comes before the regions take their members.
+swap_scan_flops
+
 # Placement regions
 # The placer keeps other cells out of a region as well as its own in. Synthesis names only registers, so a region
-# also takes the unnamed gates in the fan-in of its members, back to registers, ports and macros; a gate taken by
-# an earlier region stays there. A lane's region also takes every cell on a net of that lane's pins (its clamps
+# also takes the unnamed gates in the fan-in of its members that feed nothing else, back to registers, ports and
+# macros. A lane's region also takes every cell on a net of that lane's pins (its clamps
 # and any forward buffer), leaving out wide nets such as test_mode.
 array set taken {}
+
+# A gate joins a region only if every load of its outputs is already in it. Logic shared with other units, such
+# as the read address that goes to all four lanes, stays free to sit between them.
+proc feeds_only {inst members_name} {
+  upvar 1 $members_name members
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    if {[llength [[$pin getNet] getBTerms]]} { return 0 }
+    foreach load [[$pin getNet] getITerms] {
+      if {$load ne $pin && ![info exists members([[$load getInst] getName])]} { return 0 }
+    }
+  }
+  return 1
+}
 
 proc make_region {name boxes insts} {
   global taken
@@ -148,8 +221,10 @@ proc make_region {name boxes insts} {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
 
+  array set mine {}
   foreach inst $insts {
     set taken([$inst getName]) 1
+    set mine([$inst getName]) 1
   }
   set queue $insts
   while {[llength $queue] > 0} {
@@ -162,7 +237,9 @@ proc make_region {name boxes insts} {
       if {$driver eq "NULL"} continue
       set source [$driver getInst]
       if {![string match {_*} [$source getName]] || [info exists taken([$source getName])]} continue
+      if {![feeds_only $source mine]} continue
       set taken([$source getName]) 1
+      set mine([$source getName]) 1
       lappend queue $source
     }
   }
@@ -184,12 +261,12 @@ proc insts_matching {patterns} {
 
 # Lane boundaries
 # A boundary holds about 240 registers and as many clamps, some 130 um2 routed, so 12 rows (3.24 um) under each
-# lane hold it at about 22%.
-set boundary_height [expr {12 * $row_height}]
-set boundary_y [expr {$lane_y - $boundary_height}]
+# lane's keep-out hold it at about 22%.
+set boundary_top [expr {$lane_y - $keep_out}]
+set boundary_y [expr {$boundary_top - 12 * $row_height}]
 foreach lane $lanes x $lane_x {
   regexp {(\d+)$} [$lane getName] -> k
-  set members [insts_matching [list u_boundary$k.* u_lane_gate$k.*]]
+  set members [insts_matching [list u_boundary$k\[./\]* u_lane_gate$k\[./\]*]]
   foreach pin [$lane getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} continue
@@ -200,7 +277,7 @@ foreach lane $lanes x $lane_x {
       }
     }
   }
-  make_region boundary$k [list [list $x $boundary_y [expr {$x + $lane_width}] $lane_y]] $members
+  make_region boundary$k [list [list $x $boundary_y [expr {$x + $lane_width}] $boundary_top]] $members
 }
 
 # Distributor, register port and power control, merger
@@ -209,13 +286,14 @@ foreach lane $lanes x $lane_x {
 # the strip under the east half of lane 3.
 set lane3_right [expr {[lindex $lane_x 3] + $lane_width}]
 make_region distributor [list [list $margin_x $margin_y [expr {$margin_x + $lane_width / 2}] $boundary_y]] \
-  [insts_matching {u_distributor.* u_distributor_gate.*}]
+  [insts_matching {u_distributor[./]* u_distributor_gate[./]*}]
 make_region control [list [list [expr {$middle - 100}] $margin_y [expr {$middle + 100}] $boundary_y]] \
-  [insts_matching {u_regs.* u_cfg_port.* u_power_ctrl.* u_enc_rst_sync.*}]
+  [insts_matching {u_regs[./]* u_cfg_port[./]* u_power_ctrl[./]* u_enc_rst_sync[./]*}]
 make_region merger [list \
     [list [expr {[lindex $lane_x 3] + $lane_width / 2}] $margin_y $lane3_right $boundary_y] \
-    [list $lane3_right $margin_y $core_right [expr {$bank_y - 1.08}]] \
-    [list [expr {$bank0_x + $bank_width + 1.08}] [expr {$bank_y - 1.08}] [expr {$bank1_x - 1.08}] $core_top]] \
-  [insts_matching {u_merger.* u_merger_gate.* u_merger_hold.*}]
+    [list $lane3_right $margin_y $core_right [expr {$bank_y - $keep_out}]] \
+    [list [expr {$bank0_x + $bank_width + $keep_out}] [expr {$bank_y - $keep_out}] \
+      [expr {$bank1_x - $keep_out}] $core_top]] \
+  [insts_matching {u_merger[./]* u_merger_gate[./]* u_merger_hold[./]*}]
 
-save_stage floorplan
+save_stage 2_1_floorplan

@@ -1,28 +1,110 @@
-# Top level layout stages: floorplan, power grid, bumps and placement
+# Top level layout stages, included by the Makefile after the top's synthesis
 
-JENC_BUILD := build/jenc
-JENC_NETLIST ?= $(JENC_BUILD)/synth.v
-LANE_LEF ?= build/jenc_lane/jenc_lane.lef
-LANE_LIB ?=
-JENC_FLOW := flow/jenc/setup.tcl flow/common/libraries.tcl flow/common/platform.tcl
-JENC_ENV = RESULTS=$(JENC_BUILD) NETLIST=$(JENC_NETLIST) LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+# Lane views
+# The lane's LEF and its Liberty at the slow and fast corners, as the lane's flow writes them. The top also runs
+# on a provisional abstract given on the command line (LANE_LEF=...), with no lane Liberty.
+LANE_LEF ?= $(LANE)/jenc_lane.lef
+LANE_LIB_SLOW ?= $(wildcard $(LANE)/jenc_lane_ss.lib)
+LANE_LIB_FAST ?= $(wildcard $(LANE)/jenc_lane_ff.lib)
+LANE_GDS ?= $(LANE)/final.gds
+TOP_VIEWS := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+TOP_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/jenc/setup.tcl $(TOP_SDC)
 
-.PHONY: jenc-floorplan jenc-pdn jenc-bumps jenc-place
+$(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LEF := $(LANE_LEF)
+$(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_SLOW := $(LANE_LIB_SLOW)
+$(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_FAST := $(LANE_LIB_FAST)
 
-jenc-floorplan: $(JENC_BUILD)/floorplan.odb
-jenc-pdn: $(JENC_BUILD)/pdn.odb
-jenc-bumps: signoff/jenc.bumps.toml
-jenc-place: $(JENC_BUILD)/placed.odb
+.PHONY: top-floorplan top-bumps top-global top-place top-cts top-grt top-route top-final top-gds top-eco top-checks
 
-$(JENC_BUILD)/floorplan.odb: $(JENC_NETLIST) $(LANE_LEF) flow/jenc/floorplan.tcl $(JENC_FLOW)
-	mkdir -p $(JENC_BUILD)
-	$(JENC_ENV) $(PNR) flow/jenc/floorplan.tcl > $(JENC_BUILD)/floorplan.log 2>&1
+# Floorplan, scan swap and power grid
+$(TOP)/2_1_floorplan.stamp: $(TOP)/1_synth.v FORCE
+	$(call stamp,$< $(TOP_VIEWS) $(TOP_FLOW) flow/jenc/floorplan.tcl,$(PNR_VERSION))
 
-$(JENC_BUILD)/pdn.odb: $(JENC_BUILD)/floorplan.odb flow/jenc/pdn.tcl $(JENC_FLOW)
-	$(JENC_ENV) $(PNR) flow/jenc/pdn.tcl > $(JENC_BUILD)/pdn.log 2>&1
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp
+	$(call layout_stage,$(TOP),flow/jenc/floorplan.tcl,2_1_floorplan)
 
-signoff/jenc.bumps.toml: $(JENC_BUILD)/pdn.odb flow/jenc/bumps.tcl $(JENC_FLOW)
-	$(JENC_ENV) $(PNR) flow/jenc/bumps.tcl > $(JENC_BUILD)/bumps.log 2>&1
+$(TOP)/2_2_pdn.stamp: $(TOP)/2_1_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/pdn.tcl,$(PNR_VERSION))
 
-$(JENC_BUILD)/placed.odb: $(JENC_BUILD)/pdn.odb flow/jenc/place.tcl $(JENC_FLOW) constraints/jenc/func.sdc
-	$(JENC_ENV) $(PNR) flow/jenc/place.tcl > $(JENC_BUILD)/place.log 2>&1
+$(TOP)/2_2_pdn.odb: $(TOP)/2_2_pdn.stamp
+	$(call layout_stage,$(TOP),flow/jenc/pdn.tcl,2_2_pdn)
+
+top-floorplan: $(TOP)/2_2_pdn.odb
+
+# Bump feed points for sign-off's drop analysis, from the grid
+signoff/jenc.bumps.toml: $(TOP)/2_2_pdn.odb flow/jenc/bumps.tcl
+	$(call layout_stage,$(TOP),flow/jenc/bumps.tcl,bumps)
+
+top-bumps: signoff/jenc.bumps.toml
+
+# Placement: chains by a first placement, then timing-driven placement, repair and legal places
+$(TOP)/3_1_global.stamp: $(TOP)/2_2_pdn.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/scan.tcl flow/jenc/global_place.tcl,$(PNR_VERSION))
+
+$(TOP)/3_1_global.odb: $(TOP)/3_1_global.stamp
+	$(call layout_stage,$(TOP),flow/jenc/global_place.tcl,3_1_global)
+
+$(TOP)/3_3_placed.stamp: $(TOP)/3_1_global.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/place.tcl,$(PNR_VERSION))
+
+$(TOP)/3_3_placed.odb: $(TOP)/3_3_placed.stamp
+	$(call layout_stage,$(TOP),flow/jenc/place.tcl,3_3_placed)
+	@cat $(TOP)/reports/3_3_placed.slack.txt
+
+top-global: $(TOP)/3_1_global.odb
+top-place: $(TOP)/3_3_placed.odb
+
+# Clock tree and repair at both corners
+$(TOP)/4_cts.stamp: $(TOP)/3_3_placed.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/cts.tcl,$(PNR_VERSION))
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.stamp
+	$(call layout_stage,$(TOP),flow/jenc/cts.tcl,4_cts)
+	@cat $(TOP)/reports/4_cts.slack.txt
+
+top-cts: $(TOP)/4_cts.odb
+
+# Global routes and the repair on them
+$(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/grt.tcl,$(PNR_VERSION))
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
+	$(call layout_stage,$(TOP),flow/jenc/grt.tcl,5_1_grt)
+	@cat $(TOP)/reports/5_1_grt.slack.txt
+
+top-grt: $(TOP)/5_1_grt.odb
+
+# Detailed routes, antennas and fill
+$(TOP)/5_route.stamp: $(TOP)/5_1_grt.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/route.tcl,$(PNR_VERSION))
+
+$(TOP)/5_route.odb: $(TOP)/5_route.stamp
+	$(call layout_stage,$(TOP),flow/jenc/route.tcl,5_route)
+	@cat $(TOP)/reports/5_route.slack.txt
+
+top-route: $(TOP)/5_route.odb
+
+# Last repairs on the routed database, then the final database and DEF
+$(TOP)/6_final.stamp: $(TOP)/5_route.odb FORCE
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/eco.tcl,$(PNR_VERSION))
+
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp
+	$(call layout_stage,$(TOP),flow/jenc/eco.tcl,6_final)
+	@cat $(TOP)/reports/6_final.slack.txt
+
+top-eco top-final: $(TOP)/6_final.odb
+
+# GDS: the top's layout with the kit's cells, the SRAMs' and the lanes' layouts merged in
+$(TOP)/6_final.gds: $(TOP)/6_final.odb flow/jenc/merge_gds.py $(LANE_GDS)
+	LANE_GDS=$(LANE_GDS) python3 flow/jenc/merge_gds.py > $(TOP)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+
+top-gds: $(TOP)/6_final.gds
+
+# Floorplan and scan targets on the placed top
+top-checks: $(TOP)/3_3_placed.odb
+	python3 signoff/check_floorplan.py --level jenc --def $(TOP)/3_3_placed.def --lef $(LANE_LEF)
+
+# Sign-off's early run on the placed top
+top-early-placed: $(TOP)/3_3_placed.odb
+	$(SIGNOFF) run signoff/jenc.toml -j 4 --early $(TOP)/3_3_placed.def --out build/signoff/jenc.early

@@ -1,7 +1,7 @@
 # Top level power grid: VDD_AON over the strip and the north-east corner, VDD_ENC over the lanes, VSS shared
 
 source flow/jenc/setup.tcl
-load_stage floorplan
+open_stage 2_1_floorplan
 
 # Supply nets
 # Every top cell and both FIFO banks are on VDD_AON; the lanes' VDD pins are VDD_ENC.
@@ -93,7 +93,7 @@ foreach net_name {VDD_ENC VSS} {
 # Each supply must now be one piece
 # The top has no supply ports yet: the bumps feed it from above.
 foreach net_name {VDD_AON VDD_ENC VSS} {
-  check_power_grid -net $net_name -dont_require_terminals -error_file $results/pdn_$net_name.rpt
+  check_power_grid -net $net_name -dont_require_terminals -error_file $build/reports/2_2_pdn_$net_name.rpt
 }
 
-save_stage pdn
+save_stage 2_2_pdn

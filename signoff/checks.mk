@@ -31,4 +31,5 @@ check-ir-maps:
 
 # Every check, each run even when an earlier one fails
 own-checks:
-	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+	@status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status

@@ -40,13 +40,13 @@ Port                Dir   Width  Description
 ``enc_pwr_good``    in    1      VDD_ENC is up, asynchronous
 ``scan_en``         in    1      scan shift enable
 ``test_mode``       in    1      test mode, opens every clamp and clock gate
-``scan_in``         in    20     scan chain inputs
-``scan_out``        out   20     scan chain outputs
+``scan_in``         in    24     scan chain inputs
+``scan_out``        out   24     scan chain outputs
 =================== ===== ====== ===========================================================================
 
-Scan chain 4k+j (lane k = 0 to 3, j = 0 to 3) runs through lane k's ``scan_in[j]`` and ``scan_out[j]``,
-and chains 16 to 19 hold the top's own flops. The chains are stitched by the flow. In the RTL the lane
-chains pass straight through, ``scan_in[19:16]`` is unused and ``scan_out[19:16]`` is tied to 0.
+Scan chain 5k+j (lane k = 0 to 3, j = 0 to 4) runs through lane k's ``scan_in[j]`` and ``scan_out[j]``,
+and chains 20 to 23 hold the top's own flops. The chains are stitched by the flow. In the RTL the lane
+chains pass straight through, ``scan_in[23:20]`` is unused and ``scan_out[23:20]`` is tied to 0.
 
 Coefficient stream
 ------------------
@@ -349,8 +349,8 @@ Port                Dir   Width  Description
 ``lane_error``      out   1      one-cycle pulse for each symbol coded with a length-0 entry
 ``scan_en``         in    1      scan shift enable
 ``test_mode``       in    1      test mode
-``scan_in``         in    4      scan chain inputs (unused in the RTL)
-``scan_out``        out   4      scan chain outputs (0 in the RTL, stitched by the flow)
+``scan_in``         in    5      scan chain inputs (unused in the RTL)
+``scan_out``        out   5      scan chain outputs (0 in the RTL, stitched by the flow)
 =================== ===== ====== =====================================================================================
 
 Beats and intervals

@@ -197,8 +197,8 @@ Mode           What is timed
 ============== ======================================================================================
 
 The clamps act only while ``test_mode`` is 0, so scan shift passes through them, and scan test needs
-VDD_ENC up. There are 20 scan chains. Lane k carries chains 4k to 4k+3 on its own four chains, and the
-top's own flops form chains 16 to 19.
+VDD_ENC up. There are 24 scan chains. Lane k carries chains 5k to 5k+4 on its own five chains, and the
+top's own flops form chains 20 to 23. Five chains a lane keep each under 1,000 of its 4,645 flops.
 
 Power domains
 -------------

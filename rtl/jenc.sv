@@ -23,8 +23,8 @@ module jenc (
   input  logic        enc_pwr_good,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out
+  input  logic [23:0] scan_in,
+  output logic [23:0] scan_out
 );
 
   // Reset synchronizer
@@ -38,7 +38,7 @@ module jenc (
 
   // Register port and register block
   // verilator lint_off UNUSEDSIGNAL
-  // The register port keeps its own synchronized reset, and chains 16 to 19 are stitched by the flow.
+  // The register port keeps its own synchronized reset, and chains 20 to 23 are stitched by the flow.
   logic        cfg_rst_sync;
   logic [3:0]  top_scan_in;
   // verilator lint_on UNUSEDSIGNAL
@@ -289,7 +289,7 @@ module jenc (
   logic        lane0_ivl_last;
   logic        lane0_lane_idle;
   logic        lane0_lane_error;
-  logic [3:0]  lane0_scan_out;
+  logic [4:0]  lane0_scan_out;
 
   jenc_clock_gate u_lane_gate0 (
     .clk       (clk_enc),
@@ -342,7 +342,7 @@ module jenc (
     .ivl_last        (boundary_ivl_last[0]),
     .lane_idle       (lane_idle[0]),
     .lane_error      (lane_error[0]),
-    .scan_out        (scan_out[3:0]),
+    .scan_out        (scan_out[4:0]),
     .lane_activity   (lane_activity[0]),
     .busy            (lane_busy[0])
   );
@@ -369,7 +369,7 @@ module jenc (
     .lane_error  (lane0_lane_error),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
+    .scan_in     (scan_in[4:0]),
     .scan_out    (lane0_scan_out)
   );
 
@@ -393,7 +393,7 @@ module jenc (
   logic        lane1_ivl_last;
   logic        lane1_lane_idle;
   logic        lane1_lane_error;
-  logic [3:0]  lane1_scan_out;
+  logic [4:0]  lane1_scan_out;
 
   jenc_clock_gate u_lane_gate1 (
     .clk       (clk_enc),
@@ -446,7 +446,7 @@ module jenc (
     .ivl_last        (boundary_ivl_last[1]),
     .lane_idle       (lane_idle[1]),
     .lane_error      (lane_error[1]),
-    .scan_out        (scan_out[7:4]),
+    .scan_out        (scan_out[9:5]),
     .lane_activity   (lane_activity[1]),
     .busy            (lane_busy[1])
   );
@@ -473,7 +473,7 @@ module jenc (
     .lane_error  (lane1_lane_error),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (scan_in[9:5]),
     .scan_out    (lane1_scan_out)
   );
 
@@ -497,7 +497,7 @@ module jenc (
   logic        lane2_ivl_last;
   logic        lane2_lane_idle;
   logic        lane2_lane_error;
-  logic [3:0]  lane2_scan_out;
+  logic [4:0]  lane2_scan_out;
 
   jenc_clock_gate u_lane_gate2 (
     .clk       (clk_enc),
@@ -550,7 +550,7 @@ module jenc (
     .ivl_last        (boundary_ivl_last[2]),
     .lane_idle       (lane_idle[2]),
     .lane_error      (lane_error[2]),
-    .scan_out        (scan_out[11:8]),
+    .scan_out        (scan_out[14:10]),
     .lane_activity   (lane_activity[2]),
     .busy            (lane_busy[2])
   );
@@ -577,7 +577,7 @@ module jenc (
     .lane_error  (lane2_lane_error),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (scan_in[14:10]),
     .scan_out    (lane2_scan_out)
   );
 
@@ -601,7 +601,7 @@ module jenc (
   logic        lane3_ivl_last;
   logic        lane3_lane_idle;
   logic        lane3_lane_error;
-  logic [3:0]  lane3_scan_out;
+  logic [4:0]  lane3_scan_out;
 
   jenc_clock_gate u_lane_gate3 (
     .clk       (clk_enc),
@@ -654,7 +654,7 @@ module jenc (
     .ivl_last        (boundary_ivl_last[3]),
     .lane_idle       (lane_idle[3]),
     .lane_error      (lane_error[3]),
-    .scan_out        (scan_out[15:12]),
+    .scan_out        (scan_out[19:15]),
     .lane_activity   (lane_activity[3]),
     .busy            (lane_busy[3])
   );
@@ -681,13 +681,13 @@ module jenc (
     .lane_error  (lane3_lane_error),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (scan_in[19:15]),
     .scan_out    (lane3_scan_out)
   );
 
   // Top scan chains are stitched by the flow
-  assign scan_out[19:16] = 4'd0;
-  assign top_scan_in = scan_in[19:16];
+  assign scan_out[23:20] = 4'd0;
+  assign top_scan_in = scan_in[23:20];
 
   // Return repeaters
   // Lane rd_data is 0 in every cycle without read data, so one OR serves all four lanes.

@@ -23,8 +23,8 @@ module jenc_lane #(
   output logic        lane_error,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  input  logic [4:0]  scan_in,
+  output logic [4:0]  scan_out
 );
 
   // Input pin registers

@@ -42,7 +42,7 @@ module jenc_lane_boundary #(
   input  logic        pin_ivl_last,
   input  logic        pin_lane_idle,
   input  logic        pin_lane_error,
-  input  logic [3:0]  pin_scan_out,
+  input  logic [4:0]  pin_scan_out,
 
   // To the top
   output logic        coef_ready,
@@ -52,7 +52,7 @@ module jenc_lane_boundary #(
   output logic        ivl_last,
   output logic        lane_idle,
   output logic        lane_error,
-  output logic [3:0]  scan_out,
+  output logic [4:0]  scan_out,
   output logic        lane_activity,
   output logic        busy
 );
@@ -93,7 +93,7 @@ module jenc_lane_boundary #(
   end
 
   // Output clamps
-  localparam int LANE_OUT_WIDTH = 1 + 64 + 1 + 12 + 1 + 1 + 1 + 4;
+  localparam int LANE_OUT_WIDTH = 1 + 64 + 1 + 12 + 1 + 1 + 1 + 5;
 
   logic [LANE_OUT_WIDTH-1:0] lane_out;
   logic [LANE_OUT_WIDTH-1:0] clamped;

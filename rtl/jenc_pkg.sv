@@ -3,7 +3,7 @@ package jenc_pkg;
 
   // Lanes and scan
   localparam int NUM_LANES = 4;
-  localparam int LANE_SCAN_CHAINS = 4;
+  localparam int LANE_SCAN_CHAINS = 5;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = NUM_LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -1,10 +1,10 @@
-include = "signoff/jenc.limits.toml"
+include = ["signoff/jenc.limits.toml", "signoff/jenc.bumps.toml"]
 design = "designs/jenc.json"
 
 [files]
 synth = "build/jenc/1_synth.v"
-def = "build/jenc/final.def"
-gds = "build/jenc/final.gds"
+def = "build/jenc/6_final.def"
+gds = "build/jenc/6_final.gds"
 
 # Kit SRAMs, simulated by our own models
 [[macro]]
@@ -44,9 +44,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Hardened lane partition; its LEF, GDS and Liberty join once the lane is routed
+# Hardened lane partition, placed four times
 [[macro]]
 name = "jenc_lane"
+lef = "build/jenc_lane/jenc_lane.lef"
+gds = "build/jenc_lane/final.gds"
+lib = { slow = "build/jenc_lane/jenc_lane_ss.lib", typical = "build/jenc_lane/jenc_lane_tt.lib", fast = "build/jenc_lane/jenc_lane_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -87,10 +90,10 @@ names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tda
 reason = "the top nibble of each 16-bit coefficient slot carries no data and is ignored by the interface"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's four chains are stitched by the flow, and lane chains pass through the clamps to scan_out"
+reason = "the top's four chains (20 to 23) and each lane's five are stitched by the flow, lane chains pass through the clamps to scan_out, and the flow puts test_mode on the SE pins of the clock gates that synthesis inferred"
 
 # The workload's steady stream, as the testbench marks it
 [power]

@@ -26,8 +26,8 @@ module power_sequence_tb;
   logic        enc_pwr_good = 1'b0;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
 
   always #0.5 clk_enc = ~clk_enc;
 

@@ -28,8 +28,8 @@ module reset_x_tb;
   logic        enc_pwr_good = 1'bx;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [19:0] scan_in = 'x;
-  logic [19:0] scan_out;
+  logic [23:0] scan_in = 'x;
+  logic [23:0] scan_out;
 
   always #0.5 clk_enc = ~clk_enc;
 
@@ -59,7 +59,7 @@ module reset_x_tb;
   logic        ivl_last;
   logic        lane_idle;
   logic        lane_error;
-  logic [3:0]  lane_scan_out;
+  logic [4:0]  lane_scan_out;
 
   jenc_lane lane (
     .clk_enc     (clk_enc),
@@ -83,7 +83,7 @@ module reset_x_tb;
     .lane_error  (lane_error),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (4'bxxxx),
+    .scan_in     (5'bxxxxx),
     .scan_out    (lane_scan_out)
   );
 

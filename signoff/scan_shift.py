@@ -2,10 +2,8 @@
 """Scan shift simulation through every chain of the top, lanes included, on the layout's netlists."""
 
 import argparse
-import collections
 import glob
 import os
-import random
 import re
 import subprocess
 import sys
@@ -13,8 +11,8 @@ import sys
 import netlist
 import views
 
-CHAINS = 20
-LANE_CHAINS = 4
+CHAINS = 24
+LANE_CHAINS = 5
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 MAX_GATES = 12
 # Extra shift cycles past the longest traced chain, so that every chain shows the pattern for this long
@@ -171,7 +169,7 @@ def write_bench(path, top, clamp_flop, cycles, seed):
         handle.write("\n".join(lines) + "\n")
 
 
-def judge(log_lines, lengths):
+def judge(log_lines):
     """Delay and polarity at which each scan output repeats its scan input, from the shift log."""
     samples = []
     for line in log_lines:
@@ -265,7 +263,7 @@ def main():
             raise ChainError(f"the simulation ended with exit {result.returncode}, log {log}")
         lines = (result.stdout + result.stderr).splitlines()
         clamp = [line.split()[1] for line in lines if line.startswith("CLAMP ")]
-        shifted = judge(lines, traced)
+        shifted = judge(lines)
     except (ChainError, netlist.NetlistError, views.ViewError, subprocess.TimeoutExpired, OSError) as error:
         print(f"FAIL  scan shift could not run: {error}")
         return 2
@@ -280,7 +278,7 @@ def main():
     print(f"{'chain':>5} {'path':18} {'traced':>7} {'shifted':>8} {'polarity':>8}")
     for chain in range(CHAINS):
         lane_index = chain // LANE_CHAINS
-        path = f"{LANES[lane_index]} chain {chain % LANE_CHAINS}" if chain < 16 else "top"
+        path = f"{LANES[lane_index]} chain {chain % LANE_CHAINS}" if chain < len(LANES) * LANE_CHAINS else "top"
         seen = shifted[chain]
         verdict = "pass" if seen and traced[chain] and seen[0] == traced[chain] else "FAIL"
         failed |= verdict == "FAIL"

@@ -86,8 +86,8 @@ module jenc_tb;
   logic        enc_pwr_good;
   logic        scan_en;
   logic        test_mode;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [23:0] scan_in;
+  logic [23:0] scan_out;
 
   jenc dut (
     .clk_enc       (clk_enc),

@@ -6,42 +6,32 @@ open_stage 2_2_pdn
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Scan chains by location
-# The top's own flops form chains 16 to 19; chains 0 to 15 pass through the lanes and their clamps.
+# The top's own flops form chains 20 to 23; chains 0 to 19 pass through the lanes and their clamps.
 global_placement -density 0.5
-stitch_top_chains 16 4
+stitch_top_chains 20 4
 
-# Pins of the top's chains
-# These ports had no loads when the pins were placed, so each now moves to the south edge below the first or last
-# flop of its chain, on the first free M5 track there.
+# Pins again
+# The first pin placement knew no cell places, and the top's chain ports no loads at all. Each pin now moves to
+# the place on its edge nearest its cells, within the same edges and ranges as in the floorplan.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set taken_x {}
-foreach term [$block getBTerms] {
-  if {[regexp {^scan_(in|out)\[1[6-9]\]$} [$term getName]]} continue
-  foreach pin [$term getBPins] {
-    set box [$pin getBBox]
-    if {[$box yMin] == 0} { lappend taken_x [expr {([$box xMin] + [$box xMax]) / 2}] }
-  }
+set keep_out 2.0
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set lane_y [expr {[[[$block findInst u_lane0] getBBox] yMin] / double($dbu)}]
+set bank_y [expr {[[[$block findInst u_merger.u_out_fifo.u_fifo_bank1/u_macro] getBBox] yMin] / double($dbu)}]
+set middle [expr {($core_left + $core_right) / 2}]
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_full_name $port }
 }
-proc free_track {x taken} {
-  set pitch 192
-  set x [expr {$x / $pitch * $pitch}]
-  while {[lsearch -exact [lmap other $taken { expr {abs($other - $x) < 2 * $pitch} }] 1] >= 0} {
-    incr x $pitch
-  }
-  return $x
-}
-foreach chain {16 17 18 19} {
-  set first_flop [[lindex [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] 0] getInst]
-  set output_buffer [[lindex [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] 0] getInst]
-  set last_flop [[[[$output_buffer findITerm A] getNet] getFirstOutput] getInst]
-  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] flop [list $first_flop $last_flop] {
-    set x [free_track [lindex [$flop getLocation] 0] $taken_x]
-    lappend taken_x $x
-    place_pin -pin_name [string map {\\ {}} $port] -layer M5 -location [list [expr {$x / double($dbu)}] 0] \
-      -force_to_die_boundary
-  }
-}
+set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:$core_bottom-[expr {$lane_y - $keep_out}]
+set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:$core_bottom-[expr {$bank_y - $keep_out}]
+set_io_pin_constraint -pin_names [port_names {cfg_* clk_cfg enc_pwr_good clk_enc enc_rst_n}] \
+  -region bottom:[expr {$middle - 100}]-[expr {$middle + 100}]
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5
 
 # Timing-driven placement
 # The top's cells fill only about a tenth of its own area, so a target density of 0.5 keeps each unit close to

@@ -7,7 +7,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Scan chains by location
 global_placement -density 0.6
-stitch_scan_chains 4
+stitch_scan_chains 5
 
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -density 0.6 -skip_initial_place

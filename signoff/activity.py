@@ -2,8 +2,6 @@
 
 import re
 
-import netlist
-
 TOKEN = re.compile(r"\(|\)|\"[^\"]*\"|(?:\\.|[^\s()\\])+")
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 

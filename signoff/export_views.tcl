@@ -30,7 +30,16 @@ if {[string match *.def $database]} {
 }
 source $platform/setRC.tcl
 
-write_verilog $out/netlist.v
+# Fill and decap cells carry no signal and would only slow the simulations down.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/netlist.v
 
 # A routed layout is extracted; a placed one only gets the placer's estimate, which is written out as SPEF so
 # that the flat session can read it under each lane's instance path.

@@ -12,7 +12,7 @@ import views
 
 MODES = ("func", "lanes_off", "shift")
 CORNERS = ("SS", "FF")
-FIGURES = ("instances", "setup_wns", "setup_tns", "hold_wns", "hold_tns")
+FIGURES = ("instances", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "internal_setup_wns", "internal_hold_wns")
 
 
 def run_corner(mode, corner, lane, top, folder, pnr):
@@ -21,7 +21,7 @@ def run_corner(mode, corner, lane, top, folder, pnr):
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_REPORT=report,
                FLAT_LANE_NETLIST=lane.netlist, FLAT_TOP_NETLIST=top.netlist,
                FLAT_LANE_SPEF=lane.spef[corner], FLAT_TOP_SPEF=top.spef[corner],
-               FLAT_PROPAGATED="1" if lane.routed and top.routed else "0")
+               FLAT_PROPAGATED="1" if lane.clock_tree and top.clock_tree else "0")
     with open(log, "w") as handle:
         result = subprocess.run(shlex.split(pnr) + ["signoff/flat_timing.tcl"], stdout=handle,
                                 stderr=subprocess.STDOUT, env=env, timeout=1800)
@@ -60,15 +60,22 @@ def main():
         print(f"FAIL  flat timing could not run: {error}")
         return 2
 
+    # Port paths are left to sign-off's own run of the top. Flat, the port budgets count from a mean clock arrival
+    # that takes in the lanes' registers, which sign-off's top run leaves out, so their slack here is not the
+    # specification's.
     failed = False
-    print(f"{'mode':10} {'corner':6} {'setup WNS ps':>13} {'setup TNS ps':>14} {'hold WNS ps':>12} {'hold TNS ps':>12}")
+    print(f"{'':17} {'register to register':>26}   {'all paths, ports too':>42}")
+    print(f"{'mode':10} {'corner':6} {'setup ps':>12} {'hold ps':>12}   {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} "
+          f"{'TNS':>10}")
     for (mode, corner), figures in results.items():
-        verdict = "pass" if figures["setup_wns"] >= 0 and figures["hold_wns"] >= 0 else "FAIL"
+        verdict = "pass" if figures["internal_setup_wns"] >= 0 and figures["internal_hold_wns"] >= 0 else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{mode:10} {corner:6} {figures['setup_wns']:13.1f} {figures['setup_tns']:14.1f} "
-              f"{figures['hold_wns']:12.1f} {figures['hold_tns']:12.1f}  {verdict}")
+        print(f"{mode:10} {corner:6} {figures['internal_setup_wns']:12.1f} {figures['internal_hold_wns']:12.1f}   "
+              f"{figures['setup_wns']:10.1f} {figures['setup_tns']:10.1f} {figures['hold_wns']:10.1f} "
+              f"{figures['hold_tns']:10.1f}  {verdict}")
         if figures["unannotated"]:
             print(f"      note: {figures['unannotated']} nets without parasitics, log {figures['log']}")
+    print("      note: the verdict is on register-to-register paths; port paths are judged by sign-off at the top")
     stage = "routed" if all(view.routed for view in levels.values()) else "placed (development figure)"
     print(f"{'FAIL' if failed else 'pass'}  flat timing on {stage} views, paths in {args.scratch}")
     return 1 if failed else 0

@@ -70,7 +70,7 @@ def power_run(name, saif_net, view_lane, view_top, graphs, pnr, scratch):
     instances = os.path.join(scratch, f"{name}.instances.txt")
     env = dict(os.environ, POWER_TOP_NETLIST=view_top.netlist, POWER_LANE_NETLIST=view_lane.netlist,
                POWER_TOP_SPEF=view_top.spef["TT"], POWER_LANE_SPEF=view_lane.spef["TT"],
-               POWER_PROPAGATED="1" if view_top.routed and view_lane.routed else "0", POWER_SCOPE="jenc_tb/dut",
+               POWER_PROPAGATED="1" if view_top.clock_tree and view_lane.clock_tree else "0", POWER_SCOPE="jenc_tb/dut",
                POWER_SAIF=saif_pins, POWER_INSTANCES=instances)
     text = run(shlex.split(pnr) + ["signoff/power_report.tcl"], os.path.join(scratch, f"{name}.power.log"), env)
     annotated = re.search(r"^saif\s+(\d+)\s*$", text, re.MULTILINE)

@@ -197,16 +197,10 @@ class Graph:
             alias[target] = source
         self.alias = alias
 
-        def width_of(master, pin):
-            if master in self.submodules:
-                sub = self.submodules[master]
-                return sub.ranges.get(pin)
-            return None if pin in self.directions.get(master, {}) else True
-
         for instance in module.instances:
             self.instances[instance.name] = instance
             for pin, bits in instance.pins.items():
-                for pin_bit, net in pin_bits(instance, pin, bits, width_of):
+                for pin_bit, net in pin_bits(instance, pin, bits, self.width):
                     net = self.resolve(net)
                     direction = self.direction(instance.master, pin_bit)
                     if direction == "output":
@@ -239,7 +233,7 @@ class Graph:
     def net_of(self, instance_name, pin_bit):
         instance = self.instances[instance_name]
         for pin, bits in instance.pins.items():
-            for candidate, net in pin_bits(instance, pin, bits, lambda master, name: self.width(master, name)):
+            for candidate, net in pin_bits(instance, pin, bits, self.width):
                 if candidate == pin_bit:
                     return self.resolve(net)
         return None

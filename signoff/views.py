@@ -7,11 +7,14 @@ import subprocess
 LEVELS = ("jenc_lane", "jenc")
 CORNERS = ("SS", "FF", "TT")
 
-# Saved stages of the flow, newest first: routed ones are extracted, placed ones only estimated
+# Saved stages of the flow, newest first. Routed ones are extracted; placed ones, with or without their clock
+# tree, only get the placer's estimate.
 FLOW_STAGES = {
     "jenc_lane": [("routed", "build/jenc_lane/final.odb"), ("routed", "build/jenc_lane/final.def"),
+                  ("routed", "build/jenc_lane/5_2_route.odb"), ("cts", "build/jenc_lane/4_cts.odb"),
                   ("placed", "build/jenc_lane/3_3_placed.odb")],
-    "jenc": [("routed", "build/jenc/final.odb"), ("routed", "build/jenc/final.def"),
+    "jenc": [("routed", "build/jenc/6_final.odb"), ("routed", "build/jenc/6_final.def"),
+             ("routed", "build/jenc/5_route.odb"), ("cts", "build/jenc/4_cts.odb"),
              ("placed", "build/jenc/3_3_placed.odb"), ("placed", "build/jenc/placed.odb")],
 }
 
@@ -33,6 +36,10 @@ class View:
     @property
     def routed(self):
         return self.stage == "routed"
+
+    @property
+    def clock_tree(self):
+        return self.stage in ("routed", "cts")
 
     def describe(self):
         return f"{self.level}: {self.source}"
@@ -74,8 +81,15 @@ def export_view(level, stage, database, scratch):
             raise ViewError(f"export of {database} failed, log {log}")
         with open(stamp, "w") as handle:
             handle.write(key)
+    flow_netlist = os.path.join(os.path.dirname(database), "final.v")
+    if stage == "routed" and os.path.basename(database).startswith("final.") and os.path.isfile(flow_netlist):
+        netlist = flow_netlist
     if stage == "routed":
-        source = f"flow's routed layout {database}, netlist and extraction of our own (one RC set for every corner)"
+        source = (f"flow's routed layout {database}, netlist {netlist} and an extraction of our own (one RC set "
+                  "for every corner)")
+    elif stage == "cts":
+        source = (f"database with clock tree {database}, netlist written from it and wires estimated from "
+                  "placement: a development figure, not a sign-off one")
     else:
         source = (f"placed database {database}, netlist written from it and wires estimated from placement, "
                   "ideal clocks: a development figure, not a sign-off one")

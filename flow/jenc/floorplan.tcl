@@ -285,10 +285,20 @@ foreach lane $lanes x $lane_x {
 # middle, both below the boundaries. The merger takes the corner below the banks, the channel between them and
 # the strip under the east half of lane 3.
 set lane3_right [expr {[lindex $lane_x 3] + $lane_width}]
+
+# Clamp enable
+# The clamp enable register drives the clamps of all four lanes, and through lane 3's clamps the scan outputs of
+# its chains within the cycle, so it stands halfway between lane 0's clock pin and lane 3's, under the boundaries.
+set clamp_x [expr {([lindex $lane_x 0] + [lindex $lane_x 3] + $lane_width) / 2}]
+make_region clamp_enable [list [list [expr {$clamp_x - 5}] [expr {$boundary_y - 5 * $row_height}] \
+    [expr {$clamp_x + 5}] $boundary_y]] [insts_matching {u_power_ctrl.clamp_en*}]
+
 make_region distributor [list [list $margin_x $margin_y [expr {$margin_x + $lane_width / 2}] $boundary_y]] \
   [insts_matching {u_distributor[./]* u_distributor_gate[./]*}]
 make_region control [list [list [expr {$middle - 100}] $margin_y [expr {$middle + 100}] $boundary_y]] \
-  [insts_matching {u_regs[./]* u_cfg_port[./]* u_power_ctrl[./]* u_enc_rst_sync[./]*}]
+  [lmap inst [insts_matching {u_regs[./]* u_cfg_port[./]* u_power_ctrl[./]* u_enc_rst_sync[./]*}] {
+    expr {[info exists taken([$inst getName])] ? [continue] : $inst}
+  }]
 make_region merger [list \
     [list [expr {[lindex $lane_x 3] + $lane_width / 2}] $margin_y $lane3_right $boundary_y] \
     [list $lane3_right $margin_y $core_right [expr {$bank_y - $keep_out}]] \

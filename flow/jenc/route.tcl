@@ -19,13 +19,17 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 # Fill
 # Every row is filled for the density rules, with plain fillers, since decap cells placed after routing can
 # break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 save_stage 5_route
 
 # Reports on extracted wires
+# The timer takes extracted wires only from a SPEF, which is read for each corner alone.
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
 report_worst_slack -max > $build/reports/5_route.slack.txt
 report_worst_slack -min >> $build/reports/5_route.slack.txt
 report_tns -max >> $build/reports/5_route.slack.txt

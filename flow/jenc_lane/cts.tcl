@@ -25,24 +25,31 @@ foreach inst [$block getInsts] {
 utl::info FLW 20 "[llength $sram_clock_pins] SRAM clock pins taken off the clock net."
 
 # Tree
-# Skew is bounded, so that the port registers stay within the 30 ps of the mean that sign-off allows, and the
-# slew aim at the slow corner keeps the typical corner under its 60 ps at the clock pins.
+# Skew is bounded, so that the port registers stay within the 30 ps of the mean that sign-off allows. The slew
+# aim is at the slow corner, and the typical corner's limit of 60 ps binds: an aim of 45 or 50 ps left clock
+# gates' pins at 59 to 62 ps typical on extracted wires, and 40 ps leaves them at 46.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 40 -max_slew 50
+  -max_skew 40 -max_slew 40
 
 # SRAM clock pins onto the register tree
-# Only leaves that reach clk_enc through buffers alone count, never one behind a clock gate.
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest register
+# leaf, so that it is clocked about with the registers around it. Hung on a leaf itself, the SRAM's 25 fF a pin
+# slowed that leaf's edges past the clock slew limit. Only leaves that reach clk_enc through buffers alone
+# count, never one behind a clock gate.
 proc pin_center {pin} {
   set box [$pin getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
 proc ungated {net root} {
   while {$net ne $root} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
+    set driver [driver_of $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
     set net [[$driver findITerm A] getNet]
   }
@@ -54,26 +61,39 @@ foreach inst [$block getInsts] {
   if {![string match {SDF*} [[$inst getMaster] getName]] && ![string match {DFF*} [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-  if {![ungated $net $root]} continue
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} { dict set leaves [$net getName] [list $net [pin_center $driver]] }
-  }
+  if {$net eq $root || ![ungated $net $root]} continue
+  set driver [driver_of $net]
+  dict set leaves [$net getName] [list [[$driver findITerm A] getNet] [pin_center [$driver findITerm Y]]]
 }
+
+set micron [$block getDbUnitsPerMicron]
+set sram_offset 3.0
+set srams {}
 foreach pin $sram_clock_pins {
-  lassign [pin_center $pin] x y
+  dict lappend srams [[$pin getInst] getName] $pin
+}
+dict for {name pins} $srams {
+  lassign [pin_center [lindex $pins 0]] x y
   set best ""
   set best_distance 0
-  dict for {name leaf} $leaves {
-    lassign $leaf net location
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf feed location
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $feed
       set best_distance $distance
     }
   }
-  $pin connect $best
-  utl::info FLW 21 [format "%s/%s on %s, %.1f um from its driver." [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  foreach pin $pins {
+    $pin connect $best
+  }
+  set box [[$block findInst $name] getBBox]
+  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+  set location [list [expr {$x / double($micron) + $side * $sram_offset}] [expr {$y / double($micron)}]]
+  set load_pins [lmap pin $pins { string cat $name / [[$pin getMTerm] getName] }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins -location $location \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+  utl::info FLW 21 [format "%s clocked from %s through a buffer of its own." $name [$best getName]]
 }
 
 # Constraints after the tree
@@ -84,6 +104,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 file mkdir $build/reports
 report_clock_skew > $build/reports/4_cts.skew.txt
+file delete $build/reports/4_cts.sram_latency.txt
 foreach pin $sram_clock_pins {
   report_arrival -scene ss [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] >> $build/reports/4_cts.sram_latency.txt
 }

@@ -22,13 +22,16 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 30 [format "Routed and extracted: setup %.1f ps, hold %.1f ps." $setup_slack $hold_slack]
 
 # Repair
-# Only where extraction shows a miss: the fillers come out, the repair's cells are placed, their nets are
-# routed again over the standing wires, and the rows are filled again.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Only where extraction shows a miss, or hold under 15 ps: sign-off's own extraction read the fast corner's hold
+# 7 ps worse than this one on the first routed lane, and flat timing at the top reads it a few picoseconds worse
+# again. The fillers come out, the repair's cells are placed, their nets are routed again over the standing
+# wires, and the rows are filled again.
+set hold_target 15
+if {$setup_slack < 0 || $hold_slack < $hold_target} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $hold_target
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build/reports/6_2_eco.drc.rpt

@@ -19,7 +19,7 @@ report_tns -max >> $build/reports/5_1_grt.before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
 check_placement

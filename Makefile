@@ -14,7 +14,7 @@ TOP_SDC := constraints/common.sdc $(wildcard constraints/jenc/*.sdc)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
 
-.PHONY: all lane-synth lane-floorplan lane-global lane-place lane-cts lane-route lane-gds lane-views lane lane-early \
+.PHONY: all lane-synth lane-floorplan lane-global lane-place lane-cts lane-route lane-gds lane-views lane lane-picture lane-early \
 	lane-checks lane-signoff top-synth top-early ci-flow eqcheck-lane clean FORCE
 all: lane-place
 
@@ -141,6 +141,11 @@ $(LANE_VIEWS) &: $(LANE)/views.stamp
 
 lane-views: $(LANE_VIEWS)
 lane: lane-gds lane-views
+
+# Picture of the routed lane for the documents
+lane-picture: $(LANE)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/lane_layout.png $(PIN) openroad -exit flow/jenc_lane/picture.tcl \
+	  > $(LANE)/logs/lane_picture.log 2>&1 || { tail -5 $(LANE)/logs/lane_picture.log; exit 1; }
 
 # Layout checks
 # Each check is a short script on a saved stage, and fails the make on an unconstrained endpoint, a constraint that

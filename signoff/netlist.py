@@ -199,6 +199,12 @@ class Graph:
 
         for instance in module.instances:
             self.instances[instance.name] = instance
+            if instance.master in self.submodules:
+                ports = self.submodules[instance.master]
+                for pin, bits in instance.pins.items():
+                    if len(bits) != len(ports.bits(pin)) or ports.bits(pin)[0] not in ports.directions:
+                        raise NetlistError(f"{instance.name} connects {len(bits)} bits to {pin} of "
+                                           f"{instance.master}, whose netlist has {len(ports.bits(pin))}")
             for pin, bits in instance.pins.items():
                 for pin_bit, net in pin_bits(instance, pin, bits, self.width):
                     net = self.resolve(net)

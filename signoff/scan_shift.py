@@ -11,9 +11,6 @@ import sys
 import netlist
 import views
 
-CHAINS = 24
-LANE_CHAINS = 5
-LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 MAX_GATES = 12
 # Extra shift cycles past the longest traced chain, so that every chain shows the pattern for this long
 WINDOW = 300
@@ -67,10 +64,12 @@ def flop_output(graph, name):
     raise ChainError(f"scan flop {name} has no output")
 
 
-def trace(graph, start_port, end_port, lane_lengths=None):
+def trace(graph, start_port, end_port, lane_lengths=None, lanes=None):
+    """Flops on the chain from a scan input to its scan output, and the lane chains it passes through."""
     net = graph.resolve(start_port)
     flops = 0
     visited = set()
+    passed = [] if lanes is None else lanes
     while True:
         name, pin = next_hop(graph, net)
         if name is None:
@@ -83,6 +82,7 @@ def trace(graph, start_port, end_port, lane_lengths=None):
         if graph.instances[name].master == "jenc_lane":
             index = int(re.search(r"\[(\d+)\]", pin).group(1))
             flops += lane_lengths[index]
+            passed.append(f"{name} chain {index}")
             net = graph.net_of(name, f"scan_out[{index}]")
         else:
             flops += 1
@@ -110,7 +110,7 @@ def cell_models(folder, physical):
     return path
 
 
-def write_bench(path, top, clamp_flop, cycles, seed):
+def write_bench(path, top, clamp_flop, cycles, seed, width):
     inputs = [name for name in dict.fromkeys(re.sub(r"\[\d+\]$", "", port) for port in top.ports)
               if top.directions[top.bits(name)[0]] == "input"]
     outputs = [name for name in dict.fromkeys(re.sub(r"\[\d+\]$", "", port) for port in top.ports)
@@ -151,9 +151,9 @@ def write_bench(path, top, clamp_flop, cycles, seed):
         "    test_mode = 1;",
         "    scan_en = 1;",
         f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
-        "      logic [19:0] pattern;",
+        f"      logic [{width - 1}:0] pattern;",
         "      @(negedge clk_enc);",
-        "      for (int bit_index = 0; bit_index < 20; bit_index++) begin",
+        f"      for (int bit_index = 0; bit_index < {width}; bit_index++) begin",
         "        state = state * 1103515245 + 12345;",
         "        pattern[bit_index] = state[16];",
         "      end",
@@ -169,17 +169,17 @@ def write_bench(path, top, clamp_flop, cycles, seed):
         handle.write("\n".join(lines) + "\n")
 
 
-def judge(log_lines):
+def judge(log_lines, width):
     """Delay and polarity at which each scan output repeats its scan input, from the shift log."""
     samples = []
     for line in log_lines:
-        match = re.match(r"SHIFT (\d+) ([01xXzZ]{20}) ([01]{20})$", line.strip())
+        match = re.match(rf"SHIFT (\d+) ([01xXzZ]{{{width}}}) ([01]{{{width}}})$", line.strip())
         if match:
             samples.append((match.group(2)[::-1], match.group(3)[::-1]))
     if not samples or not any(line.strip() == "SHIFT DONE" for line in log_lines):
         raise ChainError("the shift log is missing or cut short")
     results = {}
-    for chain in range(CHAINS):
+    for chain in range(width):
         outs = [sample[0][chain] for sample in samples]
         ins = [sample[1][chain] for sample in samples]
         found = None
@@ -225,12 +225,18 @@ def main():
         top_graph = netlist.Graph(top, directions, {"jenc_lane": lane})
 
         # Chains traced through the netlists
-        lane_lengths = [trace(lane_graph, f"scan_in[{index}]", f"scan_out[{index}]") for index in range(LANE_CHAINS)]
+        lane_chains = len(lane.bits("scan_in"))
+        chains = len(top.bits("scan_in"))
+        if lane_chains != len(lane.bits("scan_out")) or chains != len(top.bits("scan_out")):
+            raise ChainError("scan_in and scan_out differ in width")
+        lane_lengths = [trace(lane_graph, f"scan_in[{index}]", f"scan_out[{index}]") for index in range(lane_chains)]
         traced = {}
+        routes = {}
         problems = {}
-        for chain in range(CHAINS):
+        for chain in range(chains):
+            routes[chain] = []
             try:
-                traced[chain] = trace(top_graph, f"scan_in[{chain}]", f"scan_out[{chain}]", lane_lengths)
+                traced[chain] = trace(top_graph, f"scan_in[{chain}]", f"scan_out[{chain}]", lane_lengths, routes[chain])
             except ChainError as error:
                 problems[chain] = str(error)
                 traced[chain] = None
@@ -243,7 +249,7 @@ def main():
         longest = max([length for length in traced.values() if length] + lane_lengths)
         cycles = longest + WINDOW
         bench = os.path.join(scratch, "scan_shift_tb.sv")
-        write_bench(bench, top, clamp_flops[0], cycles, args.seed)
+        write_bench(bench, top, clamp_flops[0], cycles, args.seed, chains)
         physical = {instance.master for module in (lane, top) for instance in module.instances
                     if netlist.is_physical(instance.master)}
         files = [cell_models(scratch, physical)] + [os.path.abspath(path) for path in MACRO_MODELS]
@@ -263,7 +269,7 @@ def main():
             raise ChainError(f"the simulation ended with exit {result.returncode}, log {log}")
         lines = (result.stdout + result.stderr).splitlines()
         clamp = [line.split()[1] for line in lines if line.startswith("CLAMP ")]
-        shifted = judge(lines)
+        shifted = judge(lines, chains)
     except (ChainError, netlist.NetlistError, views.ViewError, subprocess.TimeoutExpired, OSError) as error:
         print(f"FAIL  scan shift could not run: {error}")
         return 2
@@ -276,9 +282,8 @@ def main():
         print("pass  clamps set before the shift (clamp enable register QN = 0)")
     print(f"lane chains traced in the lane's netlist: {', '.join(str(length) for length in lane_lengths)} flops")
     print(f"{'chain':>5} {'path':18} {'traced':>7} {'shifted':>8} {'polarity':>8}")
-    for chain in range(CHAINS):
-        lane_index = chain // LANE_CHAINS
-        path = f"{LANES[lane_index]} chain {chain % LANE_CHAINS}" if chain < len(LANES) * LANE_CHAINS else "top"
+    for chain in range(chains):
+        path = ", ".join(routes[chain]) or "top"
         seen = shifted[chain]
         verdict = "pass" if seen and traced[chain] and seen[0] == traced[chain] else "FAIL"
         failed |= verdict == "FAIL"

@@ -76,7 +76,7 @@ def main():
         if figures["unannotated"]:
             print(f"      note: {figures['unannotated']} nets without parasitics, log {figures['log']}")
     print("      note: the verdict is on register-to-register paths; port paths are judged by sign-off at the top")
-    stage = "routed" if all(view.routed for view in levels.values()) else "placed (development figure)"
+    stage = "routed" if all(view.routed for view in levels.values()) else "unrouted (development figure)"
     print(f"{'FAIL' if failed else 'pass'}  flat timing on {stage} views, paths in {args.scratch}")
     return 1 if failed else 0
 

@@ -199,7 +199,7 @@ def main():
         return 2
     share = 100.0 * standard["idle"] / standard["full"]
     verdict = "pass" if share <= LIMIT_PCT else "FAIL"
-    stage = "routed" if all(view.routed for view in levels.values()) else "placed (development figure)"
+    stage = "routed" if all(view.routed for view in levels.values()) else "unrouted (development figure)"
     print(f"{verdict}  idle standard-cell power {share:.2f}% of full load, limit {LIMIT_PCT:.0f}%; SRAM power "
           f"left out of both; typical corner, {stage} views")
     return 0 if verdict == "pass" else 1

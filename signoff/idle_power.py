@@ -79,6 +79,8 @@ def power_run(name, saif_net, view_lane, view_top, graphs, pnr, scratch):
     if not (annotated and unannotated and leaves) or not os.path.isfile(instances):
         raise PowerError(f"the power report of {name} is incomplete")
     pins = int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
+    if pins < MIN_PIN_SHARE:
+        raise PowerError(f"the {name} run gives activity to {pins:.1%} of the pins, under {MIN_PIN_SHARE:.0%}")
 
     # Per instance, standard cells and SRAMs apart
     sums = {"top": 0.0, "top_sram": 0.0}

@@ -2,6 +2,7 @@
 
 import os
 import shlex
+import shutil
 import subprocess
 
 LEVELS = ("jenc_lane", "jenc")
@@ -45,15 +46,23 @@ class View:
         return f"{self.level}: {self.source}"
 
 
-def signoff_view(level):
+def signoff_view(level, scratch):
+    """The sign-off run's netlist, layout and parasitics, copied into the scratch folder first, since a new
+    sign-off run empties its folder while a long check may still be reading."""
     out = os.path.join("build", "signoff", level)
-    netlist = os.path.join(out, "layout", "final.v")
-    spef = {corner: os.path.join(out, "parasitics", f"{corner}.spef") for corner in CORNERS}
-    layout = os.path.join(out, "layout", "final.def")
-    if all(os.path.isfile(path) for path in [netlist, layout] + list(spef.values())):
-        return View(level, netlist, spef, layout, "routed", f"sign-off run ({out}/layout/final.v, "
-                    "parasitics/CORNER.spef)")
-    return None
+    sources = {"netlist.v": os.path.join(out, "layout", "final.v"), "layout.def": os.path.join(out, "layout", "final.def")}
+    sources.update({f"{corner}.spef": os.path.join(out, "parasitics", f"{corner}.spef") for corner in CORNERS})
+    if not all(os.path.isfile(path) for path in sources.values()):
+        return None
+    copy = os.path.join(scratch, "views", level, "signoff")
+    os.makedirs(copy, exist_ok=True)
+    for name, path in sources.items():
+        target = os.path.join(copy, name)
+        if not os.path.isfile(target) or os.path.getmtime(target) < os.path.getmtime(path):
+            shutil.copy2(path, target)
+    spef = {corner: os.path.join(copy, f"{corner}.spef") for corner in CORNERS}
+    return View(level, os.path.join(copy, "netlist.v"), spef, os.path.join(copy, "layout.def"), "routed",
+                f"sign-off run ({out}/layout/final.v, parasitics/CORNER.spef), copied to {copy}")
 
 
 def export_view(level, stage, database, scratch):
@@ -81,12 +90,9 @@ def export_view(level, stage, database, scratch):
             raise ViewError(f"export of {database} failed, log {log}")
         with open(stamp, "w") as handle:
             handle.write(key)
-    flow_netlist = os.path.join(os.path.dirname(database), "final.v")
-    if stage == "routed" and os.path.basename(database).startswith("final.") and os.path.isfile(flow_netlist):
-        netlist = flow_netlist
     if stage == "routed":
-        source = (f"flow's routed layout {database}, netlist {netlist} and an extraction of our own (one RC set "
-                  "for every corner)")
+        source = (f"flow's routed layout {database}, its netlist written without fill and an extraction of our "
+                  "own (one RC set for every corner)")
     elif stage == "cts":
         source = (f"database with clock tree {database}, netlist written from it and wires estimated from "
                   "placement: a development figure, not a sign-off one")
@@ -97,7 +103,7 @@ def export_view(level, stage, database, scratch):
 
 
 def resolve(level, scratch, require_routed=False):
-    view = signoff_view(level)
+    view = signoff_view(level, scratch)
     if view:
         return view
     for stage, database in FLOW_STAGES[level]:

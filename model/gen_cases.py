@@ -279,6 +279,47 @@ def case_tables2():
     return frame_beats(intervals), tables
 
 
+def case_stall():
+    rng = random.Random(808)
+    walk = Walk(rng)
+    large = [[(component, [signed(rng, 512, 1023) for _ in range(64)]) for component in INTERVAL_COMPONENTS]
+             for _ in range(4)]
+    intervals = large + [sparse_interval(rng, walk) for _ in range(4)]
+    return frame_beats(intervals), None
+
+
+def short_frame(blocks):
+    beats = interval_beats(blocks)
+    beats[-1][2] = 1
+    return beats
+
+
+def case_orders():
+    rng = random.Random(909)
+    walk = Walk(rng, 600, 200)
+
+    def interval(components):
+        return [(component, sparse_block(rng, walk.next(component))) for component in components]
+
+    beats = []
+
+    # Short frames move the lane's block count by one block, so the intervals after them end in each
+    # block slot of the stager in turn
+    for short, orders in (
+            ([LUMA], [[LUMA, CR, CB, CR, LUMA, CB], [CB, CR, CR, LUMA, LUMA, LUMA]]),
+            ([CR], [[CR, LUMA, CR, LUMA, CB, CB], INTERVAL_COMPONENTS, [LUMA, LUMA, CB, CB, CR, CR]]),
+            ([CB], [[CB, CB, CB, CR, CR, CR], [CR, CB, LUMA, CR, CB, LUMA], INTERVAL_COMPONENTS,
+                    [CR, CR, LUMA, LUMA, CB, CB], [LUMA, CR, LUMA, CR, LUMA, CR], INTERVAL_COMPONENTS])):
+        beats.extend(short_frame(interval(short)))
+        beats.extend(frame_beats([interval(order) for order in orders]))
+
+    # A short interval in lane 1
+    frame = frame_beats([interval(INTERVAL_COMPONENTS), interval([CR, CB])])
+    beats.extend(frame)
+    beats.extend(frame_beats([interval([CB, LUMA, CR, CR, LUMA, CB]) for _ in range(3)]))
+    return beats, None
+
+
 CASES = [
     ("workload", case_workload, 0),
     ("sparse", case_sparse, 0),
@@ -288,7 +329,13 @@ CASES = [
      model.ERR_IVL_START | model.ERR_COMPONENT | model.ERR_TLAST_BLOCK | model.ERR_TLAST_SHORT),
     ("zerolen", case_zerolen, model.ERR_CODE_LENGTH),
     ("tables2", case_tables2, 0),
+    ("stall", case_stall, 0),
+    ("orders", case_orders, model.ERR_TLAST_SHORT),
 ]
+
+# Output FIFO words, and the most that the merger can hold besides them
+FIFO_WORDS = 512
+MERGER_WORDS = 64
 
 
 def write_lines(path, lines):
@@ -310,6 +357,42 @@ def check_case(name, result, tables):
             raise AssertionError("lastword: last words hold %s bytes" % counts)
     if name == "tables2" and tables == model.standard_table_set():
         raise AssertionError("tables2 equals the standard set")
+    if name == "stall":
+        ends = interval_ends(result.frame_streams[0], len(result.intervals))
+        if ends[0] > 8 * (FIFO_WORDS - MERGER_WORDS) or ends[3] < 8 * (FIFO_WORDS + MERGER_WORDS):
+            raise AssertionError("stall: intervals end at bytes %s" % ends)
+    if name == "orders":
+        check_orders(result)
+
+
+def interval_ends(stream, count):
+    """Byte offsets at which each interval of a frame's stream ends: at its marker, or at the frame's end."""
+    ends = [position for position in range(len(stream) - 1)
+            if stream[position] == 0xFF and 0xD0 <= stream[position + 1] <= 0xD7]
+    if len(ends) != count - 1:
+        raise AssertionError("%d markers in a frame of %d intervals" % (len(ends), count))
+    return ends + [len(stream)]
+
+
+def check_orders(result):
+    """Intervals with a second block of one chroma component after a nonzero DC, and intervals that do not
+    end a frame after every residue of the lane's block count modulo 2 and 3."""
+    for component in (CB, CR):
+        repeated = False
+        for interval in result.intervals:
+            dcs = [coefs[0] for block_component, coefs in interval.blocks if block_component == component]
+            repeated = repeated or (len(dcs) > 1 and dcs[0] != 0)
+        if not repeated:
+            raise AssertionError("orders: no interval codes a second block of component %d" % component)
+    counts = [0] * model.LANES
+    residues = [set() for _ in range(model.LANES)]
+    for interval in result.intervals:
+        if not interval.last:
+            residues[interval.lane].add(counts[interval.lane] % 6)
+        counts[interval.lane] += len(interval.blocks)
+    if not any(len({residue % 3 for residue in seen}) == 3 and len({residue % 2 for residue in seen}) == 2
+               for seen in residues):
+        raise AssertionError("orders: block counts before intervals %s" % residues)
 
 
 def generate(directory):

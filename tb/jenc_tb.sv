@@ -37,6 +37,11 @@ module jenc_tb;
   localparam int STALL_TIMEOUT = 20000;
   localparam int TLAST_BOUND = 1000;
   localparam int TRIAL_STEPS = 18;
+  localparam int FIFO_WORDS = 512;
+  localparam int MERGER_WORDS = 64;
+  localparam int SWEEP_FIRST = -24;
+  localparam int SWEEP_LAST = 8;
+  localparam int SWEEP_PAUSE = 60;
   localparam real RESET_NS = 60.0;
   localparam real MIN_RESET_NS = 50.0;
   localparam real POWER_BOUND_NS = 1000.0;
@@ -156,6 +161,8 @@ module jenc_tb;
   bit          source_on;
   int          source_gap;
   int          beat_next;
+  int          beat_stop;
+  longint      launch_cycle;
   int          beats_accepted;
   int          frames_in;
   longint      frame_in_cycle [MAX_FRAMES];
@@ -186,6 +193,10 @@ module jenc_tb;
   logic        ack_before;
   realtime     enc_reset_fall;
   realtime     previous_cfg_edge;
+
+  // clk_enc cycle at the clk_cfg edge that first sees cfg_req high
+  longint      request_cycle;
+  logic        request_before;
 
   // Register master
   bit          drop_on_cfg_reset;
@@ -555,10 +566,13 @@ module jenc_tb;
     wait_status(STATUS_IDLE, 1'b1, IDLE_BOUND_NS, what);
   endtask
 
-  // Stream control, changed only at the falling edge of clk_enc
-  task automatic start_stream(input int source_gap_percent, input int sink_gap_percent);
+  // Stream control, changed only at the falling edge of clk_enc. The source offers no more than the first
+  // first_beats beats until beat_stop is raised.
+  task automatic start_stream_held(input int source_gap_percent, input int sink_gap_percent, input int first_beats);
     @(negedge clk_enc);
     beat_next = 0;
+    beat_stop = first_beats;
+    launch_cycle = 0;
     beats_accepted = 0;
     frames_in = 0;
     frames_out_case = 0;
@@ -572,6 +586,10 @@ module jenc_tb;
     sink_gap = sink_gap_percent;
     sink_armed = 1'b1;
     source_on = 1'b1;
+  endtask
+
+  task automatic start_stream(input int source_gap_percent, input int sink_gap_percent);
+    start_stream_held(source_gap_percent, sink_gap_percent, MAX_BEATS);
   endtask
 
   task automatic abort_stream();
@@ -659,7 +677,8 @@ module jenc_tb;
     if (!source_on) begin
       source_valid <= 1'b0;
     end else if (!s_axis_tvalid || s_axis_tready === 1'b1) begin
-      if (beat_next < beat_count && random_below(rng_source, 100) >= source_gap) begin
+      if (beat_next < beat_count && beat_next < beat_stop && cycle >= launch_cycle &&
+          random_below(rng_source, 100) >= source_gap) begin
         source_beat <= beat_mem[beat_next];
         source_valid <= 1'b1;
         beat_next++;
@@ -742,6 +761,11 @@ module jenc_tb;
   end
 
   always @(negedge enc_rst_n) enc_reset_fall = $realtime;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_req === 1'b1 && request_before !== 1'b1) request_cycle = cycle;
+    request_before = cfg_req;
+  end
 
   // Reset age in edges, as seen before the current edge
   always @(posedge clk_enc) enc_reset_edges <= enc_rst_n ? 0 : enc_reset_edges + 1;
@@ -878,11 +902,155 @@ module jenc_tb;
     wait_beats(200, "sparse");
     expect_reg(ADDR_STATUS, 32'h0000_0001, 32'h0, "STATUS.IDLE in a frame");
     finish_case(32'(case_error));
+
+    idle_sweep();
+  endtask
+
+  // One STATUS read with the first beat of a one-interval frame taken offset cycles after the clk_enc cycle
+  // in which the register port first sees the request. The rest of the frame follows SWEEP_PAUSE cycles
+  // after that beat, so lane 0 holds the lone beat meanwhile.
+  task automatic idle_trial(input int offset, output int measured, output logic [31:0] status);
+    int      wait_periods;
+    longint  predicted;
+    realtime sample_time;
+    load_case("lastword");
+    truncate_case(1);
+    start_stream_held(0, 0, 0);
+
+    // The master raises cfg_req at the falling clk_cfg edge after the one at which the read is asked for,
+    // and the port samples it at the rising edge after that. The beat is accepted one cycle after its launch.
+    @(negedge clk_cfg);
+    wait_periods = 0;
+    forever begin
+      sample_time = $realtime + (real'(wait_periods) + 1.5) * cfg_period_ns;
+      predicted = longint'($floor(sample_time / enc_period_ns + 0.5));
+      if (predicted + offset - 1 >= cycle + 3) break;
+      wait_periods++;
+    end
+    launch_cycle = predicted + offset - 1;
+    beat_stop = 1;
+    repeat (wait_periods) @(negedge clk_cfg);
+    cfg_read(ADDR_STATUS, status);
+    wait_beats(1, "lane idle sweep");
+    measured = int'(first_beat_cycle - request_cycle);
+    while (cycle < first_beat_cycle + SWEEP_PAUSE) @(negedge clk_enc);
+    if (beats_accepted != 1) fail($sformatf("lane idle sweep: %0d beats went in during the pause", beats_accepted));
+    beat_stop = MAX_BEATS;
+    finish_case(32'h0);
+  endtask
+
+  // lane_idle of lane 0 must fall once its first beat is in and stay low while the lane holds it, so across
+  // trials sorted by the beat's offset from the read, STATUS[8] reads 0 up to some offset and 1 after it.
+  // A lane that reports itself idle for a cycle or two while the beat passes its input buffer shows as a 1
+  // among the 0s. The same holds for STATUS.IDLE. The lanes that get no beat stay idle.
+  task automatic idle_sweep();
+    int          offsets [SWEEP_LAST - SWEEP_FIRST + 1];
+    logic [31:0] reads [SWEEP_LAST - SWEEP_FIRST + 1];
+    int          trials;
+    int          low;
+    int          high;
+    bit          seen [int];
+    string       pattern;
+    trials = SWEEP_LAST - SWEEP_FIRST + 1;
+    for (int k = 0; k < trials; k++) begin
+      idle_trial(SWEEP_FIRST + k, offsets[k], reads[k]);
+      if (reads[k][11:9] !== 3'b111)
+        fail($sformatf("lane idle sweep: STATUS 0x%08h with no beat sent to lanes 1 to 3", reads[k]));
+    end
+
+    low = offsets[0];
+    high = offsets[0];
+    for (int k = 0; k < trials; k++) begin
+      if (offsets[k] < low) low = offsets[k];
+      if (offsets[k] > high) high = offsets[k];
+      seen[offsets[k]] = 1'b1;
+    end
+    for (int o = low; o <= high; o++) if (!seen.exists(o)) fail($sformatf("lane idle sweep: no trial at offset %0d", o));
+
+    pattern = "";
+    for (int o = low; o <= high; o++) begin
+      for (int k = 0; k < trials; k++) begin
+        if (offsets[k] == o) pattern = {pattern, reads[k][8] ? "1" : "0"};
+      end
+    end
+    $display("lane idle sweep, offsets %0d to %0d: STATUS[8] %s", low, high, pattern);
+
+    for (int a = 0; a < trials; a++) begin
+      for (int b = 0; b < trials; b++) begin
+        if (offsets[a] < offsets[b] && reads[a][8] === 1'b1 && reads[b][8] !== 1'b1)
+          fail($sformatf("lane idle sweep: lane 0 idle with its first beat taken %0d cycles before the read, busy at %0d",
+                         -offsets[a], -offsets[b]));
+        if (offsets[a] < offsets[b] && reads[a][0] === 1'b1 && reads[b][0] !== 1'b1)
+          fail($sformatf("lane idle sweep: STATUS.IDLE 1 with the first beat taken %0d cycles before the read, 0 at %0d",
+                         -offsets[a], -offsets[b]));
+      end
+    end
+    if (reads[0][8] !== 1'b0 || reads[trials - 1][8] !== 1'b1)
+      fail($sformatf("lane idle sweep: STATUS[8] %s does not go from busy to idle over the offsets", pattern));
+  endtask
+
+  // Byte offsets at which the intervals of the loaded case's first frame end, from its RST markers. Coded data
+  // never puts a byte of 0xD0 to 0xD7 after 0xFF, because every 0xFF is stuffed.
+  function automatic int interval_ends(output int ends [16]);
+    int   count;
+    int   position;
+    logic [7:0] previous;
+    logic [7:0] current;
+    count = 0;
+    position = 0;
+    previous = 8'h00;
+    for (int w = 0; w < word_count; w++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (word_mem[w][64 + i]) begin
+          current = word_mem[w][8 * i +: 8];
+          if (previous == 8'hFF && current >= 8'hD0 && current <= 8'hD7 && count < 15) begin
+            ends[count] = position - 1;
+            count++;
+          end
+          previous = current;
+          position++;
+        end
+      end
+      if (word_mem[w][72]) begin
+        ends[count] = position;
+        return count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // With the DMA stalled from the start, every lane whose interval cannot have left through the FIFO and the
+  // merger must report itself busy. The case leaves lane 0, and with the present merger lanes 1 and 2, with only
+  // their second bank full.
+  task automatic stalled_status();
+    int          ends [16];
+    int          intervals;
+    logic [3:0]  holding;
+    logic [31:0] status;
+    load_case("stall");
+    intervals = interval_ends(ends);
+    holding = '0;
+    for (int k = 0; k < intervals; k++) if (ends[k] > 8 * (FIFO_WORDS + MERGER_WORDS)) holding[k % 4] = 1'b1;
+    if (intervals != 8 || holding != 4'hF || ends[0] > 8 * (FIFO_WORDS - MERGER_WORDS))
+      fail($sformatf("case stall: %0d intervals, lanes %b hold work beyond the output FIFO", intervals, holding));
+    @(negedge clk_enc);
+    sink_hold = 1000000;
+    start_stream(0, 0);
+    wait_beats(beat_count, "stall");
+    repeat (3000) @(negedge clk_enc);
+    if (word_index != 0) fail("stall: a word was taken while the sink held tready low");
+    cfg_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b0 || (status[11:8] & holding) !== 4'h0)
+      fail($sformatf("stall: STATUS 0x%08h while lanes %b hold coded intervals", status, holding));
+    @(negedge clk_enc);
+    sink_hold = 0;
+    finish_case(32'(case_error));
   endtask
 
   task automatic test_backpressure();
     pulse_resets(1'b1, 1'b1, RESET_NS);
     bring_up("sparse");
+    stalled_status();
     run_case("sparse", 30, 40);
     run_case("lastword", 60, 20);
 
@@ -978,6 +1146,9 @@ module jenc_tb;
     // Again with the sink stalling, so each last word waits with its tkeep
     start_stream(0, 60);
     finish_case(32'(case_error));
+
+    // Blocks in other component orders, and frames that end in a short interval before frames of several
+    run_case("orders", 0, 0);
   endtask
 
   task automatic test_framing();
@@ -1454,6 +1625,10 @@ module jenc_tb;
     source_on = 1'b0;
     source_gap = 0;
     beat_next = 0;
+    beat_stop = MAX_BEATS;
+    launch_cycle = 0;
+    request_cycle = 0;
+    request_before = 1'b0;
     beats_accepted = 0;
     frames_in = 0;
     first_beat_cycle = -1;

@@ -35,8 +35,8 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -max_skew 40 -max_slew 50
 
 # Bank clock pins onto the register tree
-# Each pin joins the nearest leaf below the clock net that it had, the merger's branch gate, so that it keeps its
-# gated clock. A leaf counts if it reaches that net through buffers and inverters alone, and one that drives
+# Each pin joins the tree beside the nearest leaf below the clock net that it had, the merger's branch gate, so
+# that it keeps its gated clock. A leaf counts if it reaches that net through buffers and inverters alone, and one that drives
 # rising-edge register pins has the net's own sense, however many inverters lie above it.
 proc pin_center {pin} {
   set box [$pin getBBox]
@@ -75,10 +75,25 @@ foreach entry $bank_clock_pins {
   if {$best eq ""} {
     utl::error FLW 42 "No register leaf below $root_name for [[$pin getInst] getName]."
   }
-  $pin connect $best
-  utl::info FLW 41 [format "%s/%s on %s, %.1f um from its driver." [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+
+  # The bank's clock pin is too heavy to share a leaf buffer with its registers, so it gets a buffer of its own,
+  # of the leaf buffer's size, beside its pin and on the leaf buffer's input, which keeps the leaf's latency.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set bank_name [string map {. _ / _} [[$pin getInst] getName]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_$bank_name]
+  set net [odb::dbNet_create $block clknet_$bank_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x [expr {$y - $y % 270}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 41 [format "%s/%s on its own %s under %s, whose leaf buffer stands %.1f um away." \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] [[$leaf_buffer getMaster] getName] [$parent getName] \
+    [expr {$best_distance / 1000.0}]]
 }
+global_connect
 
 # Constraints after the tree
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.

@@ -261,12 +261,19 @@ proc insts_matching {patterns} {
 
 # Lane boundaries
 # A boundary holds about 240 registers and as many clamps, some 130 um2 routed, so 12 rows (3.24 um) under each
-# lane's keep-out hold it at about 22%.
+# lane's keep-out hold it at about 22%. The power control's enable register of the lane's root gate joins it too:
+# the root gate is clocked a lane's insertion delay before the top's registers, which leaves its enable no time
+# to cross the strip.
 set boundary_top [expr {$lane_y - $keep_out}]
 set boundary_y [expr {$boundary_top - 12 * $row_height}]
 foreach lane $lanes x $lane_x {
   regexp {(\d+)$} [$lane getName] -> k
   set members [insts_matching [list u_boundary$k\[./\]* u_lane_gate$k\[./\]*]]
+  foreach inst [insts_matching {u_power_ctrl.lane_clk_en*}] {
+    if {[regexp {lane_clk_en\\?\[(\d)} [$inst getName] -> bit] && $bit == $k} {
+      lappend members $inst
+    }
+  }
   foreach pin [$lane getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} continue
@@ -292,6 +299,13 @@ set lane3_right [expr {[lindex $lane_x 3] + $lane_width}]
 set clamp_x [expr {([lindex $lane_x 0] + [lindex $lane_x 3] + $lane_width) / 2}]
 make_region clamp_enable [list [list [expr {$clamp_x - 5}] [expr {$boundary_y - 5 * $row_height}] \
     [expr {$clamp_x + 5}] $boundary_y]] [insts_matching {u_power_ctrl.clamp_en*}]
+
+# Read repeater
+# The read data of all four lanes meet in the repeater register, one cycle from lane 0's boundary and one from
+# the merger, so it stands in the middle of the strip, where lane 0's 300 um and the 350 um to the merger each fit
+# in a cycle.
+make_region read_repeater [list [list [expr {$clamp_x - 25}] $margin_y [expr {$clamp_x + 25}] $boundary_y]] \
+  [insts_matching {u_read_repeater[./]*}]
 
 make_region distributor [list [list $margin_x $margin_y [expr {$margin_x + $lane_width / 2}] $boundary_y]] \
   [insts_matching {u_distributor[./]* u_distributor_gate[./]*}]

@@ -14,7 +14,8 @@ $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LEF := $(LANE_LEF
 $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_SLOW := $(LANE_LIB_SLOW)
 $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_FAST := $(LANE_LIB_FAST)
 
-.PHONY: top-floorplan top-bumps top-global top-place top-cts top-grt top-route top-final top-gds top-eco top-checks
+.PHONY: top-floorplan top-bumps top-global top-place top-cts top-grt top-route top-final top-gds top-eco top-checks \
+	top-early-placed top-picture
 
 # Floorplan, scan swap and power grid
 $(TOP)/2_1_floorplan.stamp: $(TOP)/1_synth.v FORCE
@@ -108,3 +109,8 @@ top-checks: $(TOP)/3_3_placed.odb
 # Sign-off's early run on the placed top
 top-early-placed: $(TOP)/3_3_placed.odb
 	$(SIGNOFF) run signoff/jenc.toml -j 4 --early $(TOP)/3_3_placed.def --out build/signoff/jenc.early
+
+# Picture of the routed top for the documents
+top-picture: $(TOP)/6_final.gds flow/jenc/picture.py
+	PICTURE=doc/top_layout.png python3 flow/jenc/picture.py > $(TOP)/logs/top_picture.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/top_picture.log; exit 1; }

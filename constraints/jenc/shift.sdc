@@ -22,13 +22,29 @@ set asynchronous_inputs [get_ports {enc_rst_n cfg_rst_n enc_pwr_good}]
 set_max_delay 10000 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
+# Held data into the encoder side
+# scan_en selects the scan input of every flop in shift, so the register port's held fields, which reach clk_enc
+# registers through their functional D pins, are captured by none of them. The shift clock's two trees differ by
+# some 350 ps, so hold is released on those D pins alone; the chain's own steps into clk_enc keep their hold check.
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_enc] -through [get_pins -hierarchical */D]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_enc]
+set register_port [at_mean_arrival clk_cfg]
 
 # Port budgets
-# Half the shift period at each side.
-set shift_inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode enc_rst_n cfg_rst_n enc_pwr_good}]]
+# Half the shift period at each side. The register port's pins face clk_cfg registers, so they count from that
+# clock's tree, which is some 350 ps shorter than clk_enc's.
+set shift_inputs [delete_from_list [all_inputs -no_clocks] \
+  [get_ports {scan_en test_mode enc_rst_n cfg_rst_n enc_pwr_good cfg_req cfg_we cfg_addr* cfg_wdata*}]]
 set_input_delay {*}$outside -max 5000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
-set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set shift_outputs [delete_from_list [all_outputs] [get_ports {cfg_ack cfg_rdata*}]]
+set_output_delay {*}$outside -max 5000 $shift_outputs
+set_output_delay {*}$outside -min 0 $shift_outputs
+set register_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set_input_delay {*}$register_port -max 5000 $register_inputs
+set_input_delay {*}$register_port -min 0 $register_inputs
+set register_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_output_delay {*}$register_port -max 5000 $register_outputs
+set_output_delay {*}$register_port -min 0 $register_outputs

@@ -45,12 +45,12 @@ proc read_timing_views {} {
   }
 }
 
-# Open a saved stage with its constraints and wire values
-proc open_stage {name} {
+# Open a saved stage with its constraints (the functional mode's unless others are named) and wire values
+proc open_stage {name {constraints ""}} {
   global build sdc asap7 asap7_dont_use
   read_timing_views
   read_db $build/$name.odb
-  read_sdc $sdc
+  read_sdc [expr {$constraints eq "" ? $sdc : $constraints}]
   source $asap7/setRC.tcl
   set_dont_use $asap7_dont_use
 }

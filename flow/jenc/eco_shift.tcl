@@ -1,0 +1,29 @@
+# Top level ECO on the routed database, second part: hold of the scan shift mode on extracted wires
+
+set ::clock_tree_built 1
+source flow/jenc/setup.tcl
+open_stage 6_1_eco constraints/jenc/shift.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Hold in shift
+# In shift both clock ports carry the tester's one clock, and clk_cfg's tree is some 350 ps shorter than
+# clk_enc's, so every chain step and every held crossing from a clk_cfg register into a clk_enc one misses hold
+# there. The functional mode bounds those crossings by one clk_enc period alone, so the delay added here costs
+# it nothing. Setup in shift has 10 ns.
+remove_fillers
+repair_routed_timing -rounds 2 -hold_margin 10 \
+  -extract_args [list -ext_model_file $asap7/rcx_patterns.rules] \
+  -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+save_stage 6_final
+
+extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+report_worst_slack -min > $build/reports/6_final.shift_hold.txt
+report_tns -min >> $build/reports/6_final.shift_hold.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $build/reports/6_final.shift_hold.txt

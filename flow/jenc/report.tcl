@@ -1,0 +1,28 @@
+# Reports on the final top: functional mode on extracted wires, each corner alone
+
+set ::clock_tree_built 1
+source flow/jenc/setup.tcl
+open_stage 6_final
+set_propagated_clock [all_clocks]
+
+# The timer takes extracted wires only from a SPEF, which is read for each corner alone.
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+report_worst_slack -max > $build/reports/6_final.slack.txt
+report_worst_slack -min >> $build/reports/6_final.slack.txt
+report_tns -max >> $build/reports/6_final.slack.txt
+report_tns -min >> $build/reports/6_final.slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_final.electrical.txt
+report_checks -path_delay max -group_path_count 30 -format end > $build/reports/6_final.endpoints.txt
+report_checks -path_delay min -group_path_count 30 -format end > $build/reports/6_final.hold_endpoints.txt
+report_design_area > $build/reports/6_final.area.txt
+
+# Lane read path of lane 0: request from the merger and return to the repeater register
+set lane_report $build/reports/6_final.lane_read.txt
+report_checks -scenes slow -from [get_pins u_merger.rd_*/CLK] -to [get_pins u_boundary0.pin_rd_*/D] \
+  -path_delay max -fields {slew cap fanout} > $lane_report
+report_checks -scenes slow -from [get_pins u_boundary0.rd_data*/CLK] -to [get_pins u_read_repeater.out_data*/D] \
+  -path_delay max -fields {slew cap fanout} >> $lane_report
+report_checks -scenes slow -from [get_pins u_read_repeater.out_data*/CLK] -path_delay max \
+  -fields {slew cap fanout} >> $lane_report
+report_checks -scenes fast -to [get_pins u_boundary0.pin_rd_*/D] -path_delay min >> $lane_report

@@ -26,7 +26,13 @@ set_false_path -hold -from $asynchronous_inputs
 # scan_en selects the scan input of every flop in shift, so the register port's held fields, which reach clk_enc
 # registers through their functional D pins, are captured by none of them. The shift clock's two trees differ by
 # some 350 ps, so hold is released on those D pins alone; the chain's own steps into clk_enc keep their hold check.
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_enc] -through [get_pins -hierarchical */D]
+set held_data_pins {}
+foreach pin [all_registers -clock clk_enc -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend held_data_pins $pin
+  }
+}
+set_false_path -hold -from [get_clocks clk_cfg] -to $held_data_pins
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_enc]

@@ -14,3 +14,16 @@ lane_route_2,jenc_lane,clock tree,0.047,0.000,0.010,,,6632,"668 clock buffers, s
 lane_route_2,jenc_lane,global route,0.035,0.000,0.015,0,,,"+25.0 ps setup and +4.5 ps hold before repair; 847 hold buffers"
 lane_route_2,jenc_lane,routed ECO,0.058,0.000,0.017,0,0,6749,"extracted hold +11.6 ps before the ECO, 553 hold buffers, routed again with no violation; 47.25% routed"
 lane_route_2,jenc_lane,sign-off,0.067,0.000,0.015,0,0,6749,"all layout, timing and clock checks pass; clock slew 28.4 ps TT, IR 0.551% of 0.6%; gatesim and mutants fail"
+top_layout_1,jenc,placement,-1.279,-142.470,,,,,"first placement on the real netlist and lane views; scan swap after the regions left the merger's flops unfenced; 564 slew violations"
+top_layout_2,jenc,placement,-2.638,-2116.984,,,,,"swap before the regions; repair kept its buffers in their driver's region, so the reset tree was buffered from the middle"
+top_layout_3,jenc,placement,-0.151,-60.591,,,,,"regions dropped before repair; worst path scan_en into the lanes"
+top_layout_4,jenc,global route,-0.352,-231.509,,0,,,"repair_design on global routes added 6972 buffers; timing repair alone then gave -0.087"
+top_layout_5,jenc,detailed route,-0.054,-6.176,-0.007,0,0,,"first routed top, extracted and read back as SPEF; m_axis_tready into the FIFO's gate enables"
+top_layout_6,jenc,routed ECO,-0.0105,-0.151,0.0155,0,0,,"pins placed again after the first placement, clamp enable between the lanes' clock pins"
+top_layout_7,jenc,routed ECO,-0.0377,-2.091,0.0085,0,0,,"five lane chains and new lane views; lane root-gate and distributor-gate enables"
+top_layout_8,jenc,placement,-0.197,-0.766,,,,2934,"root-gate enables in the boundaries, read repeater midway; 19065 cells after routing"
+top_layout_8,jenc,clock tree,-0.041,-4.644,0.015,,,,"latency 202-479 ps incl. lane pins; bank clocks on buffers of their own"
+top_layout_8,jenc,global route,-0.027,-0.700,0.006,0,,,"-0.090 and hold -0.039 before the repair"
+top_layout_8,jenc,detailed route,0.0128,0.000,0.0043,0,0,,"no router violation"
+top_layout_8,jenc,routed ECO,0.0126,0.000,0.0160,0,0,2934,"flow extraction; shift hold -0.300 before its own ECO step, +0.016 after; lane 0 read request +0.149, return +0.178"
+top_layout_8,jenc,sign-off (partial),0.0156,0.000,0.0110,0,0,2934,"timing, placement, macros, grid, routing and antenna checks pass; die 86572 um2"

@@ -199,6 +199,22 @@ top-early: $(TOP)/1_synth.v
 # Top level layout stages
 include flow/jenc/jenc.mk
 
+# Own checks of what sign-off does not measure
+include signoff/checks.mk
+
+# Whole sign-off: every level from the committed files to GDS, the sign-off command on each, then our own checks.
+# Each step runs even when an earlier one reports a miss, and the target fails at the end if any did.
+.PHONY: signoff
+signoff: lane-gds lane-views top-gds
+	@status=0; \
+	$(SIGNOFF) run signoff/jenc_lane.toml -j 4 || status=1; \
+	$(SIGNOFF) run signoff/jenc.toml -j 4 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	python3 signoff/check_floorplan.py --level jenc_lane --def $(LANE)/final.def --stage routed || status=1; \
+	python3 signoff/run_four_state.py power_sequence || status=1; \
+	python3 signoff/run_four_state.py reset_x || status=1; \
+	exit $$status
+
 # Landing checks (CI): model, sources and bench, lane flow, equivalence, layout targets, early sign-off
 .PHONY: ci
 ci:

@@ -1,0 +1,69 @@
+# Hallingdal-JENC
+
+Hallingdal-JENC is the restart-interval JPEG entropy coder of a machine-vision camera SoC. It takes quantized
+8x8 blocks from the quantizer, four 12-bit coefficients a cycle, and writes the baseline entropy-coded scan with
+its restart markers to the DMA, eight bytes a cycle. A distributor deals whole restart intervals to four identical
+hardened lanes, and a merger reads their coded intervals back in order, stuffs, inserts RST0 to RST7 and fills an
+output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. The design targets ASAP7 at
+1.0 GHz.
+
+![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
+
+**Status: not signed off.** The lane's whole sign-off run fails only its mutant score, and the top has not yet
+had a whole sign-off run. The RTL is not frozen. Every open item is listed in `signoff/pending` and
+`tb/pending`, and the table below gives each target with its measured figure and the run that made it.
+
+## Targets and results
+
+Figures are from commit `0676aa8` unless a row says otherwise. "Lane sign-off" is the whole
+`signoff run signoff/jenc_lane.toml` recorded in `runs/lane_signoff.rst`. SRAM views are typical-only, so SRAM
+timing and power are estimates.
+
+| Target | Specification | Measured | Run | Status |
+| --- | --- | --- | --- | --- |
+| Throughput (`coeff_per_kcycle`) | at least 3,960 | 4,000 | bench `+test=workload` | met |
+| Lane setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 at 1.0 ns | +67.3 ps | lane sign-off | met |
+| Lane hold, FF, 8 ps | slack at least 0 | +15.0 ps | lane sign-off | met |
+| Lane clock slew at TT | at most 60 ps | 28.4 ps | lane sign-off | met |
+| Lane static IR drop (share of 2.4%) | at most 0.6% | 0.551% | lane sign-off | met |
+| Lane outline | 2:1 rectangle | 170.64 x 85.32 um | `runs/lane_outline.rst` | met |
+| Lane utilization, routed | 53% | 47.25% | `runs/lane_route.rst` | missed, listed |
+| Lane size | 24,000 instances planned | 10,579 cells synthesized | lane sign-off | plan corrected, listed |
+| Lane DRC and LVS | no error beyond a stock block's | 0 violations, 0 opens or shorts | lane sign-off | met |
+| Top setup and hold, every mode | slack at least 0 | +12.6 ps setup, +16.0 ps hold (flow's own extraction) | `runs/top_layout.rst` | sign-off not run |
+| Flat timing across the hierarchy | slack at least 0 | func and lanes_off pass; shift hold -299.6 ps | `make check-flat-timing` | missed, listed |
+| Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 2.83%, VDD_ENC 2.27% (own analysis) | `make check-ir-maps` | missed, listed |
+| SLVT share, counted flat | at most 25% | 0% of 78,696 instances | `make check-slvt` | met |
+| Idle standard-cell power | at most 15% of full load | 5.92% | `make check-idle-power` | met |
+| Lane read latency | at most 7 cycles | 7 cycles | `make check-read-latency` | met |
+| Scan chains | about 1,000 flops at most | 24 chains, at most 929 flops | `make check-scan-shift` | met |
+| Power sequence, four-state | no top flop or output unknown | pass | `python3 signoff/run_four_state.py power_sequence` | met |
+| RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99% (top) | lane sign-off, CI | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 76.7% and 90%, top 90% and 85% | CI | lane missed, listed |
+
+## Using the repository
+
+The project needs the installed `signoff` command, which is its sign-off, and the tools listed in
+`tools/README.rst`. `build/` holds every result and is rebuilt from committed files.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the landing checks, also run by `.ci/run`: model self-test, sources, bench, coverage and mutants at both levels, the lane flow through global placement with its equivalence proof, the floorplan and scan targets on the placed lane, early sign-off of both levels, and the four-state simulations |
+| `make lane` | lane synthesis, floorplan, placement, clock tree, routing, ECO, GDS and its LEF and Liberty views |
+| `make top-gds` | the top through the same stages to its merged GDS |
+| `make signoff` | both levels to GDS, the sign-off command on each, then our own checks (`signoff/README.rst`) |
+
+The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
+review findings with their tests in `doc/design_review.rst`. Runs that decided something are recorded in `runs/`,
+with one row each in `runs/runs.csv`.
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` has our simulation models of the kit's SRAMs |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout scripts by level, plain OpenROAD Tcl |
+| `upf/` | the power intent of the two domains |
+| `signoff/` | sign-off configuration, pending lists and our own checks |
+| `tools/` | everything that names our synthesis, layout, simulation and equivalence tools |

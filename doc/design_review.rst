@@ -7,8 +7,7 @@ requirement was eased. The architecture changes that followed were reviewed in t
 their cases are in the second table. The specification and the interface specification already hold
 every fix.
 
-The last column names the testbench run (``+test=NAME``) or the check that covers the finding. Checks
-marked planned are not yet in the repository, and the finding stays open for them until they run.
+The last column names the testbench run (``+test=NAME``) or the check that covers the finding.
 
 First review
 ------------
@@ -26,8 +25,8 @@ First review
        cycles, 3.2 a cycle against the 3.96 needed
      - serious
      - ``STAGE_BLOCKS`` is 2 or 3 only, and the value nearer 24,000 instances is kept
-     - ``+test=workload`` (``FIGURE coeff_per_kcycle``), and a run record of the lane's instances at 2 and 3
-       (planned)
+     - ``+test=workload`` (``FIGURE coeff_per_kcycle``), and the trial synthesis record of the lane at 2 and 3
+       in ``runs/``
    * - R2
      - The table SRAM has no write mask, so writing a 32-bit luma half zeroes the chroma half of the same
        entry
@@ -46,15 +45,17 @@ First review
      - serious
      - The gate stays open while the lane is busy, while anything sent to it is on its way, while its reset is
        asserted and in ``test_mode``
-     - ``+test=power`` (power-down, power-up and table reload after idle) and ``+test=reset_enc``. The
-       four-state power simulation with unknown lane outputs while off, and the idle power run with the
-       gates as built, are planned
+     - ``+test=power`` (power-down, power-up and table reload after idle), ``+test=reset_enc``, the
+       four-state power-sequence simulation with unknown lane outputs while off
+       (``signoff/run_four_state.py``), and the idle power check on the layout's netlists
+       (``make check-idle-power``)
    * - R5
      - The clamp enable is a scan flop. When shift data sets it, every lane ``scan_out`` reaches the top as 0
        and every lane chain fails
      - serious
      - The clamp acts only while ``test_mode`` is 0, and ``shift`` sets it by case analysis
-     - scan shift simulation through every chain, started with the clamp register clamping (planned)
+     - scan shift simulation through every chain on the layout's netlists, started with the clamps set
+       (``make check-scan-shift``)
    * - R6
      - With toggle handshakes, ``enc_rst_n`` alone raises ``cfg_ack`` for a write never done, and
        ``cfg_rst_n`` alone makes the enc side write 0 to address 0
@@ -88,14 +89,15 @@ First review
      - serious
      - The top's VDD_AON area is the strip and the north-east corner, with M5 to M7, a macro grid over both
        banks and bumps over the corner
-     - IR drop check of sign-off on the top (VDD_AON and VSS) and the top's IR map (planned)
+     - IR drop check of sign-off on the top (VDD_AON and VSS) and the top's IR maps
+       (``make check-ir-maps``)
    * - R11
      - An outline sized for 3,000 um2 of synthesized cells lands at 58 to 62% after scan, tree, hold buffers
        and repair
      - serious
      - The outline is sized from the expected routed cell area
      - ``signoff/check_floorplan.py`` (utilization) on the placed and the routed lane, with both figures in
-       the runs table once the lane has been routed
+       the runs table
 
 Second review
 -------------

@@ -281,6 +281,27 @@ first routed lane have run, and the outline is recomputed from them. Below about
 cells the minimum height sets the outline, and utilization then comes out under 53%. The lane is
 neither padded nor cut to change that.
 
+Trial synthesis chose ``STAGE_BLOCKS`` = 3 (10,599 cells and 2,085 um2 against 8,746 cells and 1,687 um2
+at 2), which is far below the planned 24,000 instances and 3,000 um2. Its expected routed area is 2,085 x
+1.12 x 1.16 x 1.03 = 2,790 um2, under the 3,730 um2 that would fill the minimum height at 53%, so the bank
+height sets the outline:
+
+============================== =================================== ==================
+Item                           Derivation                          Value
+============================== =================================== ==================
+core height                    312 rows, banks flush with both     84.24 um
+                               core edges
+core inset                     two rows on every side              0.54 um
+die height                     84.24 + 2 x 0.54                    85.32 um
+die width                      2 x 85.32                           170.64 um
+core                           169.56 x 84.24                      14,284 um2
+expected utilization           (2,790 + 3,792) / 14,284            46.1%
+measured utilization           placed, then routed                 44.5%, 47.3%
+============================== =================================== ==================
+
+Both banks stand back to back at the east end, bank 0 (R0) facing west into the packer and bank 1 (MY)
+facing east into the read port. The routed lane's figures are in the run records.
+
 Inside the lane, the two banks stand upright at the east end, near the read port and interval status
 pins at the east end of the south edge, in R0 or MY so that each bank's pin edge faces the logic that
 drives it. The AC table SRAM and the input buffer stand upright along the north edge at the west end,
@@ -437,7 +458,7 @@ input credit                   about 7 beats    16 entries       about 9 beats
 root gate hold                 about 6 cycles   15 cycles        about 9 cycles
 lane read                      at most 7 cycles exactly 7        none, fixed by design
 reset length                   30 ns            50 ns            20 ns
-lane core height               84.24 um         83.5 to 86.8 um  estimate, from trial synthesis
+lane core height               84.24 um         84.24 um         none, set by the upright banks
 IR drop, lane                  0.6%             from IR run      from IR run
 IR drop, top                   1.8%             from IR run      from IR run
 ============================== ================ ================ ==================================

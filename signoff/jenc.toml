@@ -81,6 +81,29 @@ scheme = "synchroniser"
 from = ["enc_pwr_good"]
 reason = "the board's power-good flag for VDD_ENC, which changes at any time"
 
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_cfg_port.ack_level"]
+reason = "four-phase request and acknowledge levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_port.u_cfg_rst_sync.stage2", "u_enc_rst_sync.stage2"]
+reason = "each domain's synchronized reset is passed to the other side through a synchronizer of that side, so that both halves of the handshake return to idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.hold_we", "u_cfg_port.hold_addr", "u_cfg_port.hold_wdata"]
+to = ["u_cfg_port.acc_we", "u_cfg_port.acc_addr", "u_cfg_port.acc_wdata"]
+reason = "held stable from the request until the acknowledge, and taken in clk_enc only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_held"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "held stable from the access until the next one, and taken in clk_cfg only on the synchronized acknowledge"
+
 [[allow]]
 what = "unread_input"
 names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",

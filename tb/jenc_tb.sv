@@ -1590,6 +1590,8 @@ module jenc_tb;
 
   // Main sequence
   initial begin
+    // The design's assertions hold state that only a reset defines, so they wait for the first reset
+    $assertoff;
     clk_enc = 1'b0;
     clk_cfg = 1'b0;
     enc_rst_n = 1'b0;
@@ -1693,6 +1695,7 @@ module jenc_tb;
       begin
         #(RESET_NS + 10.0 * enc_period_ns);
         judge = 1'b1;
+        $asserton;
       end
     join_none
 

@@ -27,3 +27,4 @@ top_layout_8,jenc,global route,-0.027,-0.700,0.006,0,,,"-0.090 and hold -0.039 b
 top_layout_8,jenc,detailed route,0.0128,0.000,0.0043,0,0,,"no router violation"
 top_layout_8,jenc,routed ECO,0.0126,0.000,0.0160,0,0,2934,"flow extraction; shift hold -0.300 before its own ECO step, +0.016 after; lane 0 read request +0.149, return +0.178"
 top_layout_8,jenc,sign-off (partial),0.0156,0.000,0.0110,0,0,2934,"timing, placement, macros, grid, routing and antenna checks pass; die 86572 um2"
+top_layout_8,jenc,sign-off,0.0156,0.000,0.0110,0,0,2934,"whole run FAIL: timing, clocks, placement, routing, drc (0 beyond stock), lvs, equiv and power pass; IR 5.93% against 1.8%, netlist simulations stop at a lane assertion"

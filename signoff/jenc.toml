@@ -65,12 +65,6 @@ sdc = ["constraints/jenc/shift.sdc"]
 
 # Asynchronous inputs
 [[crossing]]
-scheme = "static"
-from = ["enc_rst_n", "cfg_rst_n", "enc_pwr_good"]
-modes = ["shift"]
-reason = "the tester holds both resets and power-good steady through the whole shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["enc_rst_n", "cfg_rst_n"]
 modes = ["func", "lanes_off"]
@@ -103,14 +97,6 @@ scheme = "qualified"
 from = ["u_regs.read_held"]
 to = ["u_cfg_port.cfg_rdata"]
 reason = "held stable from the access until the next one, and taken in clk_cfg only on the synchronized acknowledge"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
-         "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]",
-         "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]",
-         "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
-reason = "the top nibble of each 16-bit coefficient slot carries no data and is ignored by the interface"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -4,7 +4,7 @@ Sign-off of the routed top
 One whole ``signoff run signoff/jenc.toml -j 4`` ran on the final layout of the top (``make top-final top-gds``,
 the layout of ``top_layout.rst``) with the lane's routed views. It ended ``SIGNOFF FAIL``. Every timing, layout,
 DRC and LVS check passed, and the remaining misses are the static IR drop, the netlist simulations, which stop
-at an assertion inside the lane, and the lane's own verdict. Two configuration faults were then mended and
+at an assertion inside the lane (the bench's, mended since), and the lane's own verdict. Two configuration faults were then mended and
 checked again with ``--only structure,crossings``, which both passed.
 
 Results
@@ -33,7 +33,8 @@ bench,       pass      bench figure 4,000 coefficients per 1,000 cycles against 
 goals
 mutants      pass      90% (control 85%)
 ir           fail      VDD_AON 5.93%, VDD_ENC 4.70%, VSS 4.67% against 1.8%
-gatesim      fail      lane assertion ``read_no_extra`` (``jenc_lane.sv`` line 188) in every test
+gatesim      fail      lane assertion ``read_no_extra`` (``jenc_lane.sv`` line 188) in every test; passes
+                       in a later ``--only gatesim`` run once the bench held its assertions until reset
 structure    fail      16 ``[[allow]]`` names that match no finding (mended, then pass)
 crossings    fail      the shift mode's static entry matched nothing (mended, then pass)
 levels       open      the lane's own run says FAIL
@@ -78,11 +79,15 @@ same layout, corner bump on VDD_AON, eight     1.90%     4.58%     6.17%
 feed points a strap
 strip 37.8 um, die 125.28 um, third bump row,  1.13%     3.21%     3.54%     +18.6 ps
 corner bump on VDD_AON, eight feed points
+as above with a 35.1 um strip (die 122.58 um)  0.52%     1.32%     1.77%     -38.7 ps
+and M7 to M9 straps every 5.4 um
 =============================================  ========  ========  ========  =============
 
-With the third row, VDD_ENC and VSS still drop about twice the top's share. The straps above the lanes (M7 at
-0.544 um, M8 and M9 at 1.6 um, each net every 10.8 um) carry the lanes' 113 mW from twelve bumps, so the next
-step is a denser grid over the lanes, or a bump pitch that the specification does not give.
+With the third row alone, VDD_ENC and VSS still drop about twice the top's share: the straps above the lanes
+(M7 at 0.544 um, M8 and M9 at 1.6 um, each net every 10.8 um) carry the lanes' 113 mW from twelve bumps. With
+those straps every 5.4 um all three rails pass, VSS by 0.03 points, but the denser M7 over the strip cost the
+routed setup 57 ps (-38.7 ps, and the ECO did not close it), so it needs its own timing work before it can
+replace the committed floorplan. Its DRC was not run.
 
 Not run
 -------

@@ -66,3 +66,24 @@ The mutant score and the netlist simulations are the testbench's. Every netlist 
 edge, before any beat, on an assertion of the top's lane boundary that is live as soon as the boundary's reset
 reads 1, so it does not yet judge the lane's netlists. The IR drop leaves 0.05% of its limit, at the input
 buffer's supply bars. Flat timing with the top was not run here.
+
+Passing run
+-----------
+
+After the bench caught 26 of the 30 drawn mutants and held the design's assertions until the first reset, a
+second whole ``signoff run signoff/jenc_lane.toml -j 4 --record`` on the same routed lane ended
+``SIGNOFF PASS jenc_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record``.
+Its figures equal the first run's in ``runs/signoff.csv``. The lines that changed::
+
+    PASS  gatesim      22 of 22 items passed, 863 s
+    PASS  mutants      2 of 2 items passed, 882 s
+            all: 86.667 % (at least 85), 26 of 30 caught
+            control: 100 % (at least 70), 20 of 20 caught
+
+=========  ===================  ===================
+Check      First run            Passing run
+=========  ===================  ===================
+mutants    23 of 30, 18 of 20   26 of 30, 20 of 20
+gatesim    0 of 22 runs         22 of 22 runs
+verdict    FAIL                 PASS
+=========  ===================  ===================

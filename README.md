@@ -9,8 +9,9 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run. The top misses its
-static IR drop share, and every other check of both levels passes or waits only on that. Every open item is
+**Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run. The lane,
+`jenc_lane`, is signed off (SIGNOFF PASS). The top misses its static IR drop share, and every other check of the
+top passed in its run. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives each target with its measured result and
 the run that made it.
 

@@ -11,7 +11,9 @@ import sys
 import netlist
 import views
 
-MAX_GATES = 12
+# Gates between two chain items. The shift-mode hold repair puts up to about 20 buffers on a chain step that
+# crosses from clk_cfg into clk_enc, so the search goes deeper than any buffer string it adds.
+MAX_GATES = 40
 # Extra shift cycles past the longest traced chain, so that every chain shows the pattern for this long
 WINDOW = 300
 MACRO_MODELS = ("rtl/macros/fakeram_256x128.sv", "rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeregfile_128x64.sv")

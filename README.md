@@ -30,21 +30,21 @@ timing and power are estimates.
 | Lane static IR drop (share of 2.4%) | at most 0.6% | 0.551% | lane sign-off | met |
 | Lane outline | 2:1 rectangle | 170.64 x 85.32 um | `runs/lane_outline.rst` | met |
 | Lane utilization, routed | 53% | 47.25% | `runs/lane_route.rst` | missed, listed |
-| Lane size | 24,000 instances planned | 10,579 cells synthesized | lane sign-off | plan corrected, listed |
+| Lane size | 24,000 instances planned | 10,586 cells synthesized | lane sign-off | plan corrected, listed |
 | Lane DRC and LVS | no error beyond a stock block's | 0 violations, 0 opens or shorts | lane sign-off | met |
 | Top setup, func and lanes_off at SS, shift | slack at least 0 | +15.6 ps (shift +4.43 ns) | top sign-off | met |
 | Top hold at FF, every mode | slack at least 0 | +11.0 ps | top sign-off | met |
 | Top clock slew at TT, port skew | at most 60 ps, 50 ps | 37.2 ps, 22.5 ps | top sign-off | met |
 | Top DRC and LVS | no error beyond a stock block's | 0 markers beyond stock rules, LVS clean | top sign-off | met |
-| Flat timing across the hierarchy | slack at least 0 | func and lanes_off pass; shift hold -299.6 ps | `make check-flat-timing` | missed, listed |
+| Flat timing across the hierarchy, every mode | slack at least 0 | setup +22.1 ps (SS), hold +15.1 ps (FF) | `make check-flat-timing` | met |
 | Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 5.93%, VDD_ENC 4.70%, VSS 4.67% | top sign-off | missed, listed |
-| SLVT share, counted flat | at most 25% | 0% of 78,696 instances | `make check-slvt` | met |
-| Idle standard-cell power | at most 15% of full load | 5.92% | `make check-idle-power` | met |
+| SLVT share, counted flat | at most 25% | 0% of 78,999 instances | `make check-slvt` | met |
+| Idle standard-cell power | at most 15% of full load | 5.96% | `make check-idle-power` | met |
 | Lane read latency | at most 7 cycles | 7 cycles | `make check-read-latency` | met |
 | Scan chains | about 1,000 flops at most | 24 chains, at most 929 flops | `make check-scan-shift` | met |
 | Power sequence, four-state | no top flop or output unknown | pass | `python3 signoff/run_four_state.py power_sequence` | met |
 | RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99% (top) | lane sign-off, CI | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | lane 76.7% and 90%, top 90% and 85% | CI | lane missed, listed |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%, top 90% and 85% | both sign-off runs | met |
 
 ## RTL freeze
 

@@ -39,5 +39,5 @@ endef
 SIGNOFF = signoff
 
 # Simulation: four-state runs of a file list, and runs that also write a SAIF of the nets
-SIMULATE = tools/run_poppy.sh
+SIMULATE = tools/simulate.sh
 SIMULATE_ACTIVITY = tools/sim_activity.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state simulation with Poppy: run_poppy.sh FILELIST TOP [OPTIONS AND PLUSARGS]
+# Four-state simulation with Poppy: simulate.sh FILELIST TOP [OPTIONS AND PLUSARGS]
 set -euo pipefail
 
 filelist=$1

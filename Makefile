@@ -15,7 +15,7 @@ SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-global lane-place lane-cts lane-route lane-gds lane-views lane lane-picture lane-early \
-	lane-checks lane-signoff top-synth top-early ci-flow eqcheck-lane clean FORCE
+	lane-checks lane-signoff top-synth top-early ci-flow lane-equivalence clean FORCE
 all: lane-place
 
 # Content stamps
@@ -175,7 +175,7 @@ lane-signoff: lane-gds lane-views
 ci-flow: lane-global lane-checks
 
 # Equivalence of the last netlist of the CI flow with the RTL
-eqcheck-lane: $(LANE)/3_1_global.odb
+lane-equivalence: $(LANE)/3_1_global.odb
 	$(call prove_equal,jenc_lane,$<,$(realpath build)/jenc_lane/eqcheck,$(LANE_RTL),STAGE_BLOCKS=$(STAGE_BLOCKS),$(LANE)/synth,$(LANE)/logs/eqcheck)
 
 # Top synthesis, with each lane a black box

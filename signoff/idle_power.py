@@ -112,7 +112,7 @@ def main():
     args = parser.parse_args()
     scratch = os.path.abspath(args.scratch)
     os.makedirs(scratch, exist_ok=True)
-    simulator = os.environ.get("SIMULATOR", "tools/run_poppy.sh")
+    simulator = os.environ.get("SIMULATOR", "tools/simulate.sh")
     activity_simulator = os.environ.get("SIMULATOR_ACTIVITY", "tools/sim_activity.sh")
     try:
         pnr = os.environ.get("PNR")

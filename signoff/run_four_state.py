@@ -176,7 +176,7 @@ def main():
     args = parser.parse_args()
     bench = BENCHES[args.bench]
     build = os.path.abspath(args.build or os.path.join("build", "checks", args.bench))
-    simulator = os.environ.get("SIMULATOR", "tools/run_poppy.sh")
+    simulator = os.environ.get("SIMULATOR", "tools/simulate.sh")
     os.makedirs(build, exist_ok=True)
     log_path = os.path.join(build, f"{args.bench}.log")
     try:

@@ -207,7 +207,7 @@ def main():
     args = parser.parse_args()
     scratch = os.path.abspath(args.scratch)
     os.makedirs(scratch, exist_ok=True)
-    simulator = os.environ.get("SIMULATOR", "tools/run_poppy.sh")
+    simulator = os.environ.get("SIMULATOR", "tools/simulate.sh")
     try:
         paths = {}
         if args.top_netlist and args.lane_netlist:

@@ -28,3 +28,7 @@ top_layout_8,jenc,detailed route,0.0128,0.000,0.0043,0,0,,"no router violation"
 top_layout_8,jenc,routed ECO,0.0126,0.000,0.0160,0,0,2934,"flow extraction; shift hold -0.300 before its own ECO step, +0.016 after; lane 0 read request +0.149, return +0.178"
 top_layout_8,jenc,sign-off (partial),0.0156,0.000,0.0110,0,0,2934,"timing, placement, macros, grid, routing and antenna checks pass; die 86572 um2"
 top_layout_8,jenc,sign-off,0.0156,0.000,0.0110,0,0,2934,"whole run FAIL: timing, clocks, placement, routing, drc (0 beyond stock), lvs, equiv and power pass; IR 5.93% against 1.8%, netlist simulations stop at a lane assertion"
+top_ir_1,jenc,routed ECO,-0.0229,-0.1214,0.0169,,0,,"trial, not committed: die 122.58 um, third bump row, M8 and M9 every 5.4 um, M7 every 5.4 um over the lanes only; clamp enable to lane 2 and 3 scan outputs"
+top_ir_2,jenc,routed ECO,0.0115,0.000,0.0171,,0,,"as top_ir_1 with the clamp enable clocked from three levels above its leaf; built twice, same figures"
+top_ir_2,jenc,sign-off (partial),0.0014,0.000,0.0161,,0,,"trial, not committed: IR VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59% (limit 1.8); grid, slack, lvs, routing and drc (0 beyond stock, 198 windows) pass; clocks fail on the clamp enable's port skew, 68.3 ps at SS against 50"
+top_ir_3,jenc,routed ECO,-0.0050,-0.0050,0.0166,,0,,"as top_ir_1 with the clamp enable clocked from two levels above its leaf (425 ps); scan_out[17] misses; no sign-off run"

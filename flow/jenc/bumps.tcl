@@ -41,8 +41,9 @@ foreach net_name {VDD_AON VDD_ENC VSS} {
 
 # Nets of the bumps
 # A checkerboard of supply and ground. A pad wholly over one lane takes VDD_ENC or VSS, a pad over the strip or
-# the north-east corner VDD_AON or VSS, and a pad across a lane's edge only VSS, the one net on both sides. A bump
-# feeds every M9 strap of its net under its pad, at the pad's centre line and 6 um either side of it.
+# the north-east corner VDD_AON or VSS, and a pad across a lane's edge only VSS, the one net on both sides. The
+# corner keeps the checkerboard, since its FIFO banks draw VSS as well as VDD_AON. A bump feeds every M9 strap of
+# its net under its pad at 2 um steps, so that the pad's whole width counts.
 foreach net_name {VDD_AON VDD_ENC VSS} {
   set points($net_name) {}
   set bumps($net_name) 0
@@ -76,7 +77,7 @@ for {set row 0} {$first_y + $row * $pitch + $pad / 2 <= [$die yMax] / double($db
     foreach strap $straps($net_name) {
       lassign $strap sx0 sy0 sx1 sy1
       if {$sx1 <= $px0 || $sx0 >= $px1 || $sy1 <= $py0 || $sy0 >= $py1} continue
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
         set point_y [expr {$y + $offset}]
         if {$point_y < $sy0 || $point_y > $sy1} continue
         lappend points($net_name) [format {["M9", %.3f, %.3f]} [expr {($sx0 + $sx1) / 2}] $point_y]

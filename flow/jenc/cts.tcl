@@ -93,6 +93,32 @@ foreach entry $bank_clock_pins {
     [[$pin getInst] getName] [[$pin getMTerm] getName] [[$leaf_buffer getMaster] getName] [$parent getName] \
     [expr {$best_distance / 1000.0}]]
 }
+
+# Clamp enable clock
+# The clamp enable register stands midway along the strip and launches through lane 3's clamps to its scan
+# outputs, whose budget counts from the merger's gated registers. The tree clocks it some 75 ps after those, so
+# it takes a buffer of its own three levels above its leaf. Two levels still missed setup to scan_out[17] by 5 ps.
+# Three meet it, but put the register 68 ps before the mean of the port registers, over sign-off's port skew of
+# 50 ps, which stays listed as open.
+set clamp_pin [[$block findInst {u_power_ctrl.clamp_en$_SDFF_PP1_}] findITerm CLK]
+set parent [$clamp_pin getNet]
+set leaf_master [[[$parent getFirstOutput] getInst] getMaster]
+for {set level 0} {$level < 3} {incr level} {
+  set driver [$parent getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+  set parent [[[$driver getInst] findITerm A] getNet]
+}
+set buffer [odb::dbInst_create $block $leaf_master clkbuf_clamp_enable]
+set net [odb::dbNet_create $block clknet_clamp_enable]
+$net setSigType CLOCK
+[$buffer findITerm A] connect $parent
+[$buffer findITerm Y] connect $net
+$clamp_pin disconnect
+$clamp_pin connect $net
+lassign [pin_center $clamp_pin] x y
+$buffer setLocation $x [expr {$y - $y % 270}]
+$buffer setPlacementStatus PLACED
+utl::info FLW 43 "Clamp enable clocked from [$parent getName], $level levels above its leaf."
 global_connect
 
 # Constraints after the tree

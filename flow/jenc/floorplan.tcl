@@ -93,12 +93,16 @@ set bank1_x [expr {$core_right - $bank_width}]
 # Strip height
 # At 30% the cells alone would need routed_area / (core width x 0.30), about 15 um. The buses that cross between
 # lane 1 and lane 2 (beats 68, table writes 74, read data of lanes 0 and 1 128, interval status 28, read requests
-# 13: about 330 wires) take some 19 um of M4 and M6 at half use, and a 16 um bump pad must lie over the strip
-# clear of the lanes, so the strip is at least 27 um. Its height is also 5.4 um over a whole number of 10.8 um
-# strap pitches, which puts the lanes' M8 straps on the tracks of the top grid's, VSS beside VSS.
+# 13: about 330 wires) take some 19 um of M4 and M6 at half use, so the strip is at least 27 um.
+# The die must also hold three rows of the 50 um bump array (16 um pads centred at 12, 62 and 112 um), so the
+# lanes reach 120 um. A 114.5 um die held one row over the lanes, six VDD_ENC bumps for all four, which
+# dropped 4.7%.
+# The height is then 2.7 um over a whole number of 5.4 um strap pitches, which puts the lanes' M8 straps on
+# the tracks of the top grid's, VSS beside VSS.
 set core_width [expr {$core_right - $margin_x}]
-set strip_height [expr {max($routed_area / ($core_width * 0.30), 27.0)}]
-set strip_height [expr {5.4 + ceil(($strip_height - 5.4) / 10.8 - 1e-9) * 10.8}]
+set bump_rows_top 120.0
+set strip_height [expr {max($routed_area / ($core_width * 0.30), 27.0, $bump_rows_top - $margin_y - $lane_height)}]
+set strip_height [expr {2.7 + ceil(($strip_height - 2.7) / 5.4 - 1e-9) * 5.4}]
 set lane_y [expr {$margin_y + $strip_height}]
 set core_top [expr {$lane_y + $lane_height}]
 set bank_y [expr {floor(($core_top - $bank_height) / $step_y) * $step_y}]

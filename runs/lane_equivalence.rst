@@ -1,7 +1,7 @@
 Equivalence of the lane's CI netlist with the RTL
 =================================================
 
-``make eqcheck-lane`` proves the netlist of the lane's global placement (scan swapped and stitched, the inferred
+``make lane-equivalence`` proves the netlist of the lane's global placement (scan swapped and stitched, the inferred
 clock gates on ``test_mode``) equal to the RTL, with ``scan_en`` and ``test_mode`` held at 0 and the scan outputs
 taken off both sides. The reference is the RTL read as word-level cells, and synthesis's stages guide the search.
 

@@ -176,7 +176,7 @@ ci-flow: lane-global lane-checks
 
 # Equivalence of the last netlist of the CI flow with the RTL
 lane-equivalence: $(LANE)/3_1_global.odb
-	$(call prove_equal,jenc_lane,$<,$(realpath build)/jenc_lane/eqcheck,$(LANE_RTL),STAGE_BLOCKS=$(STAGE_BLOCKS),$(LANE)/synth,$(LANE)/logs/eqcheck)
+	$(call prove_equal,jenc_lane,$<,$(realpath build)/jenc_lane/equivalence,$(LANE_RTL),STAGE_BLOCKS=$(STAGE_BLOCKS),$(LANE)/synth,$(LANE)/logs/equivalence)
 
 # Top synthesis, with each lane a black box
 $(TOP)/1_synth.stamp: FORCE

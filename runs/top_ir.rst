@@ -120,3 +120,13 @@ extraction read +14.5 ps). The two-level variant got no sign-off run. The path's
 repeaters across 270 um and an RVT port buffer (``output3818``, BUFx4, 60 ps). So the next step is the clamp
 enable's net and the scan output buffers, not the grid. The configuration copy named the trial's files, so the
 run says ``jenc_ir``. No run checked the trial's power, placement, antennas or equivalence.
+
+Adopted
+-------
+
+The three-level variant was then taken into the committed flow, since it closes the drop on all three nets,
+meets setup and hold, and leaves one miss of 18 ps against the port skew limit in place of three misses of
+2.9 to 4.1 points of drop. ``make top-gds`` from the committed scripts rebuilt ``build/jenc/6_final.def`` byte for
+byte equal to the trial's, so the sign-off lines above stand for the committed top. The die is now 756.216 x
+122.58 um. The port skew of the clamp enable register is listed as open, with the two-level variant and the
+clamp enable's repeater chain as the next step.

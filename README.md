@@ -10,8 +10,8 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 ![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
 **Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run. The lane,
-`jenc_lane`, is signed off (SIGNOFF PASS). The top misses its static IR drop share, and every other check of the
-top passed in its run. Every open item is
+`jenc_lane`, is signed off (SIGNOFF PASS). The top misses one limit, the port skew of its clamp enable register
+(68.3 ps against 50 ps), and every other check of the top passes. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives each target with its measured result and
 the run that made it.
 
@@ -32,12 +32,12 @@ timing and power are estimates.
 | Lane utilization, routed | 53% | 47.25% | `runs/lane_route.rst` | missed, listed |
 | Lane size | 24,000 instances planned | 10,586 cells synthesized | lane sign-off | plan corrected, listed |
 | Lane DRC and LVS | no error beyond a stock block's | 0 violations, 0 opens or shorts | lane sign-off | met |
-| Top setup, func and lanes_off at SS, shift | slack at least 0 | +15.6 ps (shift +4.43 ns) | top sign-off | met |
-| Top hold at FF, every mode | slack at least 0 | +11.0 ps | top sign-off | met |
-| Top clock slew at TT, port skew | at most 60 ps, 50 ps | 37.2 ps, 22.5 ps | top sign-off | met |
+| Top setup, every mode at SS | slack at least 0 | +1.4 ps | top sign-off | met |
+| Top hold at FF, every mode | slack at least 0 | +16.1 ps | top sign-off | met |
+| Top port register skew at SS | at most 50 ps | 68.3 ps (clamp enable register) | top sign-off | missed, listed |
 | Top DRC and LVS | no error beyond a stock block's | 0 markers beyond stock rules, LVS clean | top sign-off | met |
 | Flat timing across the hierarchy, every mode | slack at least 0 | setup +22.1 ps (SS), hold +15.1 ps (FF) | `make check-flat-timing` | met |
-| Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 5.93%, VDD_ENC 4.70%, VSS 4.67% | top sign-off | missed, listed |
+| Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59% | top sign-off | met |
 | SLVT share, counted flat | at most 25% | 0% of 78,999 instances | `make check-slvt` | met |
 | Idle standard-cell power | at most 15% of full load | 5.96% | `make check-idle-power` | met |
 | Lane read latency | at most 7 cycles | 7 cycles | `make check-read-latency` | met |
@@ -54,7 +54,7 @@ report, a review or a failing test, and the frozen outline below stays as it is.
 | Level | Die (um) | Die (um2) | Core (um) | Core (um2) |
 | --- | --- | --- | --- | --- |
 | `jenc_lane` | 170.64 x 85.32 | 14,559 | 169.56 x 84.24 | 14,284 |
-| `jenc` | 756.216 x 114.48 | 86,572 | 753.624 x 112.32 | 84,647 |
+| `jenc` | 756.216 x 122.58 | 92,697 | 753.624 x 120.42 | 90,751 |
 
 The lane's outline comes from its routed cell area and its upright coded banks. At `STAGE_BLOCKS` = 3 synthesis
 gives 2,085 um2 of cells, which with scan, tree, hold buffers, repair and taps (x 1.12 x 1.16 x 1.03) is 2,790
@@ -62,7 +62,8 @@ um2 routed. With 3,792 um2 of SRAMs, 53% would need a core of 12,421 um2, only 7
 bank is 84 um tall and may not be turned. So the core takes 312 rows (84.24 um) with the banks flush against its
 north and south edges, the die is 85.32 um tall and twice that wide, and the routed lane comes to 47.25%
 (`doc/specification.rst`, Lane outline). The top's die holds the four lanes 4.32 um apart, the FIFO banks beside
-lane 3 and a 27 um logic strip (`runs/top_layout.rst`).
+lane 3 and a 35.1 um logic strip, the least height at which a third row of the 50 um bump array lies wholly over
+the lanes (`runs/top_ir.rst`).
 
 ## Using the repository
 

@@ -27,6 +27,11 @@ if {[string match *.def $database]} {
 }
 read_sdc $::env(IR_SDC)
 source $platform/setRC.tcl
+
+# The kit's LEF gives M8 and M9 no resistance, and a layout read from DEF keeps none, so they get the
+# extraction rules' values here, as the top's grid script gives them.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 if {$::env(IR_SPEF) ne ""} {
   read_spef $::env(IR_SPEF)
 }

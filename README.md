@@ -17,9 +17,10 @@ the run that made it.
 
 ## Targets and results
 
-Figures are from the runs of commit `0676aa8` unless a row says otherwise. "Lane sign-off" and "top sign-off"
-are the whole `signoff run` of each level, recorded in `runs/lane_signoff.rst` and `runs/signoff_top.rst`. SRAM views are typical-only, so SRAM
-timing and power are estimates.
+Figures come from the runs named in each row: the lane's at commit `f51457d` and the top's at commit `daca70d`,
+whose layout the later commits leave unchanged. "Lane sign-off" and "top sign-off" are the whole `signoff run`
+of each level, recorded in `runs/lane_signoff.rst` and `runs/signoff_top.rst` (the top on its 122.58 um die in
+`runs/top_ir.rst`). SRAM views are typical-only, so SRAM timing and power are estimates.
 
 | Target | Specification | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
@@ -34,12 +35,12 @@ timing and power are estimates.
 | Lane DRC and LVS | no error beyond a stock block's | 0 violations, 0 opens or shorts | lane sign-off | met |
 | Top setup, every mode at SS | slack at least 0 | +1.4 ps | top sign-off | met |
 | Top hold at FF, every mode | slack at least 0 | +16.1 ps | top sign-off | met |
-| Top port register skew at SS | at most 50 ps | 68.3 ps (clamp enable register) | top sign-off | missed, listed |
+| Top port register skew | at most 50 ps | 68.3 ps at SS, 50.2 ps at TT (clamp enable register) | top sign-off | missed, listed |
 | Top DRC and LVS | no error beyond a stock block's | 0 markers beyond stock rules, LVS clean | top sign-off | met |
-| Flat timing across the hierarchy, every mode | slack at least 0 | setup +22.1 ps (SS), hold +15.1 ps (FF) | `make check-flat-timing` | met |
+| Flat timing across the hierarchy, every mode | slack at least 0 | setup +34.5 ps (SS), hold +16.1 ps (FF) | `make check-flat-timing` | met |
 | Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59% | top sign-off | met |
-| SLVT share, counted flat | at most 25% | 0% of 78,999 instances | `make check-slvt` | met |
-| Idle standard-cell power | at most 15% of full load | 5.96% | `make check-idle-power` | met |
+| SLVT share, counted flat | at most 25% | 0% of 79,491 instances | `make check-slvt` | met |
+| Idle standard-cell power | at most 15% of full load | 6.44% | `make check-idle-power` | met |
 | Lane read latency | at most 7 cycles | 7 cycles | `make check-read-latency` | met |
 | Scan chains | about 1,000 flops at most | 24 chains, at most 929 flops | `make check-scan-shift` | met |
 | Power sequence, four-state | no top flop or output unknown | pass | `python3 signoff/run_four_state.py power_sequence` | met |

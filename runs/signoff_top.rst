@@ -94,3 +94,35 @@ Not run
 
 The run was not repeated with ``--record``, so ``runs/signoff.csv`` has no row for the top. Flat timing of the
 top with its lanes, the scan shift simulation and the four-state simulations were not run here.
+
+Whole run on the 122.58 um die
+------------------------------
+
+After the grid and die change of the record "Static IR drop of the top", a whole
+``signoff run signoff/jenc.toml -j 8 --record`` on the committed layout ended
+``SIGNOFF FAIL jenc (not signed off): 27 passed; failed: ir, clocks, record``. The ir and record items failed
+only on the pending rows that the run made stale (both rows are gone since), and the drop itself passed on all
+three nets. The one real miss is the port skew of the clamp enable register, which stays listed::
+
+    FAIL  clocks       22 of 24 items passed, 380 s
+            fail port_skew/func/SS/clk_enc: 0.068289 ns (at most 0.05), u_power_ctrl.clamp_en$_SDFF_PP1_/CLK
+            fail port_skew/func/TT/clk_enc: 0.05016 ns (at most 0.05)
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed, 1876 s  (198 of 988 windows)
+    PASS  gatesim      22 of 22 items passed
+    PASS  levels       1 of 1 items passed
+
+==================  ===================  ===================
+Figure              114.48 um die        122.58 um die
+==================  ===================  ===================
+setup slack         +15.6 ps             +1.4 ps
+hold slack          +11.0 ps             +16.1 ps
+drop VDD_AON        5.93%                within 1.8%
+drop VDD_ENC        4.70%                within 1.8%
+drop VSS            4.67%                within 1.8%
+port skew           22.5 ps              68.3 ps (SS)
+die area            86,572 um2           92,697 um2
+power               130.7 mW             131.3 mW
+==================  ===================  ===================
+
+Its figures are in ``runs/signoff.csv``.

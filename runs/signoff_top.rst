@@ -117,9 +117,9 @@ Figure              114.48 um die        122.58 um die
 ==================  ===================  ===================
 setup slack         +15.6 ps             +1.4 ps
 hold slack          +11.0 ps             +16.1 ps
-drop VDD_AON        5.93%                within 1.8%
-drop VDD_ENC        4.70%                within 1.8%
-drop VSS            4.67%                within 1.8%
+drop VDD_AON        5.93%                0.73%
+drop VDD_ENC        4.70%                1.32%
+drop VSS            4.67%                1.59%
 port skew           22.5 ps              68.3 ps (SS)
 die area            86,572 um2           92,697 um2
 power               130.7 mW             131.3 mW

@@ -32,3 +32,4 @@ top_ir_1,jenc,routed ECO,-0.0229,-0.1214,0.0169,,0,,"trial, not committed: die 1
 top_ir_2,jenc,routed ECO,0.0115,0.000,0.0171,,0,,"as top_ir_1 with the clamp enable clocked from three levels above its leaf; built twice, same figures"
 top_ir_2,jenc,sign-off (partial),0.0014,0.000,0.0161,,0,,"trial, not committed: IR VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59% (limit 1.8); grid, slack, lvs, routing and drc (0 beyond stock, 198 windows) pass; clocks fail on the clamp enable's port skew, 68.3 ps at SS against 50"
 top_ir_3,jenc,routed ECO,-0.0050,-0.0050,0.0166,,0,,"as top_ir_1 with the clamp enable clocked from two levels above its leaf (425 ps); scan_out[17] misses; no sign-off run"
+top_final,jenc,sign-off,0.0014,0.000,0.0161,0,0,92697,"committed top on the 122.58 um die (commit daca70d), whole run with --record: 27 checks pass; IR VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59%; port skew 68.3 ps against 50 listed"

@@ -459,8 +459,8 @@ root gate hold                 about 6 cycles   15 cycles        about 9 cycles
 lane read                      at most 7 cycles exactly 7        none, fixed by design
 reset length                   30 ns            50 ns            20 ns
 lane core height               84.24 um         84.24 um         none, set by the upright banks
-IR drop, lane                  0.6%             from IR run      from IR run
-IR drop, top                   1.8%             from IR run      from IR run
+IR drop, lane                  0.551% (VDD)     0.6%             0.05 points, lane sign-off run
+IR drop, top                   1.59% (VSS)      1.8%             0.21 points, top sign-off run
 ============================== ================ ================ ==================================
 
 The worst interval after stuffing is 2 x 1,344 bytes plus a marker, 2,690 bytes or 337 words.

@@ -13,7 +13,8 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 `jenc_lane`, is signed off (SIGNOFF PASS). The top misses one limit, the port skew of its clamp enable register
 (68.3 ps against 50 ps), and every other check of the top passes. Every open item is
 listed in `signoff/pending` with its figure, and the table below gives each target with its measured result and
-the run that made it.
+the run that made it. The top's scan chains that pass from a `clk_cfg` flop into a `clk_enc` flop hold in shift
+through hold buffers, not lockup latches, which have not been built.
 
 ## Targets and results
 

@@ -102,7 +102,13 @@ reason = "held stable from the access until the next one, and taken in clk_cfg o
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's four chains (20 to 23) and each lane's five are stitched by the flow, lane chains pass through the clamps to scan_out, and the flow puts test_mode on the SE pins of the clock gates that synthesis inferred"
+reason = "the top's four chains (20 to 23) and each lane's five are stitched by the flow, lane chains pass through the clamps to scan_out, the flow puts test_mode on the SE pins of the clock gates that synthesis inferred, and its ECO puts a lockup latch where a top chain changes clock"
+
+# Lockup latches of the top's scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "where a top scan chain steps from a flop of one clock into a flop of the other, the ECO on the routed layout puts a latch that is open while the launching flop's clock is low; it feeds only the next flop's scan input"
 
 # The workload's steady stream, as the testbench marks it
 [power]

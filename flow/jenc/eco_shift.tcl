@@ -8,9 +8,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Hold in shift
 # In shift both clock ports carry the tester's one clock, and clk_cfg's tree is some 350 ps shorter than
-# clk_enc's, so every chain step and every held crossing from a clk_cfg register into a clk_enc one misses hold
-# there. The functional mode bounds those crossings by one clk_enc period alone, so the delay added here costs
-# it nothing. Setup in shift has 10 ns.
+# clk_enc's. Each chain step from one clock into the other goes through a lockup latch (flow/jenc/lockup.tcl),
+# and the held crossings' functional D pins have no hold check in shift (constraints/jenc/shift.sdc), so on the
+# committed layout this repair finds hold met at its margin and adds nothing. It stays for the chain steps
+# within one clock. Setup in shift has 10 ns.
 remove_fillers
 repair_routed_timing -rounds 2 -hold_margin 10 \
   -extract_args [list -ext_model_file $asap7/rcx_patterns.rules] \

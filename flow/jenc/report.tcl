@@ -26,3 +26,13 @@ report_checks -scenes slow -from [get_pins u_boundary0.rd_data*/CLK] -to [get_pi
 report_checks -scenes slow -from [get_pins u_read_repeater.out_data*/CLK] -path_delay max \
   -fields {slew cap fanout} >> $lane_report
 report_checks -scenes fast -to [get_pins u_boundary0.pin_rd_*/D] -path_delay min >> $lane_report
+
+# Clamp enable clock against the mean of the port registers
+source flow/jenc/routed_edit.tcl
+source flow/jenc/clamp_enable.tcl
+lassign [port_register_mean] mean count
+set clamp_arrival [slow_clock_arrival [get_pins [clamp_enable_register [ord::get_db_block]]/CLK]]
+set handle [open $build/reports/6_final.clamp_enable.txt w]
+puts $handle [format "clamp enable clock %.1f ps, port register mean %.1f ps (%d registers), %.1f ps ahead" \
+  $clamp_arrival $mean $count [expr {$mean - $clamp_arrival}]]
+close $handle

@@ -1,0 +1,18 @@
+# Repair rounds on the routed top, with the place and route tool's own command for rounds of repair, routing and
+# extraction (laypnr's repair_routed_timing). The top's ECO stages call these procedures and name no option of it.
+# Each round repairs on extracted wires, routes the changed nets again and keeps the round only if it gains.
+
+# Functional mode: setup, hold and limits, with margins of 5 ps for setup and 10 ps for hold. Extra rounds are
+# allowed where a miss is closing, and a round is kept for any gain.
+proc routed_repair_functional {rules} {
+  repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin 5 -hold_margin 10 \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}
+
+# Scan shift mode: hold only, with a margin of 10 ps, in at most two rounds
+proc routed_repair_shift_hold {rules} {
+  repair_routed_timing -rounds 2 -hold_margin 10 \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}

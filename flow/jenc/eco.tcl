@@ -17,6 +17,7 @@ report_worst_slack -min >> $build/reports/6_final.before.txt
 report_tns -max >> $build/reports/6_final.before.txt
 
 # Edits: lockup latches on the top's chains, and the clamp enable's driver
+source tools/routed_repair.tcl
 source flow/jenc/scan.tcl
 source flow/jenc/routed_edit.tcl
 source flow/jenc/lockup.tcl
@@ -24,13 +25,12 @@ source flow/jenc/clamp_enable.tcl
 insert_lockup_latches 20 4
 clamp_enable_driver
 
-# Repair rounds
-# Each round repairs on extracted wires, routes the changed nets again and keeps the round only if it gains.
-# Fillers in the way of new cells are taken out by the repair and put back after it.
+# Repair rounds (tools/routed_repair.tcl)
+# Each round repairs on extracted wires, with 5 ps of setup margin and 10 ps of hold margin, routes the changed
+# nets again and keeps the round only if it gains. Fillers in the way of new cells are taken out by the repair
+# and put back after it.
 remove_fillers
-repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin 5 -hold_margin 10 \
-  -extract_args [list -ext_model_file $asap7/rcx_patterns.rules] \
-  -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+routed_repair_functional $asap7/rcx_patterns.rules
 
 # Clamp enable clock tap, on the repaired layout's extracted wires, only as late as its setup slack allows
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules

@@ -13,9 +13,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # committed layout this repair finds hold met at its margin and adds nothing. It stays for the chain steps
 # within one clock. Setup in shift has 10 ns.
 remove_fillers
-repair_routed_timing -rounds 2 -hold_margin 10 \
-  -extract_args [list -ext_model_file $asap7/rcx_patterns.rules] \
-  -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+source tools/routed_repair.tcl
+routed_repair_shift_hold $asap7/rcx_patterns.rules
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
 check_placement -verbose

@@ -211,6 +211,8 @@ signoff: lane-gds lane-views top-gds
 	$(SIGNOFF) run signoff/jenc.toml -j 4 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	python3 signoff/check_floorplan.py --level jenc_lane --def $(LANE)/final.def --stage routed || status=1; \
+	python3 signoff/check_floorplan.py --level jenc --def $(TOP)/6_final.def --lef $(LANE_LEF) --stage routed \
+	  || status=1; \
 	python3 signoff/run_four_state.py power_sequence || status=1; \
 	python3 signoff/run_four_state.py reset_x || status=1; \
 	exit $$status

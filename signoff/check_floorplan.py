@@ -33,7 +33,8 @@ TARGETS = {
         "utilization_pct": None,
         "pin_edges": [("s_axis_*", "west"), ("m_axis_*", "east"), ("*", "south")],
         "keep_out_um": 2.0,
-        "signal_layers": (2, 7),
+        # The specification caps the top at M7; the router reaches the cells' pins on M1.
+        "signal_layers": (1, 7),
         "supply_layers": (1, 9),
         "supply_required": [8, 9],
         "chains": list(range(20, 24)),
@@ -46,6 +47,9 @@ TARGETS = {
 ALLOWED_ORIENTATIONS = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY"}
 DEF_ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])stage1(\[\d+\])?(\$|$|_reg)")
+# Latches open while their clock is low or high; a lockup latch is of the first kind
+LATCH = re.compile(r"^(DLL|DHL)")
+LOCKUP_LATCH = re.compile(r"^DLL")
 
 
 class CheckError(Exception):
@@ -460,8 +464,9 @@ class Netlist:
             return outputs[0]
         return None
 
-    def scan_loads(self, net, out_pattern):
-        """Scan inputs and scan-out ports reached from a net through buffers and inverters."""
+    def scan_loads(self, net, out_pattern, latches=None):
+        """Scan inputs and scan-out ports reached from a net through buffers, inverters and latches; the latches
+        passed are added to the given list."""
         loads = []
         pending = [net]
         seen = set()
@@ -482,9 +487,39 @@ class Netlist:
                     loads.append((instance, pin))
                     continue
                 output = self.transparent_output(instance)
+                if LATCH.match(master.name) and pin == "D":
+                    output = "Q"
+                    if latches is not None:
+                        latches.append(instance)
                 if output and (instance, output) in self.pin_net:
                     pending.append(self.pin_net[(instance, output)])
         return loads
+
+    def clock_source(self, instance, pin="CLK"):
+        """Port that clocks an instance's pin, through buffers, inverters and clock gates."""
+        for _ in range(200):
+            net = self.pin_net.get((instance, pin))
+            if net is None:
+                return f"{instance}/{pin} (unconnected)"
+            driver = None
+            for other, other_pin in self.design.nets.get(net, []):
+                if other == "PIN":
+                    if self.design.pins.get(other_pin, {}).get("direction") == "INPUT":
+                        return other_pin
+                    continue
+                if self.master(other).pins.get(other_pin, ("", ""))[0] == "OUTPUT":
+                    driver = (other, other_pin)
+            if driver is None:
+                return f"net {net} (undriven)"
+            instance, output = driver
+            master = self.master(instance)
+            if re.match(r"^ICG", master.name):
+                pin = "CLK"
+            elif self.transparent_output(instance) == output:
+                pin = master.signal_pins("INPUT")[0]
+            else:
+                return f"{instance}/{output}"
+        return f"{instance} (too deep)"
 
 
 def scan_output_pin(master):
@@ -495,7 +530,9 @@ def scan_output_pin(master):
     raise CheckError(f"scan flop {master.name} has no Q or QN")
 
 
-def trace_chain(netlist, index):
+def trace_chain(netlist, index, latches_before=None):
+    """Flops of a chain in order, and what broke it; latches_before, if given, gets the latches on the way into
+    each flop."""
     port = f"scan_in[{index}]"
     if port not in netlist.design.pins:
         raise CheckError(f"no port {port}")
@@ -504,7 +541,8 @@ def trace_chain(netlist, index):
     seen = set()
     end_pattern = r"scan_out\[\d+\]"
     while True:
-        loads = netlist.scan_loads(net, end_pattern)
+        latches = []
+        loads = netlist.scan_loads(net, end_pattern, latches)
         if len(loads) != 1:
             where = flops[-1] if flops else port
             shown = ", ".join(f"{a}/{b}" for a, b in loads[:4]) or "nothing"
@@ -518,6 +556,8 @@ def trace_chain(netlist, index):
             return flops, f"loops back to {instance}"
         seen.add(instance)
         flops.append(instance)
+        if latches_before is not None:
+            latches_before[instance] = latches
         output = scan_output_pin(netlist.master(instance))
         net = netlist.pin_net.get((instance, output))
         if net is None:
@@ -687,8 +727,18 @@ def check(level, def_path, flow_dir, lefs, design_json, stage):
         report.result("scan chains", False, "no scan flop in the layout")
         return report
     on_chain = defaultdict(list)
+    clock_changes = []
     for index in targets["chains"]:
-        flops, problem = trace_chain(netlist, index)
+        latches_before = {}
+        flops, problem = trace_chain(netlist, index, latches_before)
+        for earlier, flop in zip(flops, flops[1:]):
+            launch = netlist.clock_source(earlier)
+            capture = netlist.clock_source(flop)
+            if launch != capture:
+                lockups = [latch for latch in latches_before.get(flop, [])
+                           if LOCKUP_LATCH.match(netlist.master(latch).name)
+                           and netlist.clock_source(latch) == launch]
+                clock_changes.append((index, earlier, flop, launch, capture, lockups))
         for flop in flops:
             on_chain[flop].append(index)
         limit = targets["chain_flops"]
@@ -703,6 +753,17 @@ def check(level, def_path, flow_dir, lefs, design_json, stage):
         elif last:
             detail += f", last {last}"
         report.result(f"scan chain {index}", ok, detail)
+    # Lockup latches where a chain changes clock: one open while the launching flop's clock is low, on that clock,
+    # between the two flops. The top's latches are added on the routed layout, so a placed layout has none yet.
+    missing = [change for change in clock_changes if not change[5]]
+    shown = "; ".join(f"chain {c[0]} from {c[1]} ({c[3]}) to {c[2]} ({c[4]})" for c in missing[:2])
+    if stage == "routed":
+        report.result("lockup latches", not missing,
+                      f"{len(clock_changes) - len(missing)} of {len(clock_changes)} clock changes on chains "
+                      f"have a lockup latch" + (f"; none at {shown}" if missing else ""))
+    else:
+        report.note(f"{len(clock_changes)} clock changes on chains; lockup latches are checked on the routed "
+                    f"layout, since the flow adds them there")
     off_chain = sorted(scan_flops - set(on_chain))
     twice = sorted(flop for flop, chains in on_chain.items() if len(chains) > 1)
     report.result("scan flops on chains", not off_chain and not twice,

@@ -11,9 +11,11 @@ import sys
 import netlist
 import views
 
-# Gates between two chain items. The shift-mode hold repair puts up to about 20 buffers on a chain step that
-# crosses from clk_cfg into clk_enc, so the search goes deeper than any buffer string it adds.
+# Gates between two chain items, lockup latches included. Hold repair may put a string of buffers on a chain step,
+# so the search goes deeper than any such string.
 MAX_GATES = 40
+# Lockup latches, open while their clock is low, between two flops of different clocks
+LOCKUP_LATCH = re.compile(r"^DLL")
 # Extra shift cycles past the longest traced chain, so that every chain shows the pattern for this long
 WINDOW = 300
 MACRO_MODELS = ("rtl/macros/fakeram_256x128.sv", "rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeregfile_128x64.sv")
@@ -40,6 +42,12 @@ def next_hop(graph, net):
                 if master == "jenc_lane":
                     if pin.startswith("scan_in"):
                         targets.append((name, pin))
+                elif LOCKUP_LATCH.match(master) and pin == "D":
+                    # A lockup latch passes the step on within the same shift cycle.
+                    for _, out in graph.outputs(name):
+                        if out not in seen:
+                            seen.add(out)
+                            following.append(out)
                 elif netlist.is_register(master) or netlist.is_memory(master):
                     if pin == "SI":
                         targets.append((name, pin))

@@ -60,7 +60,10 @@ Clocks, resets and test
 driver no weaker than a BUFx2. The resets ``enc_rst_n`` and ``cfg_rst_n`` are asynchronous, active low and must
 be held for at least 50 ns. In scan shift both clock pins carry the 100 MHz test clock, with ``scan_en`` and
 ``test_mode`` at 1. There are 24 chains: 20 pass through the lanes (five a lane) and four hold the top's own
-flops. ``test_mode`` opens every clamp and clock gate, so scan test needs VDD_ENC up.
+flops. ``test_mode`` opens every clamp and clock gate, so scan test needs VDD_ENC up. Where a top chain passes
+from one clock's flops to the other's, a lockup latch (``scan_lockup_*``, 18 in all) holds the step, so the
+two clock pins may be driven from one test clock with their trees' skew. Each chain is as many shift cycles
+long as it has flops; chains pass through the clamps, and lane chains come out inverted.
 
 The block is timed in three modes, each with its own SDC in ``constraints/jenc/``: ``func``, ``lanes_off``
 (the clamps set by case analysis, so no path starts in a lane) and ``shift``. Port budgets are 400 ps on

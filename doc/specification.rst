@@ -200,6 +200,13 @@ The clamps act only while ``test_mode`` is 0, so scan shift passes through them,
 VDD_ENC up. There are 24 scan chains. Lane k carries chains 5k to 5k+4 on its own five chains, and the
 top's own flops form chains 20 to 23. Five chains a lane keep each under 1,000 of its 4,645 flops.
 
+The top's chains hold flops of both clocks. In shift both clock pins carry the one test clock, and the
+``clk_cfg`` tree is some 350 ps shorter than the ``clk_enc`` tree. Wherever a top chain steps from a flop of
+one clock into a flop of the other, a lockup latch (DLLx1) follows the launching flop: it is clocked by that
+flop's clock and open while it is low, so the step holds for half a shift period whatever the skew between
+the trees, and the chain's length in shift cycles stays the same. Chains 20 and 21 change clock 16 and 2
+times. No synchronizer's first stage launches into a lockup latch, and no chain ends on one.
+
 Power domains
 -------------
 

@@ -33,3 +33,11 @@ top_ir_2,jenc,routed ECO,0.0115,0.000,0.0171,,0,,"as top_ir_1 with the clamp ena
 top_ir_2,jenc,sign-off (partial),0.0014,0.000,0.0161,,0,,"trial, not committed: IR VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59% (limit 1.8); grid, slack, lvs, routing and drc (0 beyond stock, 198 windows) pass; clocks fail on the clamp enable's port skew, 68.3 ps at SS against 50"
 top_ir_3,jenc,routed ECO,-0.0050,-0.0050,0.0166,,0,,"as top_ir_1 with the clamp enable clocked from two levels above its leaf (425 ps); scan_out[17] misses; no sign-off run"
 top_final,jenc,sign-off,0.0014,0.000,0.0161,0,0,92697,"committed top on the 122.58 um die (commit daca70d), whole run with --record: 27 checks pass; IR VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59%; port skew 68.3 ps against 50 listed"
+top_eco_1,jenc,routed ECO,-0.0213,-0.4173,0.0160,,0,,"trial, not committed: clamp enable's inverter beside its register at placement, clock at its leaf; another tree, merger clock gate enables from m_axis_tready miss"
+top_eco_2,jenc,routed ECO,0.0115,0.000,0.0171,,0,,"trial: ECO on the committed tree moves the clamp enable's driver and taps its clock again before repair; 39.5 ps ahead of the port registers' mean (flow)"
+top_eco_3,jenc,routed ECO,0.0115,0.000,0.0171,,0,,"trial: as top_eco_2 with the tap after the repair rounds; 35.7 ps ahead (flow), clamp path +40.0 ps"
+top_eco_4,jenc,routed ECO,-0.0106,-0.0629,0.0162,,0,,"trial, not committed: lockup latches at stitching (4), ECO as top_eco_3; another tree, tap delays clamp enable paths through hold buffers"
+top_eco_5,jenc,routed ECO,0.0071,0.000,0.0157,,0,,"trial, not committed: as top_eco_4 with the driver at placement and the tap at the tree stage; 49.1 ps ahead (flow)"
+top_eco_6,jenc,routed ECO,-0.0243,-0.3597,0.0157,,0,,"trial, not committed: as top_eco_5 with 20 ps setup margin at the tree stage and ECO"
+top_eco_7,jenc,routed ECO,0.0121,0.000,0.0131,,0,,"commit d13611b: ECO on the committed tree with 18 lockup latches, clamp enable driver and tap; 37.2 ps ahead (flow); shift hold met without repair"
+top_eco_signoff,jenc,sign-off,0.0003,0.000,0.0131,0,0,92697,"commit 5cf03da (layout of d13611b), whole run with --record: SIGNOFF PASS, 29 checks; port skew 37.0 ps; IR VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59%"

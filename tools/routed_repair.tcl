@@ -10,9 +10,10 @@ proc routed_repair_functional {rules} {
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
 
-# Scan shift mode: hold only, with a margin of 10 ps, in at most two rounds
+# Scan shift mode: hold only, with a margin of 10 ps, in at most two rounds. Slew and capacitance were repaired
+# by the functional rounds; a repair of them here would resize and buffer with no regard to functional setup.
 proc routed_repair_shift_hold {rules} {
-  repair_routed_timing -rounds 2 -hold_margin 10 \
+  repair_routed_timing -rounds 2 -hold_margin 10 -skip_design \
     -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }

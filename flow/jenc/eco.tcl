@@ -38,7 +38,17 @@ write_spef $build/6_1_eco.spef
 read_spef -corner slow $build/6_1_eco.spef
 read_spef -corner fast $build/6_1_eco.spef
 clamp_enable_tap
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# Threshold swap of the slowest paths (flow/jenc/vt_swap.tcl), on wires extracted again
+extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+write_spef $build/6_1_eco.spef
+read_spef -corner slow $build/6_1_eco.spef
+read_spef -corner fast $build/6_1_eco.spef
+source flow/jenc/vt_swap.tcl
+read_slvt_views
+swap_slow_paths_to_slvt 20 3
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 save_stage 6_1_eco

@@ -1,6 +1,7 @@
 # Top level ECO on the routed database, second part: hold of the scan shift mode on extracted wires
 
 set ::clock_tree_built 1
+set ::slvt_views 1
 source flow/jenc/setup.tcl
 open_stage 6_1_eco constraints/jenc/shift.sdc
 set_propagated_clock [all_clocks]
@@ -15,7 +16,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 remove_fillers
 source tools/routed_repair.tcl
 routed_repair_shift_hold $asap7/rcx_patterns.rules
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 save_stage 6_final

@@ -17,7 +17,7 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lefs = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-    "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_128x64.lef")]
+    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_128x64.lef")]
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs + [lane_lef]]
 options.lefdef_config.read_lef_with_def = False
 
@@ -31,7 +31,7 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 sources = [os.path.join(platform, "gds", name) for name in (
-    "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds")] + [lane_gds]
+    "asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds")] + [lane_gds]
 for path in sources:
     layout.read(path)
 

@@ -1,6 +1,7 @@
 # Reports on the final top: functional mode on extracted wires, each corner alone
 
 set ::clock_tree_built 1
+set ::slvt_views 1
 source flow/jenc/setup.tcl
 open_stage 6_final
 set_propagated_clock [all_clocks]

@@ -45,11 +45,33 @@ proc read_timing_views {} {
   }
 }
 
+# Threshold flavours
+# Every stage places and repairs with LVT and RVT cells. The functional ECO then swaps the cells of the slowest
+# paths for their SLVT twins (flow/jenc/vt_swap.tcl). It reads the SLVT views just before the swap, so that its
+# repair rounds run as before, and every later session, which sets ::slvt_views, reads them on opening. SLVT
+# stays out of every repair.
+proc read_slvt_views {} {
+  global asap7
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
+  foreach corner {slow fast} grade {SS FF} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120} {
+      lassign [split $group _] kind date
+      read_liberty -corner $corner [lindex [glob $asap7/lib/NLDM/asap7sc7p5t_${kind}_SLVT_${grade}_nldm_${date}.lib*] 0]
+    }
+  }
+  set_dont_use {*_ASAP7_75t_SL}
+}
+
 # Open a saved stage with its constraints (the functional mode's unless others are named) and wire values
 proc open_stage {name {constraints ""}} {
   global build sdc asap7 asap7_dont_use
   read_timing_views
   read_db $build/$name.odb
+  if {[info exists ::slvt_views] && $::slvt_views} {
+    read_slvt_views
+  }
   read_sdc [expr {$constraints eq "" ? $sdc : $constraints}]
   source $asap7/setRC.tcl
   set_dont_use $asap7_dont_use

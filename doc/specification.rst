@@ -406,7 +406,8 @@ and 5% OCV: the scanner's next-nonzero search with its position update, the pack
 its 28-bit append, and the merger's fill pointer. Only the pointer is inside the merger's loop, and its
 byte shifts are fed forward from registers. The merger's stuffing compaction (8 bytes in, up to 16 out)
 is the worst cone in the top. SLVT cells are at most 25% of all instances, counted flat over both
-levels.
+levels. Synthesis, placement and repair use LVT and RVT only; the top's last ECO swaps the combinational
+cells of its slowest paths, about forty, for their SLVT twins of the same footprint.
 
 ============================== ==================================================================
 Port budget                    Derivation

@@ -41,3 +41,7 @@ top_eco_5,jenc,routed ECO,0.0071,0.000,0.0157,,0,,"trial, not committed: as top_
 top_eco_6,jenc,routed ECO,-0.0243,-0.3597,0.0157,,0,,"trial, not committed: as top_eco_5 with 20 ps setup margin at the tree stage and ECO"
 top_eco_7,jenc,routed ECO,0.0121,0.000,0.0131,,0,,"commit d13611b: ECO on the committed tree with 18 lockup latches, clamp enable driver and tap; 37.2 ps ahead (flow); shift hold met without repair"
 top_eco_signoff,jenc,sign-off,0.0003,0.000,0.0131,0,0,92697,"commit 5cf03da (layout of d13611b), whole run with --record: SIGNOFF PASS, 29 checks; port skew 37.0 ps; IR VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59%"
+top_eco_8,jenc,routed ECO,0.0090,0.000,0.0169,,0,,"trial, not committed: SLVT views from the ECO's start and a swap that took clock tree buffers too (718 cells); port register mean 36 ps earlier"
+top_eco_9,jenc,routed ECO,-0.0113,-0.0113,0.0169,,0,,"trial, not committed: swap of 40 cells on paths under 20 ps (+21.8 ps), then the shift-hold stage's repair of limits resized 185 cells and added 124 buffers"
+top_eco_10,jenc,routed ECO,0.0218,0.000,0.0131,,0,,"commit f9af27d: 40 cells swapped to SLVT, shift-hold stage repairs hold only; partial sign-off (slack, electrical, clocks, structure) setup +21.1 ps, hold +13.1 ps"
+top_eco_signoff_2,jenc,sign-off,0.0211,0.000,0.0131,0,0,92697,"commit f9af27d, whole run with --record: SIGNOFF PASS, 29 checks; setup +21.1 ps (s_axis_tvalid to the distributor's root gate), port skew 37.0 ps, IR 0.73%, 1.32%, 1.59%"

@@ -11,8 +11,8 @@ jenc,exceptions,16
 jenc,hold_slack_ns,0.01312
 jenc,max_delays_ns,11
 jenc,period_ns,1
-jenc,power_mw,131.264
-jenc,setup_slack_ns,0.000313
+jenc,power_mw,131.266
+jenc,setup_slack_ns,0.021111
 jenc,synth_cells,10162
 jenc,timed_endpoints,25842
 jenc,wire_length_um,342967

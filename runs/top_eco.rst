@@ -1,5 +1,5 @@
-Top ECO: lockup latches and the clamp enable's clock
-=====================================================
+Top ECO: lockup latches, the clamp enable's clock and a threshold swap
+=======================================================================
 
 The committed top (commit ``daca70d``) passed every sign-off check but one: the clamp enable register
 (``u_power_ctrl.clamp_en``) was clocked 68.3 ps (SS) and 50.2 ps (TT) ahead of the mean of the top's 325 port
@@ -131,3 +131,51 @@ sign-off is about 12 ps more pessimistic there. The functional repair cannot gai
 repair rounds with a setup margin of 15 ps in place of 5 stopped at +11.7 ps. The path starts 500 ps into the
 cycle at the port registers' mean and ends at a clock gate, which is clocked some 110 ps before the registers
 behind it, and some 150 ps of it is logic. It is the top's narrowest margin.
+
+Setup margin: a threshold swap
+------------------------------
+
++0.3 ps is a pass, but the narrowest margin of the design, and it sits on a path that repair could not better:
+``m_axis_tready``, 500 ps into the cycle at the port registers' mean, through three buffers of its fan-out,
+six gates of the merger's stall logic and two buffers, to a clock gate's enable. A further ECO step therefore
+swaps the combinational cells of the slowest paths for their SLVT twins, which have the same footprint and
+pins, so that no placement or wire changes (``flow/jenc/vt_swap.tcl``). Three attempts:
+
+==  ===========================================================  ==========  ==========  ================
+#   Change                                                       flow WNS    port reg.   kept
+                                                                 (ps)        mean (ps)
+==  ===========================================================  ==========  ==========  ================
+8   SLVT views read at the ECO's start; swap of every cell on    +8.98       409.7       no
+    paths under 20 ps, clock tree included
+9   SLVT views read just before the swap; clock tree kept        -11.26      445.6       no
+10  as 9, the shift-hold stage repairs hold only                 +21.82      445.6       yes
+==  ===========================================================  ==========  ==========  ================
+
+In trial 8 the ECO's repair rounds, with more libraries loaded, ran differently from the signed-off layout's
+(2,379 pins at limits in place of 2,029 at the start), and the swap took the launching clock's tree buffers
+too, since a path's pins begin there: 718 cells, the port registers' mean 36 ps earlier, and the first round's
+setup 27.6 ps worse. The views are now read only just before the swap, and clock pins are passed by. In trial 9
+the swap took 40 cells and reached +21.8 ps, but the shift-hold stage counted two pins at its limits that no
+report shows in either mode, and its repair of slew and capacitance resized 185 cells and added 124 buffers
+with no regard to functional setup, which then missed by 11.3 ps. That stage now repairs hold only; the
+functional rounds repair the limits.
+
+Trial 10 is the adopted flow: 40 cells swapped in one round, setup +21.82 ps and hold +13.14 ps in the flow,
+the clamp enable still 37.2 ps ahead. A partial sign-off run (``--only electrical,slack,clocks,structure``)
+read setup +21.1 ps and hold +13.1 ps, electrical and clocks clean.
+
+A whole ``signoff run signoff/jenc.toml -j 8 -v --record`` on the layout of commit ``f9af27d`` then ended
+``SIGNOFF PASS jenc: 29 passed`` again, with frozen, antenna, rebuilt, faults and record not applicable. What
+changed against the run above::
+
+    pass setup/func/SS: 0.021111 ns (at least 0), s_axis_tvalid to u_distributor_gate/u_icg/ENA
+    pass setup/func/TT: 0.15196 ns (at least 0), m_axis_tready to clockgate$_3/ENA
+    pass hold/func/FF: 0.01312 ns (at least 0), u_merger.piece_flags[0]$_SDFFE_PP0P_/QN to u_merger.piece_mask[6]$_SDFFE_PP0P_/SI
+    pass port_skew/func/SS/clk_enc: 0.036989 ns (at most 0.05), u_power_ctrl.clamp_en$_SDFF_PP1_/CLK at 0.4163, mean 0.4532; 0 of 325 port registers over
+    PASS  drc          3 of 3 items passed, 1563 s
+    SIGNOFF PASS jenc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS is now +21.1 ps, on the input ``s_axis_tvalid`` to the distributor's root clock gate, and the path
+from ``m_axis_tready`` has +21 ps or more. Hold (+13.1 ps), port skew (37.0 ps), clock slew (32.1 ps at TT),
+IR drop (0.73%, 1.32%, 1.59%), DRC (0 markers beyond the stock rules on 198 of 988 windows), LVS, routing,
+equivalence, coverage and mutants are as in the run above. Leakage at TT rose from 0.2697 to 0.2711 mW.

@@ -9,19 +9,20 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have had a whole sign-off run. The lane,
-`jenc_lane`, is signed off (SIGNOFF PASS). The top misses one limit, the port skew of its clamp enable register
-(68.3 ps against 50 ps), and every other check of the top passes. Every open item is
-listed in `signoff/pending` with its figure, and the table below gives each target with its measured result and
-the run that made it. The top's scan chains that pass from a `clk_cfg` flop into a `clk_enc` flop hold in shift
-through hold buffers, not lockup latches, which have not been built.
+**Status: signed off.** Both levels are routed to GDS, and a whole sign-off run of each ends in SIGNOFF PASS:
+the lane, `jenc_lane`, and the top, `jenc`, in every mode (func, lanes_off, shift) at the slow and fast corners.
+Two targets that the sign-off command does not judge stay open and are listed in `signoff/pending` with their
+figures: the lane's routed utilization (47.25% against 53%) and its size against the plan. The top's last
+edits are ECO stages on its routed layout: lockup latches where its scan chains change clock, the clamp enable
+register's driver and clock, and SLVT for the cells of its slowest paths.
 
 ## Targets and results
 
-Figures come from the runs named in each row: the lane's at commit `f51457d` and the top's at commit `daca70d`,
-whose layout the later commits leave unchanged. "Lane sign-off" and "top sign-off" are the whole `signoff run`
-of each level, recorded in `runs/lane_signoff.rst` and `runs/signoff_top.rst` (the top on its 122.58 um die in
-`runs/top_ir.rst`). SRAM views are typical-only, so SRAM timing and power are estimates.
+Figures come from the runs named in each row: the lane's at commit `f51457d` and the top's at commit `f9af27d`,
+whose layouts the later commits leave unchanged. "Lane sign-off" and "top sign-off" are the whole `signoff run`
+of each level, recorded in `runs/` as "Sign-off of the routed lane" and "Top ECO: lockup latches, the clamp
+enable's clock and a threshold swap". The own checks ran on the views of those two runs. SRAM views are
+typical-only, so SRAM timing and power are estimates.
 
 | Target | Specification | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
@@ -30,22 +31,23 @@ of each level, recorded in `runs/lane_signoff.rst` and `runs/signoff_top.rst` (t
 | Lane hold, FF, 8 ps | slack at least 0 | +15.0 ps | lane sign-off | met |
 | Lane clock slew at TT | at most 60 ps | 28.4 ps | lane sign-off | met |
 | Lane static IR drop (share of 2.4%) | at most 0.6% | 0.551% | lane sign-off | met |
-| Lane outline | 2:1 rectangle | 170.64 x 85.32 um | `runs/lane_outline.rst` | met |
-| Lane utilization, routed | 53% | 47.25% | `runs/lane_route.rst` | missed, listed |
+| Lane outline | 2:1 rectangle | 170.64 x 85.32 um | record "Lane outline from the upright coded banks" | met |
+| Lane utilization, routed | 53% | 47.25% | record "Lane from placement to a routed GDS" | missed, listed |
 | Lane size | 24,000 instances planned | 10,586 cells synthesized | lane sign-off | plan corrected, listed |
 | Lane DRC and LVS | no error beyond a stock block's | 0 violations, 0 opens or shorts | lane sign-off | met |
-| Top setup, every mode at SS | slack at least 0 | +1.4 ps | top sign-off | met |
-| Top hold at FF, every mode | slack at least 0 | +16.1 ps | top sign-off | met |
-| Top port register skew | at most 50 ps | 68.3 ps at SS, 50.2 ps at TT (clamp enable register) | top sign-off | missed, listed |
-| Top DRC and LVS | no error beyond a stock block's | 0 markers beyond stock rules, LVS clean | top sign-off | met |
-| Flat timing across the hierarchy, every mode | slack at least 0 | setup +34.5 ps (SS), hold +16.1 ps (FF) | `make check-flat-timing` | met |
+| Top setup, every mode at SS | slack at least 0 | +21.1 ps (`s_axis_tvalid` to the distributor's root clock gate) | top sign-off | met |
+| Top hold at FF, every mode | slack at least 0 | +13.1 ps | top sign-off | met |
+| Top port register skew at SS | at most 50 ps | 37.0 ps (clamp enable register), 25.7 ps at TT | top sign-off | met |
+| Top clock slew at TT | at most 60 ps | 32.1 ps | top sign-off | met |
+| Top DRC and LVS | no error beyond a stock block's | 0 markers beyond the stock rules (198 of 988 windows), 0 opens or shorts | top sign-off | met |
 | Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 0.73%, VDD_ENC 1.32%, VSS 1.59% | top sign-off | met |
-| SLVT share, counted flat | at most 25% | 0% of 79,491 instances | `make check-slvt` | met |
+| Flat timing across the hierarchy, every mode | slack at least 0 | register to register: setup +26.1 ps (lanes_off, SS), +40.5 ps (func, SS); hold +13.1 ps (FF) | `make check-flat-timing` | met |
+| SLVT share, counted flat | at most 25% | 0.05% (40 of 79,306 instances) | `make check-slvt` | met |
 | Idle standard-cell power | at most 15% of full load | 6.44% | `make check-idle-power` | met |
 | Lane read latency | at most 7 cycles | 7 cycles | `make check-read-latency` | met |
-| Scan chains | about 1,000 flops at most | 24 chains, at most 929 flops | `make check-scan-shift` | met |
-| Power sequence, four-state | no top flop or output unknown | pass | `python3 signoff/run_four_state.py power_sequence` | met |
-| RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99% (top) | lane sign-off, CI | met |
+| Scan chains, lockup latches | about 1,000 flops at most; a latch where a chain changes clock | 24 chains of at most 929 flops; 18 lockup latches at 18 clock changes | `make check-scan-shift`, `make signoff` floorplan check | met |
+| Power sequence, four-state | no top flop or output unknown | pass, and no control output unknown after reset | `python3 signoff/run_four_state.py power_sequence`, `reset_x` | met |
+| RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99.1% and 99.1% (top) | both sign-off runs, CI | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%, top 90% and 85% | both sign-off runs | met |
 
 ## RTL freeze
@@ -63,9 +65,9 @@ gives 2,085 um2 of cells, which with scan, tree, hold buffers, repair and taps (
 um2 routed. With 3,792 um2 of SRAMs, 53% would need a core of 12,421 um2, only 78.8 um tall at 2:1, but a coded
 bank is 84 um tall and may not be turned. So the core takes 312 rows (84.24 um) with the banks flush against its
 north and south edges, the die is 85.32 um tall and twice that wide, and the routed lane comes to 47.25%
-(`doc/specification.rst`, Lane outline). The top's die holds the four lanes 4.32 um apart, the FIFO banks beside
+(Hallingdal-JENC specification, section Lane outline). The top's die holds the four lanes 4.32 um apart, the FIFO banks beside
 lane 3 and a 35.1 um logic strip, the least height at which a third row of the 50 um bump array lies wholly over
-the lanes (`runs/top_ir.rst`).
+the lanes (run record "Static IR drop of the top: a taller die with a denser grid").
 
 ## Using the repository
 

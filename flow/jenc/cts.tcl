@@ -97,9 +97,9 @@ foreach entry $bank_clock_pins {
 # Clamp enable clock
 # The clamp enable register stands midway along the strip and launches through lane 3's clamps to its scan
 # outputs, whose budget counts from the merger's gated registers. The tree clocks it some 75 ps after those, so
-# it takes a buffer of its own three levels above its leaf. Two levels still missed setup to scan_out[17] by 5 ps.
-# Three meet it, but put the register 68 ps before the mean of the port registers, over sign-off's port skew of
-# 50 ps, which stays listed as open.
+# it takes a buffer of its own three levels above its leaf, which meets setup through placement and routing but
+# puts the register about 70 ps before the mean of the port registers. The functional ECO taps this buffer again
+# within sign-off's port skew of 50 ps, once it has moved the register's driver (flow/jenc/clamp_enable.tcl).
 set clamp_pin [[$block findInst {u_power_ctrl.clamp_en$_SDFF_PP1_}] findITerm CLK]
 set parent [$clamp_pin getNet]
 set leaf_master [[[$parent getFirstOutput] getInst] getMaster]

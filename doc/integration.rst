@@ -73,5 +73,9 @@ block's registers, with a 10 fF load and a BUFx2 driver on every port.
 Open items
 ----------
 
-The block is not signed off. Its open items are listed in ``signoff/pending`` with their figures, and the
-README's table gives each target with its measured result.
+Both levels are signed off: a whole sign-off run of the lane and of the top ends in SIGNOFF PASS, in every
+mode at the slow and fast corners. Two targets that the sign-off command does not judge stay open and are
+listed in ``signoff/pending`` with their figures: the lane's routed utilization and its size against the plan.
+The README's table gives each target with its measured result. The top's netlist holds some forty SLVT cells
+on its slowest paths and 18 lockup latches (``scan_lockup_*``) on its scan chains, both put in by the ECO
+stages on the routed layout.

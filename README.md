@@ -80,6 +80,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make lane` | lane synthesis, floorplan, placement, clock tree, routing, ECO, GDS and its LEF and Liberty views |
 | `make top-gds` | the top through the same stages to its merged GDS |
 | `make signoff` | both levels to GDS, the sign-off command on each, then our own checks (`signoff/README.rst`) |
+| `make handoff` | the hand-off views in `build/handoff/`: both GDS, the lane's LEF and Liberty by corner, netlists, SPEF, the top's SDC of every mode and the UPF |
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review findings with their tests in `doc/design_review.rst`. Runs that decided something are recorded in `runs/`,

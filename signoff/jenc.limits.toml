@@ -69,3 +69,8 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_coeff_per_kcycle"
 min = 3960
+
+# outline frozen with the RTL: four lanes in a row, the output FIFO corner and the logic strip, 756.216 x 122.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 92700

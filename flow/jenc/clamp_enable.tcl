@@ -149,11 +149,12 @@ proc clamp_enable_setup_slack {register} {
   sta::time_sta_ui [[lindex $ends 0] slack]
 }
 
-# Clock tap, on extracted wires read for the slow corner. The candidates are the nets of the ungated clk_enc tree
-# whose driver stands within 60 um of the register. The arrival through a tap is estimated as the tap's arrival,
-# the clock buffer's own delay, and 0.2 ps for each um of new wire. A candidate may come later than the register's
-# present clock only by its setup slack less 15 ps. The two nets are routed again.
-proc clamp_enable_tap {} {
+# Clock tap, on extracted wires read for the slow corner. The candidates are the register's present clock net and
+# the nets of the ungated clk_enc tree whose driver stands within 60 um of the register. The arrival through a tap
+# is estimated as the tap's arrival, the clock buffer's own delay, and 0.2 ps for each um of new wire. With
+# limit_by_slack, a candidate may come later than the register's present clock only by its setup slack less
+# 15 ps; without it, the repair rounds that follow must make up the setup slack. The two nets are routed again.
+proc clamp_enable_tap {{limit_by_slack 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set register [clamp_enable_register $block]
@@ -167,33 +168,31 @@ proc clamp_enable_tap {} {
   lassign [port_register_mean] mean count
   set target [expr {$mean - 30}]
   set register_arrival [slow_clock_arrival [get_pins $register/CLK]]
-  set latest [expr {$register_arrival + [clamp_enable_setup_slack $register] - 15}]
+  set latest [expr {$limit_by_slack ? $register_arrival + [clamp_enable_setup_slack $register] - 15 : $mean}]
   set old_parent [[$clock_buffer findITerm A] getNet]
   set buffer_delay [expr {[slow_clock_arrival [get_pins clkbuf_clamp_enable/Y]] - \
     [slow_clock_arrival [get_pins clkbuf_clamp_enable/A]]}]
 
-  set best ""
-  set best_gap 0
+  set best $old_parent
+  set best_gap [expr {abs($register_arrival - $target)}]
+  set best_estimate $register_arrival
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq [[$clock_buffer findITerm Y] getNet]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $register_x) + abs($y - $register_y)) / double($dbu)}]
-    if {$distance > 60 || ![ungated_clock_net $net]} continue
+    if {$net eq $old_parent || $distance > 60 || ![ungated_clock_net $net]} continue
     set arrival [slow_clock_arrival [get_pins [[$driver getInst] getName]/Y]]
     if {$arrival eq ""} continue
-    set estimate [expr {$net eq $old_parent ? $register_arrival : $arrival + $buffer_delay + 0.2 * $distance}]
-    if {$estimate > $latest && $net ne $old_parent} continue
+    set estimate [expr {$arrival + $buffer_delay + 0.2 * $distance}]
+    if {$estimate > $latest} continue
     set gap [expr {abs($estimate - $target)}]
-    if {$best eq "" || $gap < $best_gap} {
+    if {$gap < $best_gap} {
       set best $net
       set best_gap $gap
       set best_estimate $estimate
     }
-  }
-  if {$best eq ""} {
-    utl::error FLW 63 "No clock tap near $register."
   }
   utl::info FLW 64 [format "Clamp enable clock: %.1f ps against a port register mean of %.1f ps (%d registers),\
     latest %.1f ps; tapped from %s in place of %s, for about %.1f ps." $register_arrival $mean $count \

@@ -25,6 +25,15 @@ source flow/jenc/clamp_enable.tcl
 insert_lockup_latches 20 4
 clamp_enable_driver
 
+# Clamp enable clock tap, nearest 30 ps ahead of the port registers' mean, before the repair rounds
+# Placed after them and held to the register's setup slack, the tap could not come within the port skew limit
+# once the boundaries' hold buffers had slowed the clamp paths; the rounds now make up that slack.
+extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+write_spef $build/6_1_eco.spef
+read_spef -corner slow $build/6_1_eco.spef
+read_spef -corner fast $build/6_1_eco.spef
+clamp_enable_tap 0
+
 # Repair rounds (tools/routed_repair.tcl)
 # Each round repairs on extracted wires, with 5 ps of setup margin and 10 ps of hold margin, routes the changed
 # nets again and keeps the round only if it gains. Fillers in the way of new cells are taken out by the repair
@@ -32,7 +41,7 @@ clamp_enable_driver
 remove_fillers
 routed_repair_functional $asap7/rcx_patterns.rules
 
-# Clamp enable clock tap, on the repaired layout's extracted wires, only as late as its setup slack allows
+# Clamp enable clock tap again, on the repaired layout's extracted wires, only as late as its setup slack allows
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
 write_spef $build/6_1_eco.spef
 read_spef -corner slow $build/6_1_eco.spef

@@ -81,14 +81,18 @@ foreach lane $lanes {
 }
 
 # North-east corner
-# Bank 0 (pins east) stands beside lane 3 and bank 1 (pins west) on the east edge. The 20 um channel between their
-# pin edges holds the FIFO's write buffer, read prefetch and about five hold buffers on each of 146 bank inputs,
-# some 250 um2 at 30% over the 42 um of the banks, inside the keep-outs of both. The merger fills the corner below.
-set bank_channel 19.872
-set bank0_x $x
-set core_right [expr {$bank0_x + 2 * $bank_width + $bank_channel}]
+# The two FIFO banks stand back to back. Bank 0 faces west (R0) into a 9.936 um channel beside lane 3, and bank 1
+# faces east (MY) into a channel of the same width along the core's east edge, so every channel between macros
+# stays under 10 um. The banks' write buffer, read prefetch and input hold buffers sit in the merger's corner
+# below them, and the channels carry only the pins' wires. The banks' backs stand 4.32 um apart, which keeps the
+# frozen outline and with it the bump array.
+set pin_channel 9.936
+set back_gap 4.32
+set lane3_right [expr {[lindex $lane_x 3] + $lane_width}]
+set bank0_x [expr {$lane3_right + $pin_channel}]
+set bank1_x [expr {$bank0_x + $bank_width + $back_gap}]
+set core_right [expr {$bank1_x + $bank_width + $pin_channel}]
 set core_right [expr {$margin_x + ceil(($core_right - $margin_x) / $site_width) * $site_width}]
-set bank1_x [expr {$core_right - $bank_width}]
 
 # Strip height
 # At 30% the cells alone would need routed_area / (core width x 0.30), about 15 um. The buses that cross between
@@ -120,14 +124,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 foreach lane $lanes x $lane_x {
   place_macro -macro_name [$lane getName] -location [list $x $lane_y] -orientation R0 -exact
 }
-place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank0_x $bank_y] -orientation MY -exact
-place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank1_x $bank_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank0_x $bank_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank1_x $bank_y] -orientation MY -exact
 foreach inst [concat $lanes $banks] {
   $inst setPlacementStatus FIRM
 }
 
 # Rows and taps
-# Row pieces under 10 um (lane 3 to bank 0 once the keep-outs are cut) are dropped, since they would get no tap.
+# Row pieces under 10 um (the channels once the keep-outs are cut) are dropped, since they would get no tap.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
   -halo_width_x $keep_out -halo_width_y $keep_out -row_min_width 10
 
@@ -293,9 +297,8 @@ foreach lane $lanes x $lane_x {
 
 # Distributor, register port and power control, merger
 # The distributor takes the west half of lane 0's width and the register port and power control 200 um in the
-# middle, both below the boundaries. The merger takes the corner below the banks, the channel between them and
-# the strip under the east half of lane 3.
-set lane3_right [expr {[lindex $lane_x 3] + $lane_width}]
+# middle, both below the boundaries. The merger takes the corner below the banks and the strip under the east
+# half of lane 3.
 
 # Clamp enable
 # The clamp enable register drives the clamps of all four lanes, and through lane 3's clamps the scan outputs of
@@ -319,9 +322,7 @@ make_region control [list [list [expr {$middle - 100}] $margin_y [expr {$middle 
   }]
 make_region merger [list \
     [list [expr {[lindex $lane_x 3] + $lane_width / 2}] $margin_y $lane3_right $boundary_y] \
-    [list $lane3_right $margin_y $core_right [expr {$bank_y - $keep_out}]] \
-    [list [expr {$bank0_x + $bank_width + $keep_out}] [expr {$bank_y - $keep_out}] \
-      [expr {$bank1_x - $keep_out}] $core_top]] \
+    [list $lane3_right $margin_y $core_right [expr {$bank_y - $keep_out}]]] \
   [insts_matching {u_merger[./]* u_merger_gate[./]* u_merger_hold[./]*}]
 
 save_stage 2_1_floorplan

@@ -260,7 +260,8 @@ Lane outline
 The lane is a 2:1 rectangle (width twice the height) at 53% utilization on the routed layout, counting
 standard cells, taps and macros over the core, with every pin on the south edge and routing on M1 to
 M6. Because the 53% is measured after routing, the outline is sized from the expected routed cell
-area and not from synthesis.
+area and not from synthesis. The routed utilization meets the target when it lies within 2 points of
+53% (51 to 55%), so an outline that is too large misses it as well as one that is too small.
 
 ============================================ ======================= ===========================
 Item                                         Derivation              Value
@@ -324,6 +325,14 @@ merger at the east end beside the ``m_axis`` pins. The two FIFO banks stand upri
 corner beside lane 3, with the merger below them. The register port and power control sit in the middle
 of the south edge next to their pins. A clamp row and the boundary registers of each lane sit directly
 south of that lane's pins. The top routes signals on M2 to M7.
+
+Every channel between macros at the top is at most 10 um wide, since the top's logic lives in the strip
+south of the macros. The lanes stand 4.32 um apart. The two FIFO banks stand back to back: bank 0 faces
+west (R0) into a 9.94 um channel beside lane 3, and bank 1 faces east (MY) into a 9.98 um channel along
+the core's east edge. Their backs are 4.32 um apart, which keeps the die at its frozen width. The
+channels hold no rows and carry only the banks' pin wires. The FIFO's write buffer and read prefetch
+and the hold buffers of the banks' inputs sit in the merger's corner below the banks, next to the
+``m_axis`` pins.
 
 ======== ===========================================================================================
 Edge     Top pins

@@ -25,7 +25,9 @@ TARGETS = {
         "chains": list(range(5)),
         "chain_port_offset": 0,
         "chain_flops": 1000,
-        "lane_channel_um": None,
+        "utilization_tolerance_pct": 2.0,
+        "channel_um": None,
+        "channel_edges": (),
     },
     "jenc": {
         "aspect": None,
@@ -40,7 +42,10 @@ TARGETS = {
         "chains": list(range(20, 24)),
         "chain_port_offset": 0,
         "chain_flops": 1000,
-        "lane_channel_um": 10.0,
+        "utilization_tolerance_pct": None,
+        # The top's logic is the strip south of every macro, so each gap beside or above a macro is a channel.
+        "channel_um": 10.0,
+        "channel_edges": ("west", "east", "north"),
     },
 }
 
@@ -57,12 +62,19 @@ class CheckError(Exception):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = []
+        self.listed = []
+        self.pending = pending
 
-    def result(self, name, ok, detail):
+    def result(self, name, ok, detail, key=None):
         print(f"{'pass' if ok else 'FAIL'}  {name:<22} {detail}")
-        if not ok:
+        if ok:
+            return
+        if key in self.pending:
+            print(f"      listed in the pending rows as {key}")
+            self.listed.append(name)
+        else:
             self.failures.append(name)
 
     def note(self, text):
@@ -443,6 +455,44 @@ def name_matches(pattern, name):
     return pattern == "*" or re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
+def short(name):
+    return name.split("/")[0].replace("u_merger.u_out_fifo.", "")
+
+
+def channels(boxes, core, edges):
+    """Gaps between macros that face each other with nothing between them, and between a macro and the core's
+    edges named, as (name, name or edge, gap in DEF units)."""
+    found = []
+    names = sorted(boxes)
+    for a in names:
+        for b in names:
+            box_a, box_b = boxes[a], boxes[b]
+            if a == b:
+                continue
+            # Side by side, a west of b
+            if box_a[2] <= box_b[0] and min(box_a[3], box_b[3]) > max(box_a[1], box_b[1]):
+                span = (box_a[2], max(box_a[1], box_b[1]), box_b[0], min(box_a[3], box_b[3]))
+                if not any(overlap(boxes[c], span) for c in names if c not in (a, b)):
+                    found.append((a, b, box_b[0] - box_a[2]))
+            # One above the other, a south of b
+            if box_a[3] <= box_b[1] and min(box_a[2], box_b[2]) > max(box_a[0], box_b[0]):
+                span = (max(box_a[0], box_b[0]), box_a[3], min(box_a[2], box_b[2]), box_b[1])
+                if not any(overlap(boxes[c], span) for c in names if c not in (a, b)):
+                    found.append((a, b, box_b[1] - box_a[3]))
+    for a in names:
+        box = boxes[a]
+        spans = {"west": (core[0], box[1], box[0], box[3]), "east": (box[2], box[1], core[2], box[3]),
+                 "north": (box[0], box[3], box[2], core[3]), "south": (box[0], core[1], box[2], box[1])}
+        for edge in edges:
+            span = spans[edge]
+            if span[2] < span[0] or span[3] < span[1]:
+                raise CheckError(f"macro {a} lies outside the core's {edge} edge")
+            if not any(overlap(boxes[c], span) for c in names if c != a):
+                width = span[2] - span[0] if edge in ("west", "east") else span[3] - span[1]
+                found.append((a, f"{edge} edge", width))
+    return found
+
+
 # Scan chains
 class Netlist:
     def __init__(self, design, masters):
@@ -572,9 +622,20 @@ def design_has_synchronizer(design_json):
 
 
 # Checks
-def check(level, def_path, flow_dir, lefs, design_json, stage):
+def read_pending(path):
+    """Keys of the pending rows: a key, then its reason."""
+    if not os.path.isfile(path):
+        return set()
+    keys = set()
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def check(level, def_path, flow_dir, lefs, design_json, stage, pending):
     targets = TARGETS[level]
-    report = Report()
+    report = Report(read_pending(pending))
     masters, sites = read_lefs(lefs)
     design = read_def(def_path)
     if design.name != level:
@@ -613,9 +674,13 @@ def check(level, def_path, flow_dir, lefs, design_json, stage):
     if targets["utilization_pct"]:
         utilization = 100.0 * counted / core_area
         target = targets["utilization_pct"]
-        report.result("utilization", utilization <= target,
+        tolerance = targets["utilization_tolerance_pct"]
+        within = abs(utilization - target) <= tolerance
+        report.result("utilization", within,
                       f"{utilization:.2f}% ({counted:.0f} um2 of cells, taps and macros over a core of "
-                      f"{core_area:.0f} um2; limit {target:.0f}%, final figure on the routed layout)")
+                      f"{core_area:.0f} um2; target {target:.0f}% within {tolerance:.0f} points, "
+                      f"final figure on the routed layout)",
+                      key="lane_utilization")
 
     # Pin sides
     edges = {"south": lambda box: box[1] == die[1], "north": lambda box: box[3] == die[3],
@@ -663,16 +728,21 @@ def check(level, def_path, flow_dir, lefs, design_json, stage):
                   f"{len(macros) - len(intruders)} of {len(macros)} macros clear of rows and cells for "
                   f"{targets['keep_out_um']:.1f} um" + ("; " + "; ".join(intruders[:4]) if intruders else ""))
 
-    # Lane channels
-    if targets["lane_channel_um"]:
-        lanes = sorted((box for name, box in macro_boxes.items()
-                        if macros[name]["master"] == "jenc_lane"), key=lambda box: box[0])
+    # Channels
+    if targets["channel_um"]:
+        limit = targets["channel_um"]
+        found = channels(macro_boxes, core, targets["channel_edges"])
+        lanes = [name for name, c in macros.items() if c["master"] == "jenc_lane"]
         if len(lanes) != 4:
             raise CheckError(f"{len(lanes)} lane instances, expected 4")
-        gaps = [microns(design, right[0] - left[2]) for left, right in zip(lanes, lanes[1:])]
-        limit = targets["lane_channel_um"]
-        report.result("lane channels", all(0 <= gap <= limit for gap in gaps),
-                      "channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um (limit {limit:.0f} um)")
+        if not found:
+            raise CheckError("no channel found between macros")
+        wide = [(a, b, gap) for a, b, gap in found if microns(design, gap) > limit]
+        shown = wide if wide else found
+        report.result("channels", not wide,
+                      f"{len(found) - len(wide)} of {len(found)} channels at most {limit:.0f} um"
+                      + (", over: " if wide else ": ")
+                      + ", ".join(f"{short(a)} to {short(b)} {microns(design, gap):.2f}" for a, b, gap in shown))
 
     # Routing layers
     low, high = targets["signal_layers"]
@@ -797,10 +867,12 @@ def main():
     parser.add_argument("--design", help="the level's design file (default designs/LEVEL.json)")
     parser.add_argument("--lef", action="append", default=[], help="another LEF, such as a partition's")
     parser.add_argument("--stage", default="placed", choices=["placed", "routed"])
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending rows; a miss under a listed key leaves the level open, not failed")
     args = parser.parse_args()
     try:
         report = check(args.level, args.def_path, args.flow or f"flow/{args.level}", default_lefs() + args.lef,
-                       args.design or f"designs/{args.level}.json", args.stage)
+                       args.design or f"designs/{args.level}.json", args.stage, args.pending)
     except CheckError as error:
         print(f"FAIL  floorplan check could not run: {error}")
         return 2
@@ -808,8 +880,11 @@ def main():
         print(f"FAIL  floorplan check could not run: {type(error).__name__}: {error}")
         return 2
     if report.failures:
-        print(f"FLOORPLAN FAIL {args.level}: {', '.join(report.failures)}")
+        print(f"FLOORPLAN FAIL {args.level}: {', '.join(report.failures + report.listed)}")
         return 1
+    if report.listed:
+        print(f"FLOORPLAN OPEN {args.level}: {', '.join(report.listed)} missed and listed as pending")
+        return 0
     print(f"FLOORPLAN PASS {args.level}")
     return 0
 

@@ -30,5 +30,15 @@ view.set_config("cell-box-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
-view.save_image(os.environ.get("PICTURE", "doc/top_layout.png"), 1600, 250)
+# A window in um (PICTURE_WINDOW="x0 y0 x1 y1") gives a close-up, such as the north-east corner for the run records
+window = os.environ.get("PICTURE_WINDOW")
+if window:
+    import klayout.db as db
+    x0, y0, x1, y1 = (float(value) for value in window.split())
+    view.zoom_box(db.DBox(x0, y0, x1, y1))
+    width = 800
+    height = int(round(width * (y1 - y0) / (x1 - x0)))
+else:
+    view.zoom_fit()
+    width, height = 1600, 250
+view.save_image(os.environ.get("PICTURE", "doc/top_layout.png"), width, height)

@@ -218,25 +218,7 @@ signoff: lane-gds lane-views top-gds
 	exit $$status
 
 # Hand-off views for chip integration
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: lane lane-views top-gds
-	@mkdir -p $(HANDOFF)
-	NETLIST_DB=$(TOP)/6_final.odb NETLIST_OUT=$(HANDOFF)/jenc.v $(PNR) flow/common/write_netlist.tcl > $(TOP)/logs/handoff_netlist.log 2>&1
-	cp $(TOP)/6_final.gds $(HANDOFF)/jenc.gds
-	cp $(TOP)/6_final.spef $(HANDOFF)/jenc.spef
-	cp $(LANE)/final.gds $(HANDOFF)/jenc_lane.gds
-	cp $(LANE)/final.v $(HANDOFF)/jenc_lane.v
-	cp $(LANE)/final.spef $(HANDOFF)/jenc_lane.spef
-	cp $(LANE)/jenc_lane.lef $(LANE)/jenc_lane_ss.lib $(LANE)/jenc_lane_tt.lib $(LANE)/jenc_lane_ff.lib $(HANDOFF)/
-	for mode in func lanes_off shift; do \
-	  LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) HANDOFF_MODE=$$mode \
-	  HANDOFF_SDC=$(HANDOFF)/jenc_$$mode.sdc $(PNR) flow/jenc/handoff_sdc.tcl > $(TOP)/logs/handoff_$$mode.log 2>&1 \
-	  || { tail -20 $(TOP)/logs/handoff_$$mode.log; exit 1; }; \
-	done
-	cp upf/jenc.upf $(HANDOFF)/
-	@ls -l $(HANDOFF)
+include flow/handoff.mk
 
 # Landing checks (CI): model, sources and bench, lane flow, equivalence, layout targets, early sign-off
 .PHONY: ci

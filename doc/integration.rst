@@ -10,20 +10,32 @@ Views
 
 ``make handoff`` rebuilds every view from the committed files and collects them in ``build/handoff/``.
 
-===================================== =====================================================================
-File                                  Contents
-===================================== =====================================================================
-``jenc.gds``                          the top with the lanes, the kit's cells and the SRAM abstracts merged
-``jenc.v``                            the top's final netlist, lanes as instances of ``jenc_lane``
-``jenc_lane.gds``, ``jenc_lane.v``    the lane's layout and final netlist
-``jenc_lane.lef``                     the lane's abstract, pins on M5 at the south edge, supplies on M6
-``jenc_lane_ss.lib`` and the TT, FF   the lane's timing models, each written with only its own corner
-views                                 loaded and from constraints without a driving cell
-``jenc.spef``, ``jenc_lane.spef``     parasitics of the routed layouts, from the flow's own extraction
-``jenc_func.sdc`` and the             the top's constraints by mode, as the sign-off reads them
-``lanes_off`` and ``shift`` views
-``jenc.upf``                          power intent: PD_TOP on VDD_AON, PD_LANE (the four lanes) on VDD_ENC
-===================================== =====================================================================
+==================================== =======================================================================
+File                                 Contents
+==================================== =======================================================================
+``jenc.gds``                         the top with the lanes, the kit's cells and the SRAM abstracts merged
+``jenc.v``                           the top's final netlist, lanes as instances of ``jenc_lane``
+``jenc.lef``                         the top's abstract: ``s_axis_*`` pins on M4 at the west edge,
+                                     ``m_axis_*`` on M4 at the east edge, every other signal pin on M5 at
+                                     the south edge, VDD_ENC, VDD_AON and VSS as their M9 straps, and M1 to
+                                     M8 closed over the whole die
+``jenc_{ss,tt,ff}.lib``              the top's timing models of ``func``, one for each corner (below)
+``jenc_lane.gds``, ``jenc_lane.v``   the lane's layout and final netlist
+``jenc_lane.lef``                    the lane's abstract, pins on M5 at the south edge, supplies on M6
+``jenc_lane_{ss,tt,ff}.lib``         the lane's timing models, each written with only its own corner loaded
+                                     and from constraints without a driving cell
+``jenc.spef``, ``jenc_lane.spef``    parasitics of the routed layouts, from the flow's own extraction
+``jenc_{func,lanes_off,shift}.sdc``  the top's constraints by mode, written out flat with no file sourced;
+                                     each port budget counts from a register's clock pin
+                                     (``-reference_pin``)
+``jenc.upf``                         power intent: PD_TOP on VDD_AON, PD_LANE (the four lanes) on VDD_ENC
+``jenc.bumps.toml``                  the supplies' feed points on M9, as sign-off's IR analysis takes them
+``ir/jenc_*.voltage.csv``            static drop at full load as the voltage at every cell pin, from the own
+                                     checks' run on these same layouts: VDD_ENC, VDD_AON and VSS of the top
+                                     (``jenc_NET``), and VDD (VDD_ENC) and VSS of the busiest lane
+                                     (``jenc_lane_NET``)
+``manifest.txt``                     size and SHA-256 of every other file
+==================================== =======================================================================
 
 The SRAM macros (``fakeram_256x64``, ``fakeram_256x128``, ``fakeregfile_128x64``) are the kit's abstract
 stand-ins. They have typical-only timing and no layout, so every figure that rests on them is an estimate.
@@ -69,6 +81,69 @@ The block is timed in three modes, each with its own SDC in ``constraints/jenc/`
 (the clamps set by case analysis, so no path starts in a lane) and ``shift``. Port budgets are 400 ps on
 ``s_axis``, 500 ps on ``m_axis`` and 2.25 ns on the register port, counted from the mean clock arrival at the
 block's registers, with a 10 fF load and a BUFx2 driver on every port.
+
+Timing model of the block
+-------------------------
+
+The chip times the block through one Liberty cell, ``jenc``, at each corner (``jenc_ss.lib``, ``jenc_tt.lib``,
+``jenc_ff.lib``). ``flow/jenc/views.tcl`` writes each model from the routed top with its extracted wires, the
+lanes standing in as their own models of the same corner, in a session that loads that corner alone. With
+several corners loaded, every model would take the slow corner's clock to output. The models are of ``func``.
+Their constraints (``constraints/jenc/views.sdc``) hold its clocks, case analysis, loads and derates, and
+leave out the driving cell and the clock uncertainty, which the chip gives. A driving cell can be counted into
+every arc of a model, and an uncertainty goes into the clock pins' minimum period.
+
+The delay arcs of the models (clock to output) hold nominal delays, so the chip's own 5% derate applies to them
+as to any cell. The setup and hold arcs of the inputs already hold the block's derated paths and clock tree. The
+models carry no supply pins, which the LEF and the UPF give. The exceptions between ``clk_cfg`` and ``clk_enc``
+are left out of them, which changes no port time in the check below.
+
+The resets and ``enc_pwr_good`` are bounded by one ``clk_enc`` period from the pin to the synchronizer, with
+the clock tree left out (``set_max_delay -ignore_clock_latency``). An arc against the clock pin holds the
+tree's insertion delay, some 410 ps of ``clk_enc`` at SS, which the chip would then take as slack. So the arcs
+of these three pins come from a second model written with ideal clocks, whose clocks keep the routed tree's
+slew at the synchronizers, and they hold only the path to the synchronizer and its setup time. The chip should
+bound the three pins the same way. Timed as ordinary clocked inputs, they read pessimistic by the insertion
+delay.
+
+``make handoff`` checks every model against the flat timing of the routed top with its four lanes, at the
+same corner and on the same parasitics, before it collects the views (``signoff/model_check.py``). Both read
+the hand-off constraints of ``func``, and every port's arrival and required times are compared, early and late,
+rise and fall. The constraints count each port budget from a register's clock pin inside the block, which the
+model does not have, so each ``-reference_pin`` is first replaced by that pin's clock arrival in the flat
+timing of the corner. Flat and model then time the same constraints, and no flat path gains the shared part
+of two clock paths inside the block, which no model can give. The required times of the two clock ports are
+not compared, since no path starts there.
+
+We allow 5 ps between model and flat on every time. A sound model differs from flat only where its tables are
+read between their index points at a port's own slew and load, and where the three asynchronous pins take one
+mean clock slew for each clock. That came to at most 2.0 ps. Each fault that we met while setting the views
+up came out far larger, the smallest at 15.8 ps, so 5 ps separates the two with room for a changed layout. It
+is also under the 8 ps of hold uncertainty in the constraints.
+
+======  ==============  ==========  ====================================================
+Corner  Times compared  Worst (ps)  Where
+======  ==============  ==========  ====================================================
+SS      2,180           +2.0        ``scan_out[11]``, late arrival, model later
+TT      2,180           +1.7        ``scan_out[6]``, late arrival, model later
+FF      2,180           +1.0        ``scan_in[5]``, early required time, model later
+======  ==============  ==========  ====================================================
+
+Of each corner's 2,180 times, 1,086 are the model's own (required times at inputs and arrivals at outputs),
+and the rest are set by the constraints on both sides. The faults, each seen to fail the check, are in this
+table.
+
+========================================================================  ==========  ==================
+Model or reading                                                          Worst (ps)  Port
+========================================================================  ==========  ==================
+SS model timed at the FF corner                                           387.5       ``scan_out[6]``
+asynchronous pins' arcs holding the clock tree (SS)                       414.1       ``enc_rst_n``
+chip derate left off the model's delay arcs (SS)                          40.6        ``m_axis_tdata[22]``
+asynchronous pins' arcs at ideal clocks without the tree's slew (SS)      15.8        ``enc_pwr_good``
+========================================================================  ==========  ==================
+
+Figures come from the run record "Top hand-off views and their check against flat timing", on the top's layout
+of commit ``f9af27d`` and the lane's of commit ``f51457d``.
 
 Open items
 ----------

@@ -45,3 +45,7 @@ top_eco_8,jenc,routed ECO,0.0090,0.000,0.0169,,0,,"trial, not committed: SLVT vi
 top_eco_9,jenc,routed ECO,-0.0113,-0.0113,0.0169,,0,,"trial, not committed: swap of 40 cells on paths under 20 ps (+21.8 ps), then the shift-hold stage's repair of limits resized 185 cells and added 124 buffers"
 top_eco_10,jenc,routed ECO,0.0218,0.000,0.0131,,0,,"commit f9af27d: 40 cells swapped to SLVT, shift-hold stage repairs hold only; partial sign-off (slack, electrical, clocks, structure) setup +21.1 ps, hold +13.1 ps"
 top_eco_signoff_2,jenc,sign-off,0.0211,0.000,0.0131,0,0,92697,"commit f9af27d, whole run with --record: SIGNOFF PASS, 29 checks; setup +21.1 ps (s_axis_tvalid to the distributor's root gate), port skew 37.0 ps, IR 0.73%, 1.32%, 1.59%"
+top_views,jenc,hand-off views,,,,,,,"layout of f9af27d, lane of f51457d: model check pass at 5 ps, worst 2.0 ps SS (scan_out[11] late arrival), 1.7 TT, 1.0 FF; LEF of 280 pins, M1 to M8 closed, supplies on M9"
+top_views_bad_corner,jenc,hand-off views,,,,,,,"bad input: the SS model timed at the FF corner, 387.5 ps on scan_out[6]; model check FAIL, exit 1"
+top_views_async,jenc,hand-off views,,,,,,,"trial, not committed: the asynchronous pins' arcs holding the clock tree, 414.1 ps on enc_rst_n at SS; model check FAIL"
+top_views_clone,jenc,hand-off views,,,,,,,"fresh clone of c26b9ad (top floorplan of f0c49e6): make handoff from an empty build in 9.5 min; model check pass, 2.8 ps SS, 2.4 TT, 1.8 FF"

@@ -48,4 +48,4 @@ top_eco_signoff_2,jenc,sign-off,0.0211,0.000,0.0131,0,0,92697,"commit f9af27d, w
 top_views,jenc,hand-off views,,,,,,,"layout of f9af27d, lane of f51457d: model check pass at 5 ps, worst 2.0 ps SS (scan_out[11] late arrival), 1.7 TT, 1.0 FF; LEF of 280 pins, M1 to M8 closed, supplies on M9"
 top_views_bad_corner,jenc,hand-off views,,,,,,,"bad input: the SS model timed at the FF corner, 387.5 ps on scan_out[6]; model check FAIL, exit 1"
 top_views_async,jenc,hand-off views,,,,,,,"trial, not committed: the asynchronous pins' arcs holding the clock tree, 414.1 ps on enc_rst_n at SS; model check FAIL"
-top_views_clone,jenc,hand-off views,,,,,,,"fresh clone of c26b9ad (top floorplan of f0c49e6): make handoff from an empty build in 9.5 min; model check pass, 2.8 ps SS, 2.4 TT, 1.8 FF"
+top_views_clone,jenc,hand-off views,,,,,,,"fresh clone of 82c114c (top floorplan of f0c49e6): make handoff from an empty build in 8 min; model check pass, 2.8 ps SS, 2.4 TT, 1.8 FF"

@@ -57,6 +57,10 @@ asynchronous pins, which were not read yet. The committed rows::
     ff     input required early        276       1.0  scan_in[5]                   clk_enc^     169.7     170.7  pass
     pass  model check of ss tt ff
 
+OpenSTA (``sta`` 3.1.0) reads all three models. On the SS constraints it gave ``m_axis_tvalid`` and
+``s_axis_tvalid`` the same arrival and required times as the layout tool's reading, to 0.01 ps; the other
+ports were not compared there.
+
 The check was then run on a bad input, the SS model at the FF corner, and failed (exit 1)::
 
     python3 signoff/model_check.py --top $TOP --lane $LANE --sdc $HANDOFF/jenc_func.sdc \
@@ -120,11 +124,12 @@ top. The lane's own map of VDD gives the drop inside the busiest lane.
 From a fresh clone
 ------------------
 
-A clone of commit ``c26b9ad`` with these files added built ``make handoff THREADS=4`` from an empty
-``build/`` in 9.5 minutes: both flows, the idle power and IR map checks, both levels' views and the model
-check. That commit's top has the floorplan of commit ``f0c49e6``, with the FIFO banks back to back, so it is
-another layout than the one above. Its models passed the check with 2.8 ps (SS, ``scan_out[6]``), 2.4 ps (TT)
-and 1.8 ps (FF).
+A clone of commit ``82c114c``, which holds this work, built ``make handoff THREADS=4`` from an empty
+``build/`` in 8 minutes: both flows, the idle power and IR map checks, both levels' views and the model check.
+Its top has the floorplan of commit ``f0c49e6``, with the FIFO banks back to back, so it is another layout
+than the one above. Its models passed the check with 2.8 ps (SS, ``scan_out[6]``), 2.4 ps (TT) and 1.8 ps
+(FF). An earlier clone, of commit ``c26b9ad`` with these files added before their last edits, gave the same
+files but for the dates in the GDS headers.
 
 Not done
 --------

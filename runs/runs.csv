@@ -49,3 +49,10 @@ top_views,jenc,hand-off views,,,,,,,"layout of f9af27d, lane of f51457d: model c
 top_views_bad_corner,jenc,hand-off views,,,,,,,"bad input: the SS model timed at the FF corner, 387.5 ps on scan_out[6]; model check FAIL, exit 1"
 top_views_async,jenc,hand-off views,,,,,,,"trial, not committed: the asynchronous pins' arcs holding the clock tree, 414.1 ps on enc_rst_n at SS; model check FAIL"
 top_views_clone,jenc,hand-off views,,,,,,,"fresh clone of 82c114c (top floorplan of f0c49e6): make handoff from an empty build in 8 min; model check pass, 2.8 ps SS, 2.4 TT, 1.8 FF"
+top_corner_1,jenc,placement,-0.0059,-0.0059,,,,92697,"FIFO banks back to back, bank 0 R0 facing lane 3 across 9.94 um, bank 1 MY facing the east edge across 9.98 um"
+top_corner_1,jenc,clock tree,-0.0839,-13.501,0.0150,,,,"same tree procedures; clamp enable three levels above its leaf"
+top_corner_1,jenc,global route,-0.0900,-5.590,0.0126,0,,,"-0.0925 before the repair; cross-strip paths to the lane root gate enables and the merger gates"
+top_corner_1,jenc,detailed route,-0.0126,-0.0455,0.0141,,0,,"0 router violations"
+top_corner_1,jenc,routed ECO,0.0241,0.000,0.0159,,0,,"trial, not committed: clamp enable tapped after the repair rounds within its 18 ps of setup slack, 151.0 ps ahead of the port register mean"
+top_corner_2,jenc,routed ECO,0.0220,0.000,0.0148,,0,,"commit f0c49e6: clamp enable tapped before the repair rounds, 48.1 ps ahead (flow); 410 cells to SLVT; bank input hold buffers 73 (187 before)"
+top_corner_2,jenc,sign-off (partial),0.0217,0.000,0.0144,,0,92697,"all but the function checks: slack, clocks (port skew 49.0 ps SS), drc, lvs, routing pass; power and IR not valid (lane GDS rewritten, no lane run on it)"

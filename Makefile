@@ -10,7 +10,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL := $(call design_files,designs/jenc_lane.json)
 TOP_RTL := $(call design_files,designs/jenc.json)
 LANE_SDC := constraints/common.sdc constraints/jenc_lane/func.sdc constraints/jenc_lane/shift.sdc
-TOP_SDC := constraints/common.sdc $(wildcard constraints/jenc/*.sdc)
+TOP_SDC := constraints/common.sdc $(foreach name,func lanes_off shift crossings ports,constraints/jenc/$(name).sdc)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
 

@@ -63,7 +63,10 @@ def main():
     if empty:
         sys.exit(f"def_to_gds: cells without a layout: {', '.join(empty[:10])}")
 
-    layout.write(args.out)
+    # No timestamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"def_to_gds: wrote {args.out}, {layout.cells()} cells")
 
 

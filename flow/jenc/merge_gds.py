@@ -47,6 +47,9 @@ for cell in result.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"ERROR: cell {cell.name} is an orphan")
         errors += 1
-result.write(os.path.join(build, "6_final.gds"))
+# No timestamps, so that the same layout always gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(os.path.join(build, "6_final.gds"), options)
 print(f"wrote {os.path.join(build, '6_final.gds')} with {result.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -451,10 +451,33 @@ figure follows from the power run on the routed design with the workload's activ
 Size
 ~~~~
 
-The estimates are 24,000 instances a lane and 15,000 in the top, 111,000 in all. ``STAGE_BLOCKS`` is
-the sizing parameter. The first synthesis is run at 2 and 3, and the value nearer 24,000 instances is
-kept. If the lane is still off that estimate, the planned size is corrected and the design is neither
-padded nor cut.
+The estimates were 24,000 instances a lane and 15,000 in the top, 111,000 in all. ``STAGE_BLOCKS`` is
+the sizing parameter. The first synthesis was run at 2 and 3, and the value nearer 24,000 instances was
+kept. The lane came out far below the estimate at either depth, so the planned size is corrected to the
+synthesized and placed figures below, and the design is neither padded nor cut to reach the estimate.
+
+====================================== ============= ========================= ===========================
+Item                                   Estimate      Corrected plan            Run
+====================================== ============= ========================= ===========================
+lane, synthesized standard cells       none given    10,586 (8,746 at          lane synthesis
+                                                     ``STAGE_BLOCKS`` 2)       (``make lane-synth``)
+top, synthesized standard cells        none given    10,162                    top synthesis
+                                                                               (``make top-synth``)
+lane, routed instances                 24,000        14,983                    SLVT share check
+                                                                               (``make check-slvt``)
+top, routed instances                  15,000        20,068                    SLVT share check
+whole block, routed instances counted  about 111,000 80,000                    SLVT share check
+flat (4 lanes and the top)
+SRAMs placed                           18            18 (4 in each lane, 2 in  placement check of both
+                                                     the top)                  sign-off runs
+====================================== ============= ========================= ===========================
+
+Routed instances count the clock trees, hold buffers, lockup latches and SRAMs, and leave out taps, fill and
+decap cells, as the SLVT share check counts them on the final netlists (the layouts of commit ``f0c49e6``
+for the top and ``f51457d`` for the lane). Synthesized cells leave out the SRAMs, the lanes and the FIFO banks.
+The top comes out above its estimate mainly through buffers on the wires across its long strip: in the final
+netlist some 3,600 hold buffers, 5,200 buffers of slew and timing repair, 580 clock buffers and 260 port
+buffers.
 
 Main sizes and margins
 ----------------------

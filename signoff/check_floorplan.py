@@ -731,7 +731,11 @@ def check(level, def_path, flow_dir, lefs, design_json, stage, pending):
     # Channels
     if targets["channel_um"]:
         limit = targets["channel_um"]
-        found = channels(macro_boxes, core, targets["channel_edges"])
+        # Rows stop at the macros' keep-outs, so the core edge is that of the rows and the macros together.
+        boxes = list(macro_boxes.values()) + rows
+        outline = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes),
+                   max(b[3] for b in boxes))
+        found = channels(macro_boxes, outline, targets["channel_edges"])
         lanes = [name for name, c in macros.items() if c["master"] == "jenc_lane"]
         if len(lanes) != 4:
             raise CheckError(f"{len(lanes)} lane instances, expected 4")

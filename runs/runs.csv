@@ -56,3 +56,9 @@ top_corner_1,jenc,detailed route,-0.0126,-0.0455,0.0141,,0,,"0 router violations
 top_corner_1,jenc,routed ECO,0.0241,0.000,0.0159,,0,,"trial, not committed: clamp enable tapped after the repair rounds within its 18 ps of setup slack, 151.0 ps ahead of the port register mean"
 top_corner_2,jenc,routed ECO,0.0220,0.000,0.0148,,0,,"commit f0c49e6: clamp enable tapped before the repair rounds, 48.1 ps ahead (flow); 410 cells to SLVT; bank input hold buffers 73 (187 before)"
 top_corner_2,jenc,sign-off (partial),0.0217,0.000,0.0144,,0,92697,"all but the function checks: slack, clocks (port skew 49.0 ps SS), drc, lvs, routing pass; power and IR not valid (lane GDS rewritten, no lane run on it)"
+mutants_top_before,jenc,mutants,,,,,,,"commit 03a5c91, signoff run --only bench,mutants: 27 of 30 (90.0%), control 17 of 20 (85.0%); survivors 4, 13, 18, 102, 104, 107; the figures of the committed bench lists"
+mutants_lane_before,jenc_lane,mutants,,,,,,,"commit 03a5c91, signoff run --only bench,mutants: 26 of 30 (86.7%), control 20 of 20 (100%); survivors 2, 4, 5, 26; the figures of the committed bench lists"
+mutants_top_rules_trial,jenc,mutants,,,,,,,"trial, not committed: bench lists with tb/jenc_rules.sv, 27 of 30, 17 of 20, since the flat top leaves the checkers nothing to bind to; the design check fails on the binds (bench/inside)"
+mutants_lane_rules_trial,jenc_lane,mutants,,,,,,,"trial, not committed: bench lists with tb/jenc_rules.sv, 27 of 30 (90.0%), 20 of 20; mutant 26 caught in test=frames by the lane pin checker"
+mutant_benches,jenc,own mutant runs,,,,,,,"make mutant-benches: the rule checkers stop top 13, 18, 102 and lane 4, 26 and the reads-in-reset probe; top 4, 104, 107 and lane 2, 5 pass 11 of 11; frozen RTL 11 of 11 in 10.6 s"
+mutant_proofs,jenc,mutant proofs,,,,,,,"make mutant-proofs: top 4 equal at the merger (equivalence checker); top 104 equal in 10851 points and top 107 in 9175 points under the reset rule (Yosys); lane 5 buffer never above 127 beats under the credit rule (ABC pdr, 35 s); lane 2 open"

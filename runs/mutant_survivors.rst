@@ -1,0 +1,136 @@
+Surviving mutants of both levels
+================================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and
+runs the whole bench on each. Before this work the top caught 27 of 30 and 17 of 20, and the lane 26 of 30
+and 20 of 20. That left ten survivors, six at the top and four in the lane, none of which shows at the
+ports. Each one got either a rule checker bound inside the RTL that stops it, or a proof that it changes
+no output. One is still open.
+
+We wrote every mutant as a patch of the RTL in ``proofs/mutants``, in the form that sign-off's
+``mutants.csv`` describes. The two top mutants that sit in lane 1 alone (18 and 107) get a parameter that
+only ``u_lane1`` sets, so the other three lanes stay as they are. Patches are applied to a copy of
+``rtl/``, never to ``rtl/`` itself.
+
+Results
+-------
+
+=========  ==========================================================  ==========================================
+Mutant     Change                                                      Settled by
+=========  ==========================================================  ==========================================
+top 4      bit 4 of the stuffer's count stuck at 0 after the seventh   proved equal, merger level (equivalence
+           flag                                                        checker)
+top 13     merger gate hold with bit 1 of its count inverted, so the   killed by ``closed_when_quiet``, 11 of 11
+           gate opens two cycles in three for ever                     runs
+top 18     lane 1's coder idle from the packer alone                   killed by ``idle_only_when_every_unit_is``,
+                                                                       11 of 11 runs
+top 102    merger gate hold that never counts down                     killed by ``closed_when_quiet``, 11 of 11
+                                                                       runs
+top 104    STATUS.IDLE without the term for the far lane bus           proved equal, top level (Yosys)
+top 107    lane 1's read request register without its reset            proved equal under the reset rule, lane
+                                                                       level (Yosys); the rule holds in every run
+lane 2     bit 24 of the scanner's pending mask toggling while the     open
+           scanner is idle
+lane 4     packer idle while its spill word is still to be written     killed by ``nothing_left_when_idle``, 2 of
+                                                                       11 runs
+lane 5     input buffer written in every cycle                         proved harmless under the credit rule
+                                                                       (ABC), by a property, not an equivalence
+lane 26    ``lane_idle`` one cycle late after a beat                   killed by ``idle_falls_after_transfer``,
+                                                                       11 of 11 runs
+=========  ==========================================================  ==========================================
+
+Rule checkers
+-------------
+
+``tb/jenc_rules.sv`` binds four checkers into the RTL, and the testbench's README gives their rules and
+where each comes from. ``make mutant-benches`` runs all eleven bench runs through the simulator on a
+patched copy for each mutant. The frozen RTL passes all eleven with the checkers bound in (``make
+rule-bench``, 10.6 s for the eleven runs), and so it does in Verilator built as sign-off builds the bench
+(3.5 s). Verilator also stops mutant 102 in ``workload`` at the gate checker, so the checkers work in
+both simulators.
+
+The packer checker fails only in ``workload`` and ``backpressure``, the runs with dense blocks, because a
+spill word needs an interval whose padded end crosses into a new word. The checker for reads in reset has
+no sign-off mutant of its own. A probe that keeps ``rd_req`` at the lane pin high during the lane reset
+(``probe_read_in_reset``) fails it in all eleven runs.
+
+These kills stay outside sign-off. Its design check fails as soon as a ``bind`` is in a bench list::
+
+    FAIL  design       13 of 14 items passed, 37 s
+            fail bench/inside: 4 places where the bench reaches inside the design: tb/jenc_rules.sv:25 bind
+            jenc_lane, tb/jenc_rules.sv:51 bind jenc_coder, tb/jenc_rules.sv:75 bind jenc_packer,
+            tb/jenc_rules.sv:111 bind jenc_gate_hold
+
+so ``designs/jenc.json`` and ``designs/jenc_lane.json`` keep their bench lists as they were. To see what
+the mutant check would make of the checkers, we ran it once more on an exported tree whose bench lists held
+them. The top draw still caught 27 of 30 and 17 of 20, because sign-off simulates the top as one flat
+netlist, where a checker bound to an inner module has nothing to bind to. The lane draw caught 27 of 30,
+with mutant 26 stopped in ``test=frames`` by the lane pin checker, the one checker written on ports alone.
+
+Proofs
+------
+
+**Top 4.** The stuffer adds the eight stuff flags to the piece's byte count one by one, and the mutant
+loses bit 4 of the sum after the seventh flag. The merger never hands the stuffer a piece of more than 8
+bytes (every slot count is 0, 8 or a tail count of 1 to 8, and a marker is 2), so that sum is at most 15.
+The equivalence checker proved the frozen merger equal to the mutant's netlist, and the mutant's RTL
+equal to the same netlist, both from a reset, with the FIFO SRAMs compared at their pins.
+
+**Top 104.** The term ``~(|far_valid)`` in STATUS.IDLE is redundant. The far bus feeds the boundaries of
+lanes 2 and 3 as their ``coef_valid``, and each boundary's ``busy`` output, which STATUS.IDLE already
+takes, holds that input. The equivalence checker did not decide the top with its lanes as boxes within
+its budget (exit 2 after 1,244 s, with both clocks). Yosys read both RTLs with the lanes, the FIFO SRAMs
+and the clock gate cells as boxes, matched them by name and proved all 10,851 points equal, each over its
+own cone (``make top104-equiv``, 12 s). Because every register is matched, this shows that the designs
+stay equal from any equal state. The same flow on mutant 13 leaves the gate hold's count unproven.
+
+**Top 107.** Without its reset, the lane's read request register takes the ``rd_req`` pin during the
+lane reset. A read at the pin in a reset cycle then reaches a bank's enable in the next cycle, and one in
+the last reset cycle starts a read after the reset. The equivalence checker finds exactly that on the
+bare lane (bank 0's enable pin, with ``rd_req`` at 1 while ``rst_n`` is 0). With reads and releases held off during the reset by a wrapper
+(``proofs/wrappers``), the checker did not decide within 900 s. Yosys proved the wrapped lanes equal in
+all 9,175 points (``make lane107-equiv``), and leaves two points unproven without the wrapper. The bench
+checks the wrapper's rule on the real top, in every reset cycle of every lane and every run.
+
+**Lane 5.** Writing the input buffer without a beat puts a stray word into the entry at the write
+pointer. That entry is free as long as the buffer is not full, the next beat overwrites it whole (the
+write mask is all ones), and reads are issued only for stored entries. We proved with ABC's ``pdr`` that
+the buffer never holds more than 127 beats, and that the free entries start at the write pointer, while
+its source keeps the credit rule as the lane boundary checks it (at most 6 beats after ``coef_ready``
+falls). The same model with 20 late beats fails at frame 201 (``make inbuf-credit``). This is a property
+of the frozen RTL and an argument on top of it, not an equivalence proof, because the rule on the source
+is an assumption that the equivalence checker cannot take. At the lane's pins the checker reports the
+write enable as different, as it is.
+
+What is left
+------------
+
+Lane 2 stays open. Its bit 24 toggles only while the scanner is idle, and every block start loads the
+whole mask. While idle, the changed bit reaches registers of the scanner and the Huffman lookup that load
+in every cycle, and the AC table SRAM's address pins. By our reading of the RTL none of these is used
+without a valid symbol, but that is not proved. The equivalence checker reports the difference at the
+address pins (frame 119). Sign-off sets aside a mutant that changes only a RAM's pins while idle, but it
+did not set this one aside. A proof of the lane's outputs would need the table modelled, or its reads
+tied to their addresses, and we did not write one.
+
+Lane 4 is killed by the packer checker, but the equivalence checker did not decide whether it reaches
+any lane output (exit 2 after 1,405 s). A property proof that the spill word always meets a claimed
+bank, with ABC's ``pdr`` on the lane with its macros cut, had not ended after 23 minutes and was
+stopped. The testbench's README keeps the earlier reasoning that the bank state holds ``lane_idle`` at 0.
+
+Nothing here changes sign-off's own figures, since the bench lists are unchanged:
+
+=====================  ======================  ==========================  ======================
+Draw                   Before (``03a5c91``)    Checkers in the bench       Committed bench lists
+                                               lists (trial, not kept)
+=====================  ======================  ==========================  ======================
+top, all               27 of 30, 90.0%         27 of 30, 90.0%             27 of 30, 90.0%
+top, control           17 of 20, 85.0%         17 of 20, 85.0%             17 of 20, 85.0%
+lane, all              26 of 30, 86.7%         27 of 30, 90.0%             26 of 30, 86.7%
+lane, control          20 of 20, 100%          20 of 20, 100%              20 of 20, 100%
+=====================  ======================  ==========================  ======================
+
+The before runs were ``signoff run signoff/jenc.toml --only bench,mutants --out
+/var/cache/jenc/c4/mut_top_before -j 4`` and the same for ``signoff/jenc_lane.toml`` with
+``mut_lane_before``. The trial runs used ``--out /var/cache/jenc/c4/mut_top`` and ``mut_lane`` in the
+exported tree. The committed bench lists are those of ``03a5c91``, so the before runs give their figures.

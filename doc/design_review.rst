@@ -137,3 +137,55 @@ Second review
        84.24 um tall
      - placement check of sign-off (illegal macro) and ``signoff/check_floorplan.py`` (macro orientation)
        in CI
+
+Closure review
+--------------
+
+A reading of the design at both levels' sign-off against the specification found these gaps. The table gives
+what was done for each and what is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The FIFO banks stood with their pin edges 19.9 um apart, against the specification's channels of at
+       most 10 um, and the floorplan check measured only the gaps between lanes
+     - serious
+     - The banks stand back to back, each facing a channel of under 10 um (9.94 um beside lane 3, 9.98 um
+       along the east edge), with the FIFO's buffers in the merger's corner below them
+     - ``signoff/check_floorplan.py`` (channels), which fails on the earlier corner, in CI on the placed top
+       and in ``make signoff`` on the routed top; the top's sign-off run and the run record "North-east
+       corner with channels under 10 um"
+   * - F2
+     - The lane's utilization check passed any figure up to 53%, so an oversized outline (47.25%) passed
+       while the README called the block signed off
+     - serious
+     - The specification states 53% within 2 points, the check fails outside that band, and a miss listed
+       in ``signoff/pending`` leaves the level open rather than passed. The README's status names the open
+       row
+     - ``signoff/check_floorplan.py`` (utilization) on the placed lane in CI and on the routed lane in
+       ``make signoff``
+   * - F3
+     - The specification gave only the size estimates (24,000 instances a lane, 111,000 in all), far from
+       what was built
+     - minor
+     - The Size section gives the corrected plan with the runs behind it
+     - top and lane synthesis, and the SLVT share check, which counts the routed instances flat
+   * - F4
+     - Ten mutants survived the benches of both levels with no test or proof that they are harmless
+     - serious
+     - Rule checkers bound into the RTL's instances (``tb/jenc_rules.sv``) stop top 13, 18 and 102 and lane 4
+       and 26; proofs show top 4, 104 and 107 and lane 5 to change no output (lane 5 under the input
+       buffer's credit rule); lane 2 is open. Sign-off's design check refuses a bench that binds into the
+       design, so its mutant figures stay at 27 of 30 and 17 of 20 (top), 26 of 30 and 20 of 20 (lane)
+     - ``make mutant-benches``, ``make mutant-proofs`` and the run record "Surviving mutants of both levels"
+   * - F5
+     - No ``make signoff`` had run from a clean checkout as one run
+     - serious
+     - One such run rebuilds both levels to GDS, runs the sign-off command on each and every own check
+     - the run record of the clean-checkout run

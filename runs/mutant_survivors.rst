@@ -7,7 +7,7 @@ and 20 of 20. That left ten survivors, six at the top and four in the lane, none
 ports. Each one got either a rule checker bound inside the RTL that stops it, or a proof that it changes
 no output. One is still open.
 
-We wrote every mutant as a patch of the RTL in ``proofs/mutants``, in the form that sign-off's
+Every mutant is written as a patch of the RTL in ``proofs/mutants``, in the form that sign-off's
 ``mutants.csv`` describes. The two top mutants that sit in lane 1 alone (18 and 107) get a parameter that
 only ``u_lane1`` sets, so the other three lanes stay as they are. Patches are applied to a copy of
 ``rtl/``, never to ``rtl/`` itself.
@@ -46,11 +46,11 @@ Rule checkers
 where each comes from. ``make mutant-benches`` runs all eleven bench runs through the simulator on a
 patched copy for each mutant. The frozen RTL passes all eleven with the checkers bound in (``make
 rule-bench``, 10.6 s for the eleven runs), and so it does in Verilator built as sign-off builds the bench
-(3.5 s). Verilator also stops mutant 102 in ``workload`` at the gate checker, so the checkers work in
-both simulators.
+(3.5 s). Verilator also stops mutant 102 in ``workload`` at the gate checker. The other mutants were run
+in the simulator only.
 
-The packer checker fails only in ``workload`` and ``backpressure``, the runs with dense blocks, because a
-spill word needs an interval whose padded end crosses into a new word. The checker for reads in reset has
+The packer checker can fire only in a cycle where the spill word is the packer's only work, and only
+``workload`` and ``backpressure`` reach such a cycle. The checker for reads in reset has
 no sign-off mutant of its own. A probe that keeps ``rd_req`` at the lane pin high during the lane reset
 (``probe_read_in_reset``) fails it in all eleven runs.
 
@@ -62,7 +62,7 @@ These kills stay outside sign-off. Its design check fails as soon as a ``bind`` 
             tb/jenc_rules.sv:111 bind jenc_gate_hold
 
 so ``designs/jenc.json`` and ``designs/jenc_lane.json`` keep their bench lists as they were. To see what
-the mutant check would make of the checkers, we ran it once more on an exported tree whose bench lists held
+the mutant check would make of the checkers, it was run once more on an exported tree whose bench lists held
 them. The top draw still caught 27 of 30 and 17 of 20, because sign-off simulates the top as one flat
 netlist, where a checker bound to an inner module has nothing to bind to. The lane draw caught 27 of 30,
 with mutant 26 stopped in ``test=frames`` by the lane pin checker, the one checker written on ports alone.
@@ -87,14 +87,14 @@ stay equal from any equal state. The same flow on mutant 13 leaves the gate hold
 **Top 107.** Without its reset, the lane's read request register takes the ``rd_req`` pin during the
 lane reset. A read at the pin in a reset cycle then reaches a bank's enable in the next cycle, and one in
 the last reset cycle starts a read after the reset. The equivalence checker finds exactly that on the
-bare lane (bank 0's enable pin, with ``rd_req`` at 1 while ``rst_n`` is 0). With reads and releases held off during the reset by a wrapper
-(``proofs/wrappers``), the checker did not decide within 900 s. Yosys proved the wrapped lanes equal in
+bare lane (bank 0's enable pin, with ``rd_req`` at 1 while ``rst_n`` is 0). With reads and releases held
+off during the reset by a wrapper (``proofs/wrappers``), the checker did not decide within 900 s. Yosys proved the wrapped lanes equal in
 all 9,175 points (``make lane107-equiv``), and leaves two points unproven without the wrapper. The bench
 checks the wrapper's rule on the real top, in every reset cycle of every lane and every run.
 
 **Lane 5.** Writing the input buffer without a beat puts a stray word into the entry at the write
 pointer. That entry is free as long as the buffer is not full, the next beat overwrites it whole (the
-write mask is all ones), and reads are issued only for stored entries. We proved with ABC's ``pdr`` that
+write mask is all ones), and reads are issued only for stored entries. ABC's ``pdr`` proves that
 the buffer never holds more than 127 beats, and that the free entries start at the write pointer, while
 its source keeps the credit rule as the lane boundary checks it (at most 6 beats after ``coef_ready``
 falls). The same model with 20 late beats fails at frame 201 (``make inbuf-credit``). This is a property
@@ -107,16 +107,16 @@ What is left
 
 Lane 2 stays open. Its bit 24 toggles only while the scanner is idle, and every block start loads the
 whole mask. While idle, the changed bit reaches registers of the scanner and the Huffman lookup that load
-in every cycle, and the AC table SRAM's address pins. By our reading of the RTL none of these is used
+in every cycle, and the AC table SRAM's address pins. A reading of the RTL finds none of these used
 without a valid symbol, but that is not proved. The equivalence checker reports the difference at the
 address pins (frame 119). Sign-off sets aside a mutant that changes only a RAM's pins while idle, but it
 did not set this one aside. A proof of the lane's outputs would need the table modelled, or its reads
-tied to their addresses, and we did not write one.
+tied to their addresses, and none was written.
 
 Lane 4 is killed by the packer checker, but the equivalence checker did not decide whether it reaches
 any lane output (exit 2 after 1,405 s). A property proof that the spill word always meets a claimed
 bank, with ABC's ``pdr`` on the lane with its macros cut, had not ended after 23 minutes and was
-stopped. The testbench's README keeps the earlier reasoning that the bank state holds ``lane_idle`` at 0.
+stopped.
 
 Nothing here changes sign-off's own figures, since the bench lists are unchanged:
 

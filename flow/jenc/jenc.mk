@@ -1,11 +1,13 @@
 # Top level layout stages, included by the Makefile after the top's synthesis
 
 # Lane views
-# The lane's LEF and its Liberty at the slow and fast corners, as the lane's flow writes them. The top also runs
-# on a provisional abstract given on the command line (LANE_LEF=...), with no lane Liberty.
+# The lane's LEF and its Liberty at the slow and fast corners, as the lane's flow writes them, built first when
+# they are missing. The names are fixed, never looked up when make starts: a lookup found no Liberty in a clean
+# build, and the top then ran without timing into the lanes. The top also runs on a provisional abstract given
+# on the command line, with no lane Liberty (LANE_LEF=... LANE_LIB_SLOW= LANE_LIB_FAST=).
 LANE_LEF ?= $(LANE)/jenc_lane.lef
-LANE_LIB_SLOW ?= $(wildcard $(LANE)/jenc_lane_ss.lib)
-LANE_LIB_FAST ?= $(wildcard $(LANE)/jenc_lane_ff.lib)
+LANE_LIB_SLOW ?= $(LANE)/jenc_lane_ss.lib
+LANE_LIB_FAST ?= $(LANE)/jenc_lane_ff.lib
 LANE_GDS ?= $(LANE)/final.gds
 TOP_VIEWS := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 TOP_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/jenc/setup.tcl $(TOP_SDC)
@@ -18,7 +20,7 @@ $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_FAST := $(LAN
 	top-early-placed top-picture
 
 # Floorplan, scan swap and power grid
-$(TOP)/2_1_floorplan.stamp: $(TOP)/1_synth.v FORCE
+$(TOP)/2_1_floorplan.stamp: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
 	$(call stamp,$< $(TOP_VIEWS) $(TOP_FLOW) flow/jenc/floorplan.tcl,$(PNR_VERSION))
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp

@@ -62,3 +62,4 @@ mutants_top_rules_trial,jenc,mutants,,,,,,,"trial, not committed: bench lists wi
 mutants_lane_rules_trial,jenc_lane,mutants,,,,,,,"trial, not committed: bench lists with tb/jenc_rules.sv, 27 of 30 (90.0%), 20 of 20; mutant 26 caught in test=frames by the lane pin checker"
 mutant_benches,jenc,own mutant runs,,,,,,,"make mutant-benches: the rule checkers stop top 13, 18, 102 and lane 4, 26 and the reads-in-reset probe; top 4, 104, 107 and lane 2, 5 pass 11 of 11; frozen RTL 11 of 11 in 10.6 s"
 mutant_proofs,jenc,mutant proofs,,,,,,,"make mutant-proofs: top 4 equal at the merger (equivalence checker); top 104 equal in 10851 points and top 107 in 9175 points under the reset rule (Yosys); lane 5 buffer never above 127 beats under the credit rule (ABC pdr, 35 s); lane 2 open"
+top_signoff_corner,jenc,sign-off,0.0217,0.000,0.0144,,0,92697,"commit 573e41f, signoff run signoff/jenc.toml -j 8 --record: SIGNOFF PASS, 29 checks in 28 min; power 131.0 mW; the rows' bounding box (57,381 um2, sign-off's core figure) now ends below the north-east channels, which hold no rows"

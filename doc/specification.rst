@@ -97,8 +97,8 @@ with room to spare.
 Memories
 --------
 
-There are 18 SRAMs, all ASAP7 kit macros behind wrappers of our own. The kit's simulation models of these
-macros are stubs, so we keep our own behavioural models in ``rtl/macros/`` for simulation only.
+There are 18 SRAMs, all ASAP7 kit macros behind the project's own wrappers. The kit's simulation models of these
+macros are stubs, so the project keeps its own behavioural models in ``rtl/macros/`` for simulation only.
 
 ========================= =========================== ============== ======== ====== ===================
 Use                       Macro (wrapper)             Size (um)      Per lane In top Ports

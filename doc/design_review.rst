@@ -188,4 +188,13 @@ what was done for each and what is still open.
      - No ``make signoff`` had run from a clean checkout as one run
      - serious
      - One such run rebuilds both levels to GDS, runs the sign-off command on each and every own check
-     - the run record of the clean-checkout run
+     - the run record "Release 1.0: clean-checkout sign-off, release runs and hand-off"
+   * - F6
+     - A single make from an empty build (``make signoff``, ``make handoff``, CI) ran the top's flow without
+       the lane's Liberty, since the make file looked the views up when it started, before the lane was built.
+       The top then had no timing into the lanes, and its reports read setup +36.3 ps with 47 SLVT cells
+       against +22.0 ps with 410 when the views are read
+     - serious
+     - The views are named outright, and the top's floorplan stage depends on them, so make builds them first
+     - the floorplan stage's input list (``build/jenc/2_1_floorplan.stamp``) names both lane Liberty files;
+       the clean-checkout run rebuilt a top DEF byte-identical to the one built stage by stage

@@ -131,6 +131,11 @@ than the one above. Its models passed the check with 2.8 ps (SS, ``scan_out[6]``
 (FF). An earlier clone, of commit ``c26b9ad`` with these files added before their last edits, gave the same
 files but for the dates in the GDS headers.
 
+Both clones built the top in the same make as the lane, and at that commit the make file looked the lane's
+Liberty up when it started, before the lane was built. Their tops therefore ran without the lane's timing, so
+these two clone runs describe another layout than the released one; the release run record "Release 1.0:
+clean-checkout sign-off, release runs and hand-off" gives the model check on the released top.
+
 Not done
 --------
 

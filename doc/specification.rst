@@ -473,8 +473,10 @@ SRAMs placed                           18            18 (4 in each lane, 2 in  p
 ====================================== ============= ========================= ===========================
 
 Routed instances count the clock trees, hold buffers, lockup latches and SRAMs, and leave out taps, fill and
-decap cells, as the SLVT share check counts them on the final netlists (the layouts of commit ``f0c49e6``
-for the top and ``f51457d`` for the lane). Synthesized cells leave out the SRAMs, the lanes and the FIFO banks.
+decap cells, as the SLVT share check counts them on the final netlists (release 1.0, commit ``8b393ec``, in its
+clean-checkout ``make signoff``). Synthesized cells are sign-off's count (``synth_cells`` in ``runs/signoff.csv``);
+the synthesis report's own count is 4 higher in the lane (10,590) and 6 higher in the top (10,168). Both leave
+out the SRAMs, the lanes and the FIFO banks.
 The top comes out above its estimate mainly through buffers on the wires across its long strip: in the final
 netlist some 3,600 hold buffers, 5,200 buffers of slew and timing repair, 580 clock buffers and 260 port
 buffers.

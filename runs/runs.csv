@@ -63,3 +63,8 @@ mutants_lane_rules_trial,jenc_lane,mutants,,,,,,,"trial, not committed: bench li
 mutant_benches,jenc,own mutant runs,,,,,,,"make mutant-benches: the rule checkers stop top 13, 18, 102 and lane 4, 26 and the reads-in-reset probe; top 4, 104, 107 and lane 2, 5 pass 11 of 11; frozen RTL 11 of 11 in 10.6 s"
 mutant_proofs,jenc,mutant proofs,,,,,,,"make mutant-proofs: top 4 equal at the merger (equivalence checker); top 104 equal in 10851 points and top 107 in 9175 points under the reset rule (Yosys); lane 5 buffer never above 127 beats under the credit rule (ABC pdr, 35 s); lane 2 open"
 top_signoff_corner,jenc,sign-off,0.0217,0.000,0.0144,,0,92697,"commit 573e41f, signoff run signoff/jenc.toml -j 8 --record: SIGNOFF PASS, 29 checks in 28 min; power 131.0 mW; the rows' bounding box (57,381 um2, sign-off's core figure) now ends below the north-east channels, which hold no rows"
+release_signoff,jenc_lane,sign-off,0.0673,0.000,0.0150,,0,14559,"make signoff in a fresh clone of 8b393ec with an empty build: SIGNOFF PASS, 29 checks; the routed floorplan check FLOORPLAN OPEN on the listed utilization (47.25%)"
+release_signoff,jenc,sign-off,0.0217,0.000,0.0144,,0,92697,"make signoff in a fresh clone of 8b393ec: SIGNOFF PASS, 30 checks; own checks, FLOORPLAN PASS (13 of 13 channels, widest 9.98 um), power sequence and reset pass; exit 0 after 4,387 s for the whole make"
+release_run,jenc_lane,sign-off --release,0.0673,0.000,0.0150,,0,14559,"signoff run --release in the same clone and build: SIGNOFF PASS, 29 checks, 476 s"
+release_run,jenc,sign-off --release,0.0217,0.000,0.0144,,0,92697,"signoff run --release in the same clone and build: SIGNOFF PASS, 30 checks, 1,615 s"
+release_handoff,jenc,hand-off views,,,,,,,"make handoff in a second fresh clone of 8b393ec: exit 0 after 333 s; model check pass, worst 2.4 ps SS, 2.2 TT, 1.5 FF; 24 files and the manifest"

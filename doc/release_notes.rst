@@ -12,18 +12,19 @@ Status
 ~~~~~~
 
 Both levels end their whole sign-off runs in SIGNOFF PASS. The design is not signed off in full while one row of
-``signoff/pending`` stands: the lane's routed utilization (below). ``signoff run --release``, whose release bars allow nothing open, passes on
-both levels. The sign-off command does not judge the utilization row, so that verdict does not cover it.
+``signoff/pending`` stands: the lane's routed utilization (below). ``signoff run --release``, whose release bars
+allow nothing open, passes on both levels. The sign-off command does not judge the utilization row, so that
+verdict does not cover it.
 
 Release run
 ~~~~~~~~~~~
 
-One ``make signoff`` ran in a fresh clone of ``8b393ec`` with an empty ``build/``: both levels from the
-committed files to GDS, the sign-off command on each, every own check, the routed floorplan checks and the
-four-state simulations. It took 4,387 s (73 minutes) of wall time and ended with exit 0. ``make handoff`` then ran in
-a second fresh clone of the same commit and took 333 s. After the ``make signoff``, ``signoff run
---release`` ran on each level in the same build. The run record "Release 1.0: clean-checkout sign-off, release
-runs and hand-off" gives their output.
+One ``make signoff`` ran in a fresh clone of ``8b393ec`` with an empty ``build/``: both levels from the committed
+files to GDS, the sign-off command on each, every own check, the routed floorplan checks and the four-state
+simulations. It took 4,387 s (73 minutes) of wall time and ended with exit 0. ``make handoff`` then ran in a
+second fresh clone of the same commit and took 333 s. After the ``make signoff``, ``signoff run --release`` ran
+on each level in the same build. The run record "Release 1.0: clean-checkout sign-off, release runs and hand-off"
+gives their output.
 
 ================================== ======================================== ========================================
 Item                               ``jenc_lane``                            ``jenc``

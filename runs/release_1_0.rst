@@ -127,3 +127,10 @@ Open
 The lane's routed utilization (47.25% against 53% within 2 points) is listed in ``signoff/pending``, and the
 floorplan check of the routed lane ends ``FLOORPLAN OPEN`` on it. Lane mutant 2 survives with no test or proof
 (run record "Surviving mutants of both levels").
+
+Landing checks
+--------------
+
+``bash .ci/run`` on a fresh clone of commit ``3c6e423`` (the release's records added), with an empty ``HOME``,
+ended ``12 passed, 0 failed`` after 10.5 minutes. Its placed-top floorplan step (``make top-checks``) now builds
+the lane and its views before the top's floorplan, and passed in 33 s.

@@ -68,3 +68,4 @@ release_signoff,jenc,sign-off,0.0217,0.000,0.0144,,0,92697,"make signoff in a fr
 release_run,jenc_lane,sign-off --release,0.0673,0.000,0.0150,,0,14559,"signoff run --release in the same clone and build: SIGNOFF PASS, 29 checks, 476 s"
 release_run,jenc,sign-off --release,0.0217,0.000,0.0144,,0,92697,"signoff run --release in the same clone and build: SIGNOFF PASS, 30 checks, 1,615 s"
 release_handoff,jenc,hand-off views,,,,,,,"make handoff in a second fresh clone of 8b393ec: exit 0 after 333 s; model check pass, worst 2.4 ps SS, 2.2 TT, 1.5 FF; 24 files and the manifest"
+ci_release,both,CI,,,,,,,"bash .ci/run on a fresh clone of 3c6e423 with an empty HOME: 12 passed, 0 failed in 10.5 min; the placed-top floorplan step now builds the lane and its views first"

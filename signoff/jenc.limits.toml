@@ -70,7 +70,7 @@ macro_mw.fakeram_256x64 = 2.0
 figure = "bench_coeff_per_kcycle"
 min = 3960
 
-# outline frozen with the RTL: four lanes in a row, the output FIFO corner and the logic strip, 756.216 x 122.58 um
+# outline of release 1.0 (756.216 x 122.58 um) as a ceiling; a later outline may only be smaller
 [[goal]]
 figure = "die_area_um2"
 max = 92700

@@ -34,7 +34,7 @@ macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
 
-# outline frozen with the RTL: the smallest 2:1 die that holds the upright 84 um coded banks, 170.64 x 85.32 um
+# outline of release 1.0 (170.64 x 85.32 um, long side east-west) as a ceiling; a later outline may only be smaller
 [[goal]]
 figure = "die_area_um2"
 max = 14560

@@ -14,6 +14,7 @@ LAYER = re.compile(r"^M(\d+)$")
 # Targets by level
 TARGETS = {
     "jenc_lane": {
+        # Upright: the long side runs north-south, the height twice the width (specification, section Lane outline)
         "aspect": 2.0,
         "aspect_tolerance": 0.01,
         "utilization_pct": 53.0,
@@ -26,7 +27,8 @@ TARGETS = {
         "chain_port_offset": 0,
         "chain_flops": 1000,
         "utilization_tolerance_pct": 2.0,
-        "channel_um": None,
+        # The lane's logic fills the columns beside its macros, so only gaps between two macros are channels.
+        "channel_um": 10.0,
         "channel_edges": (),
     },
     "jenc": {
@@ -655,10 +657,10 @@ def check(level, def_path, flow_dir, lefs, design_json, stage, pending):
 
     # Outline
     if targets["aspect"]:
-        ratio = die_width / die_height
+        ratio = die_height / die_width
         error = abs(ratio / targets["aspect"] - 1.0)
         report.result("outline", error <= targets["aspect_tolerance"],
-                      f"width / height {ratio:.4f}, {100 * error:.2f}% from {targets['aspect']:.0f}:1 "
+                      f"height / width {ratio:.4f}, {100 * error:.2f}% from {targets['aspect']:.0f}:1 upright "
                       f"(limit {100 * targets['aspect_tolerance']:.0f}%)")
 
     # Utilization
@@ -737,7 +739,7 @@ def check(level, def_path, flow_dir, lefs, design_json, stage, pending):
                    max(b[3] for b in boxes))
         found = channels(macro_boxes, outline, targets["channel_edges"])
         lanes = [name for name, c in macros.items() if c["master"] == "jenc_lane"]
-        if len(lanes) != 4:
+        if level == "jenc" and len(lanes) != 4:
             raise CheckError(f"{len(lanes)} lane instances, expected 4")
         if not found:
             raise CheckError("no channel found between macros")

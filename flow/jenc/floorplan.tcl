@@ -95,18 +95,20 @@ set core_right [expr {$bank1_x + $bank_width + $pin_channel}]
 set core_right [expr {$margin_x + ceil(($core_right - $margin_x) / $site_width) * $site_width}]
 
 # Strip height
-# At 30% the cells alone would need routed_area / (core width x 0.30), about 15 um. The buses that cross between
-# lane 1 and lane 2 (beats 68, table writes 74, read data of lanes 0 and 1 128, interval status 28, read requests
-# 13: about 330 wires) take some 19 um of M4 and M6 at half use, so the strip is at least 27 um.
-# The die must also hold three rows of the 50 um bump array (16 um pads centred at 12, 62 and 112 um), so the
-# lanes reach 120 um. A 114.5 um die held one row over the lanes, six VDD_ENC bumps for all four, which
-# dropped 4.7%.
-# The height is then 2.7 um over a whole number of 5.4 um strap pitches, which puts the lanes' M8 straps on
-# the tracks of the top grid's, VSS beside VSS.
+# The bump map sets it (specification, section Top outline and bumps). Bumps sit on a 50 um array with 16 um pads
+# centred at 12, 62, 112, 162 and 212 um. Each lane needs a whole column of three VDD_ENC pads wholly over it,
+# which puts the rows at 112, 162 and 212 um over the lanes: the lanes reach 220 um and start by 104 um. The row at
+# 62 um carries VSS along the lanes' south edge and the row at 12 um VDD_AON and VSS over the strip. At 30% the
+# cells alone would need routed_area / (core width x 0.30), and the buses crossing the strip some 19 um of M4 and
+# M6, so the strip is at least 27 um; the bump rows ask for more (57.5 um). The height is then 2.7 um over a
+# whole number of 5.4 um strap pitches, which puts the lanes' M8 straps on the tracks of the top grid's, VSS
+# beside VSS: 11 pitches (62.1 um), and the lanes' south edge at 63.18 um crosses the pads of the 62 um row, which
+# therefore take VSS, the one net on both sides.
 set core_width [expr {$core_right - $margin_x}]
-set bump_rows_top 120.0
+set bump_rows_top 220.0
 set strip_height [expr {max($routed_area / ($core_width * 0.30), 27.0, $bump_rows_top - $margin_y - $lane_height)}]
 set strip_height [expr {2.7 + ceil(($strip_height - 2.7) / 5.4 - 1e-9) * 5.4}]
+
 set lane_y [expr {$margin_y + $strip_height}]
 set core_top [expr {$lane_y + $lane_height}]
 set bank_y [expr {floor(($core_top - $bank_height) / $step_y) * $step_y}]
@@ -297,8 +299,10 @@ foreach lane $lanes x $lane_x {
 
 # Distributor, register port and power control, merger
 # The distributor takes the west half of lane 0's width and the register port and power control 200 um in the
-# middle, both below the boundaries. The merger takes the corner below the banks and the strip under the east
-# half of lane 3.
+# middle, both below the boundaries. The merger takes the strip under the east half of lane 3 and under the
+# north-east corner. The output FIFO's logic has no region: it sits in the corner between the banks it writes and
+# reads and the DMA pins on the east edge, where a region would also keep out the free gates between the FIFO and
+# the merger and push them 100 um away.
 
 # Clamp enable
 # The clamp enable register drives the clamps of all four lanes, and through lane 3's clamps the scan outputs of
@@ -314,15 +318,31 @@ make_region clamp_enable [list [list [expr {$clamp_x - 5}] [expr {$boundary_y - 
 make_region read_repeater [list [list [expr {$clamp_x - 25}] $margin_y [expr {$clamp_x + 25}] $boundary_y]] \
   [insts_matching {u_read_repeater[./]*}]
 
+# A region also takes the cells on its unit's port nets (input and output buffers, the output inverters), since the
+# placer keeps every other cell out of it: left outside, those cells could sit nowhere near their pins, which lie on
+# the region's edge.
+proc port_cells {pattern} {
+  set found {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$term getName]] || [$term getNet] eq "NULL"} continue
+    foreach pin [[$term getNet] getITerms] {
+      if {![[[$pin getInst] getMaster] isBlock]} {
+        lappend found [$pin getInst]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 make_region distributor [list [list $margin_x $margin_y [expr {$margin_x + $lane_width / 2}] $boundary_y]] \
-  [insts_matching {u_distributor[./]* u_distributor_gate[./]*}]
+  [lsort -unique [concat [insts_matching {u_distributor[./]* u_distributor_gate[./]*}] [port_cells s_axis_*]]]
 make_region control [list [list [expr {$middle - 100}] $margin_y [expr {$middle + 100}] $boundary_y]] \
   [lmap inst [insts_matching {u_regs[./]* u_cfg_port[./]* u_power_ctrl[./]* u_enc_rst_sync[./]*}] {
     expr {[info exists taken([$inst getName])] ? [continue] : $inst}
   }]
-make_region merger [list \
-    [list [expr {[lindex $lane_x 3] + $lane_width / 2}] $margin_y $lane3_right $boundary_y] \
-    [list $lane3_right $margin_y $core_right [expr {$bank_y - $keep_out}]]] \
-  [insts_matching {u_merger[./]* u_merger_gate[./]* u_merger_hold[./]*}]
+make_region merger [list [list [expr {[lindex $lane_x 3] + $lane_width / 2}] $margin_y $core_right $boundary_y]] \
+  [lmap inst [insts_matching {u_merger[./]* u_merger_gate[./]* u_merger_hold[./]*}] {
+    expr {[string match u_merger.u_out_fifo* [$inst getName]] ? [continue] : $inst}
+  }]
 
 save_stage 2_1_floorplan

@@ -8,13 +8,14 @@ set dbu [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
 
 # Bump array
-# Bumps sit on a 50 um grid with 16 um pads, in rows centred at 12, 62, 112, 162 and 212 um and columns from 25 um
-# in. The floorplan puts the lanes' south edge at 63.18 um and their north edge at 224.64 um, so the rows at 112, 162
+# Bumps sit on a 50 um grid with 16 um pads, in rows centred at 12, 62, 112, 162 and 212 um and columns from 20 um
+# in. Columns from 20 um give lanes 0 and 3 two whole pad columns each and lanes 1 and 2 one, the most that lanes
+# 85 um apart can hold. The floorplan puts the lanes' south edge at 63.18 um and their north edge at 224.64 um, so the rows at 112, 162
 # and 212 um lie wholly over the lanes, the row at 62 um crosses their south edge and the row at 12 um lies over
 # the strip.
 set pitch 50.0
 set pad 16.0
-set first_x 25.0
+set first_x 20.0
 set first_y 12.0
 set die [$block getDieArea]
 
@@ -44,21 +45,40 @@ foreach net_name {VDD_AON VDD_ENC VSS} {
 }
 
 # Nets of the bumps
-# The map is drawn per net (specification, section Top outline and bumps). A lane's first pad column wholly over
-# it, three pads, takes VDD_ENC; a further whole column over the same lane (lane 3 has two) takes VSS. A pad
-# across a lane's edge takes VSS, the one net on both sides: the columns over the gaps between lanes and the whole
-# row along the lanes' south edge. Pads over the strip and the north-east corner keep a checkerboard of VDD_AON
-# and VSS, since the FIFO banks and the strip draw both. A bump feeds every M9 strap of its net under its pad at
-# 2 um steps, so that the pad's whole width counts.
+# The map is drawn per net (specification, section Top outline and bumps). A lane with one whole pad column over it
+# takes VDD_ENC on all three of its pads. A lane with two takes a checkerboard of VDD_ENC and VSS over its six, so
+# that it keeps three of each. A pad across a lane's edge takes VSS, the one net on both sides: the column over the
+# gap between lanes 1 and 2 and the whole row along the lanes' south edge. Pads over the strip keep a checkerboard
+# of VDD_AON and VSS. In the north-east corner the pad over the FIFO banks and the one at the top of the strip
+# take VDD_AON and the two between them VSS, since the banks and the merger's root gate there draw most of the
+# corner's VDD_AON. A bump feeds every M9 strap of its net under its pad at 2 um steps, so that the pad's whole
+# width counts.
 foreach net_name {VDD_AON VDD_ENC VSS} {
   set points($net_name) {}
   set bumps($net_name) 0
 }
 set lane_count [llength $lane_boxes]
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    lappend bank_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+  }
+}
+set lane_east [lindex [lindex $lane_boxes end] 2]
+
+# Whole pad columns over each lane
 for {set k 0} {$k < $lane_count} {incr k} {
   set lane_bumps($k,VDD_ENC) 0
   set lane_bumps($k,VSS) 0
-  set lane_column($k) ""
+  set whole($k) 0
+  lassign [lindex $lane_boxes $k] lx0 ly0 lx1 ly1
+  for {set column 0} {$first_x + $column * $pitch + $pad / 2 <= [$die xMax] / double($dbu)} {incr column} {
+    set x [expr {$first_x + $column * $pitch}]
+    if {$x - $pad / 2 >= $lx0 && $x + $pad / 2 <= $lx1} {
+      incr whole($k)
+    }
+  }
 }
 set skipped 0
 for {set row 0} {$first_y + $row * $pitch + $pad / 2 <= [$die yMax] / double($dbu)} {incr row} {
@@ -82,12 +102,16 @@ for {set row 0} {$first_y + $row * $pitch + $pad / 2 <= [$die yMax] / double($db
       incr k
     }
     if {$region eq "lane"} {
-      if {$lane_column($over) eq ""} {
-        set lane_column($over) $column
-      }
-      set net_name [expr {$lane_column($over) == $column ? "VDD_ENC" : "VSS"}]
+      set net_name [expr {$whole($over) < 2 || ($row + $column) % 2 == 0 ? "VDD_ENC" : "VSS"}]
     } elseif {$region eq "edge"} {
       set net_name VSS
+    } elseif {$px0 >= $lane_east && $row > 0} {
+      set over_bank 0
+      foreach bank $bank_boxes {
+        lassign $bank bx0 by0 bx1 by1
+        if {$px0 < $bx1 && $px1 > $bx0 && $py0 < $by1 && $py1 > $by0} { set over_bank 1 }
+      }
+      set net_name [expr {$over_bank || $row == 1 ? "VDD_AON" : "VSS"}]
     } else {
       set net_name [expr {($row + $column) % 2 == 0 ? "VDD_AON" : "VSS"}]
     }

@@ -18,18 +18,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_ENC
 
 # Top grid
-# Rails on M1 and M2, then M5 and M6 at the kit's 5.4 um, over the strip and the corner. The lanes block M1 to M6
-# and their own grids take M7 to M9 over them, so these straps stop at the lanes.
-# M7 is the top's last signal layer and carries the strip's north-south hops, so it keeps one strap of each net
-# every 10.8 um here. M8 and M9 carry no signals, so each net gets a 1.6 um strap every 5.4 um. M9 has about
-# 0.4 ohm a square, and with straps every 10.8 um the lanes' 160 mA still dropped 3.2% on VDD_ENC from three
-# bump rows.
+# Rails on M1 and M2, then M5 and M6 over the strip and the corner. The lanes block M1 to M6 and their own grids
+# take M7 to M9 over them, so these straps stop at the lanes. M5 has a strap of each net every 2.7 um and M7 every
+# 5.4 um, twice release 1.0's density, since the strip's VDD_AON is fed from one bump row. With M5 every 5.4 um the
+# quick drop analysis put the merger's root gate at 3.4 mV instead of 2.4 mV (runs/top_bumps.rst). M7 is the top's
+# last signal layer and still keeps 80% of its tracks. M8 and M9 carry no signals, so each net gets a 1.6 um strap
+# every 5.4 um.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins -nets {VDD_AON VSS}
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AON VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -nets {VDD_AON VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -nets {VDD_AON VSS}
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -nets {VDD_AON VSS}
 add_pdn_connect -grid top -layers {M1 M2}
@@ -49,9 +49,9 @@ set lane1_box [[$block findInst u_lane1] getBBox]
 set lane_gap [expr {([$lane1_box xMin] - [$lane0_box xMax]) / double([$block getDbUnitsPerMicron])}]
 define_pdn_grid -name lanes -macro -instances {^u_lane[0-3]$} -grid_over_boundary -starts_with POWER \
   -halo [list $lane_gap 0 1.08 0]
-# The top routes no signal across a lane (M7 alone runs north to south), so M7 here is as dense as M8 and M9
-# and gives the lane's M6 pins twice the vias.
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+# The top routes no signal across a lane, so M7 here takes a strap of each net every 1.8 um, which gives the
+# lane's M6 pins three times the vias and spreads a lane's current towards the pad columns.
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.356 -pitch 1.8 -offset 1.0
 add_pdn_stripe -grid lanes -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid lanes -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078

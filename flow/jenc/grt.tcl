@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 source flow/jenc/setup.tcl
 open_stage 4_cts
 set_propagated_clock [all_clocks]
+
+# Wire values fitted to this top's extraction
+# The kit's values read the cross-strip paths some 35 ps slower than the routed layout, and the repair here
+# then fixed paths that meet once routed (runs/top_wire_rc.rst).
+source flow/jenc/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 

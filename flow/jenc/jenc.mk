@@ -17,7 +17,7 @@ $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_SLOW := $(LAN
 $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_FAST := $(LANE_LIB_FAST)
 
 .PHONY: top-floorplan top-bumps top-global top-place top-cts top-grt top-route top-final top-gds top-eco top-checks \
-	top-early-placed top-picture
+	top-early-placed top-picture top-wire-rc top-correlation
 
 # Floorplan, scan swap and power grid
 $(TOP)/2_1_floorplan.stamp: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
@@ -69,13 +69,30 @@ top-cts: $(TOP)/4_cts.odb
 
 # Global routes and the repair on them
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) flow/jenc/grt.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/grt.tcl flow/jenc/wire_rc.tcl,$(PNR_VERSION))
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.stamp
 	$(call layout_stage,$(TOP),flow/jenc/grt.tcl,5_1_grt)
 	@cat $(TOP)/reports/5_1_grt.slack.txt
 
 top-grt: $(TOP)/5_1_grt.odb
+
+# Wire values of the global-route estimate, fitted to the routed top's extraction (flow/jenc/wire_rc.tcl, committed)
+top-wire-rc top-correlation: export LANE_LEF := $(LANE_LEF)
+top-wire-rc top-correlation: export LANE_LIB_SLOW := $(LANE_LIB_SLOW)
+top-wire-rc top-correlation: export LANE_LIB_FAST := $(LANE_LIB_FAST)
+
+top-wire-rc: $(TOP)/5_route.odb
+	$(call layout_stage,$(TOP),flow/jenc/wire_rc_probe.tcl,wire_rc_probe)
+	BUILD_DIR=$(TOP) python3 flow/jenc/fit_wire_rc.py
+
+# Endpoint slacks at global route, before and after its repair, against the routed layout
+top-correlation: $(TOP)/5_route.odb
+	@for side in grt repaired routed; do \
+	  CORRELATION_SIDE=$$side BUILD_DIR=$(TOP) $(PNR) flow/jenc/correlation.tcl > $(TOP)/logs/correlation_$$side.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/correlation_$$side.log; exit 1; }; \
+	done
+	@cat $(TOP)/reports/correlation.txt
 
 # Detailed routes, antennas and fill
 $(TOP)/5_route.stamp: $(TOP)/5_1_grt.odb FORCE

@@ -22,8 +22,16 @@ source flow/jenc/scan.tcl
 source flow/jenc/routed_edit.tcl
 source flow/jenc/lockup.tcl
 source flow/jenc/clamp_enable.tcl
+source flow/jenc/hold_trim.tcl
 insert_lockup_latches 20 4
 clamp_enable_driver
+
+# Hold buffers over-fixed on estimated wires (flow/jenc/hold_trim.tcl)
+# A buffer goes where its paths keep 30 ps of hold slack at the fast corner without it. That is the repair
+# rounds' 10 ps margin and 20 ps for the new routes and the drivers' larger loads, which the estimate of a removal
+# leaves out; on extracted wires that estimate was up to 9 ps optimistic. The step runs ahead of the clamp enable
+# tap and the repair rounds, so that they get the setup slack it frees.
+trim_hold_buffers $asap7/rcx_patterns.rules 10 20
 
 # Clamp enable clock tap, nearest 30 ps ahead of the port registers' mean, before the repair rounds
 # Placed after them and held to the register's setup slack, the tap could not come within the port skew limit

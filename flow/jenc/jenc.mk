@@ -106,7 +106,7 @@ top-route: $(TOP)/5_route.odb
 
 # Last repairs on the routed database: the functional mode, then hold in shift, then the final reports
 $(TOP)/6_1_eco.stamp: $(TOP)/5_route.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) flow/jenc/eco.tcl tools/routed_repair.tcl flow/jenc/clamp_enable.tcl flow/jenc/vt_swap.tcl flow/jenc/lockup.tcl flow/jenc/routed_edit.tcl flow/jenc/scan.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/eco.tcl flow/jenc/hold_trim.tcl tools/routed_repair.tcl flow/jenc/clamp_enable.tcl flow/jenc/vt_swap.tcl flow/jenc/lockup.tcl flow/jenc/routed_edit.tcl flow/jenc/scan.tcl,$(PNR_VERSION))
 
 $(TOP)/6_1_eco.odb: $(TOP)/6_1_eco.stamp
 	$(call layout_stage,$(TOP),flow/jenc/eco.tcl,6_1_eco)

@@ -20,15 +20,15 @@ jenc_lane,bench_coeff_per_kcycle,4000
 jenc_lane,bench_stream_end_ns,44406
 jenc_lane,bench_stream_start_ns,19367
 jenc_lane,bench_tlast_latency_cycles,50
-jenc_lane,cell_area_um2,2895.27
-jenc_lane,core_area_um2,14283.7
-jenc_lane,die_area_um2,14559
+jenc_lane,cell_area_um2,2911.66
+jenc_lane,core_area_um2,12774.3
+jenc_lane,die_area_um2,13034.7
 jenc_lane,excepted_endpoints,0
 jenc_lane,exceptions,2
-jenc_lane,hold_slack_ns,0.015012
+jenc_lane,hold_slack_ns,0.015782
 jenc_lane,period_ns,1
-jenc_lane,power_mw,28.2979
-jenc_lane,setup_slack_ns,0.067284
+jenc_lane,power_mw,28.3877
+jenc_lane,setup_slack_ns,0.072463
 jenc_lane,synth_cells,10586
 jenc_lane,timed_endpoints,26120
-jenc_lane,wire_length_um,115416
+jenc_lane,wire_length_um,115433

@@ -17,3 +17,11 @@ proc routed_repair_shift_hold {rules} {
     -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
+
+# Limits only, for nets that the modes' constants hide: slew and capacitance, no hold repair, in at most two rounds.
+# The caller lifts the constants and cuts the paths they would open, so that setup has nothing new to repair.
+proc routed_repair_limits {rules} {
+  repair_routed_timing -rounds 2 -skip_hold \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}

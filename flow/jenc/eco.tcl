@@ -64,6 +64,22 @@ read_spef -corner fast $build/6_1_eco.spef
 source flow/jenc/vt_swap.tcl
 read_slvt_views
 swap_slow_paths_to_slvt 20 3
+
+# Scan enable and test mode trees
+# Every mode holds scan_en and test_mode constant, so no repair sees the slew of their trees, and the scan enable
+# nets across the strip reached 380 ps against the library's 320 ps. Their limits are repaired with the constants
+# lifted, the paths that this would open cut (from the two ports, and into the scan inputs), and the slew limit
+# 10% under the library's for the maximum-RC corner, which read the same pins 12% slower than this extraction.
+extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
+write_spef $build/6_1_eco.spef
+read_spef -corner slow $build/6_1_eco.spef
+read_spef -corner fast $build/6_1_eco.spef
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
+set_max_transition 288 [current_design]
+routed_repair_limits $asap7/rcx_patterns.rules
+report_check_types -max_slew -max_capacitance -violators
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect

@@ -677,12 +677,13 @@ def check(level, def_path, flow_dir, lefs, design_json, stage, pending):
         utilization = 100.0 * counted / core_area
         target = targets["utilization_pct"]
         tolerance = targets["utilization_tolerance_pct"]
-        within = abs(utilization - target) <= tolerance
-        report.result("utilization", within,
-                      f"{utilization:.2f}% ({counted:.0f} um2 of cells, taps and macros over a core of "
-                      f"{core_area:.0f} um2; target {target:.0f}% within {tolerance:.0f} points, "
-                      f"final figure on the routed layout)",
-                      key="lane_utilization")
+        detail = (f"{utilization:.2f}% ({counted:.0f} um2 of cells, taps and macros over a core of "
+                  f"{core_area:.0f} um2; target {target:.0f}% within {tolerance:.0f} points on the routed layout)")
+        # The clock tree, hold buffers and repair come after placement, so only the routed figure is judged.
+        if stage == "routed":
+            report.result("utilization", abs(utilization - target) <= tolerance, detail, key="lane_utilization")
+        else:
+            report.note(f"utilization {detail}")
 
     # Pin sides
     edges = {"south": lambda box: box[1] == die[1], "north": lambda box: box[3] == die[3],

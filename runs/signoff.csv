@@ -3,19 +3,19 @@ jenc,bench_coeff_per_kcycle,4000
 jenc,bench_stream_end_ns,44406
 jenc,bench_stream_start_ns,19367
 jenc,bench_tlast_latency_cycles,50
-jenc,cell_area_um2,2921.12
-jenc,core_area_um2,57380.9
-jenc,die_area_um2,92697
-jenc,excepted_endpoints,419
+jenc,cell_area_um2,2465.68
+jenc,core_area_um2,70691.3
+jenc,die_area_um2,89454.2
+jenc,excepted_endpoints,371
 jenc,exceptions,16
-jenc,hold_slack_ns,0.014417
+jenc,hold_slack_ns,0.011505
 jenc,max_delays_ns,11
 jenc,period_ns,1
-jenc,power_mw,131.001
-jenc,setup_slack_ns,0.021701
+jenc,power_mw,129.934
+jenc,setup_slack_ns,0.051139
 jenc,synth_cells,10162
-jenc,timed_endpoints,25866
-jenc,wire_length_um,344553
+jenc,timed_endpoints,25830
+jenc,wire_length_um,218590
 jenc_lane,bench_coeff_per_kcycle,4000
 jenc_lane,bench_stream_end_ns,44406
 jenc_lane,bench_stream_start_ns,19367

@@ -40,5 +40,7 @@ if window:
     height = int(round(width * (y1 - y0) / (x1 - x0)))
 else:
     view.zoom_fit()
-    width, height = 1600, 250
+    box = view.active_cellview().layout().top_cell().dbbox()
+    width = 1200
+    height = int(round(width * box.height() / box.width()))
 view.save_image(os.environ.get("PICTURE", "doc/top_layout.png"), width, height)

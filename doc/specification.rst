@@ -244,9 +244,11 @@ Power grid
 
 Each lane has its own grid up to M6, with its supply pins on M6. The top's grid uses M1 and M2 rails
 and M5 to M7 over the top's own area, which is the south strip and the north-east corner, with a macro
-grid over both FIFO banks, and M8 and M9 straps over the whole die. Bumps are on M9 at a 50 um pitch.
+grid over both FIFO banks, and M8 and M9 straps over the whole die. Over the lanes the top's grid takes
+M7 every 1.8 um and M8 and M9 every 5.4 um for VDD_ENC and VSS. Bumps are on M9 at a 50 um pitch.
 VDD_ENC bumps and straps lie only over the lanes and feed each lane's grid from above. VDD_AON bumps and
-straps lie over the strip and the north-east corner.
+straps lie over the strip and the north-east corner. The bump map is given in section Top outline and
+bumps.
 
 Partitions and floorplan
 ------------------------
@@ -257,64 +259,54 @@ R0. The top ``jenc`` contains the four lanes as macros.
 Lane outline
 ~~~~~~~~~~~~
 
-The lane is a 2:1 rectangle (width twice the height) at 53% utilization on the routed layout, counting
-standard cells, taps and macros over the core, with every pin on the south edge and routing on M1 to
-M6. Because the 53% is measured after routing, the outline is sized from the expected routed cell
-area and not from synthesis. The routed utilization meets the target when it lies within 2 points of
-53% (51 to 55%), so an outline that is too large misses it as well as one that is too small.
+The lane is a 2:1 rectangle standing upright, its height twice its width, at 53% utilization on the routed
+layout, counting standard cells, taps and macros over the core. Every pin is on the 80 um south edge and
+routing uses M1 to M6. Because the 53% is measured after routing, the outline is sized from the routed
+content of the lane and not from synthesis. The routed utilization meets the target when it lies within 2
+points of 53% (51 to 55%), so an outline that is too large misses it as well as one that is too small.
 
-============================================ ======================= ===========================
-Item                                         Derivation              Value
-============================================ ======================= ===========================
-macros, per lane                             280.9 + 702.2 +         3,792 um2
+Release 1.0 read "2:1" as a width twice the height. The upright 84 um coded banks then set the core's height
+(84.24 um) and with it a 169.56 x 84.24 um core that the cells could not fill: 47.25% routed. In a lane twice
+as tall as it is wide the banks set nothing, and the core follows from the content alone. The routed lane of
+release 1.0 is the measure of that content, because the upright lane holds the same frozen netlist:
+
+============================================ =========================== ===========================
+Item                                         Derivation                  Value
+============================================ =========================== ===========================
+macros, per lane                             280.9 + 702.2 +             3,792 um2
                                              2 x 1,404.5
-standard cells after synthesis               plan estimate           about 3,000 um2
-scan                                         +11 to 13%              3,330 to 3,390 um2
-clock tree, hold buffers, repair             +8 to 24%               3,600 to 4,200 um2 routed
-core at 53%                                  (cells + macros) / 0.53 13,950 to 15,080 um2
-core at 2:1                                  height = sqrt(area / 2) 83.5 to 86.8 um tall,
-                                                                     167 to 174 um wide
-minimum core height                          312 rows of 0.27 um     84.24 um
-routed cells that fill that height at 53%    0.53 x 2 x 84.24^2      3,730 um2
-                                             - 3,792
-============================================ ======================= ===========================
+cells and taps, routed (release 1.0)         lane sign-off, 8b393ec      2,957 um2
+routed content                               3,792 + 2,957               6,749 um2
+core at 53%                                  6,749 / 0.53                12,734 um2
+core at 2:1 upright                          width = sqrt(area / 2)      79.8 x 159.6 um
+grid step                                    die 2:1 with a 0.54 um      sites in steps of 5,
+                                             inset: rows x 0.27 =        rows in steps of 2
+                                             sites x 0.108 + 1.08
+core                                         1,475 sites by 594 rows     79.65 x 160.38 um,
+                                                                         12,774 um2
+die                                          core + 2 x 0.54             80.73 x 161.46 um,
+                                                                         13,035 um2
+expected utilization                         6,749 / 12,774              52.8%
+measured utilization                         routed lane, release 2.0    53.03%
+============================================ =========================== ===========================
 
-The coded banks must stand upright, because ASAP7 macros may be placed only in R0, R180, MX or MY (a
-bank turned by 90 degrees cannot be manufactured in this FinFET process). An upright bank is 84 um
-tall, so the core must be at least 84.24 um tall, and each bank spans the whole height of the core.
-The core height is the larger of that minimum and the 2:1 height at 53% of the expected routed area.
-The expected routed area depends on ``STAGE_BLOCKS``, which trial synthesis sets to 2 or 3 (whichever
-brings the lane nearer 24,000 instances). The figures above are estimates until that synthesis and the
-first routed lane have run, and the outline is recomputed from them. Below about 3,730 um2 of routed
-cells the minimum height sets the outline, and utilization then comes out under 53%. The lane is
-neither padded nor cut to change that.
+The grid step nearest 53% is taken, which aims at the middle of the band. The die, 13,035 um2, is 10.5% smaller
+than release 1.0's (170.64 x 85.32 um, 14,559 um2).
 
-Trial synthesis chose ``STAGE_BLOCKS`` = 3 (10,599 cells and 2,085 um2 against 8,746 cells and 1,687 um2
-at 2), which is far below the planned 24,000 instances and 3,000 um2. Its expected routed area is 2,085 x
-1.12 x 1.16 x 1.03 = 2,790 um2, under the 3,730 um2 that would fill the minimum height at 53%, so the bank
-height sets the outline:
+The macros stand in one column by the data flow, since an SRAM in R0, R180, MX or MY has its pins on an east
+or west edge and each pin edge must face the logic column it serves. The two coded banks stand back to back in
+the north half, flush with the north edge: bank 0 (R0) faces west into the packer's column (24.3 um) and bank 1
+(MY) faces east into the read port's column (21.9 um). Below them, 1.92 um apart, the input buffer (R0) stands
+under bank 0 facing west into the scanner beside the coefficient pins, and the AC table (MY) under bank 1
+facing east into the coder. The backs of the input buffer and the AC table are 1.07 um apart. Every channel
+between two macros is therefore at most 1.92 um, and the logic fills the columns beside the macros and the
+south quarter of the lane.
 
-============================== =================================== ==================
-Item                           Derivation                          Value
-============================== =================================== ==================
-core height                    312 rows, banks flush with both     84.24 um
-                               core edges
-core inset                     two rows on every side              0.54 um
-die height                     84.24 + 2 x 0.54                    85.32 um
-die width                      2 x 85.32                           170.64 um
-core                           169.56 x 84.24                      14,284 um2
-expected utilization           (2,790 + 3,792) / 14,284            46.1%
-measured utilization           placed, then routed                 44.5%, 47.3%
-============================== =================================== ==================
-
-Both banks stand back to back at the east end, bank 0 (R0) facing west into the packer and bank 1 (MY)
-facing east into the read port. The routed lane's figures are in the run records.
-
-Inside the lane, the two banks stand upright at the east end, near the read port and interval status
-pins at the east end of the south edge, in R0 or MY so that each bank's pin edge faces the logic that
-drives it. The AC table SRAM and the input buffer stand upright along the north edge at the west end,
-above the coefficient and table pins at the west end of the south edge. The clock pin is in the middle
-of the south edge, and the logic fills the space between and below the macros.
+The 249 pins lie on the south edge on M5, the vertical layer, so that each meets the edge end on and the top's
+router reaches it from below. At 0.288 um (six M5 tracks) they take 71.7 um of the 80.73 um edge, where release
+1.0's 0.384 um would need 95.6 um. From west to east they are the coefficient port, the clock with the reset and
+test pins, the table port and the read port with the interval status, in four groups 1 um apart
+(integration notes, section Lane pins).
 
 Top
 ~~~
@@ -322,17 +314,16 @@ Top
 The four lanes sit in a row along the north edge of the top, at most 10 um apart. The top's logic is a
 strip along the south of them. The distributor sits at the west end beside the ``s_axis`` pins and the
 merger at the east end beside the ``m_axis`` pins. The two FIFO banks stand upright in the north-east
-corner beside lane 3, with the merger below them. The register port and power control sit in the middle
-of the south edge next to their pins. A clamp row and the boundary registers of each lane sit directly
-south of that lane's pins. The top routes signals on M2 to M7.
+corner beside lane 3, and the output FIFO's logic fills the corner below them, between the banks and the
+``m_axis`` pins. The register port and power control sit in the middle of the south edge next to their
+pins. A clamp row and the boundary registers of each lane sit directly south of that lane's pins. The top
+routes signals on M2 to M7.
 
 Every channel between macros at the top is at most 10 um wide, since the top's logic lives in the strip
-south of the macros. The lanes stand 4.32 um apart. The two FIFO banks stand back to back: bank 0 faces
-west (R0) into a 9.94 um channel beside lane 3, and bank 1 faces east (MY) into a 9.98 um channel along
-the core's east edge. Their backs are 4.32 um apart, which keeps the die at its frozen width. The
-channels hold no rows and carry only the banks' pin wires. The FIFO's write buffer and read prefetch
-and the hold buffers of the banks' inputs sit in the merger's corner below the banks, next to the
-``m_axis`` pins.
+south of the macros. The lanes stand 4.37 um apart (0.432 um placement steps). The two FIFO banks stand back
+to back: bank 0 faces west (R0) into a 9.94 um channel beside lane 3, and bank 1 faces east (MY) into a
+9.98 um channel along the core's east edge. Their backs are 4.32 um apart. The channels hold no rows and
+carry only the banks' pin wires.
 
 ======== ===========================================================================================
 Edge     Top pins
@@ -344,9 +335,75 @@ south    ``cfg_*``, ``clk_cfg``, ``cfg_rst_n``, ``enc_pwr_good``, ``clk_enc``, `
 north    none
 ======== ===========================================================================================
 
-With lane cores of 167 to 174 um, a row of four lanes with 10 um channels and the FIFO corner (two
-banks of 16.72 um plus their halo) gives a die about 750 to 780 um wide, before the lanes' own core
-margins. The strip's height follows from the top's trial synthesis and placement. These are estimates.
+Top outline and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+The die's size follows from the bump map. Bumps sit on a 50 um array with 16 um pads, in rows centred at 12,
+62, 112, 162 and 212 um and columns centred from 20 um. A lane's supply comes only from bumps over it, so the
+map is drawn per net before placement:
+
+- Each lane has at least three VDD_ENC bumps wholly over it. Three pad rows must therefore lie over the lanes,
+  which puts the lanes between 104 um and 220 um at least.
+- A pad across a lane's edge takes VSS, the one net on both sides. These are the row at 62 um along the
+  lanes' south edge and the column over the gap between lanes 1 and 2.
+- A lane with two whole pad columns over it takes a checkerboard of VDD_ENC and VSS, three of each. A lane
+  with one takes VDD_ENC on all three.
+- Pads over the strip take a checkerboard of VDD_AON and VSS. In the north-east corner the pad over the FIFO
+  banks and the one at the top of the strip take VDD_AON and the two between them VSS.
+
+Columns from 20 um give lanes 0 and 3 two whole columns and lanes 1 and 2 one, the most that lanes 85 um apart
+can hold (a lane needs 66 um for two columns, and two neighbours with two each would be 100 um apart).
+
+============================================ =========================== ===========================
+Item                                         Derivation                  Value
+============================================ =========================== ===========================
+lane row                                     4 x 80.73 + 3 x 4.37        336.0 um
+north-east corner                            9.94 + 16.72 + 4.32 +       57.6 um
+                                             16.72 + 9.94
+die width                                    core margins 1.30 um,       396.31 um
+                                             sites of 0.054 um
+strip, from the bumps                        lanes from 220 - 161.46     at least 57.5 um
+strip, on the top grid's M8 tracks           2.7 + 11 x 5.4              62.1 um
+strip, for cells and buses                   at least 27 um              met
+die height                                   1.08 + 62.1 + 161.46 + 1.08 225.72 um
+die                                          396.31 x 225.72             89,454 um2
+============================================ =========================== ===========================
+
+The die is 3.5% smaller than the release 1.0 die (756.216 x 122.58 um, 92,697 um2). The strip is 2.7 um
+over a whole number of 5.4 um strap pitches so that the lanes' M8 straps lie on the top grid's tracks, VSS
+beside VSS, and the straps join across the gaps.
+
+======== ======= ======= ======= ======= ============ ============= =====
+Net      lane 0  lane 1  lane 2  lane 3  across lane  strip and     all
+                                         edges        corner
+======== ======= ======= ======= ======= ============ ============= =====
+VDD_ENC  3       3       3       3                                  12
+VSS      3 (+2)  0 (+5)  0 (+5)  3 (+2)  10           6             22
+VDD_AON                                               6             6
+======== ======= ======= ======= ======= ============ ============= =====
+
+Bumps wholly over a lane are counted under it. Those in brackets lie across that lane's edges (the 62 um row
+and the column between lanes 1 and 2) and are counted once, under "across lane edges". Release 1.0 had 12
+VDD_ENC bumps, three over each lane, in a 756 um row.
+
+The grid was judged with a quick drop analysis before placement (``flow/jenc/quick_ir.tcl``: each lane 28.3 mW
+and each FIFO bank 2 mW at the instance, the top's cells at the default activity), run on the placed
+databases of both releases:
+
+================================================ ========= ========= =========
+Grid and bump map                                VDD_AON   VDD_ENC   VSS
+================================================ ========= ========= =========
+release 1.0 as adopted (756 um die)              0.416%    0.940%    0.454%
+upright row, release 1.0 grid, one VDD_ENC       0.623%    0.917%    0.918%
+column over each lane
+map above, release 1.0 grid                      0.615%    0.767%    0.580%
+map above, M7 every 1.8 um over the lanes, M5    0.338%    0.612%    0.500%
+and M7 over the strip doubled (adopted)
+================================================ ========= ========= =========
+
+The adopted grid is better than release 1.0's on VDD_AON and VDD_ENC and 0.05 points worse on VSS, at the
+two lanes with one pad column. Sign-off's drop on the routed top, which this analysis does not predict, is
+lower than release 1.0's on all three nets (section Main sizes and margins).
 
 Budgets
 -------

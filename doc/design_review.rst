@@ -198,3 +198,58 @@ what was done for each and what is still open.
      - The views are named outright, and the top's floorplan stage depends on them, so make builds them first
      - the floorplan stage's input list (``build/jenc/2_1_floorplan.stamp``) names both lane Liberty files;
        the clean-checkout run rebuilt a top DEF byte-identical to the one built stage by stage
+
+Release 2.0 review
+------------------
+
+Release 1.0 passed sign-off at both levels and missed the lane's utilization. The release 2.0 plan turned the
+lane upright and rebuilt the top around it. These are the cases that plan was checked against, with what was
+done for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - "2:1" was read only as a width twice the height, where the upright 84 um coded banks set the core's
+       height and the routed lane came to 47.25% against 53% within 2 points
+     - serious
+     - The lane stands upright (80.73 x 161.46 um), its core sized for 53% from release 1.0's routed content,
+       with the SRAMs in one column by the data flow and every pin edge facing a logic column. The floorplan
+       check reads the lane as upright and measures the channels between its macros
+     - ``signoff/check_floorplan.py`` on the routed lane in ``make signoff`` (53.03%, 4 of 4 channels under
+       10 um; seen failing on a DEF with a 13.92 um channel) and the run record "The upright lane"
+   * - U2
+     - 249 pins at release 1.0's 0.384 um need 95.6 um, more than the upright lane's 80 um edge, and pins on
+       a horizontal layer would lie along the boundary (design review R13)
+     - serious
+     - The pins stay on M5 at 0.288 um (six M5 tracks), 71.7 um of the edge
+     - the floorplan check's pin items on the placed and routed lane, and the top's detailed route with 0
+       violations
+   * - U3
+     - The row of upright lanes holds 7 x 3 pad sites, and release 1.0's checkerboard would give VDD_ENC 6
+       bumps, the count at which an earlier die dropped 4.7% (design review R12)
+     - serious
+     - A bump map drawn per net before placement: three VDD_ENC bumps wholly over each lane, VSS across the
+       lanes' edges, VDD_AON and VSS over the strip and corner. The grid was kept after a quick drop analysis
+       on that map, and the die (396.31 x 225.72 um) follows from the map
+     - the bump counts by lane in the top's bump step, ``flow/jenc/quick_ir.tcl`` before placement,
+       sign-off's ir on the routed top, and the run record "Top around the upright lanes"
+   * - U4
+     - The clamp enable's port register skew read 49.0 ps against 50 ps, because hold buffers with +132 ps of
+       hold slack at FF on the boundaries' ``ivl_bytes`` inputs took setup slack that a later clock tap needed
+     - minor
+     - The functional ECO removes hold buffers whose paths keep 30 ps of hold slack at FF without them, ahead
+       of the clamp enable's clock tap
+     - sign-off's clocks on the routed top and the run record "Hold trim on the routed top"
+   * - U5
+     - Global route read the cross-strip paths some 100 ps slower than the routed layout, so its repair
+       over-fixed them with SLVT swaps and hold buffers
+     - minor
+     - Global route estimates with per-layer wire values fitted to the top's own extraction, generated and
+       committed with their generator
+     - ``make top-correlation`` and the run record "Global-route wire values of the top"

@@ -69,3 +69,11 @@ release_run,jenc_lane,sign-off --release,0.0673,0.000,0.0150,,0,14559,"signoff r
 release_run,jenc,sign-off --release,0.0217,0.000,0.0144,,0,92697,"signoff run --release in the same clone and build: SIGNOFF PASS, 30 checks, 1,615 s"
 release_handoff,jenc,hand-off views,,,,,,,"make handoff in a second fresh clone of 8b393ec: exit 0 after 333 s; model check pass, worst 2.4 ps SS, 2.2 TT, 1.5 FF; 24 files and the manifest"
 ci_release,both,CI,,,,,,,"bash .ci/run on a fresh clone of 3c6e423 with an empty HOME: 12 passed, 0 failed in 10.5 min; the placed-top floorplan step now builds the lane and its views first"
+lane_upright,jenc_lane,sign-off,0.0725,0.000,0.0158,0,0,13035,"upright lane (80.73 x 161.46 um, 594 rows), whole sign-off with --record at 0a4acac: SIGNOFF PASS, 28 checks; routed utilization 53.03% (49.94% placed); placed +65.8 ps, routed +64.6 / +17.2 ps on the flow's extraction; IR 0.573%"
+top_fenced_corner,jenc,placement,-0.4027,-70.538,,,,91595,"first upright top (19ff3a1 before its last change): the merger's region fenced the 180 um corner and pushed the output FIFO's free gates 100 to 250 um from the m_axis pins"
+top_upright_placed,jenc,placement,0.0534,0.000,,,,89454,"output FIFO logic out of the merger's region, port cells in their unit's region (19ff3a1)"
+top_grt_kit_values,jenc,routed + ECO,0.0253,0.000,0.0161,0,0,89454,"global route with the kit's layer values (correlation baseline at d0321d2 with the hold trim): 1,352 hold buffers at global route, 20 worst global-route endpoints -198.4 ps against routed"
+top_grt_fitted_values,jenc,routed + ECO,0.0338,0.000,0.0160,0,0,89454,"global route with the fitted layer values (b2bb521): 1,349 hold buffers at global route, 20 worst global-route endpoints -30.8 ps against routed"
+top_hold_trim_off,jenc,routed + ECO,0.0338,0.000,0.0160,0,0,89454,"273ec95 with the hold trim left out: 2,515 hold buffers in the final netlist against 1,957; clamp enable port skew 31.4 ps (sign-off clocks only)"
+top_signoff_slew_miss,jenc,sign-off,0.0511,0.000,0.0114,0,0,89454,"whole sign-off with --record of the 273ec95 layout: SIGNOFF FAIL on electrical, 6 scan enable pins at up to 336 ps against 320 ps at SS (maximum RC)"
+top_signoff_upright,jenc,sign-off,0.0511,0.000,0.0115,0,0,89454,"whole sign-off with --record of the dadc794 layout: SIGNOFF PASS, 29 checks, 42 min; port skew 31.3 ps, IR VDD_AON 0.49% VDD_ENC 0.71% VSS 0.86%, 129.9 mW"

@@ -72,3 +72,6 @@ macro orientation, keep-outs and layers, and failed the four scan chains of 1,15
 The lane has since moved to five chains of 929 flops, and the check passes in full on the placed and the routed
 lane of the second routed run (``FLOORPLAN PASS jenc_lane``, 44.47% placed, 47.25% routed). The utilization
 target of 53% is not reached, for the reason above.
+
+Release 2.0 turned the lane upright, where the banks no longer set the core, and reached 53.03% routed (run
+record "The upright lane"). This record is kept for release 1.0, commit ``8b393ec``.

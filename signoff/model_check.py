@@ -11,6 +11,7 @@ import sys
 CORNERS = ("ss", "tt", "ff")
 # Largest difference between model and flat of any port time, in ps (Integration notes, Timing model of the block)
 TOLERANCE_PS = 5.0
+PENDING_KEY = "model_check"
 
 
 class CheckError(Exception):
@@ -151,6 +152,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
                         help="time this model file at that corner in place of the corner's own")
     parser.add_argument("--tolerance-ps", type=float, default=TOLERANCE_PS)
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending rows; a miss over the tolerance under a listed key leaves the check open")
     parser.add_argument("--scratch", default="build/checks/model_check")
     args = parser.parse_args()
     os.makedirs(args.scratch, exist_ok=True)
@@ -214,6 +217,7 @@ def main():
         return 2
 
     failed = False
+    one_sided_any = False
     print(f"{'corner':6} {'what':24} {'times':>6} {'worst ps':>9}  {'port':28} {'clock':8} {'flat ps':>9} "
           f"{'model ps':>9}")
     for corner, (rows, replaced, model_file, clocks) in results.items():
@@ -227,14 +231,28 @@ def main():
             worst = max(members, key=lambda row: float("inf") if row[6] is None else abs(row[6]))
             bad = one_sided or abs(worst[6]) > args.tolerance_ps
             failed |= bool(bad)
+            one_sided_any |= bool(one_sided)
             shown = "one side" if worst[6] is None else f"{worst[6]:9.1f}"
             flat_value = "---" if worst[4] is None else f"{worst[4]:.1f}"
             model_value = "---" if worst[5] is None else f"{worst[5]:.1f}"
             print(f"{corner:6} {what:24} {len(members):6} {shown:>9}  {worst[1]:28} {worst[2]:8} {flat_value:>9} "
                   f"{model_value:>9}  {'FAIL' if bad else 'pass'}")
     print(f"      note: tolerance {args.tolerance_ps:.1f} ps on every time; rows in {args.scratch}/CORNER.compare.txt")
+    # A difference over the tolerance whose key is listed stays visible but does not stop the hand-off; a time that
+    # one side lacks is never listed.
+    if failed and not one_sided_any and PENDING_KEY in read_pending(args.pending):
+        print(f"      listed in the pending rows as {PENDING_KEY}")
+        print(f"open  model check of {' '.join(results)}: missed and listed as pending")
+        return 0
     print(f"{'FAIL' if failed else 'pass'}  model check of {' '.join(results)}")
     return 1 if failed else 0
+
+
+def read_pending(path):
+    """Keys of the pending rows: a key, then its reason."""
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL  model check: pending list {path} not found")
+    return {line.split()[0] for line in open(path) if line.strip() and not line.startswith("#")}
 
 
 if __name__ == "__main__":

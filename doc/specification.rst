@@ -520,23 +520,23 @@ lane, synthesized standard cells       none given    10,586 (8,746 at          l
                                                      ``STAGE_BLOCKS`` 2)       (``make lane-synth``)
 top, synthesized standard cells        none given    10,162                    top synthesis
                                                                                (``make top-synth``)
-lane, routed instances                 24,000        14,983                    SLVT share check
+lane, routed instances                 24,000        15,059                    SLVT share check
                                                                                (``make check-slvt``)
-top, routed instances                  15,000        20,068                    SLVT share check
-whole block, routed instances counted  about 111,000 80,000                    SLVT share check
+top, routed instances                  15,000        14,697                    SLVT share check
+whole block, routed instances counted  about 111,000 74,933                    SLVT share check
 flat (4 lanes and the top)
 SRAMs placed                           18            18 (4 in each lane, 2 in  placement check of both
                                                      the top)                  sign-off runs
 ====================================== ============= ========================= ===========================
 
 Routed instances count the clock trees, hold buffers, lockup latches and SRAMs, and leave out taps, fill and
-decap cells, as the SLVT share check counts them on the final netlists (release 1.0, commit ``8b393ec``, in its
-clean-checkout ``make signoff``). Synthesized cells are sign-off's count (``synth_cells`` in ``runs/signoff.csv``);
-the synthesis report's own count is 4 higher in the lane (10,590) and 6 higher in the top (10,168). Both leave
-out the SRAMs, the lanes and the FIFO banks.
-The top comes out above its estimate mainly through buffers on the wires across its long strip: in the final
-netlist some 3,600 hold buffers, 5,200 buffers of slew and timing repair, 580 clock buffers and 260 port
-buffers.
+decap cells, as the SLVT share check counts them on the final netlists (release 2.0, in its clean-checkout ``make
+signoff``). Synthesized cells are sign-off's count (``synth_cells`` in ``runs/signoff.csv``); the synthesis
+report's own count is 4 higher in the lane (10,590) and 6 higher in the top (10,168). Both leave out the SRAMs,
+the lanes and the FIFO banks. In release 1.0 the top came to 20,068 routed instances, most of them buffers on the
+wires across its 756 um strip (some 3,600 hold buffers and 5,200 buffers of slew and timing repair). The upright
+top's strip is half as long, and its ECO takes out the hold buffers that the routed layout does not need, so it
+comes to 14,697 with 1,957 hold buffers.
 
 Main sizes and margins
 ----------------------
@@ -557,9 +557,11 @@ input credit                   about 7 beats    16 entries       about 9 beats
 root gate hold                 about 6 cycles   15 cycles        about 9 cycles
 lane read                      at most 7 cycles exactly 7        none, fixed by design
 reset length                   30 ns            50 ns            20 ns
-lane core height               84.24 um         84.24 um         none, set by the upright banks
-IR drop, lane                  0.551% (VDD)     0.6%             0.05 points, lane sign-off run
-IR drop, top                   1.59% (VSS)      1.8%             0.21 points, top sign-off run
+lane utilization, routed       53.03%           51 to 55%        2 points either way, lane sign-off run
+lane die                       13,035 um2       14,560 um2       10% under the ceiling
+top die                        89,454 um2       92,700 um2       3.5% under the ceiling
+IR drop, lane                  0.573% (VDD)     0.6%             0.03 points, lane sign-off run
+IR drop, top                   0.86% (VSS)      1.8%             0.94 points, top sign-off run
 ============================== ================ ================ ==================================
 
 The worst interval after stuffing is 2 x 1,344 bytes plus a marker, 2,690 bytes or 337 words.

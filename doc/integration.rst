@@ -110,20 +110,19 @@ by lane).
 VDD_ENC feeds only the lanes, and the board may switch it off. There is no power switch on the chip.
 
 Power at full load and at idle, both on the workload run of the testbench at the typical corner (TT) in ``func``,
-from the runs of release 1.0 (section Open items; run record "Release 1.0: clean-checkout sign-off, release runs
-and hand-off"):
+from the runs of release 2.0 (run record "Release 2.0: clean-checkout sign-off, release runs and hand-off"):
 
 ================================== ================ ========================================================
 Figure                             Value            Run
 ================================== ================ ========================================================
-block at full load                 131.0 mW         sign-off's power check of the top: 122.7 mW in the
-                                                    macros (each lane counted with the 28.3 mW of the lane's
-                                                    own run, and the two FIFO banks) and 8.3 mW in the top's
+block at full load                 129.9 mW         sign-off's power check of the top: 123.0 mW in the
+                                                    macros (each lane counted with the 28.4 mW of the lane's
+                                                    own run, and the two FIFO banks) and 6.9 mW in the top's
                                                     standard cells
-one lane at full load              28.3 mW          sign-off's power check of the lane
-standard cells at full load, flat  27.8 mW          ``make check-idle-power``: top 8.2 mW, four lanes 19.6
+one lane at full load              28.4 mW          sign-off's power check of the lane
+standard cells at full load, flat  26.8 mW          ``make check-idle-power``: top 6.8 mW, four lanes 19.9
                                                     mW
-standard cells at idle, flat       1.68 mW          ``make check-idle-power``: 6.05% of full load
+standard cells at idle, flat       1.64 mW          ``make check-idle-power``: 6.13% of full load
 SRAMs at full load, at idle        59.9 mW, 2.3 mW  ``make check-idle-power``, from the kit's typical views
                                                     only
 ================================== ================ ========================================================
@@ -194,19 +193,28 @@ timing of the corner. Flat and model then time the same constraints, and no flat
 of two clock paths inside the block, which no model can give. The required times of the two clock ports are
 not compared, since no path starts there.
 
-The check allows 5 ps between model and flat on every time. A sound model differs from flat only where its tables
+The check allows 5 ps between model and flat on every time. A sound model differs from flat where its tables
 are read between their index points at a port's own slew and load, and where the three asynchronous pins take one
-mean clock slew for each clock. That came to at most 2.4 ps. Each fault met while the views were set up came out
-far larger, the smallest at 15.8 ps, so 5 ps separates the two with room for a changed layout. It is also under
-the 8 ps of hold uncertainty in the constraints.
+mean clock slew for each clock. In release 1.0 that came to at most 2.4 ps. Each fault met while the views were
+set up came out far larger, the smallest at 15.8 ps, so 5 ps separated the two with room for a changed layout.
+It is also under the 8 ps of hold uncertainty in the constraints.
 
-======  ==============  ==========  ====================================================
-Corner  Times compared  Worst (ps)  Where
-======  ==============  ==========  ====================================================
-SS      2,180           +2.4        ``scan_out[12]``, late arrival, model later
-TT      2,180           +2.2        ``scan_out[13]``, late arrival, model later
-FF      2,180           +1.5        ``scan_in[17]``, early required time, model later
-======  ==============  ==========  ====================================================
+In release 2.0 one port misses it. The models give ``m_axis_tready`` a hold requirement up to 11.2 ps later than
+flat timing, and every other time stays within 3.1 ps. Two effects add up on its fastest path, which runs into the
+output FIFO's queue. The router's timer shortens an AO32 gate on that path by 6.1 ps for inputs that switch
+together wherever the lanes stand in as their models, while flat timing, which sees inside the lanes, rules that
+out. The model writer's hold table for the port also lies 4.1 to 4.7 ps above the timer at its own index points.
+A model written from the flat top gave the same figures. The miss is on the safe side, since the chip would hold
+``m_axis_tready`` later than it needs to, and it stands in ``signoff/pending`` as ``model_check``.
+
+======  ==============  ====================================  ======================================
+Corner  Times compared  Worst (ps)                            Worst of every other port (ps)
+======  ==============  ====================================  ======================================
+SS      2,180           +11.2, ``m_axis_tready`` early        +3.1, ``scan_out[4]``, late arrival
+                        required time, model later
+TT      2,180           +7.3, ``m_axis_tready``               +2.5, ``scan_out[9]``, late arrival
+FF      2,180           +5.8, ``m_axis_tready``               +2.9, ``scan_out[13]``, late arrival
+======  ==============  ====================================  ======================================
 
 Of each corner's 2,180 times, 1,086 are the model's own (required times at inputs and arrivals at outputs),
 and the rest are set by the constraints on both sides. The faults, each seen to fail the check, are in this
@@ -221,20 +229,19 @@ chip derate left off the model's delay arcs (SS)                          40.6  
 asynchronous pins' arcs at ideal clocks without the tree's slew (SS)      15.8        ``enc_pwr_good``
 ========================================================================  ==========  ==================
 
-The table's figures come from ``make handoff`` in a fresh clone of release 1.0 (commit ``8b393ec``), run record
-"Release 1.0: clean-checkout sign-off, release runs and hand-off". The faults' figures come from the run record
+The first table's figures come from ``make handoff`` in a fresh clone of release 2.0, run record "Release 2.0:
+clean-checkout sign-off, release runs and hand-off". The faults' figures come from the run record
 "Top hand-off views and their check against flat timing", on an earlier layout.
 
 Open items
 ----------
 
-Release 1.0 is commit ``8b393ec``; the release notes give its runs. A whole sign-off run of the lane and of the
-top ends in SIGNOFF PASS, in every mode at the slow and fast corners. The design is not signed off in full: one
-target that the sign-off command does not judge is missed and listed in ``signoff/pending``, the lane's routed
-utilization (47.25% against 53% within 2 points), because the smallest 2:1 outline that holds the upright coded
-banks is larger than the cells need. It changes nothing at the block's boundary. The top's netlist holds 410 SLVT
-cells on its slowest paths and 26 lockup latches (``scan_lockup_*``) on its scan chains, both put in by the ECO
-stages on the routed layout.
+Release 2.0 is commit ``4720505``; the release notes give its runs. A whole sign-off run of the lane and of the
+top ends in SIGNOFF PASS, in every mode at the slow and fast corners, and the lane's routed utilization (53.03%)
+now meets its target. The design is not signed off in full: one target that the sign-off command does not judge
+is missed and listed in ``signoff/pending``, the top's models against flat timing (section Timing model of the
+block), on the safe side at one port. The top's netlist holds no SLVT cell and 14 lockup latches
+(``scan_lockup_*``) on its scan chains, which the ECO stages put in on the routed layout.
 
 Estimates, and what was not checked:
 

@@ -32,7 +32,9 @@ Bumps and grid
 --------------
 
 The map was drawn per net before placement and the grid judged with ``flow/jenc/quick_ir.tcl`` on the placed
-database, as the specification gives it. With release 1.0's grid and a checkerboard the upright row gave VSS
+database, as the specification gives it. The script runs in the layout tool with the top's environment of
+``flow/jenc/jenc.mk``; ``QUICK_IR_DB``, ``QUICK_IR_BUMPS`` and ``QUICK_IR_OUT`` name the database, the bump file
+and the output folder, which is how release 1.0's placed top and bump file were judged beside it. With release 1.0's grid and a checkerboard the upright row gave VSS
 0.918% and VDD_AON 0.623%, twice release 1.0's. The lanes draw VSS at their centres, 30 to 40 um from the
 nearest VSS pad, where release 1.0's checkerboard had one over each lane. Three changes brought the grid
 back:

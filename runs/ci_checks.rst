@@ -20,5 +20,9 @@ supplies connected      VDD pin of ``u_inbuf.coef_ready`` disconnected          
 
 The supply check traces only the grid and the SRAM pins at global placement, because the cells do not stand on
 the rails before legalization. On the legal placement (``3_3_placed``) it traces every cell pin too and passes.
-The macro check also fails on an unfixed macro, one outside the core or off the manufacturing grid, an overlap
-and a channel under 5 um; these cases were not tried on a bad input.
+The macro check also fails on an unfixed macro, one outside the core or off the manufacturing grid and an
+overlap; these cases were not tried on a bad input. Its channel rule refuses a gap under 5 um between two macros
+only where a pin edge faces it, since the router must reach those pins there; a gap between two backs or pinless
+ends carries nothing, and 0 um is abutment. Release 2.0's upright lane stands its SRAMs 1.07 and 1.92 um apart
+in that way, which the earlier rule (any gap under 5 um) failed in CI. The rule was seen to fail on the lane's
+global placement with the input buffer turned to MY, its pins facing the AC table's back 1.07 um away (exit 1).

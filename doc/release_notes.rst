@@ -1,6 +1,118 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Hallingdal-JENC is commit ``511cb62``. It keeps the RTL, bench, clocks, modes and names of release
+1.0 and changes the outline: the lane stands upright at 53% and the top is rebuilt around it. Every built file of
+the release comes from that commit. The clean-checkout ``make signoff`` ran at ``6345f5b``, and ``make handoff``
+and the release runs at ``4720505``. The commits between them and ``511cb62`` change no input of the build: the
+hand-off's model check (``signoff/model_check.py``) and its row in ``signoff/pending``, the macro check of CI
+(``flow/common/check_macros.tcl``), the docs and the run records.
+
+What integration must redo
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Outline. The block is 396.306 x 225.72 um (89,454 um2), against 756.216 x 122.58 um. The pins stay on the same
+  edges and layers (integration notes, section Outline and pins).
+* Lane. The lane is 80.73 x 161.46 um, upright, with its 249 pins on M5 at 0.288 um along the south edge. Only
+  ``jenc`` places it, but its views change with it (integration notes, section Lane pins).
+* Bumps. The 50 um array now has columns from 20 um and five rows from 12 um, drawn per net: 6 VDD_AON, 12
+  VDD_ENC (three over each lane) and 22 VSS. Release 1.0's map does not fit this die (integration notes,
+  section Power).
+* Views. Every hand-off file is new: both GDS, LEFs, Liberty models, netlists, SPEF, the SDC of every mode, the
+  bump file and the IR maps.
+
+Status
+~~~~~~
+
+Both levels end their whole sign-off runs in SIGNOFF PASS, and ``signoff run --release`` passes on both. Every
+floorplan, four-state and own check of ``make signoff`` passes, the lane's routed utilization (53.03%) among them,
+which release 1.0 missed. One row of ``signoff/pending`` stands, so the design is not signed off in full: the
+hand-off's check of the top's timing models against flat timing misses its 5 ps at one port (below).
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff`` ran in a fresh clone of ``6345f5b`` with an empty ``build/``: both levels from the committed
+files to GDS, the sign-off command on each, every own check, the routed floorplan checks and the four-state
+simulations. It took 6,494 s (108 minutes) of wall time and ended with exit 0. ``make handoff`` ran in a fresh
+clone of ``4720505`` and took 646 s, and ``signoff run --release`` ran on each level after the ``make signoff``
+in its build. The run record "Release 2.0: clean-checkout sign-off, release runs and hand-off" gives their
+output. Release 1.0's figure stands beside each.
+
+================================== ==================================== ====================================
+Item                               ``jenc_lane``, 2.0 (1.0)             ``jenc``, 2.0 (1.0)
+================================== ==================================== ====================================
+die                                80.73 x 161.46 um, 13,035 um2        396.306 x 225.72 um, 89,454 um2
+                                   (170.64 x 85.32 um, 14,559 um2)      (756.216 x 122.58 um, 92,697 um2)
+sign-off verdict                   SIGNOFF PASS, 29 checks (29)         SIGNOFF PASS, 30 checks (30)
+``signoff run --release``          SIGNOFF PASS, 717 s (476 s)          SIGNOFF PASS, 3,062 s (1,615 s)
+setup slack, SS, every mode        +72.5 ps (+67.3)                     +51.1 ps (+21.7)
+hold slack, FF, every mode         +15.8 ps (+15.0)                     +11.5 ps (+14.4)
+clock slew at TT                   27.0 ps (28.4), at most 60           34.2 ps (37.8), at most 60
+port register skew at SS           20.0 ps (21.8), at most 50           31.3 ps (49.0), at most 50, clamp
+                                                                        enable register
+static IR drop                     VDD 0.559%, VSS 0.573% (0.551%,      VDD_AON 0.49%, VDD_ENC 0.71%, VSS
+                                   0.544%), at most 0.6%                0.86% (0.59%, 1.32%, 1.59%), at
+                                                                        most 1.8%
+power, workload at TT              28.4 mW (28.3)                       129.9 mW (131.0)
+routing, DRC, LVS                  0 opens, 0 violations, 0 shorts      0 opens, 0 violations, 0 shorts
+coverage, lines and branches       100%, 100%                           99.1%, 99.1%
+mutants, all and control           86.7%, 100%                          90%, 85%
+cells synthesized, routed          10,586; 15,059 (14,983)              10,162; 14,697 (20,068)
+================================== ==================================== ====================================
+
+Own checks in the same run:
+
+==================================== ============================================ ==================
+Check                                Result (release 1.0)                         Target
+==================================== ============================================ ==================
+flat timing across the hierarchy     pass: register to register setup +63.7 ps    slack at least 0
+                                     (SS), hold +14.9 ps (FF) (+34.0, +14.4)
+SLVT share, counted flat             0.00%, 0 of 74,933 instances (0.51%)         at most 25%
+idle standard-cell power             6.13% of full load (6.05%)                   at most 15%
+lane read latency                    7 cycles (7)                                 at most 7
+scan chains                          24, of at most 929 flops; 14 lockup latches  about 1,000 flops
+                                     at 14 clock changes (26)
+lane utilization, routed             53.03% (47.25%)                              53% within 2 points
+channels between macros              lane 4 of 4, widest 1.92 um; top 13 of 13,   at most 10 um
+                                     widest 9.98 um
+power sequence and reset, four-state pass, pass                                   no unknown state
+top models against flat timing       11.2 ps (SS), 7.3 (TT), 5.8 (FF) at          within 5 ps
+                                     ``m_axis_tready``; every other time within
+                                     3.1 ps (2.4, 2.2, 1.5), listed
+==================================== ============================================ ==================
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes ``build/handoff/`` with a manifest of sizes and SHA-256 sums: the merged top GDS and the
+lane GDS, the LEF of both levels, their Liberty models at SS, TT and FF, both final netlists, both SPEF, the
+top's SDC of ``func``, ``lanes_off`` and ``shift`` written out flat, the UPF, the bump file and the full-load IR
+maps. Its model check ends open on the listed row, and the hand-off goes on with it.
+
+Open
+~~~~
+
+``signoff/pending`` holds one row:
+
+* ``model_check``: the top's models give ``m_axis_tready`` a hold requirement 11.2 ps (SS), 7.3 ps (TT) and
+  5.8 ps (FF) later than flat timing, against 5 ps. The router's timer shortens an AO32 gate on that port's
+  fastest path by 6.1 ps for inputs that switch together wherever the lanes stand in as their models, which
+  flat timing rules out, and the model writer's hold table lies 4.1 to 4.7 ps above the timer. The miss is on
+  the safe side.
+
+Also open, as in release 1.0: lane mutant 2 has no test or proof, lane mutant 4 is stopped by a rule checker in
+2 of 11 bench runs without a decision whether it reaches a lane output, and sign-off's mutant figures stay at
+26 of 30 (lane) and 27 of 30 (top), since its design check refuses a bench that binds checkers into the design.
+The quick drop analysis of the adopted grid reads VSS 0.05 points above release 1.0's, at lanes 1 and 2, while
+sign-off's drop is lower on every net. The own IR maps read the lane's VSS at 0.74% at full load against its
+0.6% share, where sign-off's ir check of the lane reads 0.573%. Estimates and checks not made are as in
+release 1.0 (below).
+
+
 Release 1.0
 -----------
 

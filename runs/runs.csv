@@ -77,3 +77,10 @@ top_grt_fitted_values,jenc,routed + ECO,0.0338,0.000,0.0160,0,0,89454,"global ro
 top_hold_trim_off,jenc,routed + ECO,0.0338,0.000,0.0160,0,0,89454,"273ec95 with the hold trim left out: 2,515 hold buffers in the final netlist against 1,957; clamp enable port skew 31.4 ps (sign-off clocks only)"
 top_signoff_slew_miss,jenc,sign-off,0.0511,0.000,0.0114,0,0,89454,"whole sign-off with --record of the 273ec95 layout: SIGNOFF FAIL on electrical, 6 scan enable pins at up to 336 ps against 320 ps at SS (maximum RC)"
 top_signoff_upright,jenc,sign-off,0.0511,0.000,0.0115,0,0,89454,"whole sign-off with --record of the dadc794 layout: SIGNOFF PASS, 29 checks, 42 min; port skew 31.3 ps, IR VDD_AON 0.49% VDD_ENC 0.71% VSS 0.86%, 129.9 mW"
+release2_signoff,jenc_lane,sign-off,0.0725,0.000,0.0158,0,0,13035,"make signoff in a fresh clone of 6345f5b: SIGNOFF PASS, 29 checks; FLOORPLAN PASS (53.03% routed, 4 of 4 channels)"
+release2_signoff,jenc,sign-off,0.0511,0.000,0.0115,0,0,89454,"make signoff in a fresh clone of 6345f5b: SIGNOFF PASS, 30 checks; own checks, FLOORPLAN PASS (13 of 13 channels), power sequence and reset pass; exit 0 after 6,494 s for the whole make"
+release2_run,jenc_lane,sign-off --release,0.0725,0.000,0.0158,0,0,13035,"signoff run --release at 4720505 in the same build: SIGNOFF PASS, 29 checks, 717 s"
+release2_run,jenc,sign-off --release,0.0511,0.000,0.0115,0,0,89454,"signoff run --release at 4720505 in the same build: SIGNOFF PASS, 30 checks, 3,062 s beside CI"
+release2_handoff,jenc,hand-off views,,,,,,,"make handoff in a fresh clone of 4720505: exit 0 after 646 s, 24 files and the manifest; model check open on the listed row model_check (11.2 ps SS, 7.3 TT, 5.8 FF at m_axis_tready; every other time within 3.1 ps)"
+ci_release2_miss,both,CI,,,,,,,"bash .ci/run on a fresh clone of 4720505, empty HOME: 11 passed, 1 failed (lane-flow: macro check refused the upright lane's 1.07 and 1.92 um SRAM gaps)"
+ci_release2,both,CI,,,,,,,"bash .ci/run on a fresh clone of 511cb62, empty HOME: 12 passed, 0 failed in 20.1 min"

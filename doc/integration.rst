@@ -236,7 +236,7 @@ clean-checkout sign-off, release runs and hand-off". The faults' figures come fr
 Open items
 ----------
 
-Release 2.0 is commit ``4720505``; the release notes give its runs. A whole sign-off run of the lane and of the
+Release 2.0 is commit ``511cb62``; the release notes give its runs. A whole sign-off run of the lane and of the
 top ends in SIGNOFF PASS, in every mode at the slow and fast corners, and the lane's routed utilization (53.03%)
 now meets its target. The design is not signed off in full: one target that the sign-off command does not judge
 is missed and listed in ``signoff/pending``, the top's models against flat timing (section Timing model of the

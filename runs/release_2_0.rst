@@ -116,6 +116,6 @@ under 5 um between two macros) took for channels the router needs::
 
 No pin faces those gaps: they lie between the SRAMs' backs and their pinless ends, which the floorplan check and
 the routed layout (0 router violations) confirm. The rule now refuses a gap under 5 um only where a pin edge faces
-it, and was seen to fail with the input buffer turned to face the AC table (run record "Landing checks on a
-clean checkout"). ``.ci/run`` on a fresh clone of ``511cb62`` with an empty HOME then ended ``12 passed, 0
+it, and was seen to fail with the input buffer turned to face the AC table (run record "Layout checks of the CI
+flow on bad inputs"). ``.ci/run`` on a fresh clone of ``511cb62`` with an empty HOME then ended ``12 passed, 0
 failed`` after 20.1 minutes, beside the top's release run.

@@ -15,7 +15,7 @@ back to back at the north edge (bank 0 facing west into the packer, bank 1 east 
 buffer under bank 0 facing west into the scanner and the AC table under bank 1 facing east into the coder. The
 249 pins sit on the south edge on M5 at 0.288 um, from x = 3.15 to 76.72 um (``flow/jenc_lane/floorplan.tcl``).
 
-.. image:: ../doc/lane_layout.png
+.. image:: lane_layout_2_0.png
    :width: 320
 
 The first placement already met timing, and no second layout was tried. Figures from the flow's reports

@@ -117,8 +117,9 @@ gate setup                                42.8 ps          80.8 ps
 slack                                     +32.3 ps         +156.6 ps
 ========================================  ===============  ===============
 
-The picture shows the routed top (``runs/top_layout_2_0.png``, a copy of ``doc/top_layout.png``): the lanes under their M7 grid in the north, the FIFO
-banks and the output FIFO's logic in the north-east corner, and the strip along the south.
+The picture shows the routed top (``runs/top_layout_2_0.png``, a copy of ``doc/top_layout.png``): the lanes
+under their M7 grid in the north, the FIFO banks and the output FIFO's logic in the north-east corner, and the
+strip along the south.
 
 .. image:: top_layout_2_0.png
    :width: 600

@@ -29,8 +29,9 @@ commit; its runs are in the run record "Release 1.0: clean-checkout sign-off, re
 Figures come from the clean-checkout `make signoff` at commit `6345f5b`, whose build inputs are those of the
 release commit (run record "Release 2.0: clean-checkout sign-off, release runs and hand-off"): "lane sign-off" and
 "top sign-off" are its `signoff run` of each level, and the own checks ran in the same make on the same layouts.
-The model check comes from `make handoff` in a fresh clone of `4720505`, whose build inputs are the same. Release 1.0's figure stands
-beside each, from its own clean-checkout run. SRAM views are typical-only, so SRAM timing and power are estimates.
+The model check comes from `make handoff` in a fresh clone of `4720505`, whose build inputs are the same. Release
+1.0's figure stands beside each, from its own clean-checkout run. SRAM views are typical-only, so SRAM timing and
+power are estimates.
 
 | Target | Specification | Release 2.0 | Release 1.0 | Run | Status |
 | --- | --- | --- | --- | --- | --- |

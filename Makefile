@@ -131,7 +131,8 @@ LANE_CORNERS := ss tt ff
 LANE_VIEWS := $(LANE)/jenc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/jenc_lane_$(corner).lib)
 
 $(LANE)/views.stamp: $(LANE)/final.def FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/views.tcl constraints/jenc_lane/views.sdc,$(PNR_VERSION))
+	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/views.tcl constraints/jenc_lane/views.sdc \
+	  tools/timer_reading.tcl,$(PNR_VERSION))
 
 $(LANE_VIEWS) &: $(LANE)/views.stamp
 	@for corner in $(LANE_CORNERS); do \

@@ -14,7 +14,8 @@ $(TOP)/6_final.gds: export BUILD_DIR := $(TOP)
 # with the lane's model of that corner, as the lane's views are written.
 BLOCK_VIEWS := $(TOP)/jenc.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/jenc_$(corner).lib)
 BLOCK_VIEW_INPUTS := $(TOP)/6_final.spef $(foreach corner,$(VIEW_CORNERS),$(LANE)/jenc_lane_$(corner).lib) \
-	flow/common/libraries.tcl flow/jenc/views.tcl constraints/jenc/views.sdc constraints/jenc/crossings.sdc
+	flow/common/libraries.tcl flow/jenc/views.tcl constraints/jenc/views.sdc constraints/jenc/crossings.sdc \
+	tools/timer_reading.tcl
 
 $(TOP)/views.stamp: $(TOP)/6_final.odb $(LANE_VIEWS) FORCE
 	$(call stamp,$< $(BLOCK_VIEW_INPUTS),$(PNR_VERSION))

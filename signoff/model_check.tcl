@@ -63,6 +63,10 @@ if {$role eq "flat"} {
   read_sdc $::env(MODEL_SDC)
 }
 
+# Gates' inputs are timed one by one on both sides, as sign-off's timer does and as the models are written
+# (tools/timer_reading.tcl)
+source tools/timer_reading.tcl
+
 # Port times
 # One line for each port, clock edge and transition: arrival and required time, early and late.
 set handle [open $out w]

@@ -17,6 +17,9 @@ read_sdc constraints/jenc/views.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $build/6_final.spef
 
+# Gates' inputs are timed one by one, as sign-off's timer does (tools/timer_reading.tcl)
+source tools/timer_reading.tcl
+
 set model_file $build/jenc_$corner.lib
 write_timing_model -corner $corner -library_name jenc_$corner -cell_name jenc $model_file.written
 

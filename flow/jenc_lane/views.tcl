@@ -12,6 +12,9 @@ read_sdc constraints/jenc_lane/views.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $build/final.spef
 
+# Gates' inputs are timed one by one, as sign-off's timer does (tools/timer_reading.tcl)
+source tools/timer_reading.tcl
+
 write_timing_model -corner $corner -library_name jenc_lane_$corner $build/jenc_lane_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/jenc_lane.lef

@@ -204,7 +204,7 @@ Release 2.0 review
 
 Release 1.0 passed sign-off at both levels and missed the lane's utilization. The release 2.0 plan turned the
 lane upright and rebuilt the top around it. These are the cases that plan was checked against, with what was
-done for each.
+done for each. U6 came up in release 2.0's hand-off, and release 2.0.1 fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +253,13 @@ done for each.
      - Global route estimates with per-layer wire values fitted to the top's own extraction, generated and
        committed with their generator
      - ``make top-correlation`` and the run record "Global-route wire values of the top"
+   * - U6
+     - The top's models gave ``m_axis_tready`` a hold requirement 11.2 ps later than flat timing at SS,
+       against 5 ps: the model writer took two inputs of an AO32 gate that carry one signal as switching
+       together, which flat timing of the top with its lanes' netlists, and sign-off's timer, did not
+     - minor
+     - The views and the model check take the inputs of a gate one by one, as sign-off's timer does
+       (release 2.0.1)
+     - ``signoff/model_check.py`` in ``make handoff`` (every port within 3.1 ps; seen failing on release
+       2.0's models at 11.7 ps) and the run record "Release 2.0.1: the top's models on sign-off's timer
+       reading"

@@ -166,7 +166,8 @@ Timing model of the block
 The chip times the block through one Liberty cell, ``jenc``, at each corner (``jenc_ss.lib``, ``jenc_tt.lib``,
 ``jenc_ff.lib``). ``flow/jenc/views.tcl`` writes each model from the routed top with its extracted wires, the
 lanes standing in as their own models of the same corner, in a session that loads that corner alone. With
-several corners loaded, every model would take the slow corner's clock to output. The models are of ``func``.
+several corners loaded, every model would take the slow corner's clock to output. The session times the inputs
+of each gate one by one, as sign-off's timer does (below). The models are of ``func``.
 Their constraints (``constraints/jenc/views.sdc``) hold its clocks, case analysis, loads and derates, and
 leave out the driving cell and the clock uncertainty, which the chip gives. A driving cell can be counted into
 every arc of a model, and an uncertainty goes into the clock pins' minimum period.
@@ -199,22 +200,25 @@ mean clock slew for each clock. In release 1.0 that came to at most 2.4 ps. Each
 set up came out far larger, the smallest at 15.8 ps, so 5 ps separated the two with room for a changed layout.
 It is also under the 8 ps of hold uncertainty in the constraints.
 
-In release 2.0 one port misses it. The models give ``m_axis_tready`` a hold requirement up to 11.2 ps later than
-flat timing, and every other time stays within 3.1 ps. Two effects add up on its fastest path, which runs into the
-output FIFO's queue. The router's timer shortens an AO32 gate on that path by 6.1 ps for inputs that switch
-together wherever the lanes stand in as their models, while flat timing, which sees inside the lanes, rules that
-out. The model writer's hold table for the port also lies 4.1 to 4.7 ps above the timer at its own index points.
-A model written from the flat top gave the same figures. The miss is on the safe side, since the chip would hold
-``m_axis_tready`` later than it needs to, and it stands in ``signoff/pending`` as ``model_check``.
+Release 2.0 missed it at one port. Its models gave ``m_axis_tready`` a hold requirement up to 11.2 ps later
+than flat timing, on the safe side. The router's timer by default takes the inputs of a gate that carry one
+signal (fan-out of one source that meets again) as switching together, which can shorten an early arc. The
+model writer did so on an AO32 gate on the port's fastest path, into the output FIFO's queue (23.2 ps from B2
+to Y against 28.9 ps), also when the model was written from the flat top, and flat timing of the top with its
+lanes' netlists did not. Sign-off's timer, OpenSTA in OpenROAD, takes every input on its own. Since release
+2.0.1 the models are written, and the check times both sides, with the inputs taken one by one
+(``tools/timer_reading.tcl``). On the three hold paths probed, two from ``m_axis_tready`` (one through that
+gate) and one from ``s_axis_tuser[0]`` through an AO33 gate, that reading of the flat top equals OpenSTA's (sta
+3.1.0) within 0.1 ps. The lane's models come out byte-identical either way, and the top's three models are the
+only hand-off files that change.
 
-======  ==============  ====================================  ======================================
-Corner  Times compared  Worst (ps)                            Worst of every other port (ps)
-======  ==============  ====================================  ======================================
-SS      2,180           +11.2, ``m_axis_tready`` early        +3.1, ``scan_out[4]``, late arrival
-                        required time, model later
-TT      2,180           +7.3, ``m_axis_tready``               +2.5, ``scan_out[9]``, late arrival
-FF      2,180           +5.8, ``m_axis_tready``               +2.9, ``scan_out[13]``, late arrival
-======  ==============  ====================================  ======================================
+======  ==============  ======================================  =======================================
+Corner  Times compared  Worst (ps)                              ``m_axis_tready``, worst (ps)
+======  ==============  ======================================  =======================================
+SS      2,180           +3.1, ``scan_out[4]``, late arrival     +1.0 (release 2.0: +11.2)
+TT      2,180           +2.5, ``scan_out[9]``, late arrival     +0.9 (release 2.0: +7.3)
+FF      2,180           +2.9, ``scan_out[13]``, late arrival    +1.1 (release 2.0: +5.8)
+======  ==============  ======================================  =======================================
 
 Of each corner's 2,180 times, 1,086 are the model's own (required times at inputs and arrivals at outputs),
 and the rest are set by the constraints on both sides. The faults, each seen to fail the check, are in this
@@ -227,21 +231,24 @@ SS model timed at the FF corner                                           387.5 
 asynchronous pins' arcs holding the clock tree (SS)                       414.1       ``enc_rst_n``
 chip derate left off the model's delay arcs (SS)                          40.6        ``m_axis_tdata[22]``
 asynchronous pins' arcs at ideal clocks without the tree's slew (SS)      15.8        ``enc_pwr_good``
+release 2.0's models, inputs of a gate taken as switching together (SS)   11.7        ``m_axis_tready``
 ========================================================================  ==========  ==================
 
-The first table's figures come from ``make handoff`` in a fresh clone of release 2.0, run record "Release 2.0:
+The first table's figures come from ``make handoff`` in a fresh clone of release 2.0.1, run record "Release
+2.0.1: the top's models on sign-off's timer reading", and release 2.0's from the run record "Release 2.0:
 clean-checkout sign-off, release runs and hand-off". The faults' figures come from the run record
-"Top hand-off views and their check against flat timing", on an earlier layout.
+"Top hand-off views and their check against flat timing", on an earlier layout, but for the last, which comes
+from release 2.0.1's record.
 
 Open items
 ----------
 
-Release 2.0 is commit ``511cb62``; the release notes give its runs. A whole sign-off run of the lane and of the
-top ends in SIGNOFF PASS, in every mode at the slow and fast corners, and the lane's routed utilization (53.03%)
-now meets its target. The design is not signed off in full: one target that the sign-off command does not judge
-is missed and listed in ``signoff/pending``, the top's models against flat timing (section Timing model of the
-block), on the safe side at one port. The top's netlist holds no SLVT cell and 14 lockup latches
-(``scan_lockup_*``) on its scan chains, which the ECO stages put in on the routed layout.
+Release 2.0.1 is commit ``6638d6f``; the release notes give its runs. It is release 2.0 (commit ``511cb62``)
+with the Liberty views written and checked on sign-off's timer reading, and both layouts byte-identical. A whole
+sign-off run of the lane and of the top ends in SIGNOFF PASS, in every mode at the slow and fast corners, and the
+lane's routed utilization (53.03%) meets its target. The top's models now lie within 5 ps of flat timing at every
+port (section Timing model of the block), and ``signoff/pending`` is empty. The top's netlist holds no SLVT cell
+and 14 lockup latches (``scan_lockup_*``) on its scan chains, which the ECO stages put in on the routed layout.
 
 Estimates, and what was not checked:
 

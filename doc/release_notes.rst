@@ -1,8 +1,32 @@
 Release notes
 =============
 
-Release 2.0
------------
+Release 2.0.1
+-------------
+
+Release 2.0.1 of Hallingdal-JENC is commit ``6638d6f``. It is release 2.0 with the Liberty views written, and the
+hand-off's check of the top's models timed, with the inputs of a gate taken one by one, as sign-off's timer
+takes them (``tools/timer_reading.tcl``). Release 2.0's models read ``m_axis_tready``'s hold requirement up to
+11.2 ps later than flat timing, against 5 ps; release 2.0.1's lie within 3.1 ps at every port and corner, and
+``signoff/pending`` is empty. The cause and the probes behind it are in the run record "Release 2.0.1: the top's
+models on sign-off's timer reading".
+
+What integration must redo
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Top models. Take the new ``jenc_ss.lib``, ``jenc_tt.lib`` and ``jenc_ff.lib``. ``m_axis_tready``'s hold
+  requirement comes up to 10.8 ps (SS), 6.8 ps (TT) and 4.7 ps (FF) earlier than in release 2.0's, as flat
+  timing has it.
+* Nothing else. Every other hand-off file of a fresh-clone ``make handoff`` is byte-identical to release 2.0's:
+  both GDS, LEFs, netlists and SPEF, the lane's models, the SDC of every mode, the UPF, the bumps and the IR maps.
+
+Status and runs
+~~~~~~~~~~~~~~~
+
+``make handoff`` in a fresh clone of ``6638d6f`` ended with exit 0 after 436 s, its model check passing at SS,
+TT and FF (worst 3.1, 2.5 and 2.9 ps). The clean-checkout ``make signoff`` of ``6638d6f`` is running; until it
+ends, the sign-off figures are release 2.0's (below), on layouts byte-identical to these.
+
 
 Release 2.0 of Hallingdal-JENC is commit ``511cb62``. It keeps the RTL, bench, clocks, modes and names of release
 1.0 and changes the outline: the lane stands upright at 53% and the top is rebuilt around it. Every built file of

@@ -9,27 +9,30 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: release 2.0 at commit `511cb62`. SIGNOFF PASS at both levels; every floorplan, four-state and own check
-of `make signoff` passes; one row of `signoff/pending` stands, so the design is not signed off in full.** Both
-levels are routed to GDS, and a whole sign-off run of each in the release's clean-checkout `make signoff` ends in
+**Status: release 2.0.1 at commit `6638d6f`. SIGNOFF PASS at both levels; every floorplan, four-state and own
+check passes, the hand-off's check of the top's timing models among them; `signoff/pending` is empty.** Both
+levels are routed to GDS, and a whole sign-off run of each in release 2.0's clean-checkout `make signoff` ends in
 SIGNOFF PASS: the lane, `jenc_lane` (29 checks), and the top, `jenc` (30 checks), in every mode (func, lanes_off,
-shift) at the slow and fast corners. The lane now stands upright (80.73 x 161.46 um) and its routed utilization is
-53.03%, within 2 points of 53%, which release 1.0 missed. The listed miss is the hand-off's check of the top's
-timing models against flat timing: one port, `m_axis_tready`, reads a hold requirement up to 11.2 ps later than
-flat against 5 ps, on the safe side (`signoff/pending`, integration notes, section Timing model of the block).
-`signoff run --release` passes on both levels. Of the ten mutants that survive sign-off's draws, five are stopped
-by rule checkers in the project's own bench runs and four are proved to change no output; lane mutant 2 is open
-(run record "Surviving mutants of both levels").
+shift) at the slow and fast corners. The lane stands upright (80.73 x 161.46 um) and its routed utilization is
+53.03%, within 2 points of 53%, which release 1.0 missed. Release 2.0.1 changes only how the Liberty views are
+written and checked: the top's models now lie within 3.1 ps of flat timing at every port and corner, where
+release 2.0's read `m_axis_tready`'s hold requirement 11.2 ps off (run record "Release 2.0.1: the top's models
+on sign-off's timer reading"). Its `make handoff` in a fresh clone rebuilt both layouts byte-identical to release
+2.0's; the clean-checkout `make signoff` of release 2.0.1 is running, and until it ends the sign-off figures
+below are release 2.0's, on the same layouts. `signoff run --release` passed on both levels in release 2.0. Of
+the ten mutants that survive sign-off's draws, five are stopped by rule checkers in the project's own bench runs
+and four are proved to change no output; lane mutant 2 is open (run record "Surviving mutants of both levels").
 
 Release 1.0 (commit `8b393ec`, lane 170.64 x 85.32 um, top 756.216 x 122.58 um) stays buildable from its own
 commit; its runs are in the run record "Release 1.0: clean-checkout sign-off, release runs and hand-off".
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` at commit `6345f5b`, whose build inputs are those of the
-release commit (run record "Release 2.0: clean-checkout sign-off, release runs and hand-off"): "lane sign-off" and
+Figures come from the clean-checkout `make signoff` at commit `6345f5b`, whose build inputs are those of release
+2.0 (run record "Release 2.0: clean-checkout sign-off, release runs and hand-off"): "lane sign-off" and
 "top sign-off" are its `signoff run` of each level, and the own checks ran in the same make on the same layouts.
-The model check comes from `make handoff` in a fresh clone of `4720505`, whose build inputs are the same. Release
+The model check comes from `make handoff` in a fresh clone of release 2.0.1 (`6638d6f`), whose layouts are
+byte-identical to release 2.0's (run record "Release 2.0.1: the top's models on sign-off's timer reading"). Release
 1.0's figure stands beside each, from its own clean-checkout run. SRAM views are typical-only, so SRAM timing and
 power are estimates.
 
@@ -63,7 +66,7 @@ power are estimates.
 | Lane read latency | at most 7 cycles | 7 cycles | 7 cycles | `make check-read-latency` | met |
 | Scan chains, lockup latches | about 1,000 flops at most; a latch where a chain changes clock | 24 chains of at most 929 flops; 14 lockup latches at 14 clock changes | 24 chains of at most 929 flops; 26 latches | `make check-scan-shift`, `make signoff` floorplan check | met |
 | Power sequence, four-state | no top flop or output unknown | pass, and no control output unknown after reset | pass | `make signoff` (`signoff/run_four_state.py`) | met |
-| Top timing models against flat timing | within 5 ps at every port (integration notes) | 11.2 ps (SS), 7.3 (TT), 5.8 (FF) at `m_axis_tready`'s hold requirement, model later; every other port within 3.1 ps | 2.4, 2.2, 1.5 ps | `make handoff` | missed, listed |
+| Top timing models against flat timing | within 5 ps at every port (integration notes) | 3.1 ps (SS), 2.5 (TT), 2.9 (FF); `m_axis_tready` within 1.1 ps (release 2.0: 11.2, 7.3, 5.8) | 2.4, 2.2, 1.5 ps | `make handoff` | met |
 | RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99.1% and 99.1% (top) | same | both sign-off runs | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%, top 90% and 85% | same | both sign-off runs | met; survivors in run record "Surviving mutants of both levels" |
 

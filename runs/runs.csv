@@ -84,3 +84,4 @@ release2_run,jenc,sign-off --release,0.0511,0.000,0.0115,0,0,89454,"signoff run 
 release2_handoff,jenc,hand-off views,,,,,,,"make handoff in a fresh clone of 4720505: exit 0 after 646 s, 24 files and the manifest; model check open on the listed row model_check (11.2 ps SS, 7.3 TT, 5.8 FF at m_axis_tready; every other time within 3.1 ps)"
 ci_release2_miss,both,CI,,,,,,,"bash .ci/run on a fresh clone of 4720505, empty HOME: 11 passed, 1 failed (lane-flow: macro check refused the upright lane's 1.07 and 1.92 um SRAM gaps)"
 ci_release2,both,CI,,,,,,,"bash .ci/run on a fresh clone of 511cb62, empty HOME: 12 passed, 0 failed in 20.1 min"
+release201_handoff,jenc,hand-off views,,,,,,,"make handoff in a fresh clone of 6638d6f: exit 0 after 436 s, 24 files and the manifest; model check pass, worst 3.1 ps SS, 2.5 TT, 2.9 FF (m_axis_tready within 1.1 ps); every file but the top models byte-identical to release 2.0"

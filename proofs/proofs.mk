@@ -1,5 +1,6 @@
 # Surviving mutants of sign-off's draws: bench runs on patched copies of the RTL, and the proofs of those that
-# cannot change an output
+# cannot change an output. The Makefile does not include this file: run its targets as
+# make -f proofs/proofs.mk TARGET
 
 PROOFS := build/proofs
 PIN4 := taskset -c 0-3
@@ -13,7 +14,7 @@ KILLED_MUTANTS := top13_hold_bit1 top102_hold_cond top18_coding_idle lane04_pack
 PASSING_MUTANTS := top04_stuffer_count top104_far_valid top107_rd_req_reset lane02_pending_bit24 \
 	lane05_inbuf_write
 
-.PHONY: rule-bench mutant-benches mutant-proofs inbuf-credit mutant-copies top104-equiv lane107-equiv
+.PHONY: rule-bench mutant-benches mutant-proofs inbuf-credit mutant-copies top104-equiv lane107-equiv lane02-proof
 
 # Every bench run with the rule checkers bound in, on the frozen RTL
 rule-bench:
@@ -36,7 +37,7 @@ mutant-benches:
 
 # The equivalence checker proves the frozen RTL and the mutant's RTL each against the mutant's netlist. It
 # did not decide the other survivors, which the open tools prove below.
-mutant-proofs: top104-equiv lane107-equiv inbuf-credit
+mutant-proofs: top104-equiv lane107-equiv inbuf-credit lane02-proof
 	$(PIN4) python3 tools/mutant_proofs/prove.py top04_stuffer_count --top jenc_merger --files $(MERGER_SOURCES) \
 	  --golden-x free
 
@@ -93,3 +94,8 @@ lane107-equiv: mutant-copies
 	@! $(PIN4) yosys -q -l $(PROOFS)/equiv/top107_without_rule.log \
 	  -p '$(call EQUIV,$(PROOFS)/equiv/top107_rd_req_reset_every_lane/rtl,jenc_lane,$(LANE_SOURCES),,)' > /dev/null 2>&1
 	@grep -h "Found a total of" $(PROOFS)/equiv/top107_without_rule.log
+
+# Lane mutant 2: three miters, each decided from any common start of its two sides, and a fault that each must
+# find (proofs/lane02/prove.py)
+lane02-proof:
+	$(PIN4) python3 proofs/lane02/prove.py --out $(PROOFS)/lane02

@@ -181,9 +181,11 @@ what was done for each and what is still open.
      - serious
      - Rule checkers bound into the RTL's instances (``tb/jenc_rules.sv``) stop top 13, 18 and 102 and lane 4
        and 26; proofs show top 4, 104 and 107 and lane 5 to change no output (lane 5 under the input
-       buffer's credit rule); lane 2 is open. Sign-off's design check refuses a bench that binds into the
-       design, so its mutant figures stay at 27 of 30 and 17 of 20 (top), 26 of 30 and 20 of 20 (lane)
-     - ``make mutant-benches``, ``make mutant-proofs`` and the run record "Surviving mutants of both levels"
+       buffer's credit rule); since release 2.0.1 a proof in three parts shows lane 2 to change no lane
+       output. Sign-off's design check refuses a bench that binds into the design, so its mutant figures
+       stay at 27 of 30 and 17 of 20 (top), 26 of 30 and 20 of 20 (lane)
+     - ``make -f proofs/proofs.mk mutant-benches``, ``make -f proofs/proofs.mk mutant-proofs`` and the run
+       record "Surviving mutants of both levels"
    * - F5
      - No ``make signoff`` had run from a clean checkout as one run
      - serious

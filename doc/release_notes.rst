@@ -27,6 +27,16 @@ Status and runs
 TT and FF (worst 3.1, 2.5 and 2.9 ps). The clean-checkout ``make signoff`` of ``6638d6f`` is running; until it
 ends, the sign-off figures are release 2.0's (below), on layouts byte-identical to these.
 
+Mutants
+~~~~~~~
+
+Lane mutant 2, open since release 1.0, is proved to change no lane output, from any common start of the frozen
+and the mutant's lane, by commit ``2b32569`` after the release commit, which changes no input of the build (``make -f proofs/proofs.mk lane02-proof``, run record "Surviving mutants of both levels",
+section Lane 2). The proof is in three parts, the scanner, the rest of the lane and the stager, each decided by
+ABC's pdr, and each was seen to find a fault. Sign-off's own mutant figures stay as they were (26 of 30 in the
+lane), since the mutant still passes every bench run. Lane mutant 4 is still stopped only by a rule checker,
+with no decision whether it reaches a lane output.
+
 
 Release 2.0 of Hallingdal-JENC is commit ``511cb62``. It keeps the RTL, bench, clocks, modes and names of release
 1.0 and changes the outline: the lane stands upright at 53% and the top is rebuilt around it. Every built file of

@@ -5,7 +5,7 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 more in control
 runs the whole bench on each. Before this work the top caught 27 of 30 and 17 of 20, and the lane 26 of 30
 and 20 of 20. That left ten survivors, six at the top and four in the lane, none of which shows at the
 ports. Each one got either a rule checker bound inside the RTL that stops it, or a proof that it changes
-no output. One is still open.
+no output. Lane 2 was open until release 2.0.1, which adds its proof (section Lane 2).
 
 Every mutant is written as a patch of the RTL in ``proofs/mutants``, in the form that sign-off's
 ``mutants.csv`` describes. The two top mutants that sit in lane 1 alone (18 and 107) get a parameter that
@@ -29,8 +29,9 @@ top 102    merger gate hold that never counts down                     killed by
 top 104    STATUS.IDLE without the term for the far lane bus           proved equal, top level (Yosys)
 top 107    lane 1's read request register without its reset            proved equal under the reset rule, lane
                                                                        level (Yosys); the rule holds in every run
-lane 2     bit 24 of the scanner's pending mask toggling while the     open
-           scanner is idle
+lane 2     bit 24 of the scanner's pending mask toggling while the     proved to change no lane output, from any
+           scanner is idle                                             common start (Yosys and ABC's pdr, three
+                                                                       parts)
 lane 4     packer idle while its spill word is still to be written     killed by ``nothing_left_when_idle``, 2 of
                                                                        11 runs
 lane 5     input buffer written in every cycle                         proved harmless under the credit rule
@@ -43,11 +44,11 @@ Rule checkers
 -------------
 
 ``tb/jenc_rules.sv`` binds four checkers into the RTL, and the testbench's README gives their rules and
-where each comes from. ``make mutant-benches`` runs all eleven bench runs through the simulator on a
-patched copy for each mutant. The frozen RTL passes all eleven with the checkers bound in (``make
-rule-bench``, 10.6 s for the eleven runs), and so it does in Verilator built as sign-off builds the bench
-(3.5 s). Verilator also stops mutant 102 in ``workload`` at the gate checker. The other mutants were run
-in the simulator only.
+where each comes from. ``make -f proofs/proofs.mk mutant-benches`` runs all eleven bench runs through the
+simulator on a patched copy for each mutant. The frozen RTL passes all eleven with the checkers bound in
+(``make -f proofs/proofs.mk rule-bench``, 10.6 s for the eleven runs), and so it does in Verilator built as
+sign-off builds the bench (3.5 s). Verilator also stops mutant 102 in ``workload`` at the gate checker. The
+other mutants were run in the simulator only.
 
 The packer checker can fire only in a cycle where the spill word is the packer's only work, and only
 ``workload`` and ``backpressure`` reach such a cycle. The checker for reads in reset has
@@ -77,41 +78,100 @@ The equivalence checker proved the frozen merger equal to the mutant's netlist, 
 equal to the same netlist, both from a reset, with the FIFO SRAMs compared at their pins.
 
 **Top 104.** The term ``~(|far_valid)`` in STATUS.IDLE is redundant. The far bus feeds the boundaries of
-lanes 2 and 3 as their ``coef_valid``, and each boundary's ``busy`` output, which STATUS.IDLE already
-takes, holds that input. The equivalence checker did not decide the top with its lanes as boxes within
-its budget (exit 2 after 1,244 s, with both clocks). Yosys read both RTLs with the lanes, the FIFO SRAMs
-and the clock gate cells as boxes, matched them by name and proved all 10,851 points equal, each over its
-own cone (``make top104-equiv``, 12 s). Because every register is matched, this shows that the designs
+lanes 2 and 3 as their ``coef_valid``, and each boundary's ``busy`` output, which STATUS.IDLE already takes,
+holds that input. The equivalence checker did not decide the top with its lanes as boxes within its budget
+(exit 2 after 1,244 s, with both clocks). Yosys read both RTLs with the lanes, the FIFO SRAMs and the clock
+gate cells as boxes, matched them by name and proved all 10,851 points equal, each over its own cone (``make
+-f proofs/proofs.mk top104-equiv``, 12 s). Because every register is matched, this shows that the designs
 stay equal from any equal state. The same flow on mutant 13 leaves the gate hold's count unproven.
 
-**Top 107.** Without its reset, the lane's read request register takes the ``rd_req`` pin during the
-lane reset. A read at the pin in a reset cycle then reaches a bank's enable in the next cycle, and one in
-the last reset cycle starts a read after the reset. The equivalence checker finds exactly that on the
-bare lane (bank 0's enable pin, with ``rd_req`` at 1 while ``rst_n`` is 0). With reads and releases held
-off during the reset by a wrapper (``proofs/wrappers``), the checker did not decide within 900 s. Yosys proved the wrapped lanes equal in
-all 9,175 points (``make lane107-equiv``), and leaves two points unproven without the wrapper. The bench
-checks the wrapper's rule on the real top, in every reset cycle of every lane and every run.
+**Top 107.** Without its reset, the lane's read request register takes the ``rd_req`` pin during the lane
+reset. A read at the pin in a reset cycle then reaches a bank's enable in the next cycle, and one in the
+last reset cycle starts a read after the reset. The equivalence checker finds exactly that on the bare lane
+(bank 0's enable pin, with ``rd_req`` at 1 while ``rst_n`` is 0). With reads and releases held off during
+the reset by a wrapper (``proofs/wrappers``), the checker did not decide within 900 s. Yosys proved the
+wrapped lanes equal in all 9,175 points (``make -f proofs/proofs.mk lane107-equiv``), and leaves two points
+unproven without the wrapper. The bench checks the wrapper's rule on the real top, in every reset cycle of
+every lane and every run.
 
-**Lane 5.** Writing the input buffer without a beat puts a stray word into the entry at the write
-pointer. That entry is free as long as the buffer is not full, the next beat overwrites it whole (the
-write mask is all ones), and reads are issued only for stored entries. ABC's ``pdr`` proves that
-the buffer never holds more than 127 beats, and that the free entries start at the write pointer, while
-its source keeps the credit rule as the lane boundary checks it (at most 6 beats after ``coef_ready``
-falls). The same model with 20 late beats fails at frame 201 (``make inbuf-credit``). This is a property
-of the frozen RTL and an argument on top of it, not an equivalence proof, because the rule on the source
-is an assumption that the equivalence checker cannot take. At the lane's pins the checker reports the
-write enable as different, as it is.
+**Lane 5.** Writing the input buffer without a beat puts a stray word into the entry at the write pointer.
+That entry is free as long as the buffer is not full, the next beat overwrites it whole (the write mask is
+all ones), and reads are issued only for stored entries. ABC's ``pdr`` proves that the buffer never holds
+more than 127 beats, and that the free entries start at the write pointer, while its source keeps the credit
+rule as the lane boundary checks it (at most 6 beats after ``coef_ready`` falls). The same model with 20
+late beats fails at frame 201 (``make -f proofs/proofs.mk inbuf-credit``). This is a property of the frozen
+RTL and an argument on top of it, not an equivalence proof, because the rule on the source is an assumption
+that the equivalence checker cannot take. At the lane's pins the checker reports the write enable as
+different, as it is.
+
+Lane 2
+------
+
+The mutant turns bit 24 of the scanner's mask of pending coefficients in every cycle in which the scanner
+is neither busy nor starting a block. A start loads the whole mask, so the bit differs only while the
+scanner is idle. While idle, it reaches registers that load in every cycle (the issue, fetch and symbol
+stages, the Huffman lookup's size, lookup and entry stages, the packer's alignment and placement) and the
+AC table's address pins, each time with its stage's valid bit at 0. The equivalence checker reports the
+difference at those address pins (``tools/mutant_proofs/README.rst``), where it compares the memory as a
+box. The proof instead compares each memory only at the pins that its model (``rtl/macros``) acts on: chip
+enable, write enable and address while enabled, and write data while writing (the register file alike).
+The memory's read data is then an input that both sides share. Given equal pins, the two memories hold
+the same words and give the same read data, so this stands in for them soundly.
+
+A miter of the whole lane from a zero start was left undecided by ABC's ``dprove`` after 582 s (8,158
+latches), since the data that differ while idle keep register correspondence from matching the
+stages after them. The proof therefore cuts the lane in three parts, each a miter of two sides that
+Yosys builds and ABC's ``pdr`` decides (``proofs/lane02/prove.py``, ``make -f proofs/proofs.mk
+lane02-proof``):
+
+=======  ==================================================================  =======  ==========  =======
+Part     Claim                                                               Latches  Invariant   pdr
+                                                                                      (clauses)
+=======  ==================================================================  =======  ==========  =======
+scanner  frozen against mutant scanner; the stager's offer and                   438         538   10.0 s
+         ``bank_available`` are shared inputs, and the fetch reads a table
+         that an input offers afresh in every cycle: the control outputs
+         (``head_release``, ``bank_claim``, ``sym_valid``, ``scanner_idle``)
+         are always equal, the symbol data wherever ``sym_valid`` is 1
+lane     the frozen lane with stager and scanner cut out, their outputs        2,678       2,213   54.5 s
+         shared, against itself with the symbol data free wherever
+         ``sym_valid`` is 0: every lane output, every memory pin as above,
+         and every input of the stager and the scanner are equal
+stager   two frozen stagers on the same inputs, each fetching at an address    5,040       5,040  221.1 s
+         of its own: all their other outputs are equal, and equal addresses
+         read equal coefficients
+=======  ==================================================================  =======  ==========  =======
+
+Each part starts from any common start: ``proofs/lane02/common_start.py`` gives every register of one side
+and its namesake on the other one shared free value in the first cycle, instead of the zero start that the
+AIGER file holds. Undefined values, such as a read past the end of the input buffer's three-word queue, read
+as zero on both sides; without that, two copies of the same lane differed from such a start. Every
+invariant that ``pdr`` found passed its own check.
+
+Together the parts cover the lane. By induction over cycles: the stager's inputs are equal (part lane), so
+its outputs are equal and equal fetch addresses read equal coefficients (part stager); the scanner's inputs
+are then equal and its fetch reads a table, so its outputs meet the scanner part's claim; that claim is what
+the lane part assumes of the scanner, so every lane output is equal. No combinational path runs round the
+cuts: ``head_release``, ``fetch_pos`` and ``bank_available`` come from registers.
+
+Each part was seen to find a fault, on the same commit:
+
+==============================================================================  ======================
+Fault                                                                           Found
+==============================================================================  ======================
+scanner: bit 24 also turned while the scanner is busy                           frame 1
+scanner: a register renamed on one side, so that it starts free of its partner  frame 0
+lane: the cut scanner gives other symbol data where ``sym_valid`` is 1          frame 1
+stager: coefficients compared also where the fetch addresses differ             frame 0
+==============================================================================  ======================
+
+The renamed register shows that ``common_start.py`` gives a register without a namesake a start of its own:
+from the zero start the same miter is proved. The memory models' behaviour at their pins is read from
+``rtl/macros``, not proved. The figures come from ``make -f proofs/proofs.mk lane02-proof`` in a fresh clone
+of commit ``2b32569``, which ended with exit 0 after 581 s on four cores.
 
 What is left
 ------------
-
-Lane 2 stays open. Its bit 24 toggles only while the scanner is idle, and every block start loads the
-whole mask. While idle, the changed bit reaches registers of the scanner and the Huffman lookup that load
-in every cycle, and the AC table SRAM's address pins. A reading of the RTL finds none of these used
-without a valid symbol, but that is not proved. The equivalence checker reports the difference at the
-address pins (frame 119). Sign-off sets aside a mutant that changes only a RAM's pins while idle, but it
-did not set this one aside. A proof of the lane's outputs would need the table modelled, or its reads
-tied to their addresses, and none was written.
 
 Lane 4 is killed by the packer checker, but the equivalence checker did not decide whether it reaches
 any lane output (exit 2 after 1,405 s). A property proof that the spill word always meets a claimed

@@ -21,7 +21,8 @@ on sign-off's timer reading"). Its `make handoff` in a fresh clone rebuilt both 
 2.0's; the clean-checkout `make signoff` of release 2.0.1 is running, and until it ends the sign-off figures
 below are release 2.0's, on the same layouts. `signoff run --release` passed on both levels in release 2.0. Of
 the ten mutants that survive sign-off's draws, five are stopped by rule checkers in the project's own bench runs
-and four are proved to change no output; lane mutant 2 is open (run record "Surviving mutants of both levels").
+and five are proved to change no output, lane mutant 2 since this release; whether lane mutant 4 reaches a lane
+output is not decided (run record "Surviving mutants of both levels").
 
 Release 1.0 (commit `8b393ec`, lane 170.64 x 85.32 um, top 756.216 x 122.58 um) stays buildable from its own
 commit; its runs are in the run record "Release 1.0: clean-checkout sign-off, release runs and hand-off".

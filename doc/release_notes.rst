@@ -23,9 +23,13 @@ What integration must redo
 Status and runs
 ~~~~~~~~~~~~~~~
 
-``make handoff`` in a fresh clone of ``6638d6f`` ended with exit 0 after 436 s, its model check passing at SS,
-TT and FF (worst 3.1, 2.5 and 2.9 ps). The clean-checkout ``make signoff`` of ``6638d6f`` is running; until it
-ends, the sign-off figures are release 2.0's (below), on layouts byte-identical to these.
+Both levels end their whole sign-off runs in SIGNOFF PASS, every floorplan, four-state and own check passes, and
+``signoff/pending`` is empty. One ``make signoff`` in a fresh clone of ``6638d6f`` with an empty ``build/`` ended
+with exit 0 after 5,456 s (91 minutes): SIGNOFF PASS for ``jenc_lane`` (29 checks) and ``jenc`` (30 checks), on
+layouts byte-identical to release 2.0's, with every sign-off and own-check figure equal to release 2.0's (below).
+``make handoff`` in a second fresh clone ended with exit 0 after 436 s, its model check passing at SS, TT and FF
+(worst 3.1, 2.5 and 2.9 ps). ``signoff run --release`` of ``6638d6f`` is running. The run record "Release 2.0.1:
+the top's models on sign-off's timer reading" gives their output.
 
 Mutants
 ~~~~~~~

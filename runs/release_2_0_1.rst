@@ -96,3 +96,29 @@ models fail it (exit 1)::
     tt     input required early        276       7.7  m_axis_tready                clk_enc^     252.0     259.7  FAIL
     ff     input required early        276       5.8  m_axis_tready                clk_enc^     203.4     209.2  FAIL
     FAIL  model check of ss tt ff
+
+Clean-checkout make signoff
+---------------------------
+
+One ``make signoff`` ran in a fresh clone of ``6638d6f`` with an empty ``build/`` (a link to a new folder),
+beside the hand-off above. It started at 14:12 and ended with exit 0 after 5,456 s (91 minutes). Excerpt (the
+slowest checks and the verdicts)::
+
+    PASS  clocks       10 of 10 items passed, 777 s
+    PASS  drc          3 of 3 items passed, 924 s
+    PASS  mutants      2 of 2 items passed, 1006 s
+    SIGNOFF PASS jenc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  ir           3 of 3 items passed, 1171 s
+    PASS  mutants      2 of 2 items passed, 2931 s
+    PASS  drc          3 of 3 items passed, 3803 s
+    SIGNOFF PASS jenc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    FLOORPLAN PASS jenc_lane
+    FLOORPLAN PASS jenc
+
+Both layouts came out byte-identical to release 2.0's clean-checkout build (top DEF md5 ``7e01906a``, lane GDS
+``a3190e2b``, top GDS ``5853de82``). Every figure of both sign-off reports equals release 2.0's but the RTL
+simulation's wall time: setup +72.5 ps and +51.1 ps at SS, hold +15.8 ps and +11.5 ps at FF, clock slew 27.0
+ps and 34.2 ps at TT, port register skew 20.0 ps and 31.3 ps, IR drop 0.573% and 0.862% (lane and top). So do
+the own checks: flat timing (path files identical), SLVT 0 of 74,933, lane read latency 7 cycles, scan shift
+through 24 chains in 1,229 cycles, idle power 6.13%, the floorplan checks (lane 53.03%, 4 of 4 and 13 of 13
+channels) and both four-state simulations.

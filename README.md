@@ -11,33 +11,31 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 **Status: release 2.0.1 at commit `6638d6f`. SIGNOFF PASS at both levels; every floorplan, four-state and own
 check passes, the hand-off's check of the top's timing models among them; `signoff/pending` is empty.** Both
-levels are routed to GDS, and a whole sign-off run of each in release 2.0's clean-checkout `make signoff` ends in
+levels are routed to GDS, and a whole sign-off run of each in the release's clean-checkout `make signoff` ends in
 SIGNOFF PASS: the lane, `jenc_lane` (29 checks), and the top, `jenc` (30 checks), in every mode (func, lanes_off,
 shift) at the slow and fast corners. The lane stands upright (80.73 x 161.46 um) and its routed utilization is
 53.03%, within 2 points of 53%, which release 1.0 missed. Release 2.0.1 changes only how the Liberty views are
 written and checked: the top's models now lie within 3.1 ps of flat timing at every port and corner, where
-release 2.0's read `m_axis_tready`'s hold requirement 11.2 ps off (run record "Release 2.0.1: the top's models
-on sign-off's timer reading"). Its `make handoff` in a fresh clone rebuilt both layouts byte-identical to release
-2.0's; the clean-checkout `make signoff` of release 2.0.1 is running, and until it ends the sign-off figures
-below are release 2.0's, on the same layouts. `signoff run --release` passed on both levels in release 2.0. Of
-the ten mutants that survive sign-off's draws, five are stopped by rule checkers in the project's own bench runs
-and five are proved to change no output, lane mutant 2 since this release; whether lane mutant 4 reaches a lane
-output is not decided (run record "Surviving mutants of both levels").
+release 2.0's read `m_axis_tready`'s hold requirement 11.2 ps off; both layouts are byte-identical to release
+2.0's (run record "Release 2.0.1: the top's models on sign-off's timer reading"). `signoff run --release` of
+release 2.0.1 is running; release 2.0's passed on both levels. Of the ten mutants that survive sign-off's draws,
+five are stopped by rule checkers in the project's own bench runs and five are proved to change no output, lane
+mutant 2 since commit `2b32569`; whether lane mutant 4 reaches a lane output is not decided (run record
+"Surviving mutants of both levels").
 
 Release 1.0 (commit `8b393ec`, lane 170.64 x 85.32 um, top 756.216 x 122.58 um) stays buildable from its own
 commit; its runs are in the run record "Release 1.0: clean-checkout sign-off, release runs and hand-off".
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` at commit `6345f5b`, whose build inputs are those of release
-2.0 (run record "Release 2.0: clean-checkout sign-off, release runs and hand-off"): "lane sign-off" and
-"top sign-off" are its `signoff run` of each level, and the own checks ran in the same make on the same layouts.
-The model check comes from `make handoff` in a fresh clone of release 2.0.1 (`6638d6f`), whose layouts are
-byte-identical to release 2.0's (run record "Release 2.0.1: the top's models on sign-off's timer reading"). Release
+Figures come from the clean-checkout `make signoff` of release 2.0.1 (commit `6638d6f`, run record "Release
+2.0.1: the top's models on sign-off's timer reading"): "lane sign-off" and "top sign-off" are its `signoff run` of
+each level, and the own checks ran in the same make on the same layouts. The model check comes from `make
+handoff` in a fresh clone of the same commit. Every figure but the model check's equals release 2.0's. Release
 1.0's figure stands beside each, from its own clean-checkout run. SRAM views are typical-only, so SRAM timing and
 power are estimates.
 
-| Target | Specification | Release 2.0 | Release 1.0 | Run | Status |
+| Target | Specification | Release 2.0.1 | Release 1.0 | Run | Status |
 | --- | --- | --- | --- | --- | --- |
 | Throughput (`coeff_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | bench `+test=workload`, both sign-off runs | met |
 | Lane outline | 2:1 rectangle, pins on the south edge | 80.73 x 161.46 um, upright | 170.64 x 85.32 um | `make signoff` floorplan check | met |

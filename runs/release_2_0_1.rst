@@ -122,3 +122,10 @@ ps and 34.2 ps at TT, port register skew 20.0 ps and 31.3 ps, IR drop 0.573% and
 the own checks: flat timing (path files identical), SLVT 0 of 74,933, lane read latency 7 cycles, scan shift
 through 24 chains in 1,229 cycles, idle power 6.13%, the floorplan checks (lane 53.03%, 4 of 4 and 13 of 13
 channels) and both four-state simulations.
+
+Landing checks
+--------------
+
+``.ci/run`` on a fresh clone of ``0d36405`` with an empty HOME ended ``12 passed, 0 failed`` after 823 s (13.7
+minutes), beside the release runs below. The commits after ``6638d6f`` add the proof of lane mutant 2
+(``proofs/lane02``), docs and run records, and change no input of the build.

@@ -88,3 +88,4 @@ release201_handoff,jenc,hand-off views,,,,,,,"make handoff in a fresh clone of 6
 lane02_proof,jenc_lane,mutant proof,,,,,,,"make -f proofs/proofs.mk lane02-proof in a fresh clone of 2b32569: exit 0 after 581 s; scanner, lane and stager miters proved by pdr from any common start (10.0, 54.5, 221.1 s), four faults found"
 release201_signoff,jenc_lane,sign-off,0.0725,0.000,0.0158,0,0,13035,"make signoff in a fresh clone of 6638d6f: SIGNOFF PASS, 29 checks; FLOORPLAN PASS; every figure as release 2.0"
 release201_signoff,jenc,sign-off,0.0511,0.000,0.0115,0,0,89454,"make signoff in a fresh clone of 6638d6f: SIGNOFF PASS, 30 checks; own checks, FLOORPLAN PASS, power sequence and reset pass; exit 0 after 5,456 s; layouts byte-identical to release 2.0"
+ci_release201,both,CI,,,,,,,"bash .ci/run on a fresh clone of 0d36405, empty HOME: 12 passed, 0 failed in 823 s, beside the release runs"

@@ -28,19 +28,37 @@ Both levels end their whole sign-off runs in SIGNOFF PASS, every floorplan, four
 with exit 0 after 5,456 s (91 minutes): SIGNOFF PASS for ``jenc_lane`` (29 checks) and ``jenc`` (30 checks), on
 layouts byte-identical to release 2.0's, with every sign-off and own-check figure equal to release 2.0's (below).
 ``make handoff`` in a second fresh clone ended with exit 0 after 436 s, its model check passing at SS, TT and FF
-(worst 3.1, 2.5 and 2.9 ps). ``signoff run --release`` of ``6638d6f`` is running. The run record "Release 2.0.1:
-the top's models on sign-off's timer reading" gives their output.
+(worst 3.1, 2.5 and 2.9 ps). ``signoff run --release`` of ``6638d6f`` passed on both levels, in 598 s
+(``jenc_lane``) and 2,157 s (``jenc``), in the ``make signoff``'s build. ``.ci/run`` on a fresh clone of
+``0d36405`` passed 12 of 12. The run record "Release 2.0.1: the top's models on sign-off's timer reading" gives
+their output.
 
 Mutants
 ~~~~~~~
 
 Lane mutant 2, open since release 1.0, is proved to change no lane output, from any common start of the frozen
-and the mutant's lane, by commit ``2b32569`` after the release commit, which changes no input of the build (``make -f proofs/proofs.mk lane02-proof``, run record "Surviving mutants of both levels",
-section Lane 2). The proof is in three parts, the scanner, the rest of the lane and the stager, each decided by
-ABC's pdr, and each was seen to find a fault. Sign-off's own mutant figures stay as they were (26 of 30 in the
-lane), since the mutant still passes every bench run. Lane mutant 4 is still stopped only by a rule checker,
-with no decision whether it reaches a lane output.
+and the mutant's lane (``make -f proofs/proofs.mk lane02-proof``, run record "Surviving mutants of both levels",
+section Lane 2). Commit ``2b32569``, after the release commit, adds the proof and changes no input of the build.
+The proof is in three parts, the scanner, the rest of the lane and the stager, each decided by ABC's pdr, and
+each was seen to find a fault. Sign-off's own mutant figures stay as they were (26 of 30 in the lane), since the
+mutant still passes every bench run. Lane mutant 4 is still stopped only by a rule checker, with no decision
+whether it reaches a lane output.
 
+
+Open
+~~~~
+
+``signoff/pending`` is empty. Not targets, and listed as in release 2.0: the quick drop analysis of the adopted
+grid reads VSS 0.500% against release 1.0's 0.454%, at lanes 1 and 2, while sign-off's drop is lower on every
+net; the own IR maps read the lane's VSS at 0.74% at full load against its 0.6% share, where sign-off's ir check
+of the lane reads 0.573%; global route reads the top's clock trunks 40 to 60 ps later than the routed layout.
+Lane mutant 4 is undecided (above), and sign-off's own mutant figures stay at 26 of 30 (lane) and 27 of 30
+(top), since its design check refuses a bench that binds checkers into the design. Estimates and checks not
+made are as in release 1.0 (below).
+
+
+Release 2.0
+-----------
 
 Release 2.0 of Hallingdal-JENC is commit ``511cb62``. It keeps the RTL, bench, clocks, modes and names of release
 1.0 and changes the outline: the lane stands upright at 53% and the top is rebuilt around it. Every built file of

@@ -123,6 +123,18 @@ the own checks: flat timing (path files identical), SLVT 0 of 74,933, lane read 
 through 24 chains in 1,229 cycles, idle power 6.13%, the floorplan checks (lane 53.03%, 4 of 4 and 13 of 13
 channels) and both four-state simulations.
 
+Release runs
+------------
+
+``signoff run --release`` then ran on each level in the same clone and build, at ``6638d6f``, one at a time:
+
+==========  =======================================  =========
+Level       Verdict                                  Wall time
+==========  =======================================  =========
+jenc_lane   SIGNOFF PASS, 29 checks                  598 s
+jenc        SIGNOFF PASS, 30 checks                  2,157 s
+==========  =======================================  =========
+
 Landing checks
 --------------
 

@@ -89,3 +89,5 @@ lane02_proof,jenc_lane,mutant proof,,,,,,,"make -f proofs/proofs.mk lane02-proof
 release201_signoff,jenc_lane,sign-off,0.0725,0.000,0.0158,0,0,13035,"make signoff in a fresh clone of 6638d6f: SIGNOFF PASS, 29 checks; FLOORPLAN PASS; every figure as release 2.0"
 release201_signoff,jenc,sign-off,0.0511,0.000,0.0115,0,0,89454,"make signoff in a fresh clone of 6638d6f: SIGNOFF PASS, 30 checks; own checks, FLOORPLAN PASS, power sequence and reset pass; exit 0 after 5,456 s; layouts byte-identical to release 2.0"
 ci_release201,both,CI,,,,,,,"bash .ci/run on a fresh clone of 0d36405, empty HOME: 12 passed, 0 failed in 823 s, beside the release runs"
+release201_run,jenc_lane,sign-off --release,0.0725,0.000,0.0158,0,0,13035,"signoff run --release at 6638d6f in the make signoff build: SIGNOFF PASS, 29 checks, 598 s"
+release201_run,jenc,sign-off --release,0.0511,0.000,0.0115,0,0,89454,"signoff run --release at 6638d6f in the same build: SIGNOFF PASS, 30 checks, 2,157 s"

@@ -9,19 +9,22 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: release 2.0.1 at commit `6638d6f`. SIGNOFF PASS at both levels; every floorplan, four-state and own
-check passes, the hand-off's check of the top's timing models among them; `signoff/pending` is empty.** Both
-levels are routed to GDS, and a whole sign-off run of each in the release's clean-checkout `make signoff` ends in
-SIGNOFF PASS: the lane, `jenc_lane` (29 checks), and the top, `jenc` (30 checks), in every mode (func, lanes_off,
-shift) at the slow and fast corners. The lane stands upright (80.73 x 161.46 um) and its routed utilization is
-53.03%, within 2 points of 53%, which release 1.0 missed. Release 2.0.1 changes only how the Liberty views are
-written and checked: the top's models now lie within 3.1 ps of flat timing at every port and corner, where
-release 2.0's read `m_axis_tready`'s hold requirement 11.2 ps off; both layouts are byte-identical to release
-2.0's (run record "Release 2.0.1: the top's models on sign-off's timer reading"). `signoff run --release` of
-release 2.0.1 is running; release 2.0's passed on both levels. Of the ten mutants that survive sign-off's draws,
-five are stopped by rule checkers in the project's own bench runs and five are proved to change no output, lane
-mutant 2 since commit `2b32569`; whether lane mutant 4 reaches a lane output is not decided (run record
-"Surviving mutants of both levels").
+**Status: release 2.0.1 at commit `6638d6f`. SIGNOFF PASS at both levels; every floorplan, four-state and own check
+passes, the hand-off's check of the top's timing models among them; `signoff/pending` is empty.** Both levels are
+routed to GDS, and a whole sign-off run of each in the release's clean-checkout `make signoff` ends in SIGNOFF
+PASS: the lane, `jenc_lane` (29 checks), and the top, `jenc` (30 checks), in every mode (func, lanes_off, shift) at
+the slow and fast corners. The lane stands upright (80.73 x 161.46 um) and its routed utilization is 53.03%, within
+2 points of 53%, which release 1.0 missed. Release 2.0.1 changes only how the Liberty views are written and
+checked: the top's models now lie within 3.1 ps of flat timing at every port and corner, where release 2.0's read
+`m_axis_tready`'s hold requirement 11.2 ps off; both layouts are byte-identical to release 2.0's (run record
+"Release 2.0.1: the top's models on sign-off's timer reading"). `signoff run --release` passes on both levels. Of
+the ten mutants that survive sign-off's draws, five are stopped by rule checkers in the project's own bench runs
+and five are proved to change no output, lane mutant 2 since commit `2b32569`; whether lane mutant 4 reaches a lane
+output is not decided (run record "Surviving mutants of both levels"). The commits after `6638d6f` add that proof,
+docs and run records, and change no input of the build. Also open, none of them a target: the quick drop analysis
+of the grid reads VSS 0.500% against release 1.0's 0.454%, the own full-load IR maps read the lane's VSS at 0.74%
+against its 0.6% share (sign-off's lane ir check reads 0.573%), and global route still reads the top's clock trunks
+40 to 60 ps late (release notes, release 2.0.1).
 
 Release 1.0 (commit `8b393ec`, lane 170.64 x 85.32 um, top 756.216 x 122.58 um) stays buildable from its own
 commit; its runs are in the run record "Release 1.0: clean-checkout sign-off, release runs and hand-off".

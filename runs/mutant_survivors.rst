@@ -177,11 +177,13 @@ Lane 4 is killed by the packer checker, but the equivalence checker did not deci
 any lane output (exit 2 after 1,405 s). A property proof that the spill word always meets a claimed
 bank, with ABC's ``pdr`` on the lane with its macros cut, had not ended after 23 minutes and was
 stopped. With lane 2's parts, and the mutant's packer on the gate side, the lane miter with stager and
-scanner cut out fails: in frame 1 from any common start, and in frame 15 from the zero start. Since the
-cut scanner's outputs are free, neither trace need arise in the lane. A bounded search of the whole lane
-miter (stager and scanner in place, memories at their pins) from the zero start found no difference in
-29 frames, in 1,200 s of ABC's ``bmc3``. So lane 4 stays undecided. These three runs used one-off
-scripts beside ``proofs/lane02``, not kept in the repository.
+scanner cut out fails: in frame 1 from any common start, and in frame 15 from the zero start. With the
+scanner in place and only the stager cut out, ``pdr`` and ``dprove`` find a difference in frame 16 and 15
+from the zero start. The stager's outputs are free in those miters, so the traces need not arise in the
+lane. A bounded search of the whole lane miter (stager and scanner in place, memories at their pins) from
+the zero start found no difference in 29 frames, in 1,200 s of ABC's ``bmc3``; filling one block takes
+16 beats. So lane 4 stays undecided. These runs used one-off scripts beside ``proofs/lane02``, not kept in
+the repository.
 
 Nothing here changes sign-off's own figures, since the bench lists are unchanged:
 

@@ -104,6 +104,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 | `make top-gds` | the top through the same stages to its merged GDS |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks and the floorplan and four-state checks (`signoff/README.rst`), as one run that fails at the end if any step missed |
 | `make handoff` | the hand-off folder `build/handoff/` (integration notes, section Views): both GDS, the LEF of both levels and their Liberty by corner, with the top's models checked against flat timing first, netlists, SPEF, the top's plain SDC of every mode, the UPF, the bumps and the full-load IR maps |
+| `make -f proofs/proofs.mk mutant-proofs` | the proofs that surviving mutants of sign-off's draws change no output, lane mutant 2's among them (`lane02-proof`, 10 minutes); `mutant-benches` runs the bench with the rule checkers on each (run record "Surviving mutants of both levels") |
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review findings with their tests in `doc/design_review.rst`. Chip integration reads `doc/integration.rst`, and

@@ -70,7 +70,13 @@ macro_mw.fakeram_256x64 = 2.0
 figure = "bench_coeff_per_kcycle"
 min = 3960
 
-# outline of release 1.0 (756.216 x 122.58 um) as a ceiling; a later outline may only be smaller
+# outline of release 2.0 (396.306 x 225.72 um), held for chip integration
 [[goal]]
-figure = "die_area_um2"
-max = 92700
+figure = "die_width_um"
+min = 396.3
+max = 396.31
+
+[[goal]]
+figure = "die_height_um"
+min = 225.71
+max = 225.73

@@ -34,7 +34,13 @@ macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
 
-# outline of release 1.0 (170.64 x 85.32 um, long side east-west) as a ceiling; a later outline may only be smaller
+# outline of release 2.0 (80.73 x 161.46 um, long side north-south), held for chip integration
 [[goal]]
-figure = "die_area_um2"
-max = 14560
+figure = "die_width_um"
+min = 80.72
+max = 80.74
+
+[[goal]]
+figure = "die_height_um"
+min = 161.45
+max = 161.47

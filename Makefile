@@ -12,10 +12,11 @@ TOP_RTL := $(call design_files,designs/jenc.json)
 LANE_SDC := constraints/common.sdc constraints/jenc_lane/func.sdc constraints/jenc_lane/shift.sdc
 TOP_SDC := constraints/common.sdc $(foreach name,func lanes_off shift crossings ports,constraints/jenc/$(name).sdc)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
-FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl
+FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl flow/common/spares.tcl \
+	flow/common/spare_sites.py flow/common/decaps.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-global lane-place lane-cts lane-route lane-gds lane-views lane lane-picture lane-early \
-	lane-checks lane-signoff top-synth top-early ci-flow lane-equivalence clean FORCE
+	lane-checks lane-checks-fault lane-signoff top-synth top-early ci-flow lane-equivalence clean FORCE
 all: lane-place
 
 # Content stamps

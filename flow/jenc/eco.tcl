@@ -3,6 +3,7 @@
 
 set ::clock_tree_built 1
 source flow/jenc/setup.tcl
+source flow/common/decaps.tcl
 open_stage 5_route
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -85,3 +86,4 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 global_connect
 check_placement -verbose
 save_stage 6_1_eco
+utl::info FLW 301 "Decaps in 6_1_eco: [decap_summary]."

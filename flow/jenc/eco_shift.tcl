@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set ::slvt_views 1
 source flow/jenc/setup.tcl
+source flow/common/decaps.tcl
 open_stage 6_1_eco constraints/jenc/shift.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -21,6 +22,7 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 global_connect
 check_placement -verbose
 save_stage 6_final
+utl::info FLW 301 "Decaps in 6_final: [decap_summary]."
 
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
 write_spef $build/6_final.spef

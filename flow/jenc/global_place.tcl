@@ -38,4 +38,29 @@ place_pins -hor_layers M4 -ver_layers M5
 # its pins and region without packing the strip under the buses.
 global_placement -timing_driven -routability_driven -density 0.5 -skip_initial_place
 
+# Spare clusters (flow/common/spares.tcl), FIXED before detailed placement, the clock tree and repair
+# Clusters are seeded at the centre of each lane's boundary row, where the clamps stand, and of the distributor,
+# the merger and the output FIFO's logic in the north-east corner; the rest follow from the reach.
+source flow/common/spares.tcl
+proc centre_of {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $insts]
+  list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
+}
+set seeds {}
+foreach group {boundary0 boundary1 boundary2 boundary3 distributor merger} {
+  lappend seeds [centre_of [[$block findGroup $group] getInsts]]
+}
+lappend seeds [centre_of [lmap inst [$block getInsts] {
+  expr {[string match u_merger.u_out_fifo.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE" ? $inst : [continue]}
+}]]
+insert_spares jenc 17 $seeds
+
 save_stage 3_1_global

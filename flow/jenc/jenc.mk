@@ -10,7 +10,8 @@ LANE_LIB_SLOW ?= $(LANE)/jenc_lane_ss.lib
 LANE_LIB_FAST ?= $(LANE)/jenc_lane_ff.lib
 LANE_GDS ?= $(LANE)/final.gds
 TOP_VIEWS := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
-TOP_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/jenc/setup.tcl $(TOP_SDC)
+TOP_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spare_sites.py \
+	flow/common/decaps.tcl flow/jenc/setup.tcl $(TOP_SDC)
 
 $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LEF := $(LANE_LEF)
 $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_SLOW := $(LANE_LIB_SLOW)

@@ -12,17 +12,25 @@ global_route
 # The technology LEF states no antenna rules, so this is a record rather than a repair.
 check_antennas -report_file $build/reports/5_route.antenna.txt
 
+# Decaps (flow/common/decaps.tcl), LOCKED, before detailed routing
+source flow/common/decaps.tcl
+insert_decaps
+global_connect
+check_placement
+save_stage 5_1_decaps
+
 # Detailed routes
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $build/reports/5_route.drc.rpt -verbose 0
 
 # Fill
-# Every row is filled for the density rules, with plain fillers, since decap cells placed after routing can
-# break spacing to the wires.
+# The gaps that the decaps left are filled for the density rules with plain fillers, since decap cells placed
+# after routing can break spacing to the wires.
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 save_stage 5_route
+utl::info FLW 301 "Decaps after detailed routing: [decap_summary]."
 
 # Reports on extracted wires
 # The timer takes extracted wires only from a SPEF, which is read for each corner alone.

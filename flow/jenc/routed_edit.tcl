@@ -2,8 +2,11 @@
 # caller's fill
 
 # Legal places for the given cells alone: every other placed cell is locked while the detailed placer runs.
+# The LOCKED decaps in the area that the cells need are freed first (flow/common/decaps.tcl).
 proc legalize_only {insts} {
   set block [ord::get_db_block]
+  set freed [free_decaps_near $insts 1.0]
+  utl::info FLW 302 "[llength $insts] cells to place; $freed decaps freed in the area they need."
   set locked {}
   foreach inst [$block getInsts] {
     if {[lsearch -exact $insts $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue

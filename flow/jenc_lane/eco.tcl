@@ -24,14 +24,20 @@ utl::info FLW 30 [format "Routed and extracted: setup %.1f ps, hold %.1f ps." $s
 # Repair
 # Only where extraction shows a miss, or hold under 15 ps: sign-off's own extraction read the fast corner's hold
 # 7 ps worse than this one on the first routed lane, and flat timing at the top reads it a few picoseconds worse
-# again. The fillers come out, the repair's cells are placed, their nets are routed again over the standing
-# wires, and the rows are filled again.
+# again. The fillers come out (the LOCKED decaps stay), the decaps in the area that the repair's new and resized
+# cells need are freed, those cells are placed, their nets are routed again over the standing wires, and the
+# rows are filled again with plain fillers.
+source flow/common/decaps.tcl
 set hold_target 15
 if {$setup_slack < 0 || $hold_slack < $hold_target} {
   remove_fillers
   global_route -start_incremental
+  set before [decap_snapshot]
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin $hold_target
+  set changed [decap_changed_since $before]
+  set freed [free_decaps_near $changed 1.0]
+  utl::info FLW 302 "Repair: [llength $changed] cells new or resized; $freed decaps freed in the area they need."
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build/reports/6_2_eco.drc.rpt
@@ -44,6 +50,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_target} {
 # Final database
 # Written ahead of extraction, which drops the router's patches from the database.
 save_stage final
+utl::info FLW 301 "Decaps in the final database: [decap_summary]."
 write_verilog $build/final.v
 
 extract_and_read $build/final.spef

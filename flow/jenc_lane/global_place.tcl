@@ -12,4 +12,10 @@ stitch_scan_chains 5
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -density 0.6 -skip_initial_place
 
+# Spare clusters (flow/common/spares.tcl), FIXED before detailed placement, the clock tree and repair. A reach of
+# 17 um from a cluster's centre leaves 3 um of the 20 um allowed for detailed placement and the cells that the
+# tree and repair add.
+source flow/common/spares.tcl
+insert_spares jenc_lane 17
+
 save_stage 3_1_global

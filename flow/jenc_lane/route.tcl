@@ -38,6 +38,13 @@ foreach corner {ss ff} {
     > $build/reports/5_1_grt.hold_$corner.txt
 }
 
+# Decaps (flow/common/decaps.tcl), LOCKED, before detailed routing
+source flow/common/decaps.tcl
+insert_decaps
+global_connect
+check_placement
+save_stage 5_1_decaps
+
 # Detailed routes
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build/reports/5_2_route.drc.rpt
 
@@ -46,3 +53,5 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build
 check_antennas -report_file $build/reports/5_2_route.antenna.rpt
 
 save_stage 5_2_route
+utl::info FLW 301 "Decaps after detailed routing: [decap_summary]."
+

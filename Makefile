@@ -165,6 +165,15 @@ lane-checks: $(LANE)/3_1_global.odb
 	    || { echo "FAIL  $$check"; grep -h "FLW-09" $(LANE)/logs/check_$$check.log | head -20; exit 1; }; \
 	done
 
+# The constrained check seen failing on a spare flop that its exclusion does not name
+lane-checks-fault: $(LANE)/3_1_global.odb
+	@mkdir -p $(LANE)/fault
+	CHECK_DB=$< FAULT_DB=$(LANE)/fault/renamed_spare.odb $(PNR) tests/spare_flop_fault.tcl > $(LANE)/fault/rename.log 2>&1
+	@if CHECK_DB=$(LANE)/fault/renamed_spare.odb CHECK_SDC=constraints/jenc_lane/func.sdc $(PNR) \
+	  flow/common/check_constrained.tcl > $(LANE)/fault/check.log 2>&1; then \
+	  echo "FAIL  constrained check passed with an unnamed spare flop"; exit 1; \
+	else grep -h "FLW-0902" $(LANE)/fault/check.log && echo "pass  constrained check fails on an unnamed spare flop"; fi
+
 # Sign-off's early run on the placed lane
 lane-early: $(LANE)/3_3_placed.odb
 	$(SIGNOFF) run signoff/jenc_lane.toml -j 4 --early $(LANE)/3_3_placed.def --out build/signoff/jenc_lane.early

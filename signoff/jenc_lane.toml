@@ -1,9 +1,13 @@
 include = "signoff/jenc_lane.limits.toml"
 design = "designs/jenc_lane.json"
 
+# The layout read; a trial on an earlier stage names its DEF with -D lane_def=...
+[vars]
+lane_def = "build/jenc_lane/final.def"
+
 [files]
 synth = "build/jenc_lane/1_synth.v"
-def = "build/jenc_lane/final.def"
+def = "$lane_def"
 gds = "build/jenc_lane/final.gds"
 
 # Kit SRAMs, simulated by our own models

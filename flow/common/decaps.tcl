@@ -269,3 +269,32 @@ proc decap_changed_since {snapshot} {
   }
   return $changed
 }
+
+# Cells that moved since a snapshot, and the farthest move in microns, for the stage logs
+proc decap_report_moves {snapshot what} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set added 0
+  set farthest 0.0
+  set name ""
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match CORE* $type] || $type eq "CORE_SPACER"} continue
+    if {![dict exists $snapshot [$inst getName]]} {
+      incr added
+      continue
+    }
+    lassign [dict get $snapshot [$inst getName]] master x y
+    lassign [$inst getLocation] nx ny
+    if {$nx == $x && $ny == $y} continue
+    incr moved
+    set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set name [$inst getName]
+    }
+  }
+  utl::info FLW 303 [format "%s: %d cells added, %d moved, the farthest %.1f um (%s); %s." $what $added $moved \
+    $farthest $name [decap_summary]]
+}

@@ -5,7 +5,8 @@
 # so that a later change cuts a wire and not a cell; every output stays open. Names are fixed and readable:
 # spare_<level>_c<NN>_<type><k>, and the tie nets spare_<level>_c<NN>_hi and _lo. The spares are FIXED, so that
 # detailed placement, the clock tree and repair leave them in place, and never dont_touch, since a dont_touch
-# flop stops the clock tree builder. A spare flop is no clock sink and joins no scan chain.
+# flop stops the clock tree builder. The tie nets are dont_touch instead, because repair otherwise gives each
+# input a tie cell of its own (several hundred in the lane). A spare flop is no clock sink and joins no scan chain.
 #
 # Cluster centres come from flow/common/spare_sites.py: the fewest, chosen greedily, that bring every logic cell
 # of the global placement within spare_reach (Manhattan) of a centre, after the seeds that a level names.
@@ -28,14 +29,54 @@ set spare_mix {
   dffasr DFFASRHQNx1_ASAP7_75t_R {CLK lo D lo RESETN hi SETN hi}     QN
 }
 
-# Logic cells: placed core cells that are not taps, fill, decaps or spares
+# Logic cells: placed core cells that are not taps, fill, decaps or spares. Cells that global placement left over
+# a macro, a placement blockage or off the rows are passed by, since detailed placement moves them to a place not yet known.
 proc spare_logic_cells {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend macros [$blockage getBBox]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" && ![string match CORE_TIE* [$master getType]]} continue
     if {[string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} continue
-    lappend cells $inst
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_y [expr {$y - ($y % $height)}]
+    set on_row 0
+    if {[dict exists $rows $row_y]} {
+      foreach segment [dict get $rows $row_y] {
+        if {$x >= [lindex $segment 0] && $x <= [lindex $segment 1]} {
+          set on_row 1
+          break
+        }
+      }
+    }
+    foreach macro $macros {
+      if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+        set on_row 0
+        break
+      }
+    }
+    if {$on_row} {
+      lappend cells $inst
+    }
   }
   return $cells
 }
@@ -114,9 +155,10 @@ proc spare_nearest_place {rows occupied_name height x y width} {
   return $best
 }
 
-# Spare clusters for a level: seeds is a list of {x y} in microns that must hold a cluster; reach in microns.
-# Writes $build/reports/spares.txt, a line a spare: name, type, master, x, y (um), ties.
-proc insert_spares {level reach {seeds {}}} {
+# Spare clusters for a level: seeds is a list of {x y} in microns that must hold a cluster; reach in microns. The
+# clusters that no seed asked for leave out the types in light (a lighter cluster). Writes
+# $build/reports/spares.txt, a line a spare: name, type, master, x, y (um), ties.
+proc insert_spares {level reach {seeds {}} {light {}}} {
   global build spare_mix
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -129,6 +171,27 @@ proc insert_spares {level reach {seeds {}}} {
     set box [$inst getBBox]
     puts $channel [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  # The port buffers and the hold buffers that later stages add stand beside the level's pins and the macros'
+  # signal pins, where global placement may have put no cell, so those pins are brought within reach too, where
+  # a row lies within reach of them.
+  set core [$block getCoreArea]
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    set box [$term getBBox]
+    set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    puts $channel [format "pin %.3f %.3f" [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} continue
+      lassign [$pin getAvgXY] found px py
+      if {$found} {
+        puts $channel [format "pin %.3f %.3f" [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+      }
+    }
   }
   lassign [spare_row_occupancy] rows occupied height
   # Candidates every micron along every second row, clear of fixed objects by a micron
@@ -176,6 +239,7 @@ proc insert_spares {level reach {seeds {}}} {
     set cells {}
     foreach {type master_name ties output} [list tiehi TIEHIx1_ASAP7_75t_R {} H tielo TIELOx1_ASAP7_75t_R {} L \
         {*}$spare_mix] {
+      if {$cluster > [llength $seeds] && $type in $light} continue
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} {
         utl::error FLW 311 "Spare master $master_name is not loaded."
@@ -210,9 +274,12 @@ proc insert_spares {level reach {seeds {}}} {
       puts $report [format "%s %s %s %.3f %.3f %s" [$inst getName] $type [[$inst getMaster] getName] \
         [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] [expr {[llength $tied] ? [join $tied ,] : "-"}]]
     }
+    $hi setDoNotTouch 1
+    $lo setDoNotTouch 1
   }
   close $report
   global_connect
-  utl::info FLW 313 [format "Spares: %d clusters of %d cells, %.1f um2, within %.0f um of every logic cell." \
-    $cluster [expr {[llength [list {*}$spare_mix]] / 4 + 2}] $total_area $reach]
+  utl::info FLW 313 [format "Spares: %d clusters (%d of them without %s), %.1f um2, within %.0f um of every logic\
+    cell." $cluster [expr {[llength $light] ? $cluster - [llength $seeds] : 0}] [expr {[llength $light] ? $light : "none"}] \
+    $total_area $reach]
 }

@@ -48,7 +48,9 @@ clamp_enable_tap 0
 # nets again and keeps the round only if it gains. Fillers in the way of new cells are taken out by the repair
 # and put back after it.
 remove_fillers
+set before [decap_snapshot]
 routed_repair_functional $asap7/rcx_patterns.rules
+decap_report_moves $before "Functional repair rounds"
 
 # Clamp enable clock tap again, on the repaired layout's extracted wires, only as late as its setup slack allows
 extract_parasitics -ext_model_file $asap7/rcx_patterns.rules
@@ -79,7 +81,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 set_false_path -to [get_pins -of_objects [get_cells -hierarchical *] -filter "name == SI"]
 set_max_transition 288 [current_design]
+set before [decap_snapshot]
 routed_repair_limits $asap7/rcx_patterns.rules
+decap_report_moves $before "Limit repair rounds"
 report_check_types -max_slew -max_capacitance -violators
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

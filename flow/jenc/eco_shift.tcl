@@ -16,7 +16,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # within one clock. Setup in shift has 10 ns.
 remove_fillers
 source tools/routed_repair.tcl
+set before [decap_snapshot]
 routed_repair_shift_hold $asap7/rcx_patterns.rules
+decap_report_moves $before "Shift hold repair rounds"
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect

@@ -40,7 +40,10 @@ global_placement -timing_driven -routability_driven -density 0.5 -skip_initial_p
 
 # Spare clusters (flow/common/spares.tcl), FIXED before detailed placement, the clock tree and repair
 # Clusters are seeded at the centre of each lane's boundary row, where the clamps stand, and of the distributor,
-# the merger and the output FIFO's logic in the north-east corner; the rest follow from the reach.
+# the merger and the output FIFO's logic in the north-east corner; the rest follow from the reach. The top's logic
+# is spread thinly, so some 70 clusters are needed, and the full mix would take 4.5% of its cell area against 4%.
+# The clusters that no seed asked for therefore leave out the flop with asynchronous set and reset, which no
+# register of the top uses.
 source flow/common/spares.tcl
 proc centre_of {insts} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -61,6 +64,6 @@ foreach group {boundary0 boundary1 boundary2 boundary3 distributor merger} {
 lappend seeds [centre_of [lmap inst [$block getInsts] {
   expr {[string match u_merger.u_out_fifo.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE" ? $inst : [continue]}
 }]]
-insert_spares jenc 17 $seeds
+insert_spares jenc 17 $seeds dffasr
 
 save_stage 3_1_global

@@ -8,13 +8,13 @@
 #
 # Gaps are filled in three passes, and each decap's name tells its pass: decap_clk_N in gaps that touch a clock
 # buffer or clock gate (within decap_clock_reach of it), decap_sram_N in gaps within decap_sram_reach of an
-# SRAM's edge, where its supply pins meet the rows, and decap_row_N in every other gap that takes one. Plain
-# fillers fill what is left (gaps of one to three sites).
+# SRAM's edge, where its supply pins meet the rows (which keep 2 um from an SRAM), and decap_row_N in every other
+# gap that takes one. Plain fillers fill what is left (gaps of one to three sites).
 
 # Decap sizes, largest first; each is taken in the flavor of the gap's neighbour
 set decap_sizes {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
 set decap_clock_reach 1.0
-set decap_sram_reach 2.0
+set decap_sram_reach 3.0
 
 proc decap_is_decap {inst} {
   string match DECAP* [[$inst getMaster] getName]

@@ -156,40 +156,66 @@ proc spare_nearest_place {rows occupied_name height x y width} {
 }
 
 # Spare clusters for a level: seeds is a list of {x y} in microns that must hold a cluster; reach in microns. The
-# clusters that no seed asked for leave out the types in light (a lighter cluster). Writes
-# $build/reports/spares.txt, a line a spare: name, type, master, x, y (um), ties.
-proc insert_spares {level reach {seeds {}} {light {}}} {
+# clusters that no seed asked for leave out the types in light (a lighter cluster). With cover "cells" the
+# clusters reach the logic cells of the global placement and the pins; with "rows" they reach every point of the
+# rows, for a level whose logic is spread so thinly that the clock tree and repair put cells where global
+# placement left none. Writes $build/reports/spares.txt, a line a spare: name, type, master, x, y (um), ties.
+proc insert_spares {level reach {seeds {}} {light {}} {cover cells}} {
   global build spare_mix
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
+  lassign [spare_row_occupancy] rows occupied height
 
-  # Centres that bring every logic cell within reach
+  # Points to reach
   set points [file join $build spare_points.txt]
   set channel [open $points w]
-  foreach inst [spare_logic_cells] {
-    set box [$inst getBBox]
-    puts $channel [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  }
-  # The port buffers and the hold buffers that later stages add stand beside the level's pins and the macros'
-  # signal pins, where global placement may have put no cell, so those pins are brought within reach too, where
-  # a row lies within reach of them.
-  set core [$block getCoreArea]
-  foreach term [$block getBTerms] {
-    if {[$term getSigType] ne "SIGNAL"} continue
-    set box [$term getBBox]
-    set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-    set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-    puts $channel [format "pin %.3f %.3f" [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    foreach pin [$inst getITerms] {
-      if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} continue
-      lassign [$pin getAvgXY] found px py
-      if {$found} {
-        puts $channel [format "pin %.3f %.3f" [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+  if {$cover eq "rows"} {
+    # Every micron along every second row, clear of fixed objects
+    dict for {y segments} $rows {
+      if {($y / $height) % 2 != 0} continue
+      set used [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+      foreach segment $segments {
+        lassign $segment sx0 sx1
+        for {set x [expr {$sx0 + $dbu / 2}]} {$x < $sx1} {incr x $dbu} {
+          set clear 1
+          foreach interval $used {
+            if {[lindex $interval 0] <= $x && [lindex $interval 1] > $x} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            puts $channel [format "cell %.3f %.3f" [expr {$x / double($dbu)}] [expr {($y + $height / 2.0) / $dbu}]]
+          }
+        }
+      }
+    }
+  } else {
+    foreach inst [spare_logic_cells] {
+      set box [$inst getBBox]
+      puts $channel [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    # The port buffers and the hold buffers that later stages add stand beside the level's pins and the macros'
+    # signal pins, where global placement may have put no cell, so those pins are brought within reach too,
+    # where a row lies within reach of them.
+    set core [$block getCoreArea]
+    foreach term [$block getBTerms] {
+      if {[$term getSigType] ne "SIGNAL"} continue
+      set box [$term getBBox]
+      set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+      set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+      puts $channel [format "pin %.3f %.3f" [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} continue
+        lassign [$pin getAvgXY] found px py
+        if {$found} {
+          puts $channel [format "pin %.3f %.3f" [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+        }
       }
     }
   }
@@ -279,7 +305,7 @@ proc insert_spares {level reach {seeds {}} {light {}}} {
   }
   close $report
   global_connect
-  utl::info FLW 313 [format "Spares: %d clusters (%d of them without %s), %.1f um2, within %.0f um of every logic\
-    cell." $cluster [expr {[llength $light] ? $cluster - [llength $seeds] : 0}] [expr {[llength $light] ? $light : "none"}] \
-    $total_area $reach]
+  utl::info FLW 313 [format "Spares: %d clusters, %d of them lighter, %.1f um2, centres within %.1f um of every\
+    %s." $cluster [expr {[llength $light] ? $cluster - [llength $seeds] : 0}] $total_area $reach \
+    [expr {$cover eq "rows" ? "point of the rows" : "logic cell and pin"}]]
 }

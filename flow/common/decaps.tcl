@@ -298,3 +298,12 @@ proc decap_report_moves {snapshot what} {
   utl::info FLW 303 [format "%s: %d cells added, %d moved, the farthest %.1f um (%s); %s." $what $added $moved \
     $farthest $name [decap_summary]]
 }
+
+# Room for a decap beside every clock buffer and clock gate: four free sites (one DECAPx1) kept on the right of
+# each, set ahead of every detailed placement from the clock tree on. Without it, a third of the lane's clock
+# cells stood between two logic cells and no gap beside them took a decap.
+proc pad_clock_cells {} {
+  set cells [lmap inst [decap_clock_cells] { sta::find_instance [$inst getName] }]
+  set_placement_padding -instances $cells -right 4
+  utl::info FLW 304 "Four free sites kept on the right of [llength $cells] clock buffers and clock gates."
+}

@@ -135,7 +135,9 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 
-# Legal places
+# Legal places, with room for a decap beside each clock cell (flow/common/decaps.tcl)
+source flow/common/decaps.tcl
+pad_clock_cells
 detailed_placement
 check_placement -verbose
 save_stage 4_cts

@@ -25,6 +25,8 @@ report_checks -path_delay max -group_path_count 30 -format end > $build/reports/
 # buffers, which cost 600 ps (runs/top_layout.rst).
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
+source flow/common/decaps.tcl
+pad_clock_cells
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/reports/5_1_grt.congestion_after_repair.rpt

@@ -3,6 +3,7 @@
 set asap7_corners {ss ff}
 set ::clock_tree_built 1
 source flow/jenc_lane/setup.tcl
+source flow/common/decaps.tcl
 open_stage 4_cts
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_wire_rc -clock -layer M5
@@ -20,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15
+pad_clock_cells
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -39,7 +41,6 @@ foreach corner {ss ff} {
 }
 
 # Decaps (flow/common/decaps.tcl), LOCKED, before detailed routing
-source flow/common/decaps.tcl
 insert_decaps
 global_connect
 check_placement

@@ -79,6 +79,10 @@ handoff: lane lane-views top-gds top-views $(IR_MAP_FILES)
 # Views of both levels
 	cp $(BLOCK_VIEWS) $(LANE_VIEWS) $(HANDOFF)/
 
+# Spare lists of both levels, for metal-only changes, from the spare and decap check of these layouts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-decaps
+	cp $(CHECKS_BUILD)/spares_decaps/jenc_spares.txt $(CHECKS_BUILD)/spares_decaps/jenc_lane_spares.txt $(HANDOFF)/
+
 # Power intent and bumps
 	cp upf/jenc.upf signoff/jenc.bumps.toml $(HANDOFF)/
 

@@ -182,6 +182,40 @@ lane-early: $(LANE)/3_3_placed.odb
 lane-signoff: lane-gds lane-views
 	$(SIGNOFF) run signoff/jenc_lane.toml -j 4
 
+# Metal-only change on a copy of the routed lane, judged by sign-off's frozen check against the release layout.
+# The release layout is read as it stands and never rebuilt from here, since a metal change starts from what was
+# released. The fault case also moves one logic cell, and the check must fail on that cell.
+METAL_ECO := build/metal_eco
+METAL_ECO_FAULT := build/metal_eco_fault
+frozen_status = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["frozen"]["status"])' $(1)
+
+.PHONY: lane-metal-eco lane-metal-eco-fault
+lane-metal-eco:
+	@test -f $(LANE)/final.odb -a -f $(LANE)/final.def || { echo "no routed lane in $(LANE)"; exit 1; }
+	$(call layout_stage,$(METAL_ECO),flow/jenc_lane/metal_eco.tcl,metal_eco)
+	@grep -v -E "^(pin|#) " $(METAL_ECO)/reports/metal_eco.txt
+	$(SIGNOFF) run signoff/metal_eco.toml --only frozen -D lane_def=$(METAL_ECO)/final.def --out build/signoff/metal_eco
+	@test "$$($(call frozen_status,build/signoff/metal_eco/report.json))" = pass \
+	  || { echo "FAIL  the frozen check did not pass"; exit 1; }
+
+lane-metal-eco-fault: export METAL_ECO_MOVE_CELL = 1
+lane-metal-eco-fault:
+	@test -f $(LANE)/final.odb -a -f $(LANE)/final.def || { echo "no routed lane in $(LANE)"; exit 1; }
+	$(call layout_stage,$(METAL_ECO_FAULT),flow/jenc_lane/metal_eco.tcl,metal_eco)
+	@grep -E "^(spare|net|moved)" $(METAL_ECO_FAULT)/reports/metal_eco.txt
+	@if $(SIGNOFF) run signoff/metal_eco.toml --only frozen -D lane_def=$(METAL_ECO_FAULT)/final.def \
+	  --out build/signoff/metal_eco_fault > $(METAL_ECO_FAULT)/logs/signoff.log 2>&1; then \
+	  cat $(METAL_ECO_FAULT)/logs/signoff.log; echo "FAIL  the frozen check passed a moved cell"; exit 1; fi
+	@grep -E "frozen|base_layers|SIGNOFF" $(METAL_ECO_FAULT)/logs/signoff.log | cut -c 1-300
+	@cell=$$(awk '$$1 == "moved_cell" { print $$2 }' $(METAL_ECO_FAULT)/reports/metal_eco.txt); \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); frozen = report["checks"]["frozen"]; \
+	  names = {sys.argv[2], sys.argv[2].replace("/", ".")}; \
+	  named = [item for item in frozen["items"] if item["status"] == "fail" and any(name in item["text"] for name in names)]; \
+	  sys.exit(0 if sys.argv[2] and report["verdict"] == "FAIL" and frozen["status"] == "fail" and named else 1)' \
+	  build/signoff/metal_eco_fault/report.json "$$cell" \
+	  && echo "pass  the frozen check fails on the moved cell $$cell" \
+	  || { echo "FAIL  the frozen check did not fail on the moved cell $$cell"; exit 1; }
+
 # Continuous integration: lane synthesis through global placement, with the layout checks
 ci-flow: lane-global lane-checks
 

@@ -96,6 +96,34 @@ dict for {name pins} $srams {
   utl::info FLW 21 [format "%s clocked from %s through a buffer of its own." $name [$best getName]]
 }
 
+# Clock buffers off the row ends beside the SRAMs
+# The rows beside an SRAM end at its halo, where the VSS rails run farthest to a strap, and a BUFx12 leaf at such
+# an end read 0.64% of static drop against the lane's 0.6%. Each tree buffer within 2 um of such an end moves
+# 2 um in; legalization follows after the repair.
+set core [$block getCoreArea]
+set end_keep [expr {2 * $micron}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
+    set x [$box xMin]
+    if {[$row_box xMin] > [$core xMin] && $x < [$row_box xMin] + $end_keep} {
+      set x [expr {[$row_box xMin] + $end_keep}]
+    } elseif {[$row_box xMax] < [$core xMax] && [$box xMax] > [$row_box xMax] - $end_keep} {
+      set x [expr {[$row_box xMax] - $end_keep - ([$box xMax] - [$box xMin])}]
+    }
+    if {$x != [$box xMin]} {
+      $inst setLocation $x [$box yMin]
+      incr moved_buffers
+    }
+    break
+  }
+}
+utl::info FLW 22 "$moved_buffers clock buffers moved 2 um in from row ends beside the SRAMs."
+
 # Constraints after the tree
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands.
 set ::clock_tree_built 1

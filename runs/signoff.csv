@@ -3,32 +3,32 @@ jenc,bench_coeff_per_kcycle,4000
 jenc,bench_stream_end_ns,44406
 jenc,bench_stream_start_ns,19367
 jenc,bench_tlast_latency_cycles,50
-jenc,cell_area_um2,2465.68
+jenc,cell_area_um2,2536.7
 jenc,core_area_um2,70691.3
 jenc,die_area_um2,89454.2
 jenc,excepted_endpoints,371
 jenc,exceptions,16
-jenc,hold_slack_ns,0.011505
+jenc,hold_slack_ns,0.009973
 jenc,max_delays_ns,11
 jenc,period_ns,1
-jenc,power_mw,129.934
-jenc,setup_slack_ns,0.051139
+jenc,power_mw,129.521
+jenc,setup_slack_ns,0.05213
 jenc,synth_cells,10162
 jenc,timed_endpoints,25830
-jenc,wire_length_um,218590
+jenc,wire_length_um,221463
 jenc_lane,bench_coeff_per_kcycle,4000
 jenc_lane,bench_stream_end_ns,44406
 jenc_lane,bench_stream_start_ns,19367
 jenc_lane,bench_tlast_latency_cycles,50
-jenc_lane,cell_area_um2,2911.66
+jenc_lane,cell_area_um2,2944.99
 jenc_lane,core_area_um2,12774.3
 jenc_lane,die_area_um2,13034.7
 jenc_lane,excepted_endpoints,0
 jenc_lane,exceptions,2
-jenc_lane,hold_slack_ns,0.015782
+jenc_lane,hold_slack_ns,0.010332
 jenc_lane,period_ns,1
-jenc_lane,power_mw,28.3877
-jenc_lane,setup_slack_ns,0.072463
+jenc_lane,power_mw,28.323
+jenc_lane,setup_slack_ns,0.051565
 jenc_lane,synth_cells,10586
 jenc_lane,timed_endpoints,26120
-jenc_lane,wire_length_um,115433
+jenc_lane,wire_length_um,117159

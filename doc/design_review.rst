@@ -265,3 +265,57 @@ done for each. U6 came up in release 2.0's hand-off, and release 2.0.1 fixes it.
      - ``signoff/model_check.py`` in ``make handoff`` (every port within 3.1 ps; seen failing on release
        2.0's models at 11.7 ps) and the run record "Release 2.0.1: the top's models on sign-off's timer
        reading"
+
+Release 2.1 review
+------------------
+
+Release 2.1 adds spare cells and decaps to both levels in release 2.0's outline. These are the cases its plan was
+checked against, with what was done for each. The figures come from the release run (run record "Release 2.1:
+spare cells and decaps").
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop's clock pin is tied low through its cluster's TIELO, so the timer sees an unclocked register
+       pin and the project's constrained check fails in every mode. A dont_touch on the spare flops, the usual
+       way to keep repair off them, stops the clock tree builder
+     - serious
+     - The spares are FIRM but not dont_touch; their tie nets are dont_touch instead, since repair otherwise
+       gave each spare input a tie cell of its own. The constrained check leaves out a spare flop's clock pin by
+       name, and only while it sits on its own cluster's tie net. A trial on the placed lane with spares passed
+       sign-off's constrained, structure, equiv and rtl checks before the mix was adopted
+     - ``make lane-checks`` (58 spare clock pins left out in each mode), ``make lane-checks-fault`` (the check
+       fails on a spare flop renamed out of the exclusion) and the run record's trial section
+   * - S2
+     - Decap cells are spacer cells like the fillers, so every ECO stage that removes fill would strip them and
+       refill with plain fillers, and with decaps in every gap a legalizer finds no site for a new cell
+     - serious
+     - Decaps are placed LOCKED before detailed routing. Each stage that places cells frees only the decaps
+       around those cells before its legalization (one micron either side and a row above and below), and no
+       stage places a decap after its last route. Clock buffers and clock gates keep four free sites on their
+       right from the clock tree on, so that a decap stands beside each
+     - ``make check-spares-decaps``: the decap count of every stage from pre-route to final (lane 20,918 to
+       20,458, top 92,866 to 92,772) and the clock cells with a decap in their row within 1 um (96.9% and 99.5%)
+   * - S3
+     - At the top the 20 um reach and a 2% area share cannot both hold: the logic is spread thinly over the
+       strip and the FIFO corner, and the clock tree and repair put cells up to 30 um from any cell of the
+       global placement
+     - serious
+     - The lane keeps the 2% share with full clusters that reach its logic cells and pins (29 clusters). The
+       top's clusters reach every point of its rows, with a limit of 4%; the seven at the named places (each
+       boundary row, the distributor, the merger and the FIFO corner) hold the full mix, and the other 87 are
+       lighter, without AND2, OR2, XOR2 and the asynchronous-reset flop
+     - ``make check-spares-decaps``: reach 16.6 um (lane) and 18.2 um (top) against 20 um, area share 1.61% and
+       3.70% against 2% and 4%
+   * - S4
+     - The plan's utilization left out the taps, so its figure matched neither the floorplan check nor
+       sign-off, which count cells, taps and macros over the core
+     - serious
+     - Utilization is counted as the checks count it, with the spares as cells and the decaps and fill left out
+     - the floorplan check on the routed lane in ``make signoff``: 53.29% against release 2.0.1's 53.03%

@@ -30,6 +30,9 @@ File                                 Contents
                                      (``-reference_pin``)
 ``jenc.upf``                         power intent: PD_TOP on VDD_AON, PD_LANE (the four lanes) on VDD_ENC
 ``jenc.bumps.toml``                  the supplies' feed points on M9, as sign-off's IR analysis takes them
+``jenc_spares.txt``,                 every spare cell of each level: name, type, master, place (um),
+``jenc_lane_spares.txt``             orientation and the tie net of each input (section Spare cells and
+                                     decaps)
 ``ir/jenc_*.voltage.csv``            static drop at full load as the voltage at every cell pin, from the own
                                      checks' run on these same layouts: VDD_ENC, VDD_AON and VSS of the top
                                      (``jenc_NET``), and VDD (VDD_ENC) and VSS of the busiest lane
@@ -139,6 +142,41 @@ tables are lost with the rail, so TABLES_VALID falls and software must load them
 
 Every lane output is clamped to 0 by an ordinary AND gate in the top (``u_boundaryK/u_clamp``), because the
 library has no isolation cell. The UPF's isolation strategy names those instances.
+
+Spare cells and decaps
+----------------------
+
+Both levels carry spare cells, so that a later logic change can be made in the metal layers alone. They stand
+in clusters, each with its own TIEHI and TIELO, and every input (clock, reset and set pins included) is tied
+through those cells, never to a rail, so a change cuts a wire rather than removes a cell. Every output is open.
+The cells are at the regular threshold and the smallest drive, and are named
+``spare_<level>_c<NN>_<type>_<k>``, with the tie nets ``spare_<level>_c<NN>_hi`` and ``_lo``.
+
+========== ======== ================================================================= =========== ===========
+Level      Clusters Mix of a cluster                                                  Spare area  Reach
+========== ======== ================================================================= =========== ===========
+jenc_lane  29       2 NAND2, 2 NOR2, 2 INV, AND2, OR2, XOR2, AOI22, OAI22, BUF, DFFHQN,   47.4 um2,   16.6 um
+                    DFFASRHQN, TIEHI, TIELO                                           1.61%
+jenc       94       7 clusters with that mix (each lane's boundary row, the distributor,  93.9 um2,   18.2 um
+                    the merger, the FIFO corner), 87 lighter ones without AND2, OR2,  3.70%
+                    XOR2 and DFFASRHQN
+========== ======== ================================================================= =========== ===========
+
+The reach is the largest distance (Manhattan, centre to centre) from a logic cell to the nearest spare, and the
+share is of the level's standard-cell area, spares included. Each lane's spares are on VDD_ENC and the top's on
+VDD_AON, outside the lanes. The hand-off's spare lists give every spare with its place and ties. A spare flop is
+no clock sink, has no scan connection and joins no chain, so its clock pin is unclocked to a timer, and a
+chip-level check of unclocked registers must leave the ``spare_*_dff*`` pins out. A change is routed with the
+cells, fill and decaps left in place. The method was tried on a copy of the routed lane (``make
+lane-metal-eco``), and sign-off's frozen check, with the base layers, pins and outline kept, passed on it and
+failed when one cell was moved.
+
+Every gap in the rows that takes one holds a decap cell (the kit's DECAPx1 to DECAPx10), placed before detailed
+routing: first beside each clock buffer and clock gate, which keep four free sites on their right for it, then
+within 3 um of the SRAMs, then everywhere else, with plain fillers only in gaps of one to three sites. The lane
+holds 20,458 decaps and the top 92,772; 96.9% and 99.5% of the clock cells have one in their row within 1 um.
+The kit gives the decap cells no Liberty view and no capacitance figure, so the power and IR figures do not
+count them, and the dynamic drop was not analysed.
 
 Clocks, resets and test
 -----------------------

@@ -152,15 +152,15 @@ through those cells, never to a rail, so a change cuts a wire rather than remove
 The cells are at the regular threshold and the smallest drive, and are named
 ``spare_<level>_c<NN>_<type>_<k>``, with the tie nets ``spare_<level>_c<NN>_hi`` and ``_lo``.
 
-========== ======== ================================================================= =========== ===========
-Level      Clusters Mix of a cluster                                                  Spare area  Reach
-========== ======== ================================================================= =========== ===========
-jenc_lane  29       2 NAND2, 2 NOR2, 2 INV, AND2, OR2, XOR2, AOI22, OAI22, BUF, DFFHQN,   47.4 um2,   16.6 um
-                    DFFASRHQN, TIEHI, TIELO                                           1.61%
-jenc       94       7 clusters with that mix (each lane's boundary row, the distributor,  93.9 um2,   18.2 um
-                    the merger, the FIFO corner), 87 lighter ones without AND2, OR2,  3.70%
-                    XOR2 and DFFASRHQN
-========== ======== ================================================================= =========== ===========
+========== ======== ================================================================ ========== ========
+Level      Clusters Mix of a cluster                                                 Spare area Reach
+========== ======== ================================================================ ========== ========
+jenc_lane  29       2 NAND2, 2 NOR2, 2 INV, AND2, OR2, XOR2, AOI22, OAI22, BUF,      47.4 um2,  16.6 um
+                    DFFHQN, DFFASRHQN, TIEHI, TIELO                                  1.61%
+jenc       94       7 clusters with that mix (each lane's boundary row, the          93.9 um2,  18.2 um
+                    distributor, the merger, the FIFO corner), 87 lighter ones       3.70%
+                    without AND2, OR2, XOR2 and DFFASRHQN
+========== ======== ================================================================ ========== ========
 
 The reach is the largest distance (Manhattan, centre to centre) from a logic cell to the nearest spare, and the
 share is of the level's standard-cell area, spares included. Each lane's spares are on VDD_ENC and the top's on
@@ -281,12 +281,13 @@ from release 2.0.1's record.
 Open items
 ----------
 
-Release 2.0.1 is commit ``6638d6f``; the release notes give its runs. It is release 2.0 (commit ``511cb62``)
-with the Liberty views written and checked on sign-off's timer reading, and both layouts byte-identical. A whole
-sign-off run of the lane and of the top ends in SIGNOFF PASS, in every mode at the slow and fast corners, and the
-lane's routed utilization (53.03%) meets its target. The top's models now lie within 5 ps of flat timing at every
-port (section Timing model of the block), and ``signoff/pending`` is empty. The top's netlist holds no SLVT cell
-and 14 lockup latches (``scan_lockup_*``) on its scan chains, which the ECO stages put in on the routed layout.
+Release 2.1 is commit ``8b04c82``; the release notes give its runs. It is release 2.0.1 with spare cells and
+decaps in both levels, placed and routed anew in the same outline, pins and bump map. A whole sign-off run of the
+lane and of the top ends in SIGNOFF PASS, in every mode at the slow and fast corners, and the lane's routed
+utilization (53.29%) meets its target. The top's models lie within 5 ps of flat timing at every port (section
+Timing model of the block), and ``signoff/pending`` is empty. The top's netlist holds 9 SLVT cells (0.01%
+counted flat) and 14 lockup latches (``scan_lockup_*``) on its scan chains, which the ECO stages put in on the
+routed layout.
 
 Estimates, and what was not checked:
 
@@ -294,7 +295,9 @@ Estimates, and what was not checked:
   and the lane's timing inside the top on its own Liberty models. DRC and LVS see the SRAMs as their LEF pins.
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
   The kit has no antenna rules, so no antenna check ran.
-* Power comes from a simulation without cell delays, so glitch power is left out.
+* Power comes from a simulation without cell delays, so glitch power is left out. The decap cells have no
+  Liberty view and no capacitance figure, so no power or drop figure counts them, and the dynamic drop was not
+  analysed.
 * The top's timing models carry only ``func``; ``lanes_off`` and ``shift`` are given as SDC for the chip's own
   flat timing.
 * Scan chains were shifted in simulation, and the stuck-at fault coverage of a test pattern set was not

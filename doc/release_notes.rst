@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of Hallingdal-JENC is commit ``8b04c82``. It adds spare cells and decap cells to both levels, so that
+a later logic change can be made in the metal layers alone, in release 2.0's outline, pins and bump map. The RTL
+(frozen at ``09e3449``), the bench, the modes and every target are as in release 2.0.1; only placement, routing
+and fill change. The run record "Release 2.1: spare cells and decaps" gives the method, what failed on the way
+and the runs.
+
+What integration must redo
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Layouts, netlists and parasitics. Take the new ``jenc.gds``, ``jenc_lane.gds``, ``jenc.v``, ``jenc_lane.v``,
+  ``jenc.spef`` and ``jenc_lane.spef``: both levels are placed and routed anew.
+* Liberty views. Every model of both levels is new, since the layouts' timing moved. The top's models lie
+  within 4.6 ps (SS), 3.9 ps (TT) and 2.4 ps (FF) of flat timing, against 5 ps.
+* LEF views. ``jenc.lef`` and ``jenc_lane.lef`` are byte-identical to release 2.0.1's.
+* SDC. The budgets are unchanged, but each port's ``-reference_pin`` names the port register nearest the
+  clock tree's mean arrival, and the new trees chose other registers, so the three SDC files differ in those
+  names.
+* Spare lists. ``jenc_spares.txt`` and ``jenc_lane_spares.txt`` are new: every spare with its place and ties
+  (integration notes, section Spare cells and decaps).
+* Nothing else. The outline, pins, bump map and UPF are those of release 2.0.1 (``jenc.bumps.toml`` and
+  ``jenc.upf`` are byte-identical).
+
+Status and runs
+~~~~~~~~~~~~~~~
+
+Both levels end their whole sign-off runs in SIGNOFF PASS, every floorplan, four-state and own check passes (the
+spare and decap check among them), and ``signoff/pending`` is empty. Whole runs with ``--record`` of both levels
+passed on the final layouts, and their figures are committed in ``8b04c82``. One ``make signoff`` in a fresh
+clone of ``8b04c82`` with an empty ``build/`` ended with exit 0 after 4,111 s (69 minutes): SIGNOFF PASS for
+``jenc_lane`` and ``jenc``, on layouts byte-identical to those of the record runs. The clone lay outside the
+folder that holds the locked limits, so sign-off's lock check had nothing to compare there (28 and 29 checks);
+the release runs below judged it. ``make handoff`` in a second fresh clone ended with exit 0 after 872 s, its
+model check passing at SS, TT and FF. ``signoff run --release`` passed on both levels, in 431 s (``jenc_lane``,
+29 checks) and 1,241 s (``jenc``, 30 checks), in the working build of ``224c92b``, whose layouts are
+those of the clean run. ``.ci/run`` on a fresh clone of ``224c92b`` with an empty HOME passed 14 of 14 in 933 s.
+``make lane-metal-eco`` passed the frozen check with the base layers kept, and ``make lane-metal-eco-fault``
+failed it on the moved cell. The run record "Release 2.1: spare cells and decaps" gives their output.
+
+Figures beside release 2.0.1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  =====================  =====================
+Figure                                   Release 2.1            Release 2.0.1
+=======================================  =====================  =====================
+lane setup, SS                           +51.6 ps               +72.5 ps
+lane hold, FF                            +10.3 ps               +15.8 ps
+lane port register skew, SS              25.3 ps                20.0 ps
+lane clock slew, TT                      27.0 ps                27.0 ps
+lane VSS drop                            0.577%                 0.573%
+lane routed utilization                  53.29%                 53.03%
+top setup, SS                            +52.1 ps               +51.1 ps
+top hold, FF                             +10.0 ps               +11.5 ps
+top port register skew, SS               33.3 ps                31.3 ps
+top clock slew, TT                       41.2 ps                34.2 ps
+top drop, VDD_AON, VDD_ENC, VSS          0.49%, 0.71%, 0.86%    0.49%, 0.71%, 0.86%
+flat timing, register to register        +42.3 ps, +13.0 ps     +63.7 ps, +14.9 ps
+SLVT share, counted flat                 0.01%                  0.00%
+idle standard-cell power                 5.97%                  6.13%
+lane read latency                        7 cycles               7 cycles
+top models against flat timing           4.6 ps                 3.1 ps
+spares: reach (lane, top)                16.6 um, 18.2 um       none
+spares: area share (lane, top)           1.61%, 3.70%           none
+clock cells with a decap                 96.9%, 99.5%           none
+=======================================  =====================  =====================
+
+The worst paths were read again. The lane's worst setup path is release 2.0.1's, from the input buffer's
+``stored[5]`` to ``coef_ready``. It lost 20.9 ps: its data path took 25.7 ps longer, where two of its gates
+stayed at the regular threshold that release 2.0.1's placement repair had set low, while its launch and capture
+clocks came 21.5 and 25.6 ps later and nearly cancel. A spare cluster (``c18``) stands 1.7 to 4.9 um from its
+gates, and no spare or decap lies on it. The lane's worst hold path is an input port path, ``rd_addr[3]`` into
+its register, with no spare within 3 um. The top's worst setup path runs from ``u_enc_rst_sync`` across the
+strip to a boundary register of lane 3, with spare cluster ``c04`` 1.5 to 4.3 um from its first three cells;
+its worst hold path is ``cfg_wdata[10]`` into the register port, with no spare within 3 um. Decaps stand beside
+nearly every cell of these paths, and cost them nothing that the timer can see, since the kit's decaps have no
+timing view. The spares took room that logic would otherwise have used, which moved placement and the clock
+trees, and that, not a spare on a path, is where the lane's setup and hold margins went.
+
+Open
+~~~~
+
+``signoff/pending`` is empty. Not targets: the dynamic drop is not analysed, since the kit gives the decaps no
+capacitance figure and sign-off's power and ir checks do not see them; the spare flops' clock pins are unclocked
+to a chip-level timer and must be left out of its check; the top's repair rounds legalize inside one command, so
+they free no decap and place their cells where fill and trimmed hold buffers stood. As in release 2.0.1: lane
+mutant 4 is undecided, sign-off's own mutant figures stay at 26 of 30 (lane) and 27 of 30 (top), the quick drop
+analysis of the grid reads VSS 0.500% against release 1.0's 0.454%, and global route reads the top's clock
+trunks 40 to 60 ps late.
+
+
 Release 2.0.1
 -------------
 

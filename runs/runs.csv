@@ -91,3 +91,13 @@ release201_signoff,jenc,sign-off,0.0511,0.000,0.0115,0,0,89454,"make signoff in 
 ci_release201,both,CI,,,,,,,"bash .ci/run on a fresh clone of 0d36405, empty HOME: 12 passed, 0 failed in 823 s, beside the release runs"
 release201_run,jenc_lane,sign-off --release,0.0725,0.000,0.0158,0,0,13035,"signoff run --release at 6638d6f in the make signoff build: SIGNOFF PASS, 29 checks, 598 s"
 release201_run,jenc,sign-off --release,0.0511,0.000,0.0115,0,0,89454,"signoff run --release at 6638d6f in the same build: SIGNOFF PASS, 30 checks, 2,157 s"
+release21_trial,jenc_lane,sign-off trial,,,,,,,"placed lane with spares at a928025: project constrained check fails on 58 spare flop clock pins before the exclusion; sign-off --only structure,equiv,rtl PASS and --early constrained,sdc PASS"
+release21_record,jenc_lane,sign-off --record,0.0516,0.000,0.0103,0,0,13035,"whole run with --record on the final lane (139886f): SIGNOFF PASS, 28 checks, 420 s; an earlier layout failed ir (VSS 0.642%) before the clock buffers moved off the row ends"
+release21_record,jenc,sign-off --record,0.0521,0.000,0.0100,0,0,89454,"whole run with --record on the final top: SIGNOFF PASS, 29 checks, 1,296 s; figures committed in 8b04c82"
+release21_signoff,jenc_lane,sign-off,0.0516,0.000,0.0103,0,0,13035,"make signoff in a fresh clone of 8b04c82: SIGNOFF PASS, 28 checks (lock not applicable outside the work folder); FLOORPLAN PASS 53.29%; SPARES DECAPS PASS"
+release21_signoff,jenc,sign-off,0.0521,0.000,0.0100,0,0,89454,"make signoff in a fresh clone of 8b04c82: SIGNOFF PASS, 29 checks; own checks, FLOORPLAN PASS, four-state pass; exit 0 after 4,111 s; layouts byte-identical to the record runs'"
+release21_handoff,jenc,hand-off,,,,,,,"make handoff in a fresh clone of 8b04c82: exit 0 after 872 s; models within 4.6 ps (SS), 3.9 (TT), 2.4 (FF); LEFs, UPF and bumps byte-identical to 2.0.1"
+ci_release21,both,CI,,,,,,,"bash .ci/run on a fresh clone of 224c92b, empty HOME: 14 passed, 0 failed in 933 s"
+release21_metal_eco,jenc_lane,metal-only change,0.0430,0.000,0.0149,0,0,13035,"make lane-metal-eco on the final lane: spare NAND2 wired into _08564_, 0 router violations, frozen check PASS; lane-metal-eco-fault: FAIL on the moved cell _13778_"
+release21_run,jenc_lane,sign-off --release,0.0516,0.000,0.0103,0,0,13035,"signoff run --release in the working build of 224c92b (layouts of the clean run): SIGNOFF PASS, 29 checks, 431 s"
+release21_run,jenc,sign-off --release,0.0521,0.000,0.0100,0,0,89454,"signoff run --release in the same build: SIGNOFF PASS, 30 checks, 1,241 s"

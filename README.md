@@ -9,66 +9,70 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: release 2.0.1 at commit `6638d6f`. SIGNOFF PASS at both levels; every floorplan, four-state and own check
-passes, the hand-off's check of the top's timing models among them; `signoff/pending` is empty.** Both levels are
-routed to GDS, and a whole sign-off run of each in the release's clean-checkout `make signoff` ends in SIGNOFF
-PASS: the lane, `jenc_lane` (29 checks), and the top, `jenc` (30 checks), in every mode (func, lanes_off, shift) at
-the slow and fast corners. The lane stands upright (80.73 x 161.46 um) and its routed utilization is 53.03%, within
-2 points of 53%, which release 1.0 missed. Release 2.0.1 changes only how the Liberty views are written and
-checked: the top's models now lie within 3.1 ps of flat timing at every port and corner, where release 2.0's read
-`m_axis_tready`'s hold requirement 11.2 ps off; both layouts are byte-identical to release 2.0's (run record
-"Release 2.0.1: the top's models on sign-off's timer reading"). `signoff run --release` passes on both levels. Of
-the ten mutants that survive sign-off's draws, five are stopped by rule checkers in the project's own bench runs
-and five are proved to change no output, lane mutant 2 since commit `2b32569`; whether lane mutant 4 reaches a lane
-output is not decided (run record "Surviving mutants of both levels"). The commits after `6638d6f` add that proof,
-docs and run records, and change no input of the build. Also open, none of them a target: the quick drop analysis
-of the grid reads VSS 0.500% against release 1.0's 0.454%, the own full-load IR maps read the lane's VSS at 0.74%
-against its 0.6% share (sign-off's lane ir check reads 0.573%), and global route still reads the top's clock trunks
-40 to 60 ps late (release notes, release 2.0.1).
+**Status: release 2.1 at commit `8b04c82`. SIGNOFF PASS at both levels; every floorplan, four-state and own check
+passes, the spare and decap check and the hand-off's check of the top's timing models among them;
+`signoff/pending` is empty.** Release 2.1 adds spare cells and decap cells to both levels in release 2.0's
+outline, pins and bump map, so that a later logic change can be made in the metal layers alone: 29 spare
+clusters in the lane and 94 at the top, every logic cell within 20 um of one, and a decap in every row gap that
+takes one, beside 96.9% (lane) and 99.5% (top) of the clock buffers and clock gates. The RTL stays frozen at
+`09e3449`. A whole sign-off run of each level in the release's clean-checkout `make signoff` ends in SIGNOFF
+PASS: the lane, `jenc_lane` (28 checks), and the top, `jenc` (29 checks), in every mode (func, lanes_off, shift)
+at the slow and fast corners; the lock check, which the clone could not reach, passed in the release runs. The
+lane's routed utilization is 53.29%. A metal-only change on a copy of the
+routed lane (`make lane-metal-eco`) passes sign-off's frozen check with the base layers kept, and the check fails
+when one cell is moved. `signoff run --release` passes on both levels (run record "Release 2.1: spare cells and
+decaps"). Open, none of them a target: the dynamic drop is not analysed, since the kit's decaps have no
+capacitance figure; whether lane mutant 4 reaches a lane output is not decided (run record "Surviving mutants of
+both levels"); the quick drop analysis of the grid reads VSS 0.500% against release 1.0's 0.454%; and global
+route still reads the top's clock trunks 40 to 60 ps late (release notes, release 2.1).
 
-Release 1.0 (commit `8b393ec`, lane 170.64 x 85.32 um, top 756.216 x 122.58 um) stays buildable from its own
-commit; its runs are in the run record "Release 1.0: clean-checkout sign-off, release runs and hand-off".
+Release 2.0.1 (commit `6638d6f`, tag `v2.0.1`) and release 1.0 (commit `8b393ec`) stay buildable from their own
+commits: check one out and run `make signoff` there. Their limits files hold the die-area ceilings of their time,
+so sign-off's lock check, which compares them with today's locked limits, reports them as changed there. Their runs are in the run records "Release 2.0.1: the top's
+models on sign-off's timer reading" and "Release 1.0: clean-checkout sign-off, release runs and hand-off".
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` of release 2.0.1 (commit `6638d6f`, run record "Release
-2.0.1: the top's models on sign-off's timer reading"): "lane sign-off" and "top sign-off" are its `signoff run` of
-each level, and the own checks ran in the same make on the same layouts. The model check comes from `make
-handoff` in a fresh clone of the same commit. Every figure but the model check's equals release 2.0's. Release
-1.0's figure stands beside each, from its own clean-checkout run. SRAM views are typical-only, so SRAM timing and
-power are estimates.
+Figures come from the clean-checkout `make signoff` of release 2.1 (commit `8b04c82`, run record "Release 2.1:
+spare cells and decaps"): "lane sign-off" and "top sign-off" are its `signoff run` of each level, and the own
+checks ran in the same make on the same layouts. The model check comes from `make handoff` in a fresh clone of
+the same commit. Release 2.0.1's figure stands beside each, from its own clean-checkout run. SRAM views are
+typical-only, so SRAM timing and power are estimates.
 
-| Target | Specification | Release 2.0.1 | Release 1.0 | Run | Status |
+| Target | Specification | Release 2.1 | Release 2.0.1 | Run | Status |
 | --- | --- | --- | --- | --- | --- |
 | Throughput (`coeff_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | bench `+test=workload`, both sign-off runs | met |
-| Lane outline | 2:1 rectangle, pins on the south edge | 80.73 x 161.46 um, upright | 170.64 x 85.32 um | `make signoff` floorplan check | met |
-| Lane die area | at most 14,560 um2 | 13,035 um2 | 14,559 um2 | lane sign-off | met |
-| Lane utilization, routed | 53% within 2 points | 53.03% | 47.25% | `make signoff` floorplan check | met |
-| Lane channels between macros | at most 10 um | 4 of 4, widest 1.92 um | not measured | `make signoff` floorplan check | met |
-| Lane setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 at 1.0 ns | +72.5 ps | +67.3 ps | lane sign-off | met |
-| Lane hold, FF, 8 ps | slack at least 0 | +15.8 ps | +15.0 ps | lane sign-off | met |
-| Lane clock slew at TT | at most 60 ps | 27.0 ps | 28.4 ps | lane sign-off | met |
-| Lane port register skew | at most 50 ps | 20.0 ps at SS | 21.8 ps at SS | lane sign-off | met |
-| Lane static IR drop (share of 2.4%) | at most 0.6% | 0.573% | 0.551% | lane sign-off | met |
-| Lane size | corrected plan (specification, section Size) | 10,586 cells synthesized, 15,059 routed instances | 10,586 synthesized, 14,983 routed | lane sign-off, `make check-slvt` | as planned |
+| Lane outline | release 2.0's, 80.73 x 161.46 um, pins on the south edge | 80.73 x 161.46 um | same | lane sign-off (goals), `make signoff` floorplan check | met |
+| Lane utilization, routed | 53% within 2 points, spares as cells | 53.29% | 53.03% | `make signoff` floorplan check | met |
+| Lane channels between macros | at most 10 um | 4 of 4, widest 1.92 um | same | `make signoff` floorplan check | met |
+| Lane setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 at 1.0 ns | +51.6 ps | +72.5 ps | lane sign-off | met |
+| Lane hold, FF, 8 ps | slack at least 0 | +10.3 ps | +15.8 ps | lane sign-off | met |
+| Lane clock slew at TT | at most 60 ps | 27.0 ps | 27.0 ps | lane sign-off | met |
+| Lane port register skew | at most 50 ps | 25.3 ps at SS | 20.0 ps at SS | lane sign-off | met |
+| Lane static IR drop (share of 2.4%) | at most 0.6% | 0.577% | 0.573% | lane sign-off | met |
+| Lane size | corrected plan (specification, section Size) | 10,586 cells synthesized, 15,340 placed instances (464 spares) | 10,586 synthesized, 15,059 routed | lane sign-off | as planned |
 | Lane DRC and LVS | no error beyond a stock block's | 0 violations, 0 opens or shorts | same | lane sign-off | met |
-| Top die area | at most 92,700 um2 | 89,454 um2 (396.306 x 225.72 um) | 92,697 um2 | top sign-off | met |
-| Top setup, every mode at SS | slack at least 0 | +51.1 ps (`s_axis_tvalid` to the distributor's clock gate) | +21.7 ps | top sign-off | met |
-| Top hold at FF, every mode | slack at least 0 | +11.5 ps | +14.4 ps | top sign-off | met |
-| Top port register skew | at most 50 ps | 31.3 ps at SS, 23.5 at TT, 19.9 at FF (clamp enable register) | 49.0, 35.0, 27.2 ps | top sign-off | met |
-| Top clock slew at TT | at most 60 ps | 34.2 ps | 37.8 ps | top sign-off | met |
+| Top outline | release 2.0's, 396.306 x 225.72 um | 396.31 x 225.72 um (89,454 um2) | same | top sign-off (goals) | met |
+| Top setup, every mode at SS | slack at least 0 | +52.1 ps (`u_enc_rst_sync` to a boundary register of lane 3) | +51.1 ps | top sign-off | met |
+| Top hold at FF, every mode | slack at least 0 | +10.0 ps | +11.5 ps | top sign-off | met |
+| Top port register skew | at most 50 ps | 33.3 ps at SS, 25.2 at TT, 21.0 at FF (clamp enable register) | 31.3, 23.5, 19.9 ps | top sign-off | met |
+| Top clock slew at TT | at most 60 ps | 41.2 ps | 34.2 ps | top sign-off | met |
 | Top DRC and LVS | no error beyond a stock block's | 0 violations beyond the stock rules, 0 opens or shorts | same | top sign-off | met |
-| Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 0.49%, VDD_ENC 0.71%, VSS 0.86% | 0.59%, 1.32%, 1.59% | top sign-off | met |
-| VDD_ENC bumps over each lane | at least 3 (specification, section Top outline and bumps) | 3 over each lane, 12 in all | 3 over each lane | top's bump step | met |
+| Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 0.49%, VDD_ENC 0.71%, VSS 0.86% | same | top sign-off | met |
+| VDD_ENC bumps over each lane | at least 3 (specification, section Top outline and bumps) | 3 over each lane, 12 in all | same | top's bump step | met |
 | Channels between macros at the top | at most 10 um | 13 of 13, widest 9.98 um | same | `make signoff` floorplan check | met |
-| Top size | corrected plan (specification, section Size) | 10,162 cells synthesized, 14,697 routed instances, 74,933 counted flat, 18 SRAMs in all | 10,162 synthesized, 20,068 routed, 80,000 flat | top sign-off, `make check-slvt` | as planned |
-| Flat timing across the hierarchy, every mode | slack at least 0 | register to register: setup +63.7 ps (SS), hold +14.9 ps (FF); port paths are judged by the top's sign-off | setup +34.0 ps, hold +14.4 ps | `make check-flat-timing` | met |
-| SLVT share, counted flat | at most 25% | 0.00% (0 of 74,933 instances) | 0.51% (410 of 80,000) | `make check-slvt` | met |
-| Idle standard-cell power | at most 15% of full load | 6.13% | 6.05% | `make check-idle-power` | met |
+| Top size | corrected plan (specification, section Size) | 10,162 cells synthesized, 15,589 placed instances (1,156 spares), 76,967 counted flat, 18 SRAMs in all | 10,162 synthesized, 14,697 routed, 74,933 flat | top sign-off, `make check-slvt` | as planned |
+| Spare cells within reach | no logic cell over 20 um from a spare | 16.6 um (lane), 18.2 um (top) | no spares | `make check-spares-decaps` | met |
+| Spare area share | at most 2% (lane), 4% (top) | 1.61%, 3.70% | no spares | `make check-spares-decaps` | met |
+| Clock cells with a decap within 1 um | at least 90% | 96.9% (lane), 99.5% (top) | no decaps | `make check-spares-decaps` | met |
+| Metal-only change | frozen check passes with base layers kept, fails on a moved cell | pass, and fails on the moved cell | not tried | `make lane-metal-eco`, `make lane-metal-eco-fault` | met |
+| Flat timing across the hierarchy, every mode | slack at least 0 | register to register: setup +42.3 ps (lanes_off, SS), hold +13.0 ps (FF); port paths are judged by the top's sign-off | setup +63.7 ps, hold +14.9 ps | `make check-flat-timing` | met |
+| SLVT share, counted flat | at most 25% | 0.01% (of 76,967 instances) | 0.00% | `make check-slvt` | met |
+| Idle standard-cell power | at most 15% of full load | 5.97% | 6.13% | `make check-idle-power` | met |
 | Lane read latency | at most 7 cycles | 7 cycles | 7 cycles | `make check-read-latency` | met |
-| Scan chains, lockup latches | about 1,000 flops at most; a latch where a chain changes clock | 24 chains of at most 929 flops; 14 lockup latches at 14 clock changes | 24 chains of at most 929 flops; 26 latches | `make check-scan-shift`, `make signoff` floorplan check | met |
+| Scan chains, lockup latches | about 1,000 flops at most; a latch where a chain changes clock | 24 chains of at most 929 flops; 14 lockup latches at 14 clock changes | same | `make check-scan-shift`, `make signoff` floorplan check | met |
 | Power sequence, four-state | no top flop or output unknown | pass, and no control output unknown after reset | pass | `make signoff` (`signoff/run_four_state.py`) | met |
-| Top timing models against flat timing | within 5 ps at every port (integration notes) | 3.1 ps (SS), 2.5 (TT), 2.9 (FF); `m_axis_tready` within 1.1 ps (release 2.0: 11.2, 7.3, 5.8) | 2.4, 2.2, 1.5 ps | `make handoff` | met |
+| Top timing models against flat timing | within 5 ps at every port (integration notes) | 4.6 ps (SS), 3.9 (TT), 2.4 (FF) | 3.1 ps (SS), 2.5 (TT), 2.9 (FF) | `make handoff` | met |
 | RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99.1% and 99.1% (top) | same | both sign-off runs | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%, top 90% and 85% | same | both sign-off runs | met; survivors in run record "Surviving mutants of both levels" |
 
@@ -76,7 +80,8 @@ power are estimates.
 
 The RTL is frozen at commit `09e3449` (five scan chains a lane). From here on an RTL change needs a reason from a
 report, a review or a failing test. Release 2.0 changed the outline only, with the RTL, bench and netlists of
-release 1.0:
+release 1.0, and release 2.1 keeps that outline exactly (sign-off's goals hold the die's width and height) and adds
+spare cells and decaps:
 
 | Level | Release | Die (um) | Die (um2) | Core (um) |
 | --- | --- | --- | --- | --- |
@@ -99,16 +104,18 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, also run by `.ci/run`: model self-test, sources, bench, coverage and mutants at both levels, the lane flow through global placement with its equivalence proof, the floorplan and scan targets on the placed lane and the placed top (channels between macros included), early sign-off of both levels, and the four-state simulations |
+| `make ci` | the landing checks, also run by `.ci/run`: model self-test, sources, bench, coverage and mutants at both levels, the lane flow through global placement with its spare clusters, the constrained check seen failing on a spare flop it does not name, and its equivalence proof, the spare and decap check against bad layouts, the floorplan and scan targets on the placed lane and the placed top (channels between macros included), early sign-off of both levels, and the four-state simulations |
 | `make lane` | lane synthesis, floorplan, placement, clock tree, routing, ECO, GDS and its LEF and Liberty views |
 | `make top-gds` | the top through the same stages to its merged GDS |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks and the floorplan and four-state checks (`signoff/README.rst`), as one run that fails at the end if any step missed |
-| `make handoff` | the hand-off folder `build/handoff/` (integration notes, section Views): both GDS, the LEF of both levels and their Liberty by corner, with the top's models checked against flat timing first, netlists, SPEF, the top's plain SDC of every mode, the UPF, the bumps and the full-load IR maps |
+| `make handoff` | the hand-off folder `build/handoff/` (integration notes, section Views): both GDS, the LEF of both levels and their Liberty by corner, with the top's models checked against flat timing first, netlists, SPEF, the top's plain SDC of every mode, the UPF, the bumps, the full-load IR maps and both levels' spare lists |
+| `make check-spares-decaps` | the spare clusters and decaps of both levels against their rules, also run by `make signoff` (`signoff/README.rst`) |
+| `make lane-metal-eco` | a metal-only change on a copy of the routed lane, judged by sign-off's frozen check; `lane-metal-eco-fault` moves one cell and must see the check fail |
 | `make -f proofs/proofs.mk mutant-proofs` | the proofs that surviving mutants of sign-off's draws change no output, lane mutant 2's among them (`lane02-proof`, 10 minutes); `mutant-benches` runs the bench with the rule checkers on each (run record "Surviving mutants of both levels") |
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review findings with their tests in `doc/design_review.rst`. Chip integration reads `doc/integration.rst`, and
-`doc/release_notes.rst` gives releases 2.0 and 1.0. Runs that decided something are recorded in `runs/`,
+`doc/release_notes.rst` gives releases 2.1, 2.0.1, 2.0 and 1.0. Runs that decided something are recorded in `runs/`,
 with one row each in `runs/runs.csv`.
 
 | Folder | Contents |

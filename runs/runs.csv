@@ -101,3 +101,4 @@ ci_release21,both,CI,,,,,,,"bash .ci/run on a fresh clone of 224c92b, empty HOME
 release21_metal_eco,jenc_lane,metal-only change,0.0430,0.000,0.0149,0,0,13035,"make lane-metal-eco on the final lane: spare NAND2 wired into _08564_, 0 router violations, frozen check PASS; lane-metal-eco-fault: FAIL on the moved cell _13778_"
 release21_run,jenc_lane,sign-off --release,0.0516,0.000,0.0103,0,0,13035,"signoff run --release in the working build of 224c92b (layouts of the clean run): SIGNOFF PASS, 29 checks, 431 s"
 release21_run,jenc,sign-off --release,0.0521,0.000,0.0100,0,0,89454,"signoff run --release in the same build: SIGNOFF PASS, 30 checks, 1,241 s"
+ci_release21_final,both,CI,,,,,,,"bash .ci/run on a fresh clone of 57e0e09 (the release record commit), empty HOME: 14 passed, 0 failed in 905 s"

@@ -148,7 +148,8 @@ Address      Name           Access  Reset   Bits
 0x001        STATUS         ro      see     [0] IDLE, [1] LANES_ON, [2] LANES_OFF, [3] TABLES_VALID,
                                     below   [4] PWR_GOOD, [11:8] lane_idle of lanes 3 to 0
 0x002        ERROR          w1c     0       [0] IVL_START, [1] COMPONENT, [2] TLAST_BLOCK,
-                                            [3] TLAST_SHORT, [4] TABLE_WRITE, [5] CODE_LENGTH
+                                            [3] TLAST_SHORT, [4] TABLE_WRITE, [5] CODE_LENGTH,
+                                            [6] PWR_LOST (from release 2.2)
 0x003        TABLES         rw      0       [0] TABLES_VALID
 0x004        FRAMES         ro      0       [15:0] frames whose last word the DMA has taken, wrapping
 0x010 + 2c   DC_LUMA[c]     wo      0       c = 0 to 12, stages the luma half of DC entry c
@@ -194,7 +195,17 @@ TLAST_SHORT      ``tlast`` is 1 at the end of block 1 to 5 of an           the i
 TABLE_WRITE      a table commit arrives while it is not allowed            the commit is dropped
 CODE_LENGTH      a lane codes a symbol whose table entry has length 0      no code bits for that symbol, its
                                                                            magnitude bits are still sent
+PWR_LOST         the power control leaves UP_RESET, UP_SETTLE or ON        none beyond the power-down that
+                 because the synchronized ``enc_pwr_good`` is 0            follows in any case
 ================ ========================================================= ===================================
+
+PWR_LOST records that the lanes went down because VDD_ENC fell, which STATUS cannot show afterwards,
+since PWR_GOOD returns with the rail and TABLES_VALID reads 0 after any power-down. It is set in each
+cycle of such a departure, which is one cycle for each loss. It is never set by an ordinary power-down
+(LANE_POWER cleared while the encoder is idle), nor by ``enc_pwr_good`` falling while the lanes are off
+or already going down. Like the other flags, it is cleared by a write of 1 and by the ``clk_enc``
+reset, and the ``clk_cfg`` reset leaves it as it is. Releases up to 2.1 have no such flag, and read
+ERROR[6] as 0.
 
 Huffman tables
 --------------
@@ -242,8 +253,8 @@ fall only after that. The software sequence is: clear CTRL.ENABLE, wait for STAT
 CTRL.LANE_POWER, wait for STATUS.LANES_OFF, then let the PMIC switch VDD_ENC off.
 
 If STATUS.PWR_GOOD falls while the lanes are on or coming up, the clamps are set at once and the
-power-down sequence follows, with TABLES_VALID cleared, whether or not a frame is in progress. The
-output of a frame in progress at that moment is not specified. Apart from that case, a sequence that
+power-down sequence follows, with TABLES_VALID cleared, whether or not a frame is in progress, and
+ERROR.PWR_LOST is set. The output of a frame in progress at that moment is not specified. Apart from that case, a sequence that
 has started runs to its end, and the levels are looked at again only then.
 
 Resets
@@ -311,7 +322,7 @@ CTRL.LANE_POWER set again before power-down      nothing happens, the lanes stay
 has started
 CTRL.LANE_POWER changed during a sequence        the sequence runs to its end, then the new level acts
 ``enc_pwr_good`` falls during a frame            clamps set at once, power-down follows, the frame's
-                                                 output is not specified
+                                                 output is not specified, and ERROR.PWR_LOST is set
 register access during either reset              held, served after both resets end
 ================================================ =========================================================
 

@@ -22,9 +22,14 @@ class RunError(Exception):
     pass
 
 
-def rtl_files():
-    package = "rtl/jenc_pkg.sv"
-    files = [package] + sorted(path for path in glob.glob("rtl/*.sv") if path != package)
+def rtl_files(design=None):
+    if design:
+        if not design.get("files"):
+            raise RunError("the design file lists no RTL files")
+        files = list(design["files"])
+    else:
+        package = "rtl/jenc_pkg.sv"
+        files = [package] + sorted(path for path in glob.glob("rtl/*.sv") if path != package)
     files += sorted(glob.glob("rtl/macros/*.sv"))
     icg_model = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                              "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
@@ -58,10 +63,10 @@ def base_variable(node):
     return node["name"]
 
 
-def read_tree(files, build):
+def read_tree(files, build, include_dirs):
     tree_path = os.path.join(build, "jenc.tree.json")
     command = ["verilator", "--json-only", "--json-only-output", tree_path, "-Wno-fatal", "--top-module", "jenc",
-               "--Mdir", os.path.join(build, "tree")] + files
+               "--Mdir", os.path.join(build, "tree")] + [f"-I{path}" for path in include_dirs] + files
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.isfile(tree_path):
         raise RunError("the RTL did not elaborate for the state list:\n" + result.stderr[-3000:])
@@ -172,6 +177,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("bench", choices=sorted(BENCHES))
     parser.add_argument("--build", default=None, help="scratch folder (default build/checks/BENCH)")
+    parser.add_argument("--design", default=None,
+                        help="design file whose RTL list is built, such as build/eco/jenc.json (default rtl/*.sv)")
+    parser.add_argument("--bench", dest="bench_file", default=None, metavar="PATH",
+                        help="bench source to run instead of the checked-in one, such as a patched copy")
     parser.add_argument("plusargs", nargs="*", help="plusargs for the bench, such as +seed=3")
     args = parser.parse_args()
     bench = BENCHES[args.bench]
@@ -180,10 +189,20 @@ def main():
     os.makedirs(build, exist_ok=True)
     log_path = os.path.join(build, f"{args.bench}.log")
     try:
-        files = rtl_files()
-        if not os.path.isfile(bench["file"]):
-            raise RunError(f"missing bench {bench['file']}")
-        modules, arrays = read_tree(files, build)
+        design = None
+        if args.design:
+            try:
+                design = json.load(open(args.design))
+            except (OSError, ValueError) as error:
+                raise RunError(f"design file {args.design} not read: {error}")
+        include_dirs = (design.get("inc") or []) if design else []
+        files = rtl_files(design)
+        bench_file = args.bench_file or bench["file"]
+        if not os.path.isfile(bench_file):
+            raise RunError(f"missing bench {bench_file}")
+        if design or args.bench_file:
+            print(f"{args.bench}: RTL from {args.design or 'rtl/'}, bench {bench_file}")
+        modules, arrays = read_tree(files, build, include_dirs)
         registers, clock_gates, lane_outputs, top_outputs = hierarchy(modules, arrays)
         top_items, lane_items, lane_pins = write_state_include(os.path.join(build, "four_state_state.svh"),
                                                                registers, clock_gates, lane_outputs, top_outputs)
@@ -191,7 +210,8 @@ def main():
         filelist = os.path.join(build, "files.f")
         with open(filelist, "w") as handle:
             handle.write(f"+incdir+{build}\n+incdir+{os.path.abspath('signoff')}\n")
-            handle.write("\n".join(os.path.abspath(path) for path in files + [bench["file"]]) + "\n")
+            handle.write("".join(f"+incdir+{os.path.abspath(path)}\n" for path in include_dirs))
+            handle.write("\n".join(os.path.abspath(path) for path in files + [bench_file]) + "\n")
         try:
             result = subprocess.run([simulator, filelist, bench["top"]] + args.plusargs, capture_output=True,
                                     text=True, timeout=bench["timeout"])

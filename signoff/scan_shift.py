@@ -74,7 +74,7 @@ def flop_output(graph, name):
     raise ChainError(f"scan flop {name} has no output")
 
 
-def trace(graph, start_port, end_port, lane_lengths=None, lanes=None):
+def trace(graph, start_port, end_port, lane_lengths=None, lanes=None, members=None):
     """Flops on the chain from a scan input to its scan output, and the lane chains it passes through."""
     net = graph.resolve(start_port)
     flops = 0
@@ -96,6 +96,8 @@ def trace(graph, start_port, end_port, lane_lengths=None, lanes=None):
             net = graph.net_of(name, f"scan_out[{index}]")
         else:
             flops += 1
+            if members is not None:
+                members.add(name)
             net = flop_output(graph, name)
 
 
@@ -243,13 +245,21 @@ def main():
         traced = {}
         routes = {}
         problems = {}
+        on_chains = set()
         for chain in range(chains):
             routes[chain] = []
             try:
-                traced[chain] = trace(top_graph, f"scan_in[{chain}]", f"scan_out[{chain}]", lane_lengths, routes[chain])
+                traced[chain] = trace(top_graph, f"scan_in[{chain}]", f"scan_out[{chain}]", lane_lengths, routes[chain],
+                                      on_chains)
             except ChainError as error:
                 problems[chain] = str(error)
                 traced[chain] = None
+        # The top's registers that no chain passes: spare flops, and any flop wired in by a metal-only change
+        off_chains = sorted(instance.name for instance in top.instances
+                            if netlist.is_register(instance.master) and not LOCKUP_LATCH.match(instance.master)
+                            and instance.name not in on_chains)
+        idle_spares = {name for name in off_chains if name.startswith("spare_")
+                       and re.match(r"^spare_.*_lo$", top_graph.net_of(name, "CLK") or "")}
         clamp_flops = [instance.name for instance in top.instances
                        if instance.name.startswith("u_power_ctrl.clamp_en") and netlist.is_register(instance.master)]
         if len(clamp_flops) != 1:
@@ -291,6 +301,11 @@ def main():
     else:
         print("pass  clamps set before the shift (clamp enable register QN = 0)")
     print(f"lane chains traced in the lane's netlist: {', '.join(str(length) for length in lane_lengths)} flops")
+    print(f"top registers on no chain: {len(off_chains)}, of which {len(idle_spares)} are free spare flops "
+          "(clock on their cluster's tie)")
+    for name in off_chains:
+        if name not in idle_spares:
+            print(f"      clocked, off the chains: {name}")
     print(f"{'chain':>5} {'path':18} {'traced':>7} {'shifted':>8} {'polarity':>8}")
     for chain in range(chains):
         path = ", ".join(routes[chain]) or "top"

@@ -180,6 +180,7 @@ class Level:
                 self.strays.append(cell)
         if not self.spares:
             raise CheckError(f"no spare cell named spare_{name}_cNN_TYPE_K")
+        self.used = {}
         self.clusters = defaultdict(list)
         for cell, (cluster, kind, index) in sorted(self.spares.items()):
             self.clusters[cluster].append((kind, index, cell))
@@ -202,10 +203,32 @@ class Level:
         box = self.boxes[cell]
         return f"({box[0] / self.units:.3f}, {box[1] / self.units:.3f})"
 
+    def free(self):
+        return sorted(cell for cell in self.spares if cell not in self.used)
+
+    def pins(self, cell):
+        master = self.master(cell)
+        return master.signal_pins("INPUT") + master.signal_pins("OUTPUT") + master.signal_pins("INOUT")
+
+    def wiring(self, cell):
+        """Connections that a free spare must not have: an input off its cluster's tie nets, or a driven output."""
+        cluster, kind, _ = self.spares[cell]
+        tag = f"spare_{self.name}_c{cluster}"
+        ties = {f"{tag}_hi", f"{tag}_lo"}
+        master = self.master(cell)
+        found = []
+        for pin in master.signal_pins("INPUT"):
+            found += [f"{pin} on {net}" for net in self.layout.nets_on(cell, pin) if net not in ties]
+        for pin in master.signal_pins("OUTPUT") + master.signal_pins("INOUT"):
+            allowed = {f"{tag}_{TIE_OUTPUT[kind][1]}"} if kind in TIE_OUTPUT and pin == TIE_OUTPUT[kind][0] else set()
+            found += [f"{pin} on {net}" for net in self.layout.nets_on(cell, pin) if net not in allowed]
+        return found
+
 
 def check_mix(level, report):
     misses = []
     by_type = Counter()
+    used_by_type = Counter(kind for cell, (_, kind, _) in level.spares.items() if cell in level.used)
     expected_by_type = Counter()
     lighter = LIGHTER[level.name]
     full = 0
@@ -233,10 +256,13 @@ def check_mix(level, report):
     misses += [f"{cell} ({level.layout.components[cell]['master']}) is named as a spare but is none of the mix"
                for cell in sorted(level.strays)]
 
-    report.text(f"{'type':<8} {'master':<26} {'per cluster':>11} {'found':>6} {'expected':>9}")
+    report.text(f"{'type':<8} {'master':<26} {'per cluster':>11} {'found':>6} {'expected':>9} {'used':>5} {'free':>6}")
     for kind, (count, master, _) in MIX.items():
         report.text(f"{kind:<8} {master + '_ASAP7_75t_R':<26} {count:>11} {by_type[kind]:>6} "
-                    f"{expected_by_type[kind]:>9}")
+                    f"{expected_by_type[kind]:>9} {used_by_type[kind]:>5} {by_type[kind] - used_by_type[kind]:>6}")
+    report.text(f"{'total':<8} {'':<26} {CLUSTER_SIZE:>11} {len(level.spares):>6} "
+                f"{sum(expected_by_type.values()):>9} {sum(used_by_type.values()):>5} "
+                f"{len(level.spares) - sum(used_by_type.values()):>6}")
     report.text()
     report.text(f"{'cluster':<24} {'cells':>5} {'centre x':>9} {'centre y':>9}  (um)")
     for cluster, cells in sorted(level.clusters.items()):
@@ -252,8 +278,11 @@ def check_mix(level, report):
 
 
 def check_reach(level, report):
+    spare_names = level.free()
+    if not spare_names:
+        report.result("spare reach", False, f"no free spare left, all {len(level.spares)} used")
+        return
     logic_points = np.array([level.centres[cell] for cell in level.logic])
-    spare_names = sorted(level.spares)
     spare_points = np.array([level.centres[cell] for cell in spare_names])
     nearest = np.empty(len(level.logic))
     nearest_spare = np.empty(len(level.logic), dtype=int)
@@ -270,18 +299,23 @@ def check_reach(level, report):
     report.result("spare reach", not misses,
                   f"worst {level.logic[worst]} ({level.master(level.logic[worst]).name}) at {nearest[worst]:.3f} um "
                   f"from {spare_names[nearest_spare[worst]]}, limit {REACH_UM:.0f} um (Manhattan, centre to centre, "
-                  f"{len(level.logic)} logic cells)" + (f"; {len(misses)} cells over" if misses else ""),
+                  f"{len(level.logic)} logic cells, free spares only: "
+                  + (f"{len(spare_names)} free, {len(level.spares) - len(spare_names)} used left out)" if level.used
+                     else f"all {len(spare_names)} free)")
+                  + (f"; {len(misses)} cells over" if misses else ""),
                   listed(misses))
 
 
 def check_area(level, report):
     spare_area = level.area(level.spares)
     logic_area = level.area(level.logic)
+    used_area = level.area(cell for cell in level.spares if cell in level.used)
     share = 100.0 * spare_area / (spare_area + logic_area)
     limit = SHARE_LIMIT_PCT[level.name]
+    used = f", spares used or free, {used_area:.2f} um2 of them used" if level.used else ""
     report.result("spare area share", share <= limit,
                   f"{share:.3f}%, spares {spare_area:.2f} um2 of {spare_area + logic_area:.2f} um2 of spares and logic "
-                  f"(logic {logic_area:.2f} um2), limit {limit:.0f}%")
+                  f"(logic {logic_area:.2f} um2{used}), limit {limit:.0f}%")
 
 
 def check_ties(level, report):
@@ -302,7 +336,12 @@ def check_ties(level, report):
                 if instance not in members:
                     misses.append(f"{net} holds {instance} {pin}, which is no spare of {tag}")
         for kind, _, cell in cells:
+            if cell in level.used:
+                continue
             master = level.master(cell)
+            wired = level.wiring(cell)
+            if wired:
+                misses.append(f"{cell} is wired but not listed as used: {', '.join(wired)}")
             for pin in master.signal_pins("INPUT"):
                 on = layout.nets_on(cell, pin)
                 tie = MIX[kind][2].get(pin)
@@ -317,10 +356,70 @@ def check_ties(level, report):
                         misses.append(f"{cell} {pin} is on {', '.join(on) or 'no net'}, expected {expected[0]}")
                 elif on:
                     misses.append(f"{cell} {pin} is on {', '.join(on)}, expected open")
+    free = len(level.free())
     report.result("spare ties", not misses,
-                  f"{2 * len(level.clusters)} tie nets, {len(level.spares)} spares"
-                  + (f", {len(misses)} misses" if misses else ", every input tied in its own cluster, outputs open"),
-                  misses)
+                  f"{2 * len(level.clusters)} tie nets, {free} free spares"
+                  + (f" ({len(level.spares) - free} used, checked against the list)" if level.used else "")
+                  + (f", {len(misses)} misses" if misses else
+                     ", every free input tied in its own cluster, free outputs open"), misses)
+
+
+def read_used(path):
+    """The used-spare list of a metal-only change: name to type, master and the net of every pin."""
+    if not os.path.isfile(path):
+        raise CheckError(f"used-spare list not found: {path}")
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        pins = {}
+        for field in fields[4:]:
+            pin, equals, net = field.partition("=")
+            if not pin or not equals or not net or pin in pins:
+                pins = None
+                break
+            pins[pin] = None if net == "-" else unescape(net)
+        if fields[0] != "used" or len(fields) < 5 or pins is None:
+            raise CheckError(f"{path} line {number} not understood: {line.strip()}")
+        name = unescape(fields[1])
+        if name in used:
+            raise CheckError(f"{path} line {number}: {name} is listed twice")
+        used[name] = (fields[2], fields[3], pins)
+    if not used:
+        raise CheckError(f"{path} lists no used spare")
+    return used
+
+
+def check_used(level, path, report):
+    layout = level.layout
+    misses = []
+    for cell, (kind, master_name, pins) in sorted(level.used.items()):
+        if cell not in layout.components:
+            misses.append(f"{cell} is listed as used but does not exist")
+            continue
+        if cell not in level.spares:
+            misses.append(f"{cell} ({layout.components[cell]['master']}) is listed as used but is no spare")
+            continue
+        if kind != level.spares[cell][1]:
+            misses.append(f"{cell} is listed as a {kind} but is a {level.spares[cell][1]}")
+        if master_name != layout.components[cell]["master"]:
+            misses.append(f"{cell} is listed as a {master_name} but is a {layout.components[cell]['master']}")
+        cell_pins = level.pins(cell)
+        misses += [f"{cell} is listed with pin {pin}, which {level.master(cell).name} does not have"
+                   for pin in pins if pin not in cell_pins]
+        for pin in cell_pins:
+            on = layout.nets_on(cell, pin)
+            if pin not in pins:
+                misses.append(f"{cell} {pin} is on {', '.join(on) or 'no net'}, not in the list")
+            elif on != ([pins[pin]] if pins[pin] else []):
+                misses.append(f"{cell} {pin} is on {', '.join(on) or 'no net'}, listed on {pins[pin] or 'no net'}")
+        if not level.wiring(cell):
+            misses.append(f"{cell} is listed as used but is wired as a free spare")
+    report.result("used spares", not misses,
+                  f"{len(level.used)} listed in {path}"
+                  + (f", {len(misses)} misses" if misses else ", each of the listed type and master with every pin "
+                     "on exactly its listed net"), misses)
 
 
 def decaps_of(layout):
@@ -328,7 +427,7 @@ def decaps_of(layout):
             if c["master"].startswith("DECAP")}
 
 
-def check_stages(level, stages, report):
+def check_stages(level, stages, report, keep_last):
     units = level.units
     first_name, _, first_layout = stages[0]
     last_name, _, last_layout = stages[-1]
@@ -352,6 +451,20 @@ def check_stages(level, stages, report):
     if not final:
         misses.append(f"{last_name} holds no decap")
 
+    # A metal-only change keeps every decap of the layout it changes
+    kept = ""
+    if keep_last:
+        before_name, _, before_layout = stages[-2]
+        before = decaps_of(before_layout)
+        if len(final) < len(before):
+            misses.append(f"{last_name} holds {len(final)} decaps, {len(before) - len(final)} fewer than "
+                          f"{before_name}, and a metal-only change removes none")
+        for cell in sorted(set(before) - set(final)):
+            master, (x, y), orientation = before[cell]
+            misses.append(f"{cell} {master} at ({x / units:.3f}, {y / units:.3f}) {orientation} in {before_name} "
+                          f"is not in {last_name}")
+        kept = f", {last_name} keeps the {len(before)} of {before_name}"
+
     added = []
     for cell in sorted(final):
         if first.get(cell) == final[cell]:
@@ -367,7 +480,8 @@ def check_stages(level, stages, report):
     report.result("decaps by stage", not misses and not added,
                   f"{len(first)} in {first_name} to {len(final)} in {last_name}"
                   + (f", {len(added)} final decaps not placed before routing" if added
-                     else ", every final decap in place since pre-route"), listed(misses + added))
+                     else ", every final decap in place since pre-route")
+                  + (kept if kept and not misses else ""), listed(misses + added))
     return first, final
 
 
@@ -460,53 +574,81 @@ def check(args, report):
     unplaced = [cell for cell, c in layout.components.items() if c["location"] is None]
     if unplaced:
         raise CheckError(f"{len(unplaced)} instances not placed, for example {unplaced[0]}")
+    if args.stages_from and not os.path.isdir(args.stages_from):
+        raise CheckError(f"stage folder not found: {args.stages_from}")
+    stage_folder = args.stages_from or os.path.dirname(args.def_path)
     stages = []
     for item in args.stage:
-        stage, _, path = item.partition("=")
+        stage, equals, path = item.partition("=")
+        if not equals:
+            path = os.path.join(stage_folder, f"{stage}.def")
         if not stage or not path:
-            raise CheckError(f"--stage {item} is not NAME=DEF")
+            raise CheckError(f"--stage {item} is not NAME or NAME=DEF")
+        if stage in [name for name, _, _ in stages]:
+            raise CheckError(f"stage {stage} is given twice")
         same = os.path.isfile(path) and os.path.samefile(path, args.def_path)
         stages.append((stage, path, layout if same else read_layout(path, with_nets=False)))
     if len(stages) < 2:
         raise CheckError("the decap count needs two stages or more, pre-route first and final last")
+    if args.used and stages[-1][2] is not layout:
+        raise CheckError(f"with --used the last stage must be the judged DEF {args.def_path}, "
+                         f"not {stages[-1][1]}")
 
     level = Level(args.level, layout, masters, sites)
+    if args.used:
+        level.used = read_used(args.used)
     report.text(f"Spares and decaps of {args.level}: {args.def_path}, {len(layout.components)} instances")
+    if args.used:
+        report.text(f"Used spares listed in {args.used}")
     report.text()
     check_mix(level, report)
+    if args.used:
+        check_used(level, args.used, report)
     check_reach(level, report)
     check_area(level, report)
     check_ties(level, report)
-    first, final = check_stages(level, stages, report)
+    first, final = check_stages(level, stages, report, keep_last=bool(args.used))
     check_clock_decaps(level, first, final, report)
     if args.spare_list:
         write_spare_list(level, args.spare_list, args.def_path)
 
 
 def write_spare_list(level, path, source):
-    """Every spare with its place and ties, for metal-only changes after hand-off."""
+    """Every spare with its place, state and ties, for metal-only changes after hand-off."""
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     with open(path, "w") as handle:
-        handle.write(f"# Spare cells of {level.name}, from {os.path.basename(source)}, written by "
-                     "signoff/spares_decaps.py\n")
-        handle.write("# name type master x_um y_um orientation ties (input=net); outputs are open\n")
+        where = os.path.join(os.path.basename(os.path.dirname(os.path.abspath(source))), os.path.basename(source))
+        handle.write(f"# Spare cells of {level.name}, from {where}, written by signoff/spares_decaps.py\n")
+        handle.write("# name type master x_um y_um orientation state pins: a free spare lists the tie of each "
+                     "input (its outputs are open), a used one every pin (pin=net, '-' for none)\n")
         for cell, (cluster, kind, index) in sorted(level.spares.items()):
             component = level.layout.components[cell]
             x, y = component["location"]
-            ties = [f"{pin}={','.join(level.layout.nets_on(cell, pin))}" for pin in MIX[kind][2]]
+            if cell in level.used:
+                pins = [f"{pin}={','.join(level.layout.nets_on(cell, pin)) or '-'}" for pin in level.pins(cell)]
+            else:
+                pins = [f"{pin}={','.join(level.layout.nets_on(cell, pin))}" for pin in MIX[kind][2]]
             handle.write(f"{cell} {kind} {component['master']} {x / level.units:.3f} {y / level.units:.3f} "
-                         f"{component['orientation']} {' '.join(ties) or '-'}\n")
+                         f"{component['orientation']} {'used' if cell in level.used else 'free'} "
+                         f"{' '.join(pins) or '-'}\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(SHARE_LIMIT_PCT))
     parser.add_argument("--def", dest="def_path", required=True, help="the layout judged, normally the final one")
-    parser.add_argument("--stage", action="append", default=[], metavar="NAME=DEF",
-                        help="a stage's DEF for the decap count, pre-route first and final last")
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME[=DEF]",
+                        help="a stage's DEF for the decap count, pre-route first and final last; a bare NAME is "
+                        "NAME.def in the --stages-from folder")
+    parser.add_argument("--stages-from", metavar="DIR",
+                        help="folder of the stages given by NAME alone, by default that of --def; for a metal-only "
+                        "change, the released layout's build folder")
+    parser.add_argument("--used", metavar="FILE",
+                        help="the used-spare list of a metal-only change of the layout; the last stage must then "
+                        "be --def and keep every decap of the stage before it")
     parser.add_argument("--lef", action="append", default=[], help="another LEF, such as a partition's")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--spare-list", help="also write every spare with its place and ties to this file")
+    parser.add_argument("--spare-list", help="also write every spare with its place, state and ties to this file")
     args = parser.parse_args()
 
     report = Report()

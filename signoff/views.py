@@ -8,15 +8,20 @@ import subprocess
 LEVELS = ("jenc_lane", "jenc")
 CORNERS = ("SS", "FF", "TT")
 
+# The top's build folder and sign-off run: release 2.1's unless the environment names the ECO's
+TOP_BUILD = os.environ.get("JENC_TOP_BUILD", "build/jenc")
+TOP_SIGNOFF = os.environ.get("JENC_TOP_SIGNOFF", "jenc")
+SIGNOFF_RUNS = {"jenc_lane": "jenc_lane", "jenc": TOP_SIGNOFF}
+
 # Saved stages of the flow, newest first. Routed ones are extracted; placed ones, with or without their clock
 # tree, only get the placer's estimate.
 FLOW_STAGES = {
     "jenc_lane": [("routed", "build/jenc_lane/final.odb"), ("routed", "build/jenc_lane/final.def"),
                   ("routed", "build/jenc_lane/5_2_route.odb"), ("cts", "build/jenc_lane/4_cts.odb"),
                   ("placed", "build/jenc_lane/3_3_placed.odb")],
-    "jenc": [("routed", "build/jenc/6_final.odb"), ("routed", "build/jenc/6_final.def"),
-             ("routed", "build/jenc/5_route.odb"), ("cts", "build/jenc/4_cts.odb"),
-             ("placed", "build/jenc/3_3_placed.odb"), ("placed", "build/jenc/placed.odb")],
+    "jenc": [("routed", f"{TOP_BUILD}/6_final.odb"), ("routed", f"{TOP_BUILD}/6_final.def"),
+             ("routed", f"{TOP_BUILD}/5_route.odb"), ("cts", f"{TOP_BUILD}/4_cts.odb"),
+             ("placed", f"{TOP_BUILD}/3_3_placed.odb"), ("placed", f"{TOP_BUILD}/placed.odb")],
 }
 
 
@@ -49,7 +54,7 @@ class View:
 def signoff_view(level, scratch):
     """The sign-off run's netlist, layout and parasitics, copied into the scratch folder first, since a new
     sign-off run empties its folder while a long check may still be reading."""
-    out = os.path.join("build", "signoff", level)
+    out = os.path.join("build", "signoff", SIGNOFF_RUNS[level])
     sources = {"netlist.v": os.path.join(out, "layout", "final.v"), "layout.def": os.path.join(out, "layout", "final.def")}
     sources.update({f"{corner}.spef": os.path.join(out, "parasitics", f"{corner}.spef") for corner in CORNERS})
     if not all(os.path.isfile(path) for path in sources.values()):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare and decap check on a small made-up lane, good and with one fault at a time."""
+"""Spare and decap check on a small made-up lane and a metal-only change of it, good and with one fault at a
+time."""
 
 import os
 import re
@@ -31,6 +32,14 @@ LOGIC_PATTERN = ["DFFHQNx1", "NAND2xp33", "INVx1", "AND2x2", "DFFHQNx1", "DECAPx
 
 def row_y(row):
     return ROW_START + ROW_HEIGHT * row
+
+
+def rewire(text, cell, pin, net):
+    """Moves a pin from the net it is on, if any, to the given net, which is made if missing."""
+    text = text.replace(f" ( {cell} {pin} )", "", 1)
+    if f"    - {net} " in text:
+        return text.replace(f"    - {net} ", f"    - {net} ( {cell} {pin} ) ", 1)
+    return text.replace("END NETS", f"    - {net} ( {cell} {pin} ) ;\nEND NETS", 1)
 
 
 class Lane:
@@ -157,6 +166,15 @@ class SparesDecapsTest(unittest.TestCase):
     def setUp(self):
         self.folder = tempfile.mkdtemp(prefix="spares_decaps_")
         self.texts = dict(self.good)
+        # A metal-only change of final: one NAND2 of cluster 01 drives a new net from n_0, its B left on the tie
+        self.eco = rewire(rewire(self.good["final"], "spare_jenc_lane_c01_nand2_1", "A", "n_0"),
+                          "spare_jenc_lane_c01_nand2_1", "Y", "eco_out")
+        self.used = self.good_used()
+
+    @staticmethod
+    def good_used():
+        return ["# spares of the change", "used spare_jenc_lane_c01_nand2_1 nand2 NAND2xp33_ASAP7_75t_R "
+                "A=n_0 B=spare_jenc_lane_c01_hi Y=eco_out"]
 
     def tearDown(self):
         shutil.rmtree(self.folder)
@@ -166,21 +184,34 @@ class SparesDecapsTest(unittest.TestCase):
             self.assertIn(old, self.texts[stage], f"{stage}: {old!r} not in the good DEF")
             self.texts[stage] = self.texts[stage].replace(old, new, 1)
 
-    def run_check(self, stages=None, extra=()):
+    def run_check(self, stages=None, extra=(), eco=False):
         for stage, text in self.texts.items():
             with open(os.path.join(self.folder, f"{stage}.def"), "w") as handle:
                 handle.write(text)
-        arguments = [sys.executable, SCRIPT, "--level", "jenc_lane", "--def", os.path.join(self.folder, "final.def"),
+        judged = os.path.join(self.folder, "final.def")
+        stage_arguments = [f"{stage}={os.path.join(self.folder, stage + '.def')}" for stage in stages or STAGES]
+        # The change lies in a folder of its own, beside its list, and takes the earlier stages from the release
+        if eco:
+            os.makedirs(os.path.join(self.folder, "eco"), exist_ok=True)
+            judged = os.path.join(self.folder, "eco", "final.def")
+            with open(judged, "w") as handle:
+                handle.write(self.eco)
+            used = os.path.join(self.folder, "eco", "eco_spares.txt")
+            with open(used, "w") as handle:
+                handle.write("\n".join(self.used) + "\n")
+            stage_arguments = list(stages or STAGES) + [f"eco={judged}"]
+            extra = ["--used", used, "--stages-from", self.folder] + list(extra)
+        arguments = [sys.executable, SCRIPT, "--level", "jenc_lane", "--def", judged,
                      "--report", os.path.join(self.folder, "report.txt")]
-        for stage in stages or STAGES:
-            arguments += ["--stage", f"{stage}={os.path.join(self.folder, stage + '.def')}"]
+        for item in stage_arguments:
+            arguments += ["--stage", item]
         result = subprocess.run(arguments + list(extra), capture_output=True, text=True, cwd=ROOT)
         with open(os.path.join(self.folder, "report.txt")) as handle:
             report = handle.read()
         return result.returncode, result.stdout, report
 
-    def assert_fails(self, item, *phrases, stages=None):
-        code, stdout, report = self.run_check(stages)
+    def assert_fails(self, item, *phrases, stages=None, eco=False):
+        code, stdout, report = self.run_check(stages, eco=eco)
         self.assertEqual(code, 1, report)
         self.assertIn(f"FAIL  {item}", stdout, report)
         for phrase in phrases:
@@ -320,6 +351,104 @@ class SparesDecapsTest(unittest.TestCase):
         self.assert_fails("spares and decaps", "no decaps in the pre-route DEF")
         self.texts = dict(self.good)
         self.assert_fails("spares and decaps", "two stages or more", stages=["final"])
+
+    # Metal-only changes with a used-spare list
+
+    def test_eco_wired_and_listed_passes(self):
+        spare_list = os.path.join(self.folder, "spares.txt")
+        code, stdout, report = self.run_check(eco=True, extra=["--spare-list", spare_list])
+        self.assertEqual(code, 0, report)
+        self.assertIn("SPARES DECAPS PASS jenc_lane", stdout)
+        self.assertIn("pass  used spares              1 listed in ", report)
+        self.assertRegex(report, r"nand2 +NAND2xp33_ASAP7_75t_R +2 +4 +4 +1 +3\n")
+        self.assertIn("total                                        16     32        32     1     31", report)
+        self.assertIn("free spares only: 31 free, 1 used left out", report)
+        self.assertRegex(report, r"eco +\d+ .* " + re.escape(os.path.join(self.folder, "eco", "final.def")))
+        self.assertIn(", eco keeps the ", report)
+        with open(spare_list) as handle:
+            lines = handle.read().splitlines()
+        self.assertIn("spare_jenc_lane_c01_nand2_1 nand2 NAND2xp33_ASAP7_75t_R 7.344 4.860 N used A=n_0 "
+                      "B=spare_jenc_lane_c01_hi Y=eco_out", lines)
+        self.assertIn("spare_jenc_lane_c01_nand2_2 nand2 NAND2xp33_ASAP7_75t_R 7.560 4.860 N free "
+                      "A=spare_jenc_lane_c01_hi B=spare_jenc_lane_c01_hi", lines)
+        self.assertEqual(sum(line.split()[6] == "free" for line in lines if not line.startswith("#")), 31)
+
+    def test_eco_spare_wired_not_listed(self):
+        self.eco = rewire(rewire(self.eco, "spare_jenc_lane_c02_inv_1", "A", "n_0"),
+                          "spare_jenc_lane_c02_inv_1", "Y", "eco_inverted")
+        self.assert_fails("spare ties", "spare_jenc_lane_c02_inv_1 is wired but not listed as used: A on n_0, "
+                          "Y on eco_inverted", eco=True)
+
+    def test_eco_spare_output_alone_not_listed(self):
+        self.eco = rewire(self.eco, "spare_jenc_lane_c02_buf_1", "Y", "eco_out")
+        self.assert_fails("spare ties", "spare_jenc_lane_c02_buf_1 is wired but not listed as used: Y on eco_out",
+                          eco=True)
+
+    def test_eco_listed_pins_differ(self):
+        self.used[1] = self.used[1].replace("B=spare_jenc_lane_c01_hi", "B=n_0")
+        self.assert_fails("used spares", "spare_jenc_lane_c01_nand2_1 B is on spare_jenc_lane_c01_hi, listed on n_0",
+                          eco=True)
+        self.used[1] = self.used[1].replace(" Y=eco_out", " Y=-")
+        self.assert_fails("used spares", "spare_jenc_lane_c01_nand2_1 Y is on eco_out, listed on no net", eco=True)
+        self.used[1] = self.used[1].replace(" Y=-", " C=n_0")
+        self.assert_fails("used spares", "listed with pin C, which NAND2xp33_ASAP7_75t_R does not have",
+                          "spare_jenc_lane_c01_nand2_1 Y is on eco_out, not in the list", eco=True)
+
+    def test_eco_listed_spare_missing(self):
+        self.used.append("used spare_jenc_lane_c03_nand2_1 nand2 NAND2xp33_ASAP7_75t_R A=n_0 B=n_0 Y=eco_out")
+        self.assert_fails("used spares", "spare_jenc_lane_c03_nand2_1 is listed as used but does not exist", eco=True)
+
+    def test_eco_listed_type_and_master(self):
+        self.used[1] = self.used[1].replace("nand2 NAND2xp33_ASAP7_75t_R", "nor2 NOR2xp33_ASAP7_75t_R")
+        self.assert_fails("used spares", "spare_jenc_lane_c01_nand2_1 is listed as a nor2 but is a nand2",
+                          "is listed as a NOR2xp33_ASAP7_75t_R but is a NAND2xp33_ASAP7_75t_R", eco=True)
+        self.used[1] = "used u_logic_1 nand2 NAND2xp33_ASAP7_75t_R A=n_0 B=- Y=-"
+        self.assert_fails("used spares", "u_logic_1 (NAND2xp33_ASAP7_75t_R) is listed as used but is no spare",
+                          eco=True)
+
+    def test_eco_listed_but_wired_as_free(self):
+        self.used.append("used spare_jenc_lane_c02_nand2_2 nand2 NAND2xp33_ASAP7_75t_R A=spare_jenc_lane_c02_hi "
+                         "B=spare_jenc_lane_c02_hi Y=-")
+        self.assert_fails("used spares", "spare_jenc_lane_c02_nand2_2 is listed as used but is wired as a free spare",
+                          eco=True)
+
+    def test_eco_removes_decap(self):
+        line = re.search(r"    - decap_row_\d+ .*\n", self.eco).group(0)
+        self.eco = self.eco.replace(line, "")
+        name = line.split()[1]
+        self.assert_fails("decaps by stage", "fewer than final, and a metal-only change removes none",
+                          f"{name} DECAP", " in final is not in eco", eco=True)
+
+    def test_eco_unreadable_inputs(self):
+        self.used.append("used spare_jenc_lane_c02_inv_1 inv INVx1_ASAP7_75t_R A Y=-")
+        self.assert_fails("spares and decaps", "eco_spares.txt line 3 not understood: used spare_jenc_lane_c02_inv_1",
+                          eco=True)
+        self.used[2] = "spare_jenc_lane_c02_inv_1 inv INVx1_ASAP7_75t_R A=n_0 Y=-"
+        self.assert_fails("spares and decaps", "line 3 not understood", eco=True)
+        self.used[2] = self.used[1]
+        self.assert_fails("spares and decaps", "line 3: spare_jenc_lane_c01_nand2_1 is listed twice", eco=True)
+        self.used = ["# none"]
+        self.assert_fails("spares and decaps", "eco_spares.txt lists no used spare", eco=True)
+        code, stdout, report = self.run_check(extra=["--used", os.path.join(self.folder, "none.txt")])
+        self.assertEqual(code, 1, report)
+        self.assertIn("used-spare list not found", report)
+
+        # Without the change as its last stage, the decaps it keeps would go unchecked
+        self.used = self.good_used()
+        code, stdout, report = self.run_check(eco=True)
+        self.assertEqual(code, 0, report)
+        code, stdout, report = self.run_check(stages=STAGES[:3], extra=[
+            "--used", os.path.join(self.folder, "eco", "eco_spares.txt")])
+        self.assertEqual(code, 1, report)
+        self.assertIn("with --used the last stage must be the judged DEF", report)
+
+        os.remove(os.path.join(self.folder, "6_1_fill.def"))
+        self.texts.pop("6_1_fill")
+        self.assert_fails("spares and decaps", "DEF not found: " + os.path.join(self.folder, "6_1_fill.def"),
+                          eco=True)
+        code, stdout, report = self.run_check(eco=True, extra=["--stages-from", os.path.join(self.folder, "none")])
+        self.assertEqual(code, 1, report)
+        self.assertIn("stage folder not found", report)
 
 
 if __name__ == "__main__":

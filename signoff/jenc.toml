@@ -1,10 +1,16 @@
 include = ["signoff/jenc.limits.toml", "signoff/jenc.bumps.toml"]
-design = "designs/jenc.json"
+design = "$top_design"
 
 [files]
-synth = "build/jenc/1_synth.v"
-def = "build/jenc/6_final.def"
-gds = "build/jenc/6_final.gds"
+synth = "$top_synth"
+def = "$top_build/6_final.def"
+gds = "$top_build/6_final.gds"
+
+# Release 2.1's top. The ECO's configuration takes these from make (-D), since an including file cannot set them.
+[vars]
+top_design = "designs/jenc.json"
+top_synth = "build/jenc/1_synth.v"
+top_build = "build/jenc"
 
 # Kit SRAMs, simulated by our own models
 [[macro]]

@@ -29,21 +29,23 @@ Testbench cases
 Every case reads ERROR through the register port with a full mask, as software would. All of them run in the
 existing power run, so the bench keeps its eleven runs.
 
-=====================================================  ========================================================
-Case                                                   Expected
-=====================================================  ========================================================
-power-good falls with the lanes on (the existing case) PWR_LOST set, and cleared by a write of 1
-power-good high for 8 cycles with LANE_POWER set       PWR_LOST set, since the loss falls in UP_RESET
-power-good high for 20 cycles with LANE_POWER set      PWR_LOST set, since the loss falls in UP_SETTLE
-LANE_POWER set without power-good                      ERROR reads 0
-ordinary power-down, and power-good falling while off  ERROR reads 0
-``cfg_rst_n`` alone after a loss                       PWR_LOST still set
-``enc_rst_n`` alone after a loss                       PWR_LOST cleared
-losses swept from 8 cycles before to 8 after a read    at every offset the read sees the flag or the clear
-and after a write of 1 to PWR_LOST                     leaves it, so a set in the cycle of its clear is kept
-losses swept against an ordinary power-down            PWR_LOST stays clear for every loss from 3 cycles after
-                                                       the write of CTRL on, that is in DOWN_RESET and OFF
-=====================================================  ========================================================
+============================================  ===============================================================
+Case                                          Expected
+============================================  ===============================================================
+power-good falls with the lanes on            PWR_LOST set, and cleared by a write of 1 (the existing case)
+power-good high for 8 cycles, LANE_POWER set  PWR_LOST set, since the loss falls in UP_RESET
+power-good high for 20 cycles                 PWR_LOST set, since the loss falls in UP_SETTLE
+LANE_POWER set without power-good             ERROR reads 0
+ordinary power-down                           ERROR reads 0
+power-good falling while off                  ERROR reads 0
+``cfg_rst_n`` alone after a loss              PWR_LOST still set
+``enc_rst_n`` alone after a loss              PWR_LOST cleared
+loss swept around a read and a clear          at every offset from 8 cycles before to 8 after, the read sees
+                                              the flag or the clear leaves it, so a set in the cycle of its
+                                              clear is kept
+loss swept around an ordinary power-down      PWR_LOST stays clear for every loss from 3 cycles after the
+                                              write of CTRL on, that is in DOWN_RESET and OFF
+============================================  ===============================================================
 
 The sweeps place the loss in ``clk_enc`` cycles from the cycle in which the port first sees the request, which
 the bench predicts from the two clock periods, as its idle sweep does. The allowance of 3 cycles from a write of

@@ -156,6 +156,17 @@ proc only_one {nets what} {
   return [lindex $nets 0]
 }
 
+# Timing before the change, on extracted wires
+extract_and_read $build/eco_before.spef
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+
+# Setup slack in ps at a net's driver, the worst of the paths through it
+proc driver_slack {net} {
+  set slack [get_property [get_pins [pin_name [driver $net]]] slack_max]
+  expr {[string is double -strict $slack] ? $slack : 1e6}
+}
+
 # Nets of the existing logic
 # Synthesis stores each register's true value and takes it inverted from QN, so the register outputs below are
 # the complements of the RTL signals: the three power state bits, the synchronized power-good, and write data
@@ -408,17 +419,24 @@ dict for {name inst} $choice {
   dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $inst]
 }
 
-# Reset net nearest to the cell that takes it
+# Reset net for the cell that takes it
+# The reset tree feeds the top's worst setup paths (from the synchronizer to the lanes' boundary registers), so
+# the cell joins the nearest net of the tree whose paths keep 100 ps of setup slack, where its load costs nothing.
+set reset_slack_floor 100.0
 set enc_reset_user [lindex [dict keys [dict filter $cells script {name cell} {
   expr {"enc_reset" in [dict get $cell signals]}
 }]] 0]
 set user_place [spare_place [dict get $cells $enc_reset_user spare]]
 set nearest ""
 foreach net $reset_tree {
+  if {[driver_slack $net] < $reset_slack_floor} continue
   set gap [nearest_gap $user_place [lmap iterm [$net getITerms] { centre $iterm }]]
   if {$nearest eq "" || $gap < [lindex $nearest 0]} {
     set nearest [list $gap $net]
   }
+}
+if {$nearest eq ""} {
+  utl::error FLW 423 "No net of the reset tree keeps $reset_slack_floor ps of setup slack."
 }
 dict set signals enc_reset [lindex $nearest 1]
 utl::info FLW 409 "Signal enc_reset: net [[lindex $nearest 1] getName], [um [lindex $nearest 0]] um from its load."
@@ -496,10 +514,8 @@ proc leaf_timing {net} {
   return $rows
 }
 
-extract_and_read $build/eco_before.spef
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
 set leaf_before [leaf_timing $leaf_net]
+set tap_slack_before [dict map {signal net} $signals { driver_slack $net }]
 
 proc cell_snapshot {} {
   set snapshot {}
@@ -719,6 +735,12 @@ puts $report "router_violations $violations"
 puts $report "antenna_violations $antennas"
 puts $report [format "worst_setup_ps %.2f %.2f" [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}]]
 puts $report [format "worst_hold_ps %.2f %.2f" [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+puts $report "# existing net: setup slack (ps, slow) at its driver before and after"
+dict for {signal before} $tap_slack_before {
+  set net [dict get $signals $signal]
+  if {$signal eq "clock"} continue
+  puts $report [format "tap %s %s %.1f %.1f" $signal [$net getName] $before [driver_slack $net]]
+}
 puts $report "# leaf sink: clock arrival (ps, slow), setup slack (ps), hold slack (ps), before and after"
 dict for {sink before} $leaf_before {
   set after [expr {[dict exists $leaf_after $sink] ? [dict get $leaf_after $sink] : {- - -}}]

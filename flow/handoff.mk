@@ -62,9 +62,12 @@ ECO_IR_MAP_FILES := $(foreach net,VDD_ENC VDD_AON VSS,$(ECO_IR_MAPS)/jenc/$(net)
 $(IR_MAP_FILES) &: $(TOP)/6_final.odb $(LANE)/final.def
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-idle-power check-ir-maps
 
+# A make called with the ECO's checks folder has both lists the same, and needs only the first rule.
+ifneq ($(CHECKS_BUILD),$(ECO_CHECKS_BUILD))
 $(ECO_IR_MAP_FILES) &: $(ECO_TOP)/6_final.odb $(LANE)/final.def
 	JENC_TOP_BUILD=$(ECO_TOP) JENC_TOP_SIGNOFF=jenc-eco $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	  check-idle-power check-ir-maps CHECKS_BUILD=$(ECO_CHECKS_BUILD) IR_MAPS_PNG=$(ECO_CHECKS_BUILD)/ir_png
+endif
 
 # Models against flat timing
 # Every port's arrival and required times through each corner's model, against the flat routed top with its

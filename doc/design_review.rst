@@ -319,3 +319,51 @@ spare cells and decaps").
      - serious
      - Utilization is counted as the checks count it, with the spares as cells and the decaps and fill left out
      - the floorplan check on the routed lane in ``make signoff``: 53.29% against release 2.0.1's 53.03%
+
+Release 2.2 review
+------------------
+
+Release 2.2 adds ERROR.PWR_LOST to release 2.1's routed top as a metal-only change from its spare cells. These
+are the cases its plan was checked against, with what was done for each. The figures come from the release run
+(run record "Release 2.2: the power-loss flag as a metal-only change").
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The frozen power test drops power-good with the lanes on and later reads ERROR with a full mask,
+       expecting only the case's own flags. With the flag it reads 0x40 more, so the bench, the netlist runs and
+       the mutants would fail on the changed design
+     - serious
+     - The bench patch in ``eco/`` makes the power test expect PWR_LOST after its loss and clear it, and adds
+       the new cases to the same run, so the bench keeps its eleven runs. The ECO's design file names the
+       patched copies
+     - the ECO configuration's bench and gatesim checks on the patched RTL, the synthesized netlist and the
+       changed top's netlist; CI runs the bench on every landing. The patched bench fails on release 2.1's RTL
+       in the new cases, and the frozen bench fails on the patched RTL (0x40)
+   * - T2
+     - Joining the flag's flop to a ``clk_enc`` leaf routes that leaf again and moves the arrival at each of
+       its sinks, with 10 ps of hold at FF and 33 of 50 ps of port skew left in release 2.1
+     - risk
+     - The flop takes the nearest ungated leaf of which no sink is a port register, counted widely (the
+       synchronizers' first stages among them). The change reports arrival and slack at every sink before and
+       after
+     - the run record's leaf table: ``clknet_leaf_70_clk_enc``, eight sinks, each 1.5 to 1.8 ps later at SS,
+       hold slack at worst 31.1 ps; sign-off's slack and clocks checks
+   * - T3
+     - The register map, register port and power control share a region about 200 um wide, and a small RVT
+       spare, which cannot be resized, drives about 23 fF at the slow corner
+     - risk
+     - Spares are chosen for the least wire to what they join, and a spare BUF goes on any new net over 60 um
+     - sign-off's electrical check: the worst spare output carries 4.5 fF against 23 fF, and no slew limit is
+       reached; the longest new net spans about 37 um, so no buffer was needed
+   * - T4
+     - Whether the chosen leaf clocks a port register is known only on the routed database
+     - risk
+     - Covered by T2's choice of leaf
+     - sign-off's port skew at SS: 33.3 ps, as in release 2.1

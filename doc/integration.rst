@@ -8,7 +8,9 @@ interface specification, and the design itself in the specification.
 Views
 -----
 
-``make handoff`` rebuilds every view from the committed files and collects them in ``build/handoff/``.
+``make handoff`` rebuilds every view from the committed files and collects them in ``build/handoff/``. From
+release 2.2 the top's files are those of the changed top (section Release 2.2 change), and the lane's are
+release 2.1's, byte for byte.
 
 ==================================== =======================================================================
 File                                 Contents
@@ -31,8 +33,11 @@ File                                 Contents
 ``jenc.upf``                         power intent: PD_TOP on VDD_AON, PD_LANE (the four lanes) on VDD_ENC
 ``jenc.bumps.toml``                  the supplies' feed points on M9, as sign-off's IR analysis takes them
 ``jenc_spares.txt``,                 every spare cell of each level: name, type, master, place (um),
-``jenc_lane_spares.txt``             orientation and the tie net of each input (section Spare cells and
-                                     decaps)
+``jenc_lane_spares.txt``             orientation, used or free, and the net of each pin (section Spare cells
+                                     and decaps)
+``jenc_spares_used.txt``             the spares that release 2.2 used, with the net on each pin
+``jenc_mask_layers.txt``             the GDS layers whose shapes differ from release 2.1's, from a
+                                     layer-by-layer comparison of the two GDS
 ``ir/jenc_*.voltage.csv``            static drop at full load as the voltage at every cell pin, from the own
                                      checks' run on these same layouts: VDD_ENC, VDD_AON and VSS of the top
                                      (``jenc_NET``), and VDD (VDD_ENC) and VSS of the busiest lane
@@ -164,9 +169,10 @@ jenc       94       7 clusters with that mix (each lane's boundary row, the     
 
 The reach is the largest distance (Manhattan, centre to centre) from a logic cell to the nearest spare, and the
 share is of the level's standard-cell area, spares included. Each lane's spares are on VDD_ENC and the top's on
-VDD_AON, outside the lanes. The hand-off's spare lists give every spare with its place and ties. A spare flop is
-no clock sink, has no scan connection and joins no chain, so its clock pin is unclocked to a timer, and a
-chip-level check of unclocked registers must leave the ``spare_*_dff*`` pins out. A change is routed with the
+VDD_AON, outside the lanes. The hand-off's spare lists give every spare with its place and ties. A free spare
+flop is no clock sink, has no scan connection and joins no chain, so its clock pin is unclocked to a timer, and a
+chip-level check of unclocked registers must leave the free ``spare_*_dff*`` pins out. Release 2.2 used twelve of
+the top's spares, among them ``spare_jenc_c68_dff_1``, which is now a clocked register. A change is routed with the
 cells, fill and decaps left in place. The method was tried on a copy of the routed lane (``make
 lane-metal-eco``), and sign-off's frozen check, with the base layers, pins and outline kept, passed on it and
 failed when one cell was moved.
@@ -177,6 +183,30 @@ within 3 um of the SRAMs, then everywhere else, with plain fillers only in gaps 
 holds 20,458 decaps and the top 92,772; 96.9% and 99.5% of the clock cells have one in their row within 1 um.
 The kit gives the decap cells no Liberty view and no capacitance figure, so the power and IR figures do not
 count them, and the dynamic drop was not analysed.
+
+Release 2.2 change
+------------------
+
+Release 2.2 adds ERROR.PWR_LOST (interface specification, Error flags) to release 2.1's routed top as a
+metal-only change, built from twelve of the top's spares (specification, section Release 2.2: the power-loss
+flag). For the chip this means:
+
+* The top's GDS, netlist, SPEF, Liberty views and constraints are new, and must replace release 2.1's. The
+  flag adds no port and no timing arc, but the rerouted nets move some existing arcs by up to 0.9 ps
+  (``scan_in[5]`` at SS; 90 of the top's pins have an arc that moved at all), and the models stay within 5 ps
+  of flat timing.
+* ``jenc.lef`` is byte-identical to release 2.1's: the change adds no pin, and M1 to M8 were already closed over
+  the whole die. The lane's files are release 2.1's, byte for byte, and the hand-off checks both.
+* Only metal and via layers changed: ``jenc_mask_layers.txt`` lists them (M2 to M7 and V1 to V6). Every front-end
+  layer, M1, V0, M8 and M9 are as in release 2.1, so a chip already built to release 2.1's base layers takes
+  release 2.2 by its changed metal masks alone.
+* Software can read ERROR[6], which release 2.1 reads as 0.
+* The flag's register is a plain flop from the spares and joins no scan chain. Its next-state logic is not
+  tested by single-capture scan patterns (56 stuck-at faults, about 0.05% of the top's).
+* ``jenc_spares.txt`` marks the twelve used spares, and ``jenc_spares_used.txt`` gives their nets. The next
+  metal-only change must take its spares from the free ones.
+
+Release 2.1 stays buildable from its own commit (README, Release 2.1).
 
 Clocks, resets and test
 -----------------------

@@ -565,3 +565,54 @@ IR drop, top                   0.86% (VSS)      1.8%             0.94 points, to
 ============================== ================ ================ ==================================
 
 The worst interval after stuffing is 2 x 1,344 bytes plus a marker, 2,690 bytes or 337 words.
+
+Release 2.2: the power-loss flag
+--------------------------------
+
+Release 2.2 adds ERROR.PWR_LOST (interface specification, Error flags) to release 2.1 as a metal-only change
+of the routed top. Every cell of release 2.1 keeps its master, place and orientation, and the base layers, pins,
+outline and the lane are unchanged. The flag is built from twelve of the top's spare cells and joined to the
+existing logic by new wiring on M2 to M7. The RTL, testbench and flow of release 2.1 stay frozen. The source
+changes are patches in ``eco/``, and the patched RTL, synthesized with the top's own script and settings, is the
+netlist that the changed top is proved equal to.
+
+The flag register holds ERROR[6]. Its next value is 0 in encoder reset, and otherwise the set term or the held
+flag, where the set term is the power state in UP_RESET, UP_SETTLE or ON with the synchronized power-good low,
+and the held flag is the flag without a write of 1 to bit 6 of ERROR. The read term adds the flag, qualified by
+the ERROR address decode and the read enable of the register map, into bit 6 of the held read data, which
+otherwise carries only FRAMES[6]. So the flag crosses to ``clk_cfg`` with the read data that already does, and
+there is no new crossing.
+
+===================== =========== ========= =====================================================================
+Function              Spare type  Cluster   Inputs
+===================== =========== ========= =====================================================================
+state[1:0] nonzero    NAND2       c37       ``state[0]`` and ``state[1]``, both inverted (register outputs)
+state[1:0] zero       INV         c37       the above
+not a loss window     NAND2       c27       ``state[2]`` and the synchronized power-good, both inverted
+set                   NOR2        c27       the two above
+write data bit 6      INV         c68       ``acc_wdata[6]``, inverted
+held flag             AOI22       c68       the ERROR clear enable, write data bit 6, and the flag's QN
+flag stays, inverted  NOR2        c68       set and held flag
+next value            NOR2        c68       the encoder reset (high in reset) and the above
+flag register         DFFHQN      c68       next value, and the ``clk_enc`` leaf ``clknet_leaf_70_clk_enc``
+read select           NAND2       c27       ERROR address decode and read enable
+read data 6, inverted INV         c27       FRAMES[6]'s read term
+read data 6           OAI22       c27       read select, the flag's QN, and the above
+===================== =========== ========= =====================================================================
+
+The change script (``flow/jenc/power_lost_eco.tcl``) finds each input by the register names of the netlist:
+the power state, synchronizer and write data registers by name, the clear enable as the one net in the
+next-state logic of all six existing flags that the port's strobes and address reach, and the read decode and
+enable as inputs of ERROR[5]'s read term. The encoder reset comes from the nearest net of the reset tree that
+keeps 100 ps of setup slack, since the tree also feeds the top's worst setup paths. Clusters c27, c37 and c68
+stand between the power control and the register map, and the script takes the spares that give the least
+wire. The longest new net, from c27 to c68, spans about 37 um, which a small spare drives easily, so no spare
+buffer was needed (the script puts one on any new net over 60 um). The flag register
+takes an ungated leaf of the ``clk_enc`` tree whose eight registers include no port register, so the port skew
+is untouched; the leaf and the arrival at each of its sinks before and after the change are in the run record.
+
+The new flop is a plain DFFHQN and joins no scan chain. With single-capture scan patterns the flag can be neither
+loaded nor unloaded, so the eight gates of its next-state logic, the flop and the read term's flag input, 28 cell
+pins or 56 stuck-at faults, about 0.05% of the top's 53,916 connected cell pins, are not tested by scan. Their
+function is covered by the testbench and by the equivalence proof. The base-layer release that folds the patch
+into the RTL makes the flag an ordinary scan flop again.

@@ -48,6 +48,14 @@ instance before and after shows no cell added, removed, resized or moved. The sp
 cells. No new net spans more than 60 um, so no spare buffer was needed; sign-off reads at most 4.4 fF on a spare
 output against 23 fF.
 
+The picture below (``make eco-picture``, drawn by ``flow/jenc/eco_picture.py`` from both GDS) shows the window
+from (84, 14) to (122, 62) um: every metal of M2 to M7 dimmed, the wiring that release 2.2 adds in green and
+what it removes in red, over the used spares boxed in white (cluster c37 at the top left, c27 on the right and
+c68 at the bottom left). The removed pieces are the spares' tie branches and the rerouted parts of the tapped
+nets.
+
+.. image:: top_eco_2_2.png
+
 Each existing net that a spare now loads, with the setup slack at its driver on the flow's extraction at SS:
 
 ===================  =======================================  ===========  ==========

@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/power_sequence.patch
 ECO_VARS := -D top_design=$(ECO)/jenc.json -D top_synth=$(ECO_TOP)/1_synth.v -D top_build=$(ECO_TOP)
 eco_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO)/jenc.json)
 
-.PHONY: eco-sources eco-synth eco eco-gds eco-signoff eco-checks eco-picture
+.PHONY: eco-sources eco-synth eco eco-gds eco-signoff eco-checks eco-picture eco-top-picture
 
 # Patched copies and the ECO's design file
 $(ECO)/patches.stamp: FORCE
@@ -83,3 +83,7 @@ eco-checks: $(ECO)/jenc.json
 # Close-up of the change for the run record: the wiring that differs from release 2.1's GDS over the used spares
 eco-picture: $(ECO_TOP)/6_final.gds $(TOP)/6_final.gds flow/jenc/eco_picture.py
 	PICTURE=runs/top_eco_2_2.png python3 flow/jenc/eco_picture.py
+
+# Picture of the released top for the documents, from the changed top's GDS
+eco-top-picture: $(ECO_TOP)/6_final.gds flow/jenc/picture.py
+	BUILD_DIR=$(ECO_TOP) PICTURE=doc/top_layout.png python3 flow/jenc/picture.py

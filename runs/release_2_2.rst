@@ -141,7 +141,7 @@ Own checks and hand-off
 
 ``make eco-checks`` runs the release's own checks on the changed top with the unchanged lane, the spare check
 with the list of used spares, the mask layer comparison, the floorplan check and both four-state runs on the
-patched RTL and bench. In the working build of ``5f7766e``, every one passed in 1,016 s; the clean-checkout run
+patched RTL and bench. In the working build of ``2729455``, every one passed in 1,016 s; the clean-checkout run
 below repeats them. The hand-off's model check held the changed top's models within 4.6 ps (SS), 3.9 ps (TT)
 and 2.4 ps (FF) of flat timing, its ``jenc.lef`` is byte-identical to release 2.1's, and the lane's seven files
 equal those of release 2.1's hand-off manifest (``runs/handoff_2_1_manifest.txt``). The mask layer comparison

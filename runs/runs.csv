@@ -102,3 +102,8 @@ release21_metal_eco,jenc_lane,metal-only change,0.0430,0.000,0.0149,0,0,13035,"m
 release21_run,jenc_lane,sign-off --release,0.0516,0.000,0.0103,0,0,13035,"signoff run --release in the working build of 224c92b (layouts of the clean run): SIGNOFF PASS, 29 checks, 431 s"
 release21_run,jenc,sign-off --release,0.0521,0.000,0.0100,0,0,89454,"signoff run --release in the same build: SIGNOFF PASS, 30 checks, 1,241 s"
 ci_release21_final,both,CI,,,,,,,"bash .ci/run on a fresh clone of 57e0e09 (the release record commit), empty HOME: 14 passed, 0 failed in 905 s"
+release22_eco_trial,jenc-eco,sign-off --only layout and timing,0.0496,0.000,0.0100,0,0,89454,"first trial of the release 2.2 change (build/signoff/eco_try2): every layout and timing check passed, but the reset tap sat on the worst setup path (net2947) and cost it 2.5 ps; the script now taps a reset branch with 100 ps of slack"
+release22_record,jenc-eco,sign-off --record,0.0521,0.000,0.0100,0,0,89454,"signoff run signoff/jenc_eco.toml --record on the change of a9f79e5: SIGNOFF PASS, 30 checks, 2,119 s; frozen 0 changes, 0 cells added, removed, resized or moved, 29 nets rerouted"
+release22_lane_release,jenc_lane,sign-off --release,0.0516,0.000,0.0103,0,0,13035,"signoff run --release in the working build of 2729455 (the lane is release 2.1's, byte for byte): SIGNOFF PASS, 29 checks, 1,604 s while other runs shared the machine"
+release22_eco_checks,jenc-eco,own checks,,,,,,,"make eco-checks in the working build of 2729455: flat timing, SLVT, read latency, scan shift, idle power, IR maps, spares with the used list, mask layers, floorplan and both four-state runs, all pass in 1,016 s"
+ci_release22_first,both,CI,,,,,,,"bash .ci/run on a fresh clone of 4b0542e, empty HOME: 17 passed, 0 failed in 1,795 s, with a whole sign-off run on the machine"

@@ -93,6 +93,12 @@ Sink                                          Arrival (ps)     Setup (ps)     Ho
 
 The first stages' data come from the other clock, so they have no hold check.
 
+The spare buffer rule (design review T3) was not needed here, so it was tried once in a scratch build with the
+limit lowered to 20 um by a variable trace around the script (no committed file changed): it put the spare
+BUFs of clusters c37, c27 and c68 on ``eco_state_zero``, ``eco_power_lost`` and ``eco_flag_n`` (36.0 to 37.6 um
+each), routed with 0 router and 0 antenna violations, and sign-off's frozen and equiv checks (``--only``) and the
+spare check with the longer list passed on it.
+
 The first trial and its fix
 ---------------------------
 

@@ -187,5 +187,6 @@ What was not run or stays open
 * The bench's sweeps assume that an access is done a fixed number of ``clk_enc`` cycles after its request, which
   holds in RTL and zero-delay netlist simulation. UP_RESET and UP_SETTLE are hit in the middle of their steps
   only.
-* CI on a fresh clone of ``4b0542e`` took 1,795 s, over its 20-minute aim, while a whole sign-off run shared the
-  machine.
+* CI took 1,795 s on a fresh clone of ``4b0542e`` and 1,298 s on one of ``d53ca4f``, both over its 20-minute aim,
+  each while a whole sign-off run shared the machine. Most of it is the top's floorplan step (611 s), which must
+  route the lane first to have its views; release 2.1's CI took 933 s alone.

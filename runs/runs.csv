@@ -107,3 +107,4 @@ release22_record,jenc-eco,sign-off --record,0.0521,0.000,0.0100,0,0,89454,"signo
 release22_lane_release,jenc_lane,sign-off --release,0.0516,0.000,0.0103,0,0,13035,"signoff run --release in the working build of 2729455 (the lane is release 2.1's, byte for byte): SIGNOFF PASS, 29 checks, 1,604 s while other runs shared the machine"
 release22_eco_checks,jenc-eco,own checks,,,,,,,"make eco-checks in the working build of 2729455: flat timing, SLVT, read latency, scan shift, idle power, IR maps, spares with the used list, mask layers, floorplan and both four-state runs, all pass in 1,016 s"
 ci_release22_first,both,CI,,,,,,,"bash .ci/run on a fresh clone of 4b0542e, empty HOME: 17 passed, 0 failed in 1,795 s, with a whole sign-off run on the machine"
+ci_release22,both,CI,,,,,,,"bash .ci/run on a fresh clone of d53ca4f, empty HOME, CORES=8-14: 17 passed, 0 failed in 1,298 s, while the clean-checkout make signoff shared the machine"

@@ -189,4 +189,6 @@ What was not run or stays open
   only.
 * CI took 1,795 s on a fresh clone of ``4b0542e`` and 1,298 s on one of ``d53ca4f``, both over its 20-minute aim,
   each while a whole sign-off run shared the machine. Most of it is the top's floorplan step (611 s), which must
-  route the lane first to have its views; release 2.1's CI took 933 s alone.
+  route the lane first to have its views; release 2.1's CI took 933 s alone. An earlier CI on ``d53ca4f`` failed
+  its sign-off source steps ("holds files that signoff did not write") because a second CI, started by mistake
+  in the same clone, wrote to the same folders; it was discarded and CI run again in a fresh clone.

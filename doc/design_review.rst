@@ -360,7 +360,7 @@ are the cases its plan was checked against, with what was done for each. The fig
        spare, which cannot be resized, drives about 23 fF at the slow corner
      - risk
      - Spares are chosen for the least wire to what they join, and a spare BUF goes on any new net over 60 um
-     - sign-off's electrical check: the worst spare output carries 4.5 fF against 23 fF, and no slew limit is
+     - sign-off's electrical check: the worst spare output carries 4.4 fF against 23 fF, and no slew limit is
        reached; the longest new net spans about 37 um, so no buffer was needed
    * - T4
      - Whether the chosen leaf clocks a port register is known only on the routed database

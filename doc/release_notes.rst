@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of Hallingdal-JENC is commit ``5f7766e``. It adds ERROR.PWR_LOST, which records that the lanes went
+down because VDD_ENC fell while they were coming up or on, as a metal-only change of release 2.1's routed top.
+Twelve of the top's spare cells (one DFFHQN, three NAND2, three NOR2, three INV, an AOI22 and an OAI22) are wired
+in by new routes on M2 to M7; no cell is added, removed, resized or moved, and the lane, the outline, the pins,
+the bump map and every target are release 2.1's. The RTL, bench and flow of release 2.1 stay frozen; the RTL,
+bench and four-state changes are patches in ``eco/``. The specification's section "Release 2.2: the power-loss
+flag" gives the logic and its test cost, and the run record "Release 2.2: the power-loss flag as a metal-only
+change" the method and the runs.
+
+What integration and software must take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top's new views. Take the new ``jenc.gds``, ``jenc.v``, ``jenc.spef``, ``jenc_{ss,tt,ff}.lib`` and
+  ``jenc_{func,lanes_off,shift}.sdc``. The flag adds no port and no arc; the rerouted nets move some existing
+  arcs by up to 0.9 ps, and the models lie within 4.6 ps (SS), 3.9 ps (TT) and 2.4 ps (FF) of flat timing.
+* The unchanged views. ``jenc.lef`` is byte-identical to release 2.1's, and the lane's GDS, netlist, SPEF, LEF
+  and Liberty are release 2.1's files; the hand-off compares them with release 2.1's manifest.
+* The changed masks. Only M2 to M7 and V1 to V6 differ from release 2.1's GDS (``jenc_mask_layers.txt``, from a
+  layer-by-layer comparison); every front-end layer, M1, V0, M8 and M9 are unchanged.
+* The new ERROR bit. Software can read ERROR[6], PWR_LOST, and clear it by writing 1 (interface specification,
+  Error flags). Releases up to 2.1 read it as 0.
+* Spares. ``jenc_spares.txt`` marks the twelve used spares and ``jenc_spares_used.txt`` gives their nets; a
+  later metal-only change takes free ones. The used flop ``spare_jenc_c68_dff_1`` is now a clocked register off
+  the scan chains.
+
+Status and runs
+~~~~~~~~~~~~~~~
+
+The lane and the changed top end their whole sign-off runs in SIGNOFF PASS, with the frozen check passing with
+the base layers, pins and outline kept and equivalence proved against the netlist synthesized from the patched
+RTL; every floorplan, four-state and own check passes, and ``signoff/pending`` is empty. A whole run with
+``--record`` of the changed top passed on the final layout, and its figures are in ``runs/signoff.csv``. One
+``make signoff`` in a fresh clone of ``5f7766e`` with an empty ``build/`` ended with exit 0 after 10,366 s (173
+minutes, while other runs shared the machine): SIGNOFF PASS for ``jenc_lane`` (29 checks), release 2.1's
+``jenc`` (30) and the changed top, ``jenc-eco`` (31), the lock check among them, on layouts byte-identical to
+those of the record run, and every own check of both tops. ``make handoff`` in a second fresh clone ended with
+exit 0 after 1,309 s. ``signoff run --release`` passed on the lane (29 checks, 1,604 s) and on the changed top
+(31 checks, 1,490 s). ``.ci/run`` on a fresh clone of ``d53ca4f`` with an empty HOME passed 17 of 17 in 1,298 s, over
+its 20-minute aim while a sign-off run shared the machine. The run record "Release 2.2: the power-loss flag as
+a metal-only change" gives their output.
+
+Figures beside release 2.1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is release 2.1's, so its figures are unchanged (release 2.1 below).
+
+=======================================  =====================  =====================
+Figure                                   Release 2.2            Release 2.1
+=======================================  =====================  =====================
+top setup, SS                            +52.1 ps               +52.1 ps
+top hold, FF                             +10.0 ps               +10.0 ps
+top port register skew, SS               33.3 ps                33.3 ps
+top clock slew, TT                       41.2 ps                41.2 ps
+top drop, VDD_AON, VDD_ENC, VSS          0.49%, 0.71%, 0.86%    0.49%, 0.71%, 0.86%
+flat timing, register to register        +42.3 ps, +13.0 ps     +42.3 ps, +13.0 ps
+SLVT share, counted flat                 0.01%                  0.01%
+idle standard-cell power                 5.97%                  5.97%
+lane read latency                        7 cycles               7 cycles
+top models against flat timing           4.6 ps                 4.6 ps
+scan chains, lockup latches              24, 14                 24, 14
+spares used, free (top)                  12, 1,144              0, 1,156
+spare reach over free spares (top)       18.2 um                18.2 um
+decaps in the final top                  92,772                 92,772
+cells added, removed, resized, moved     0, 0, 0, 0             not applicable
+GDS layers that differ from release 2.1  12 of 42               not applicable
+=======================================  =====================  =====================
+
+The worst paths were read again on the changed top. The worst setup path is release 2.1's, from
+``u_enc_rst_sync`` across the strip to a boundary register of lane 3. It runs through the reset tree's trunk
+beside the change, within about 15 um of the clusters it used, but the change loads none of its nets. A first
+trial took its reset from a net on that path and cost it 2.5 ps, so the script now takes its reset from a branch
+with 100 ps of slack. The worst hold path is release 2.1's, the register port's ``cfg_wdata[10]`` input on
+``clk_cfg``, which the change does not touch.
+
+Open
+~~~~
+
+``signoff/pending`` is empty. Not targets: sign-off's mutant draw put no mutant in the new logic, and six
+hand-made mutants, each caught by the patched bench, stand in for it; the flag's next-state logic and register
+are not reached by single-capture scan patterns (56 stuck-at faults, about 0.05% of the top's), until a
+base-layer release folds the patch into the RTL. Release 2.1's open items stand.
+
 Release 2.1
 -----------
 

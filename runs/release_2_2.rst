@@ -154,6 +154,38 @@ equal those of release 2.1's hand-off manifest (``runs/handoff_2_1_manifest.txt`
 lists 12 of 42 layers as changed: M2 to M7 and V1 to V6. The front-end layers, M1, V0, M8, M9 and every pin and
 label layer are unchanged.
 
+Release runs
+------------
+
+=====================================================  ==========  ==========================================
+Run                                                    Wall time   Result
+=====================================================  ==========  ==========================================
+``signoff run signoff/jenc_eco.toml -j 8 --record``    2,119 s     SIGNOFF PASS, 30 checks; figures in
+on the change of ``a9f79e5``                                       ``runs/signoff.csv``
+``make signoff`` in a fresh clone of ``5f7766e``,      10,366 s    exit 0; SIGNOFF PASS ``jenc_lane`` (29
+empty ``build/``                                                   checks), ``jenc`` (30) and ``jenc-eco``
+                                                                   (31), lock check included; every own
+                                                                   check of both tops, FLOORPLAN PASS of
+                                                                   the lane and both tops, both four-state
+                                                                   runs of each top, SPARES DECAPS PASS,
+                                                                   MASK LAYERS PASS
+``make handoff`` in a second fresh clone of            1,309 s     exit 0; model check within 4.6 ps (SS),
+``5f7766e``                                                        3.9 (TT), 2.4 (FF); ``jenc.lef`` and the
+                                                                   lane's files equal release 2.1's
+``signoff run --release``, lane, in the working        1,604 s     SIGNOFF PASS, 29 checks
+build of ``2729455``
+``signoff run --release``, changed top, ``-j 12``,     1,490 s     SIGNOFF PASS, 31 checks
+in the working build of ``2ac436a``
+``.ci/run`` in a fresh clone of ``d53ca4f``, empty     1,298 s     17 passed, 0 failed
+HOME
+=====================================================  ==========  ==========================================
+
+Every build (the working one and both fresh clones) made the lane's ``final.def``, release 2.1's top
+``6_final.def`` and the changed top's ``6_final.def`` with md5 ``335f087a``, ``9d0ca226`` and ``68bcec32``.
+The commits after ``5f7766e`` change documents, run records, the change's pictures and their make targets in
+``flow/jenc/eco.mk``. That file is among the inputs of the patched RTL's synthesis stamp, so the synthesis ran
+again at the last commit and gave the same netlist (md5 ``1b025ae0``); no script of a layout or check changed.
+
 Figures against release 2.1
 ---------------------------
 
@@ -166,6 +198,7 @@ top port register skew, SS                33.3 ps                33.3 ps
 top clock slew, TT                        41.2 ps                41.2 ps
 top drop, VDD_AON, VDD_ENC, VSS           0.49%, 0.71%, 0.86%    0.49%, 0.71%, 0.86%
 DRC, LVS, antenna                         0, 0 opens or shorts   0, 0 opens or shorts
+flat timing, register to register         +42.3 ps, +13.0 ps     +42.3 ps, +13.0 ps
 SLVT share, counted flat                  0.01%                  0.01%
 idle standard-cell power                  5.97%                  5.97%
 lane read latency                         7 cycles               7 cycles

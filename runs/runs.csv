@@ -108,3 +108,6 @@ release22_lane_release,jenc_lane,sign-off --release,0.0516,0.000,0.0103,0,0,1303
 release22_eco_checks,jenc-eco,own checks,,,,,,,"make eco-checks in the working build of 2729455: flat timing, SLVT, read latency, scan shift, idle power, IR maps, spares with the used list, mask layers, floorplan and both four-state runs, all pass in 1,016 s"
 ci_release22_first,both,CI,,,,,,,"bash .ci/run on a fresh clone of 4b0542e, empty HOME: 17 passed, 0 failed in 1,795 s, with a whole sign-off run on the machine"
 ci_release22,both,CI,,,,,,,"bash .ci/run on a fresh clone of d53ca4f, empty HOME, CORES=8-14: 17 passed, 0 failed in 1,298 s, while the clean-checkout make signoff shared the machine"
+release22_clean,both,make signoff,0.0521,0.000,0.0100,0,0,89454,"make signoff in a fresh clone of 5f7766e, empty build/: exit 0 after 10,366 s; SIGNOFF PASS jenc_lane (29 checks), jenc (30) and jenc-eco (31); every own check of both tops, floorplan, four-state, spare and mask layer checks pass; layouts byte-identical to the record run's"
+release22_handoff,both,make handoff,,,,,,,"make handoff in a fresh clone of 5f7766e: exit 0 after 1,309 s; models within 4.6 (SS), 3.9 (TT), 2.4 (FF) ps; jenc.lef and the lane's files equal release 2.1's"
+release22_eco_release,jenc-eco,sign-off --release,0.0521,0.000,0.0100,0,0,89454,"signoff run signoff/jenc_eco.toml --release -j 12 in the working build of 2ac436a (layouts of the clean run): SIGNOFF PASS, 31 checks, 1,490 s"

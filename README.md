@@ -7,81 +7,94 @@ hardened lanes, and a merger reads their coded intervals back in order, stuffs, 
 output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. The design targets ASAP7 at
 1.0 GHz.
 
-![Routed top: four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
+![Routed top of release 2.2 (make eco-top-picture): four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: release 2.1 at commit `8b04c82`. SIGNOFF PASS at both levels; every floorplan, four-state and own check
-passes, the spare and decap check and the hand-off's check of the top's timing models among them;
-`signoff/pending` is empty.** Release 2.1 adds spare cells and decap cells to both levels in release 2.0's
-outline, pins and bump map, so that a later logic change can be made in the metal layers alone: 29 spare
-clusters in the lane and 94 at the top, every logic cell within 20 um of one, and a decap in every row gap that
-takes one, beside 96.9% (lane) and 99.5% (top) of the clock buffers and clock gates. The RTL stays frozen at
-`09e3449`. A whole sign-off run of each level in the release's clean-checkout `make signoff` ends in SIGNOFF
-PASS: the lane, `jenc_lane` (28 checks), and the top, `jenc` (29 checks), in every mode (func, lanes_off, shift)
-at the slow and fast corners; the lock check, which the clone could not reach, passed in the release runs. The
-lane's routed utilization is 53.29%. A metal-only change on a copy of the
-routed lane (`make lane-metal-eco`) passes sign-off's frozen check with the base layers kept, and the check fails
-when one cell is moved. `signoff run --release` passes on both levels (run record "Release 2.1: spare cells and
-decaps"). Open, none of them a target: the dynamic drop is not analysed, since the kit's decaps have no
-capacitance figure; whether lane mutant 4 reaches a lane output is not decided (run record "Surviving mutants of
-both levels"); the quick drop analysis of the grid reads VSS 0.500% against release 1.0's 0.454%; and global
-route still reads the top's clock trunks 40 to 60 ps late (release notes, release 2.1).
+**Status: release 2.2 at commit `5f7766e`. SIGNOFF PASS for the lane and for the changed top; every floorplan,
+four-state and own check passes, the spare and decap check with the used spares and the hand-off's check of the
+top's timing models among them; `signoff/pending` is empty.** Release 2.2 adds ERROR.PWR_LOST, a flag that
+records that the lanes went down because VDD_ENC fell, to release 2.1's routed top as a metal-only change: twelve
+of the top's spare cells (one DFFHQN and eleven gates) are wired in, and only M2 to M7 and V1 to V6 change. No cell
+is added, removed, resized or moved, the lane and the top's LEF are byte-identical to release 2.1's, and every
+target of release 2.1 is met again. The RTL, bench and flow of release 2.1 stay frozen (RTL at `09e3449`); the
+change's RTL, bench and four-state patches are in `eco/`, and the change itself is a script on release 2.1's
+routed top (`flow/jenc/power_lost_eco.tcl`). Its sign-off configuration, `signoff/jenc_eco.toml`, is the top's
+with a frozen table against release 2.1's top (base layers, pins and outline kept) and goals of no cell added,
+removed, resized or moved. In the release's clean-checkout `make signoff` (exit 0 after 173 minutes), the whole
+sign-off runs end in SIGNOFF PASS for the lane, `jenc_lane` (29 checks), release 2.1's top, `jenc` (30), and the
+changed top, `jenc-eco` (31), in every mode (func, lanes_off, shift) at the slow and fast corners, with the lock
+check, the frozen check and equivalence proved against the netlist synthesized from the patched RTL among them;
+`signoff run --release` passes on the lane and on the changed top (run record "Release 2.2: the power-loss flag
+as a metal-only change"). Open, none of them a
+target: sign-off's mutant draw put no mutant in the new logic, so six hand-made mutants stand in; the flag's
+next-state logic is not reached by single-capture scan patterns (56 stuck-at faults, about 0.05% of the top's);
+the dynamic drop is not analysed, since the kit's decaps have no capacitance figure; whether lane mutant 4
+reaches a lane output is not decided (run record "Surviving mutants of both levels"); the quick drop analysis of
+the grid reads VSS 0.500% against release 1.0's 0.454%; and global route still reads the top's clock trunks 40 to
+60 ps late (release notes, release 2.1).
 
-Release 2.0.1 (commit `6638d6f`, tag `v2.0.1`) and release 1.0 (commit `8b393ec`) stay buildable from their own
-commits: check one out and run `make signoff` there. Their limits files hold the die-area ceilings of their time,
-so sign-off's lock check, which compares them with today's locked limits, reports them as changed there. Their runs are in the run records "Release 2.0.1: the top's
-models on sign-off's timer reading" and "Release 1.0: clean-checkout sign-off, release runs and hand-off".
+Release 2.1 (commit `8b04c82`, tag `v2.1`), release 2.0.1 (`6638d6f`, tag `v2.0.1`) and release 1.0 (`8b393ec`)
+stay buildable from their own commits: check one out, for example with `git worktree add ../jenc-2.1 v2.1`, and
+run `make signoff` there. In this commit `make` still builds release 2.1's layouts exactly (`build/jenc_lane` and
+`build/jenc`), and `make signoff` signs off release 2.1's top as well as the changed one. The limits files of 2.0.1
+and 1.0 hold the die-area ceilings of their time, so sign-off's lock check, which compares them with today's
+locked limits, reports them as changed there. Their runs are in the run records "Release 2.0.1: the top's models
+on sign-off's timer reading" and "Release 1.0: clean-checkout sign-off, release runs and hand-off".
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` of release 2.1 (commit `8b04c82`, run record "Release 2.1:
-spare cells and decaps"): "lane sign-off" and "top sign-off" are its `signoff run` of each level, and the own
-checks ran in the same make on the same layouts. The model check comes from `make handoff` in a fresh clone of
-the same commit. Release 2.0.1's figure stands beside each, from its own clean-checkout run. SRAM views are
-typical-only, so SRAM timing and power are estimates.
+Figures come from the clean-checkout `make signoff` of release 2.2 (commit `5f7766e`, run record "Release 2.2:
+the power-loss flag as a metal-only change"): "lane sign-off" and "ECO sign-off" are its `signoff run` of the
+lane and of the changed top (`signoff/jenc_eco.toml`), and the own checks ran in the same make on the same
+layouts. The model check comes from `make handoff` in a fresh clone of the same commit. Release 2.1's figure
+stands beside each, from its own clean-checkout run. The lane is release 2.1's, byte for byte, so its figures
+are unchanged. SRAM views are typical-only, so SRAM timing and power are estimates.
 
-| Target | Specification | Release 2.1 | Release 2.0.1 | Run | Status |
+| Target | Specification | Release 2.2 | Release 2.1 | Run | Status |
 | --- | --- | --- | --- | --- | --- |
 | Throughput (`coeff_per_kcycle`) | at least 3,960 | 4,000 | 4,000 | bench `+test=workload`, both sign-off runs | met |
+| ERROR.PWR_LOST (interface specification, Error flags) | set by a power-good loss in UP_RESET, UP_SETTLE or ON, never by an ordinary power-down or a loss while off or going down; w1c, a same-cycle set kept; `enc_rst_n` clears, `cfg_rst_n` does not | every case passes on the patched RTL, the synthesized and the final netlist; the patched bench fails on release 2.1 | not present (reads 0) | ECO sign-off (bench, gatesim), `eco/README.rst` | met |
+| Metal-only change | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; frozen check 3 of 3, 29 nets rerouted; 12 of 42 GDS layers differ (M2 to M7, V1 to V6) | not applied | ECO sign-off (frozen, goals), `make mask-layers` | met |
+| Equivalence of the changed top | proved against the patched RTL's netlist | 3,946 of 3,946 registers, 108 of 108 outputs | release top against its own | ECO sign-off (equiv, rtl) | met |
 | Lane outline | release 2.0's, 80.73 x 161.46 um, pins on the south edge | 80.73 x 161.46 um | same | lane sign-off (goals), `make signoff` floorplan check | met |
-| Lane utilization, routed | 53% within 2 points, spares as cells | 53.29% | 53.03% | `make signoff` floorplan check | met |
+| Lane utilization, routed | 53% within 2 points, spares as cells | 53.29% | 53.29% | `make signoff` floorplan check | met |
 | Lane channels between macros | at most 10 um | 4 of 4, widest 1.92 um | same | `make signoff` floorplan check | met |
-| Lane setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 at 1.0 ns | +51.6 ps | +72.5 ps | lane sign-off | met |
-| Lane hold, FF, 8 ps | slack at least 0 | +10.3 ps | +15.8 ps | lane sign-off | met |
+| Lane setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack at least 0 at 1.0 ns | +51.6 ps | +51.6 ps | lane sign-off | met |
+| Lane hold, FF, 8 ps | slack at least 0 | +10.3 ps | +10.3 ps | lane sign-off | met |
 | Lane clock slew at TT | at most 60 ps | 27.0 ps | 27.0 ps | lane sign-off | met |
-| Lane port register skew | at most 50 ps | 25.3 ps at SS | 20.0 ps at SS | lane sign-off | met |
-| Lane static IR drop (share of 2.4%) | at most 0.6% | 0.577% | 0.573% | lane sign-off | met |
-| Lane size | corrected plan (specification, section Size) | 10,586 cells synthesized, 15,340 placed instances (464 spares) | 10,586 synthesized, 15,059 routed | lane sign-off | as planned |
+| Lane port register skew | at most 50 ps | 25.3 ps at SS | 25.3 ps at SS | lane sign-off | met |
+| Lane static IR drop (share of 2.4%) | at most 0.6% | 0.577% | 0.577% | lane sign-off | met |
+| Lane size | corrected plan (specification, section Size) | 10,586 cells synthesized, 15,340 placed instances (464 spares) | same | lane sign-off | as planned |
 | Lane DRC and LVS | no error beyond a stock block's | 0 violations, 0 opens or shorts | same | lane sign-off | met |
-| Top outline | release 2.0's, 396.306 x 225.72 um | 396.31 x 225.72 um (89,454 um2) | same | top sign-off (goals) | met |
-| Top setup, every mode at SS | slack at least 0 | +52.1 ps (`u_enc_rst_sync` to a boundary register of lane 3) | +51.1 ps | top sign-off | met |
-| Top hold at FF, every mode | slack at least 0 | +10.0 ps | +11.5 ps | top sign-off | met |
-| Top port register skew | at most 50 ps | 33.3 ps at SS, 25.2 at TT, 21.0 at FF (clamp enable register) | 31.3, 23.5, 19.9 ps | top sign-off | met |
-| Top clock slew at TT | at most 60 ps | 41.2 ps | 34.2 ps | top sign-off | met |
-| Top DRC and LVS | no error beyond a stock block's | 0 violations beyond the stock rules, 0 opens or shorts | same | top sign-off | met |
-| Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 0.49%, VDD_ENC 0.71%, VSS 0.86% | same | top sign-off | met |
+| Top outline | release 2.0's, 396.306 x 225.72 um | 396.31 x 225.72 um (89,454 um2) | same | ECO sign-off (goals) | met |
+| Top setup, every mode at SS | slack at least 0 | +52.1 ps (`u_enc_rst_sync` to a boundary register of lane 3) | +52.1 ps | ECO sign-off | met |
+| Top hold at FF, every mode | slack at least 0 | +10.0 ps | +10.0 ps | ECO sign-off | met |
+| Top port register skew | at most 50 ps | 33.3 ps at SS, 25.2 at TT, 21.0 at FF (clamp enable register) | 33.3, 25.2, 21.0 ps | ECO sign-off | met |
+| Top clock slew at TT | at most 60 ps | 41.2 ps | 41.2 ps | ECO sign-off | met |
+| Top DRC and LVS | no error beyond a stock block's | 0 violations beyond the stock rules, 0 opens or shorts | same | ECO sign-off | met |
+| Top static IR drop (share of 2.4%) | at most 1.8% | VDD_AON 0.49%, VDD_ENC 0.71%, VSS 0.86% | same | ECO sign-off | met |
 | VDD_ENC bumps over each lane | at least 3 (specification, section Top outline and bumps) | 3 over each lane, 12 in all | same | top's bump step | met |
 | Channels between macros at the top | at most 10 um | 13 of 13, widest 9.98 um | same | `make signoff` floorplan check | met |
-| Top size | corrected plan (specification, section Size) | 10,162 cells synthesized, 15,589 placed instances (1,156 spares), 76,967 counted flat, 18 SRAMs in all | 10,162 synthesized, 14,697 routed, 74,933 flat | top sign-off, `make check-slvt` | as planned |
-| Spare cells within reach | no logic cell over 20 um from a spare | 16.6 um (lane), 18.2 um (top) | no spares | `make check-spares-decaps` | met |
-| Spare area share | at most 2% (lane), 4% (top) | 1.61%, 3.70% | no spares | `make check-spares-decaps` | met |
-| Clock cells with a decap within 1 um | at least 90% | 96.9% (lane), 99.5% (top) | no decaps | `make check-spares-decaps` | met |
-| Metal-only change | frozen check passes with base layers kept, fails on a moved cell | pass, and fails on the moved cell | not tried | `make lane-metal-eco`, `make lane-metal-eco-fault` | met |
-| Flat timing across the hierarchy, every mode | slack at least 0 | register to register: setup +42.3 ps (lanes_off, SS), hold +13.0 ps (FF); port paths are judged by the top's sign-off | setup +63.7 ps, hold +14.9 ps | `make check-flat-timing` | met |
-| SLVT share, counted flat | at most 25% | 0.01% (of 76,967 instances) | 0.00% | `make check-slvt` | met |
-| Idle standard-cell power | at most 15% of full load | 5.97% | 6.13% | `make check-idle-power` | met |
+| Top size | corrected plan (specification, section Size) | 10,192 cells synthesized from the patched RTL, 15,589 placed instances (1,156 spares, 12 used), 76,967 counted flat, 18 SRAMs in all | 10,162 synthesized, 15,589 placed | ECO sign-off, `make check-slvt` | as planned |
+| Spare cells within reach | no logic cell over 20 um from a free spare | 16.6 um (lane), 18.2 um (top, free spares only) | 16.6, 18.2 um | `make check-spares-decaps`, `make check-spares-decaps-eco` | met |
+| Spare area share | at most 2% (lane), 4% (top) | 1.61%, 3.70% | 1.61%, 3.70% | same | met |
+| Used spares listed | every wired spare listed with its nets | 12 listed, 1,144 free with their ties | none used | `make check-spares-decaps-eco` | met |
+| Clock cells with a decap within 1 um | at least 90% | 96.9% (lane), 99.5% (top); every decap of release 2.1 kept | same | same | met |
+| Flat timing across the hierarchy, every mode | slack at least 0 | register to register: setup +42.3 ps (lanes_off, SS), hold +13.0 ps (FF); port paths are judged by the top's sign-off | setup +42.3 ps, hold +13.0 ps | `make check-flat-timing` | met |
+| SLVT share, counted flat | at most 25% | 0.01% (of 76,967 instances) | 0.01% | `make check-slvt` | met |
+| Idle standard-cell power | at most 15% of full load | 5.97% | 5.97% | `make check-idle-power` | met |
 | Lane read latency | at most 7 cycles | 7 cycles | 7 cycles | `make check-read-latency` | met |
-| Scan chains, lockup latches | about 1,000 flops at most; a latch where a chain changes clock | 24 chains of at most 929 flops; 14 lockup latches at 14 clock changes | same | `make check-scan-shift`, `make signoff` floorplan check | met |
-| Power sequence, four-state | no top flop or output unknown | pass, and no control output unknown after reset | pass | `make signoff` (`signoff/run_four_state.py`) | met |
-| Top timing models against flat timing | within 5 ps at every port (integration notes) | 4.6 ps (SS), 3.9 (TT), 2.4 (FF) | 3.1 ps (SS), 2.5 (TT), 2.9 (FF) | `make handoff` | met |
-| RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99.1% and 99.1% (top) | same | both sign-off runs | met |
+| Scan chains, lockup latches | about 1,000 flops at most; a latch where a chain changes clock | 24 chains of at most 929 flops; 14 lockup latches at 14 clock changes; off the chains the flag's flop and 100 free spare flops | 24 and 14; 101 free spare flops | `make check-scan-shift`, `make signoff` floorplan check | met |
+| Power sequence, four-state | no top flop or output unknown, with a power-good loss while on | pass, PWR_LOST known and set after the loss; no control output unknown after reset | pass | `make signoff` (`signoff/run_four_state.py` on the patched design) | met |
+| Top timing models against flat timing | within 5 ps at every port (integration notes) | 4.6 ps (SS), 3.9 (TT), 2.4 (FF) | 4.6, 3.9, 2.4 ps | `make handoff` | met |
+| RTL coverage | 90% of lines and branches | 100% and 100% (lane), 99.7% and 99.6% (top, patched) | lane same, top 99.1% and 99.1% | both sign-off runs | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 86.7% and 100%, top 90% and 85% | same | both sign-off runs | met; survivors in run record "Surviving mutants of both levels" |
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `09e3449` (five scan chains a lane). From here on an RTL change needs a reason from a
 report, a review or a failing test. Release 2.0 changed the outline only, with the RTL, bench and netlists of
-release 1.0, and release 2.1 keeps that outline exactly (sign-off's goals hold the die's width and height) and adds
-spare cells and decaps:
+release 1.0, release 2.1 keeps that outline exactly (sign-off's goals hold the die's width and height) and adds
+spare cells and decaps, and release 2.2 changes only the top's metal, with the RTL change as a patch in `eco/`:
 
 | Level | Release | Die (um) | Die (um2) | Core (um) |
 | --- | --- | --- | --- | --- |
@@ -104,24 +117,26 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, also run by `.ci/run`: model self-test, sources, bench, coverage and mutants at both levels, the lane flow through global placement with its spare clusters, the constrained check seen failing on a spare flop it does not name, and its equivalence proof, the spare and decap check against bad layouts, the floorplan and scan targets on the placed lane and the placed top (channels between macros included), early sign-off of both levels, and the four-state simulations |
+| `make ci` | the landing checks, also run by `.ci/run`: model self-test, sources, bench, coverage and mutants at both levels, release 2.2's patches applied and the changed design's lock, design and bench checks, the lane flow through global placement with its spare clusters, the constrained check seen failing on a spare flop it does not name, and its equivalence proof, the spare and decap check and the mask layer comparison against bad copies, the floorplan and scan targets on the placed lane and the placed top (channels between macros included), early sign-off of both levels, and the four-state simulations |
 | `make lane` | lane synthesis, floorplan, placement, clock tree, routing, ECO, GDS and its LEF and Liberty views |
 | `make top-gds` | the top through the same stages to its merged GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks and the floorplan and four-state checks (`signoff/README.rst`), as one run that fails at the end if any step missed |
-| `make handoff` | the hand-off folder `build/handoff/` (integration notes, section Views): both GDS, the LEF of both levels and their Liberty by corner, with the top's models checked against flat timing first, netlists, SPEF, the top's plain SDC of every mode, the UPF, the bumps, the full-load IR maps and both levels' spare lists |
-| `make check-spares-decaps` | the spare clusters and decaps of both levels against their rules, also run by `make signoff` (`signoff/README.rst`) |
+| `make signoff` | both levels to GDS and release 2.2's change on the top, the sign-off command on the lane, release 2.1's top and the changed top, then the project's own checks and the floorplan and four-state checks of both tops (`signoff/README.rst`), as one run that fails at the end if any step missed |
+| `make handoff` | the hand-off folder `build/handoff/` (integration notes, section Views): the changed top's and the lane's GDS, LEF and Liberty by corner, with the top's models checked against flat timing first, netlists, SPEF, the top's plain SDC of every mode, the UPF, the bumps, the full-load IR maps, both levels' spare lists with the used spares marked, and the mask layers that differ from release 2.1; it checks that the top's LEF and the lane's files equal release 2.1's |
+| `make eco` | release 2.2's change on release 2.1's routed top (`flow/jenc/power_lost_eco.tcl`), into `build/jenc_eco`; `eco-gds`, `eco-views`, `eco-synth` (the patched RTL's netlist), `eco-signoff` and `eco-checks` follow from it (`flow/jenc/eco.mk`) |
+| `make check-spares-decaps` | the spare clusters and decaps of both levels against their rules, also run by `make signoff` (`signoff/README.rst`); `check-spares-decaps-eco` checks the changed top with its list of used spares, and `mask-layers` compares its GDS with release 2.1's layer by layer |
 | `make lane-metal-eco` | a metal-only change on a copy of the routed lane, judged by sign-off's frozen check; `lane-metal-eco-fault` moves one cell and must see the check fail |
 | `make -f proofs/proofs.mk mutant-proofs` | the proofs that surviving mutants of sign-off's draws change no output, lane mutant 2's among them (`lane02-proof`, 10 minutes); `mutant-benches` runs the bench with the rule checkers on each (run record "Surviving mutants of both levels") |
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review findings with their tests in `doc/design_review.rst`. Chip integration reads `doc/integration.rst`, and
-`doc/release_notes.rst` gives releases 2.1, 2.0.1, 2.0 and 1.0. Runs that decided something are recorded in `runs/`,
+`doc/release_notes.rst` gives releases 2.2, 2.1, 2.0.1, 2.0 and 1.0. Runs that decided something are recorded in `runs/`,
 with one row each in `runs/runs.csv`.
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` has the project's simulation models of the kit's SRAMs |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, frozen |
+| `eco/` | release 2.2's patches of the RTL, testbench and four-state run, applied by make to copies under `build/eco` (`eco/README.rst`) |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, plain OpenROAD Tcl |

@@ -206,7 +206,7 @@ flag). For the chip this means:
 * ``jenc_spares.txt`` marks the twelve used spares, and ``jenc_spares_used.txt`` gives their nets. The next
   metal-only change must take its spares from the free ones.
 
-Release 2.1 stays buildable from its own commit (README, Release 2.1).
+Release 2.1 stays buildable from its own commit, ``8b04c82``, as the README says.
 
 Clocks, resets and test
 -----------------------

@@ -33,7 +33,7 @@ the grid reads VSS 0.500% against release 1.0's 0.454%; and global route still r
 60 ps late (release notes, release 2.1).
 
 Release 2.1 (commit `8b04c82`, tag `v2.1`), release 2.0.1 (`6638d6f`, tag `v2.0.1`) and release 1.0 (`8b393ec`)
-stay buildable from their own commits: check one out, for example with `git worktree add ../jenc-2.1 v2.1`, and
+stay buildable from their own commits: check one out by its commit, for example with `git worktree add ../jenc-2.1 8b04c82`, and
 run `make signoff` there. In this commit `make` still builds release 2.1's layouts exactly (`build/jenc_lane` and
 `build/jenc`), and `make signoff` signs off release 2.1's top as well as the changed one. The limits files of 2.0.1
 and 1.0 hold the die-area ceilings of their time, so sign-off's lock check, which compares them with today's

@@ -29,10 +29,11 @@ target: sign-off's mutant draw put no mutant in the new logic, so six hand-made 
 next-state logic is not reached by single-capture scan patterns (56 stuck-at faults, about 0.05% of the top's);
 the dynamic drop is not analysed, since the kit's decaps have no capacitance figure; whether lane mutant 4
 reaches a lane output is not decided (run record "Surviving mutants of both levels"); the quick drop analysis of
-the grid reads VSS 0.500% against release 1.0's 0.454%; and global route still reads the top's clock trunks 40 to
-60 ps late (release notes, release 2.1).
+the grid reads VSS 0.500% against release 1.0's 0.454%; global route still reads the top's clock trunks 40 to
+60 ps late (release notes, release 2.1); and CI took 1,298 s against its 20-minute aim, with a sign-off run on the
+machine.
 
-Release 2.1 (commit `8b04c82`, tag `v2.1`), release 2.0.1 (`6638d6f`, tag `v2.0.1`) and release 1.0 (`8b393ec`)
+Release 2.1 (commit `8b04c82`), release 2.0.1 (`6638d6f`) and release 1.0 (`8b393ec`)
 stay buildable from their own commits: check one out by its commit, for example with `git worktree add ../jenc-2.1 8b04c82`, and
 run `make signoff` there. In this commit `make` still builds release 2.1's layouts exactly (`build/jenc_lane` and
 `build/jenc`), and `make signoff` signs off release 2.1's top as well as the changed one. The limits files of 2.0.1

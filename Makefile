@@ -5,10 +5,6 @@ include tools/tools.mk
 STAGE_BLOCKS ?= 3
 LANE := build/jenc_lane
 TOP := build/jenc
-# Release 2.2: patched sources, the changed top and its own checks (flow/jenc/eco.mk)
-ECO := build/eco
-ECO_TOP := build/jenc_eco
-ECO_CHECKS_BUILD := build/checks_eco
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/jenc_lane.json)
@@ -251,11 +247,10 @@ include flow/jenc/jenc.mk
 # Own checks of what sign-off does not measure
 include signoff/checks.mk
 
-# Whole sign-off: every level from the committed files to GDS, the sign-off command on each, then our own checks,
-# for release 2.1's top and then for release 2.2's change on it (flow/jenc/eco.mk). Each step runs even when an
-# earlier one reports a miss, and the target fails at the end if any did.
+# Whole sign-off: every level from the committed files to GDS, the sign-off command on each, then our own checks.
+# Each step runs even when an earlier one reports a miss, and the target fails at the end if any did.
 .PHONY: signoff
-signoff: lane-gds lane-views top-gds eco-sources eco-synth eco-gds
+signoff: lane-gds lane-views top-gds
 	@status=0; \
 	$(SIGNOFF) run signoff/jenc_lane.toml -j 4 || status=1; \
 	$(SIGNOFF) run signoff/jenc.toml -j 4 || status=1; \
@@ -265,15 +260,10 @@ signoff: lane-gds lane-views top-gds eco-sources eco-synth eco-gds
 	  || status=1; \
 	python3 signoff/run_four_state.py power_sequence || status=1; \
 	python3 signoff/run_four_state.py reset_x || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration
 include flow/handoff.mk
-
-# Release 2.2: the power-loss flag as a metal-only change on release 2.1's top
-include flow/jenc/eco.mk
 
 # Landing checks (CI): model, sources and bench, lane flow, equivalence, layout targets, early sign-off
 .PHONY: ci

@@ -90,6 +90,7 @@ module jenc (
   logic       lanes_off;
   logic       pwr_good_sync;
   logic       tables_invalidate;
+  logic       power_lost;
   logic [3:0] lane_idle;
   logic [3:0] lane_activity;
   logic [3:0] lane_busy;
@@ -110,7 +111,8 @@ module jenc (
     .lanes_on          (lanes_on),
     .lanes_off         (lanes_off),
     .pwr_good_sync     (pwr_good_sync),
-    .tables_invalidate (tables_invalidate)
+    .tables_invalidate (tables_invalidate),
+    .power_lost        (power_lost)
   );
 
   jenc_regs u_regs (
@@ -134,6 +136,7 @@ module jenc (
     .pwr_good_sync     (pwr_good_sync),
     .lane_idle         (lane_idle),
     .tables_invalidate (tables_invalidate),
+    .power_lost        (power_lost),
     .err_ivl_start     (err_ivl_start),
     .err_component     (err_component),
     .err_tlast_block   (err_tlast_block),

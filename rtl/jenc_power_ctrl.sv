@@ -23,7 +23,8 @@ module jenc_power_ctrl (
   output logic       lanes_on,
   output logic       lanes_off,
   output logic       pwr_good_sync,
-  output logic       tables_invalidate
+  output logic       tables_invalidate,
+  output logic       power_lost
 );
 
   localparam logic [3:0] RESET_CYCLES = 4'd15;
@@ -107,6 +108,11 @@ module jenc_power_ctrl (
       step <= step_next;
     end
   end
+
+  // Power-good loss
+  // True in the cycle that the sequence leaves UP_RESET, UP_SETTLE or ON because power-good fell, which is
+  // never the case for an ordinary power-down or a loss while off or already going down.
+  assign power_lost = (state == UP_RESET || state == UP_SETTLE || state == ON) && !pwr_good_sync;
 
   // Lane controls
   always_ff @(posedge clk) begin

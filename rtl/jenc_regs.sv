@@ -26,6 +26,7 @@ module jenc_regs
   input  logic        pwr_good_sync,
   input  logic [3:0]  lane_idle,
   input  logic        tables_invalidate,
+  input  logic        power_lost,
   input  logic        err_ivl_start,
   input  logic        err_component,
   input  logic        err_tlast_block,
@@ -44,9 +45,9 @@ module jenc_regs
   logic        chroma_write;
   logic        commit_allowed;
   logic        table_rejected;
-  logic [5:0]  error_set;
-  logic [5:0]  error_clear;
-  logic [5:0]  error;
+  logic [6:0]  error_set;
+  logic [6:0]  error_clear;
+  logic [6:0]  error;
   logic [31:0] staged_luma;
   logic [15:0] frames;
   logic [15:0] read_data;
@@ -117,9 +118,9 @@ module jenc_regs
 
   // Error flags, write 1 to clear
   // A flag set by hardware in the cycle of its clear stays set, so no event is lost.
-  assign error_set = {err_code_length, table_rejected, err_tlast_short, err_tlast_block, err_component,
-                      err_ivl_start};
-  assign error_clear = (write && acc_addr == REG_ERROR) ? acc_wdata[5:0] : 6'd0;
+  assign error_set = {power_lost, err_code_length, table_rejected, err_tlast_short, err_tlast_block,
+                      err_component, err_ivl_start};
+  assign error_clear = (write && acc_addr == REG_ERROR) ? acc_wdata[6:0] : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +148,7 @@ module jenc_regs
         read_data[4:0] = {pwr_good_sync, tables_valid, lanes_off, lanes_on, status_idle};
         read_data[11:8] = lane_idle;
       end
-      REG_ERROR: read_data[5:0] = error;
+      REG_ERROR: read_data[6:0] = error;
       REG_TABLES: read_data[0] = tables_valid;
       REG_FRAMES: read_data[15:0] = frames;
       default: read_data = '0;

@@ -6,7 +6,7 @@ CHECKS_ENV = PNR="$(PNR)" SIMULATOR=$(SIMULATE) SIMULATOR_ACTIVITY=$(SIMULATE_AC
 CHECKS_RUN = $(PIN) env $(CHECKS_ENV) python3
 CHECKS_BUILD ?= build/checks
 
-.PHONY: own-checks $(OWN_CHECKS) check-spares-decaps-eco mask-layers
+.PHONY: own-checks $(OWN_CHECKS)
 
 # Four threads at most, on the pinned cores
 $(OWN_CHECKS): THREADS = 4
@@ -48,26 +48,6 @@ check-spares-decaps:
 	  --report $(CHECKS_BUILD)/spares_decaps/jenc.txt \
 	  --spare-list $(CHECKS_BUILD)/spares_decaps/jenc_spares.txt || status=1; \
 	exit $$status
-
-# The metal-only change of release 2.2: its used spares against their list, reach over the free ones, and every
-# decap of the release's final layout still in place, with the earlier stages read from the release's build
-check-spares-decaps-eco mask-layers: THREADS = 4
-
-check-spares-decaps-eco:
-	$(CHECKS_RUN) signoff/spares_decaps.py --level jenc --def $(ECO_TOP)/6_final.def --lef $(LANE_LEF) \
-	  --used $(ECO_TOP)/reports/eco_spares.txt --stages-from $(TOP) \
-	  $(foreach stage,$(TOP_DECAP_STAGES),--stage $(stage)) --stage eco=$(ECO_TOP)/6_final.def \
-	  --report $(CHECKS_BUILD)/spares_decaps/jenc_eco.txt \
-	  --spare-list $(CHECKS_BUILD)/spares_decaps/jenc_eco_spares.txt
-
-# Only metal and via layers may differ between the release's GDS and the change's. Pin and label layers are left
-# out, since the change moves no port.
-MASK_LAYERS_EXPECTED := $(foreach index,1 2 3 4 5 6 7 8 9,M$(index)) $(foreach index,0 1 2 3 4 5 6 7 8,V$(index))
-
-mask-layers:
-	$(CHECKS_RUN) signoff/mask_layers.py $(TOP)/6_final.gds $(ECO_TOP)/6_final.gds \
-	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(THREADS) --expect-only $(MASK_LAYERS_EXPECTED) \
-	  --report $(CHECKS_BUILD)/mask_layers/jenc_eco.txt
 
 # Every check, each run even when an earlier one fails
 own-checks:

@@ -7,10 +7,11 @@ cells = 30000
 
 [timing]
 
+# 1.1 GHz grade
 [[timing.clock]]
 name = "clk_enc"
 modes = ["func", "lanes_off"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -53,19 +54,19 @@ output_ns = [0.0, 2.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# 3% at 1.25 times full load is 2.4% at the workload's power, 1.8% of it for the top
+# 3% at 1.25 times full load is 2.4% at the workload's power, 1.6% of it for the top
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.6
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power for IR, each accessed every cycle
+# SRAM power for IR, each accessed every cycle, 2.0 mW at 1.0 GHz scaled to 1.1 GHz
 [power]
-macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x64 = 2.2
 
-# 2.4 Gpixel/s in 4:2:0 plus 10% is 3.96 coefficients a cycle at 1.0 GHz
+# 2.4 Gpixel/s in 4:2:0 plus 10% is 3.96 coefficients a cycle at 1.0 GHz; at 1.1 GHz the same rate serves 2.64 Gpixel/s
 [[goal]]
 figure = "bench_coeff_per_kcycle"
 min = 3960

@@ -7,10 +7,11 @@ cells = 48000
 
 [timing]
 
+# 1.1 GHz grade
 [[timing.clock]]
 name = "clk_enc"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 # scan shift at 100 MHz
@@ -20,19 +21,19 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# 3% at 1.25 times full load is 2.4% at the workload's power, 0.6% of it inside the lane
+# 3% at 1.25 times full load is 2.4% at the workload's power, 0.8% of it inside the lane
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# SRAM power for IR, each accessed every cycle
+# SRAM power for IR, each accessed every cycle, 1.0 GHz estimates scaled to 1.1 GHz
 [power]
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeregfile_128x64 = 1.65
+macro_mw.fakeram_256x64 = 2.2
+macro_mw.fakeram_256x128 = 3.3
 
 # outline of release 2.0 (80.73 x 161.46 um, long side north-south), held for chip integration
 [[goal]]

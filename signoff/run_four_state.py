@@ -178,7 +178,7 @@ def main():
     parser.add_argument("bench", choices=sorted(BENCHES))
     parser.add_argument("--build", default=None, help="scratch folder (default build/checks/BENCH)")
     parser.add_argument("--design", default=None,
-                        help="design file whose RTL list is built, such as build/eco/jenc.json (default rtl/*.sv)")
+                        help="design file whose RTL list is built, such as a patched copy of designs/jenc.json (default rtl/*.sv)")
     parser.add_argument("--bench", dest="bench_file", default=None, metavar="PATH",
                         help="bench source to run instead of the checked-in one, such as a patched copy")
     parser.add_argument("plusargs", nargs="*", help="plusargs for the bench, such as +seed=3")

@@ -28,8 +28,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.454]
+output_ns = [0.0, 0.454]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -1,6 +1,6 @@
 # Top level, functional mode
 
-create_clock -name clk_enc -period 1000 [get_ports clk_enc]
+create_clock -name clk_enc -period 908 [get_ports clk_enc]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 
 # Functional setting

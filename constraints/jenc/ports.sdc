@@ -29,7 +29,7 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 # Test ports
 # The same half cycle as the lane ports; test_mode has its case analysis in each mode instead.
 set test_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 500 $test_inputs
+set_input_delay {*}$outside -max 454 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max 454 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

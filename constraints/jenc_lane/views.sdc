@@ -1,6 +1,6 @@
 # Lane partition, for its timing views
 
-create_clock -name clk_enc -period 1000 [get_ports clk_enc]
+create_clock -name clk_enc -period 908 [get_ports clk_enc]
 
 # No driving cell
 # The top times its own drivers into the lane's pins, so a driver given here would be counted twice in every

@@ -79,6 +79,12 @@ handoff: lane lane-views top-gds top-views $(IR_MAP_FILES)
 # Views of both levels
 	cp $(BLOCK_VIEWS) $(LANE_VIEWS) $(HANDOFF)/
 
+# Both LEFs against release 2.2's: outline and pins must be identical, and every other difference is listed
+	python3 signoff/lef_compare.py compare --reference runs/release_2_2_lef/jenc.txt --lef $(TOP)/jenc.lef \
+	  --report $(HANDOFF)/jenc_lef_compare.txt
+	python3 signoff/lef_compare.py compare --reference runs/release_2_2_lef/jenc_lane.txt --lef $(LANE)/jenc_lane.lef \
+	  --report $(HANDOFF)/jenc_lane_lef_compare.txt
+
 # Spare lists of both levels, for metal-only changes, from the spare and decap check of these layouts
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-decaps
 	cp $(CHECKS_BUILD)/spares_decaps/jenc_spares.txt $(CHECKS_BUILD)/spares_decaps/jenc_lane_spares.txt $(HANDOFF)/

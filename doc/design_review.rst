@@ -325,7 +325,8 @@ Release 2.2 review
 
 Release 2.2 adds ERROR.PWR_LOST to release 2.1's routed top as a metal-only change from its spare cells. These
 are the cases its plan was checked against, with what was done for each. The figures come from the release run
-(run record "Release 2.2: the power-loss flag as a metal-only change").
+(run record "Release 2.2: the power-loss flag as a metal-only change"). Release 3.0 folds the change into the
+RTL, so T2 to T4, which concern only the metal-only change, do not arise there.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +343,8 @@ are the cases its plan was checked against, with what was done for each. The fig
      - serious
      - The bench patch in ``eco/`` makes the power test expect PWR_LOST after its loss and clear it, and adds
        the new cases to the same run, so the bench keeps its eleven runs. The ECO's design file names the
-       patched copies
+       patched copies. Release 3.0 folds the patches: the patched bench is the locked bench itself
+       (``tb/jenc_tb.sv``), and the flag is in the RTL
      - the ECO configuration's bench and gatesim checks on the patched RTL, the synthesized netlist and the
        changed top's netlist; CI runs the bench on every landing. The patched bench fails on release 2.1's RTL
        in the new cases, and the frozen bench fails on the patched RTL (0x40)
@@ -367,3 +369,68 @@ are the cases its plan was checked against, with what was done for each. The fig
      - risk
      - Covered by T2's choice of leaf
      - sign-off's port skew at SS: 33.3 ps, as in release 2.1
+
+Release 3.0 review
+------------------
+
+Release 3.0 runs ``clk_enc`` at 1.1 GHz as a base-layer release (specification, section Release 3.0: the 1.1 GHz
+grade). These are the cases its plan was checked against, with what was done for each. So far V1's probe and
+sign-off's bench, coverage and mutant checks of both levels on the folded RTL at 0.908 ns have run. For V2 to V5
+the last column names the check of the release run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The locked bench toggles ``clk_enc`` every half period at a 1 ps precision, so a 0.909 ns clock is
+       drawn 1 ps off, while its idle and loss sweeps predict cycle numbers from the time and the period it is
+       given. The error grows about 1.2 cycles a microsecond, some 24 cycles by the workload's stream start at
+       19.4 us. The sparse run's idle sweep and the power run's loss sweep then fail, and with them the bench
+       on the RTL, both netlists and every mutant run, at both levels
+     - serious
+     - The SDC and the bench run ``clk_enc`` at 0.908 ns (454 ps half period), within the 0.909 ns limit and
+       within sign-off's 1% for the workload
+     - the bench's eleven runs at ``+period_ns=0.908`` in both sign-off runs, and sign-off's power check,
+       which runs the workload at the SDC's period.
+       A probe of sign-off's bench check on the top at 0.909 ns failed 2 of 15 items: the sparse run ("lane
+       idle sweep: no trial at offset 4") and the power run ("loss sweep: PWR_LOST read 11111111111111111 and
+       left by the clear 11111111111111111, not one step each"). At 0.908 ns, on the folded RTL, all 15 bench
+       items pass at the top and 14 at the lane (run record "Release 3.0")
+   * - V2
+     - The lane catches 26 of 30 drawn mutants, exactly its bar. An RTL change for timing (a registered reset
+       stage, say) draws mutants of its own, and one that the two-state bench cannot see, such as a stuck bit
+       behind clamped lanes, takes the lane to 25 of 30, while the locked bench takes no new test
+     - serious
+     - An RTL change for timing is kept only if sign-off's coverage and mutant checks still pass on it with
+       the locked bench. Otherwise the path is closed in another form or by threshold, sizing or skew
+     - sign-off's coverage and mutants in both sign-off runs after each RTL change, with the change named in
+       its commit
+   * - V3
+     - ``coef_ready`` leaves the lane from the credit path's capture register, and sign-off holds port
+       registers within 5% of the period of their mean (45 ps at 0.909 ns), of which the lane used 25.3 ps in
+       release 2.1. The lane's setup slack of +51.6 ps at 1.0 ns in release 2.1 leaves a gap of about 39 ps at
+       0.909 ns, and useful skew on that register would spend the port skew's margin
+     - risk
+     - SLVT and sizing first on the credit path, and no useful skew on a port register
+     - the lane's sign-off port skew and setup, each beside release 2.2's figure
+   * - V4
+     - The lane's routed utilization of 53.29% in release 2.1 leaves about 1.7 points (some 220 um2, 7% of its
+       cell area) before 55% in its locked outline, and closing a timing gap commonly grows cell area by far
+       more
+     - risk
+     - Upsizing only on failing classes, with utilization reported at each stage
+     - the floorplan check's routed lane utilization (``signoff/check_floorplan.py`` in ``make signoff``)
+   * - V5
+     - The plan let a drop reading change the bump map and only listed the differences of the top's LEF, while
+       the top must drop into the chip's floorplan unchanged
+     - risk
+     - The bump map stays fixed, a grid may change only where a drop reading calls for it, and the top's LEF
+       keeps release 2.2's outline and pins exactly
+     - the hand-off's LEF comparison of both levels with release 2.2's (``signoff/lef_compare.py``, whose test
+       fails a moved, missing or added pin, a pin on another layer, a changed size and another macro name) and
+       the top's bump step

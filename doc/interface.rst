@@ -16,7 +16,7 @@ Top ports
 =================== ===== ====== ===========================================================================
 Port                Dir   Width  Description
 =================== ===== ====== ===========================================================================
-``clk_enc``         in    1      encoder clock, 1.0 ns
+``clk_enc``         in    1      encoder clock, 0.909 ns (1.1 GHz) from release 3.0, 1.0 ns before
 ``enc_rst_n``       in    1      encoder reset, asynchronous, active low
 ``clk_cfg``         in    1      register port clock, 5.0 ns, asynchronous to ``clk_enc``
 ``cfg_rst_n``       in    1      register port reset, asynchronous, active low
@@ -204,8 +204,10 @@ since PWR_GOOD returns with the rail and TABLES_VALID reads 0 after any power-do
 cycle of such a departure, which is one cycle for each loss. It is never set by an ordinary power-down
 (LANE_POWER cleared while the encoder is idle), nor by ``enc_pwr_good`` falling while the lanes are off
 or already going down. Like the other flags, it is cleared by a write of 1 and by the ``clk_enc``
-reset, and the ``clk_cfg`` reset leaves it as it is. Releases up to 2.1 have no such flag, and read
-ERROR[6] as 0.
+reset, and the ``clk_cfg`` reset leaves it as it is.
+
+Releases up to 2.1 have no such flag and read ERROR[6] as 0. Release 2.2 added it to the routed top by a
+metal-only change, and from release 3.0 it is ordinary RTL. Software sees the same flag in both.
 
 Huffman tables
 --------------

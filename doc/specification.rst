@@ -3,7 +3,8 @@ Hallingdal-JENC specification
 
 Hallingdal-JENC is the restart-interval JPEG entropy coder of the camera SoC. It takes quantized 8x8
 blocks in zigzag order from the quantizer, four 12-bit coefficients a cycle, and hands the DMA the
-baseline entropy-coded scan with its restart markers, eight bytes a cycle. It runs at 1.0 GHz on ASAP7.
+baseline entropy-coded scan with its restart markers, eight bytes a cycle. It runs on ASAP7 at 1.0 GHz, and at
+1.1 GHz from release 3.0 (section Release 3.0: the 1.1 GHz grade gives what changes with the clock).
 
 The work is split over four identical lanes and a top. Each lane codes whole restart intervals. The top
 deals intervals out to the lanes in turn and merges their coded bytes back in interval order. The lanes
@@ -576,6 +577,10 @@ existing logic by new wiring on M2 to M7. The RTL, testbench and flow of release
 changes are patches in ``eco/``, and the patched RTL, synthesized with the top's own script and settings, is the
 netlist that the changed top is proved equal to.
 
+Release 3.0 folds the flag into the RTL, with the same function, and takes the patches, the change script and
+the change's own sign-off configuration off main. This section describes release 2.2 as it is built from its
+commit (``5f7766e``).
+
 The flag register holds ERROR[6]. Its next value is 0 in encoder reset, and otherwise the set term or the held
 flag, where the set term is the power state in UP_RESET, UP_SETTLE or ON with the synchronized power-good low,
 and the held flag is the flag without a write of 1 to bit 6 of ERROR. The read term adds the flag, qualified by
@@ -614,5 +619,88 @@ is untouched; the leaf and the arrival at each of its sinks before and after the
 The new flop is a plain DFFHQN and joins no scan chain. With single-capture scan patterns the flag can be neither
 loaded nor unloaded, so the eight gates of its next-state logic, the flop and the read term's flag input, 28 cell
 pins or 56 stuck-at faults, about 0.05% of the top's 53,916 connected cell pins, are not tested by scan. Their
-function is covered by the testbench and by the equivalence proof. The base-layer release that folds the patch
-into the RTL makes the flag an ordinary scan flop again.
+function is covered by the testbench and by the equivalence proof. In release 3.0 the flag is synthesized,
+placed and put on a scan chain like the register map's other flags, so these 56 faults are no longer left
+outside single-capture scan.
+
+Release 3.0: the 1.1 GHz grade
+------------------------------
+
+Release 3.0 is a faster grade of the same block, with ``clk_enc`` at 1.1 GHz. The limit is a period of
+0.909 ns at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, and hold is timed
+at FF with 8 ps of uncertainty, as before. The SDC and the testbench run ``clk_enc`` at 0.908 ns, which is
+within the limit. The testbench draws each half period in whole picoseconds, so 0.909 ns cannot be drawn. Its idle and power-loss
+sweeps predict cycle numbers from the time and the period that they are given, and a clock drawn 1 ps a cycle
+off that period slips about 1.2 cycles a microsecond, so both sweeps fail (design review, finding V1). At 3.96
+coefficients a cycle, 1.1 GHz serves a 2.64 Gpixel/s sensor in 4:2:0 with 10% margin, or today's sensor with
+20% to spare.
+
+It is a base-layer release. Release 2.2's power-loss flag is now ordinary RTL (section Release 2.2: the
+power-loss flag), every spare cell is free again, and release 2.2's testbench is locked for this release.
+``clk_cfg`` at 200 MHz, scan shift at 100 MHz, the three modes, the outline, pins and bump map of both levels,
+the lane's routed utilization, the SRAMs, ``STAGE_BLOCKS``, the spare and decap rules, the SLVT and idle power
+limits, the 7-cycle lane read and the throughput goal all stay as they are. The top must drop into the chip's
+floorplan unchanged, so its LEF keeps release 2.2's outline and pins exactly, and the hand-off compares both
+levels' LEFs with release 2.2's.
+
+Port budgets
+~~~~~~~~~~~~
+
+The quantizer's and the DMA's delays come from their own registers and wires, which do not get faster with our
+clock, so the outside budgets stay absolute. The lane's own port budgets follow the period, and flat timing
+judges the real paths across the lane edge.
+
+============================== ==================================================================
+Port budget                    Derivation
+============================== ==================================================================
+``s_axis_*`` input             400 ps outside, so 908 - 400 - 30 = 478 ps for the port to its
+                               first register (479 ps at the 0.909 ns limit, 570 ps at 1.0 GHz)
+``m_axis_*`` output            500 ps outside, so 908 - 500 - 30 = 378 ps from the last
+                               register to the port (379 ps at the limit, 470 ps at 1.0 GHz)
+``cfg_*``                      2.25 ns outside of the 5.0 ns ``clk_cfg`` period, so 2.72 ns
+                               inside, unchanged
+lane ports, top test ports     half the cycle each side, 454 ps
+============================== ==================================================================
+
+IR drop and SRAM power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM estimates for IR scale with the clock at the same energy per access, to 3.3, 2.2 and 1.65 mW for the
+256x128, 256x64 and 128x64 macros, each accessed every cycle. That is 10.45 mW of SRAM in each lane and 4.4 mW
+in the top.
+
+The split of the static drop is re-set from release 2.1's measurements. The lane's ir check read 0.577%, 96% of
+its 0.6% share, and the top's 0.862% on VSS (run record "Release 2.1: spare cells and decaps"), and a tenth more
+current puts them near 0.64% and 0.95%, the lane's over its share. The lane now gets 0.8% and the top 1.6%.
+Their sum is still 2.4% at the workload's power, which is 3% at 1.25 times, so the limit of section IR drop
+stands. The bump map stays as it is, and a grid changes only where a drop reading calls for it.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Both levels are first synthesized and placed at the new period, and the worst paths of each level and of flat
+timing are sorted by class. Each class is then fixed at its cause, in this order:
+
+1. Threshold. SLVT is allowed in placement and timing repair on paths inside a slack window, planned at about
+   10% of all instances counted flat and reported at each stage, so that leakage, hold and idle power keep their
+   margin.
+2. Sizing and buffering. The lane's routed utilization was 53.29% in release 2.1, about 1.7 points below 55%
+   in its fixed outline, so upsizing is spent only on failing classes, and utilization is reported at each
+   stage.
+3. Useful skew, where a neighbouring stage has slack, but never on a port register. Sign-off holds the port
+   registers within 5% of the period of their mean (45 ps), so the lane's input credit path, whose capture
+   register drives ``coef_ready``, takes SLVT and sizing first.
+4. RTL, only for a class that the first three cannot close at placement, with the report's path named in the
+   commit. The testbench is locked and takes no new test for a mutant that a changed expression draws, so an
+   RTL change is kept only if sign-off's coverage and mutant checks still pass on it with the locked bench.
+   Otherwise the path is closed in another form or by the first three.
+
+The synchronized encoder reset, which fans out to every lane boundary, may take a registered stage per lane
+region, because its release is not cycle-critical, and the testbench and the four-state runs judge it. The
+three one-cycle loops (the scanner's search, the packer's bit pointer and the merger's fill pointer) close in one
+cycle and are never split, because one symbol a cycle and 16 cycles a block are the rates this specification
+sets. The placed layout's worst slack must be within about 5% of the period before routing starts.
+
+Release 3.0 is signed off when both levels pass in every mode against the 0.909 ns limit, with release 2.2's
+figure beside each new one, and flat timing, the SLVT share, idle power, the top's models, spares and decaps and
+the LEF comparison pass as well.

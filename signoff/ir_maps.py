@@ -19,13 +19,23 @@ import views
 
 SUPPLY_V = 0.7
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
-# SRAM power for IR, each accessed every cycle (Hallingdal-JENC requirements, Targets)
-SRAM_W = {"fakeram_256x128": 3.0e-3, "fakeram_256x64": 2.0e-3, "fakeregfile_128x64": 1.5e-3}
+LIMITS = {"jenc": "signoff/jenc.limits.toml", "jenc_lane": "signoff/jenc_lane.limits.toml"}
 # Three feed points lie 6 um apart along the M9 strap under each 16 um pad, so each gets a 6 um source.
 SOURCE_UM = 6.0
 MAX_PNG_BYTES = 300_000
-# Shares of the 2.4% drop at the workload's power (architecture, Power domains), for the report only
-SHARE_PCT = {"jenc": 1.8, "jenc_lane": 0.6}
+
+
+def limits():
+    """SRAM power for IR and each level's share of the drop, from the sign-off limits"""
+    sram_w = {}
+    share_pct = {}
+    for level, path in LIMITS.items():
+        data = tomllib.load(open(path, "rb"))
+        share_pct[level] = float(data["limits"]["ir_drop_pct"])
+        for master, milliwatts in data["power"]["macro_mw"].items():
+            if sram_w.setdefault(master, milliwatts * 1e-3) != milliwatts * 1e-3:
+                raise MapError(f"{master} has two powers in the limits")
+    return sram_w, share_pct
 
 
 class MapError(Exception):
@@ -158,6 +168,7 @@ def main():
         if not os.path.isfile(summary_path) or not os.path.isfile(saif):
             raise MapError(f"no full-load power in {args.power}: run the idle power check first")
         full = json.load(open(summary_path))["full"]
+        sram_w, share_pct = limits()
         bumps = tomllib.load(open(args.bumps, "rb"))["power"]
         sources = {net[len("sources."):] if net.startswith("sources.") else net: points
                    for net, points in bumps.get("sources", {}).items()}
@@ -169,8 +180,8 @@ def main():
         top = netlist.parse(levels["jenc"].netlist).get("jenc")
         if lane is None or top is None:
             raise MapError("the netlists do not hold modules jenc_lane and jenc")
-        lane_srams = {item.name: SRAM_W[item.master] for item in lane.instances if netlist.is_memory(item.master)}
-        top_srams = {item.name: SRAM_W[item.master] for item in top.instances if netlist.is_memory(item.master)}
+        lane_srams = {item.name: sram_w[item.master] for item in lane.instances if netlist.is_memory(item.master)}
+        top_srams = {item.name: sram_w[item.master] for item in top.instances if netlist.is_memory(item.master)}
         top_powers = dict(top_srams)
         for name in LANES:
             top_powers[name] = full[name] + sum(lane_srams.values())
@@ -201,7 +212,7 @@ def main():
     for net in ("VDD_ENC", "VDD_AON", "VSS"):
         points, names = maps["jenc"][net]
         top_drop = numpy.column_stack([points[:, :2], drops(net, points)])
-        rows.append(("top", net, len(points), top_drop[:, 2].max(), SHARE_PCT["jenc"]))
+        rows.append(("top", net, len(points), top_drop[:, 2].max(), share_pct["jenc"]))
         marks = [(x, y) for _, x, y in sources[net]]
         if net == "VDD_AON":
             pictures.append(("jenc_VDD_AON", top_die, top_drop[:, :2], top_drop[:, 2], marks, 1))
@@ -213,7 +224,7 @@ def main():
         pictures.append((f"jenc_{net}", top_die, xy, values, marks, 1))
     for net in ("VDD", "VSS"):
         lane_points, _ = maps["jenc_lane"][net]
-        rows.append(("lane", net, len(lane_points), drops(net, lane_points).max(), SHARE_PCT["jenc_lane"]))
+        rows.append(("lane", net, len(lane_points), drops(net, lane_points).max(), share_pct["jenc_lane"]))
         pictures.append((f"jenc_lane_{net}", lane_die, lane_points[:, :2], drops(net, lane_points), [], 3))
 
     failed = False

@@ -68,8 +68,9 @@ proc chain_flops {chain} {
 
 # A synchronizer's first stage must feed only its second stage, and a scan input, so none may launch into a lockup
 # latch. One whose successor on the chain has the other clock moves to between the nearest two flops of its own
-# clock that follow each other on the same chain. Each step it touches must be a direct connection. Returns the
-# nets touched.
+# clock that follow each other on the same chain. The step into its new place must be a direct connection. The
+# step out of its old one may pass buffers that repair put on the first stage's output, which also feed the second
+# stage, so the successor's scan input is taken off them and the buffers stay. Returns the nets touched.
 proc move_first_stages {chain} {
   set touched {}
   set flops [chain_flops $chain]
@@ -95,7 +96,8 @@ proc move_first_stages {chain} {
     }
     set stage_input [[$stage findITerm SI] getNet]
     set stage_output [[$stage findITerm QN] getNet]
-    if {$best eq "" || [[$next findITerm SI] getNet] ne $stage_output} {
+    set next_input [[$next findITerm SI] getNet]
+    if {$best eq "" || [next_chain_item $stage_output] ne [list $next SI]} {
       utl::error FLW 75 "No place on scan chain $chain to move [$stage getName] to."
     }
     set first [lindex $flops $best]
@@ -110,6 +112,9 @@ proc move_first_stages {chain} {
     [$second findITerm SI] connect $stage_output
     [$stage findITerm SI] connect $first_output
     lappend touched $stage_input $stage_output $first_output
+    if {$next_input ne $stage_output} {
+      lappend touched $next_input
+    }
     utl::info FLW 76 "Scan chain $chain: [$stage getName] moved to between [$first getName] and [$second getName]."
     set flops [chain_flops $chain]
     set index -1

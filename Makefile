@@ -149,6 +149,16 @@ lane-picture: $(LANE)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/lane_layout.png $(PIN) openroad -exit flow/jenc_lane/picture.tcl \
 	  > $(LANE)/logs/lane_picture.log 2>&1 || { tail -5 $(LANE)/logs/lane_picture.log; exit 1; }
 
+# Pictures of the placed levels for the run records
+.PHONY: placed-pictures
+placed-pictures: $(LANE)/3_3_placed.odb $(TOP)/3_3_placed.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LANE)/3_3_placed.def PICTURE_UM_PER_PIXEL=0.2 PICTURE=runs/lane_placed_3_0.png $(PIN) openroad -exit \
+	  flow/common/placed_picture.tcl > $(LANE)/logs/placed_picture.log 2>&1 || { tail -5 $(LANE)/logs/placed_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/3_3_placed.def PICTURE_BLOCK_LEF=$(LANE_LEF) PICTURE_UM_PER_PIXEL=0.25 \
+	  PICTURE=runs/top_placed_3_0.png \
+	  $(PIN) openroad -exit flow/common/placed_picture.tcl > $(TOP)/logs/placed_picture.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/placed_picture.log; exit 1; }
+
 # Layout checks
 # Each check is a short script on a saved stage, and fails the make on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply.

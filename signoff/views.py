@@ -1,5 +1,6 @@
 """Finds the netlist, parasitics and layout of each level for the flat checks, newest stage first."""
 
+import filecmp
 import os
 import shlex
 import shutil
@@ -12,6 +13,7 @@ CORNERS = ("SS", "FF", "TT")
 TOP_BUILD = os.environ.get("JENC_TOP_BUILD", "build/jenc")
 TOP_SIGNOFF = os.environ.get("JENC_TOP_SIGNOFF", "jenc")
 SIGNOFF_RUNS = {"jenc_lane": "jenc_lane", "jenc": TOP_SIGNOFF}
+FINAL_DEFS = {"jenc_lane": "build/jenc_lane/final.def", "jenc": f"{TOP_BUILD}/6_final.def"}
 
 # Saved stages of the flow, newest first. Routed ones are extracted; placed ones, with or without their clock
 # tree, only get the placer's estimate.
@@ -58,6 +60,10 @@ def signoff_view(level, scratch):
     sources = {"netlist.v": os.path.join(out, "layout", "final.v"), "layout.def": os.path.join(out, "layout", "final.def")}
     sources.update({f"{corner}.spef": os.path.join(out, "parasitics", f"{corner}.spef") for corner in CORNERS})
     if not all(os.path.isfile(path) for path in sources.values()):
+        return None
+    # A sign-off run of an earlier layout is passed over.
+    final = FINAL_DEFS[level]
+    if not os.path.isfile(final) or not filecmp.cmp(final, sources["layout.def"], shallow=False):
         return None
     copy = os.path.join(scratch, "views", level, "signoff")
     os.makedirs(copy, exist_ok=True)

@@ -13,7 +13,7 @@ LANE_SDC := constraints/common.sdc constraints/jenc_lane/func.sdc constraints/je
 TOP_SDC := constraints/common.sdc $(foreach name,func lanes_off shift crossings ports,constraints/jenc/$(name).sdc)
 SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 FLOW_COMMON := flow/common/libraries.tcl flow/common/platform.tcl flow/common/scan.tcl flow/common/spares.tcl \
-	flow/common/spare_sites.py flow/common/decaps.tcl
+	flow/common/spare_sites.py flow/common/decaps.tcl flow/common/cell_mix.tcl
 
 .PHONY: all lane-synth lane-floorplan lane-global lane-place lane-cts lane-route lane-gds lane-views lane lane-picture lane-early \
 	lane-checks lane-checks-fault lane-signoff top-synth top-early ci-flow lane-equivalence clean FORCE
@@ -148,6 +148,20 @@ lane: lane-gds lane-views
 lane-picture: $(LANE)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/lane_layout.png $(PIN) openroad -exit flow/jenc_lane/picture.tcl \
 	  > $(LANE)/logs/lane_picture.log 2>&1 || { tail -5 $(LANE)/logs/lane_picture.log; exit 1; }
+
+# Worst setup path of each path class at each saved stage of both levels, for the run records
+.PHONY: path-classes
+path-classes: $(LANE)/final.def $(TOP)/6_final.odb
+	@for stage in 3_3_placed 4_cts final; do \
+	  CLASS_STAGE=$$stage BUILD_DIR=$(LANE) $(PNR) flow/jenc_lane/classes.tcl > $(LANE)/logs/classes_$$stage.log 2>&1 \
+	    || { tail -5 $(LANE)/logs/classes_$$stage.log; exit 1; }; \
+	  echo "jenc_lane $$stage"; cat $(LANE)/reports/$$stage.classes.txt; \
+	done
+	@for stage in 3_3_placed 4_cts 5_1_grt 6_final; do \
+	  CLASS_STAGE=$$stage BUILD_DIR=$(TOP) LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
+	    $(PNR) flow/jenc/classes.tcl > $(TOP)/logs/classes_$$stage.log 2>&1 || { tail -5 $(TOP)/logs/classes_$$stage.log; exit 1; }; \
+	  echo "jenc $$stage"; cat $(TOP)/reports/$$stage.classes.txt; \
+	done
 
 # Pictures of the placed levels for the run records
 .PHONY: placed-pictures

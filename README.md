@@ -9,36 +9,21 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top of release 2.2 (make eco-top-picture): four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: release 2.2 at commit `5f7766e`. SIGNOFF PASS for the lane and for the changed top; every floorplan,
-four-state and own check passes, the spare and decap check with the used spares and the hand-off's check of the
-top's timing models among them; `signoff/pending` is empty.** Release 2.2 adds ERROR.PWR_LOST, a flag that
-records that the lanes went down because VDD_ENC fell, to release 2.1's routed top as a metal-only change: twelve
-of the top's spare cells (one DFFHQN and eleven gates) are wired in, and only M2 to M7 and V1 to V6 change. No cell
-is added, removed, resized or moved, the lane and the top's LEF are byte-identical to release 2.1's, and every
-target of release 2.1 is met again. The RTL, bench and flow of release 2.1 stay frozen (RTL at `09e3449`); the
-change's RTL, bench and four-state patches are in `eco/`, and the change itself is a script on release 2.1's
-routed top (`flow/jenc/power_lost_eco.tcl`). Its sign-off configuration, `signoff/jenc_eco.toml`, is the top's
-with a frozen table against release 2.1's top (base layers, pins and outline kept) and goals of no cell added,
-removed, resized or moved. In the release's clean-checkout `make signoff` (exit 0 after 173 minutes), the whole
-sign-off runs end in SIGNOFF PASS for the lane, `jenc_lane` (29 checks), release 2.1's top, `jenc` (30), and the
-changed top, `jenc-eco` (31), in every mode (func, lanes_off, shift) at the slow and fast corners, with the lock
-check, the frozen check and equivalence proved against the netlist synthesized from the patched RTL among them;
-`signoff run --release` passes on the lane and on the changed top (run record "Release 2.2: the power-loss flag
-as a metal-only change"). Open, none of them a
-target: sign-off's mutant draw put no mutant in the new logic, so six hand-made mutants stand in; the flag's
-next-state logic is not reached by single-capture scan patterns (56 stuck-at faults, about 0.05% of the top's);
-the dynamic drop is not analysed, since the kit's decaps have no capacitance figure; whether lane mutant 4
-reaches a lane output is not decided (run record "Surviving mutants of both levels"); the quick drop analysis of
-the grid reads VSS 0.500% against release 1.0's 0.454%; global route still reads the top's clock trunks 40 to
-60 ps late (release notes, release 2.1); and CI took 1,298 s against its 20-minute aim, with a sign-off run on the
-machine.
+**Status: release 3.0, the 1.1 GHz grade, is in closure on main; nothing of it is signed off yet. The last
+signed-off release is 2.2 (commit `5f7766e`), and the figures below are release 2.2's.** Release 3.0 runs
+`clk_enc` at 1.1 GHz (limit 0.909 ns; the SDC and the bench run 0.908 ns, design review V1) in release 2.2's
+outline, pins and bumps, with release 2.2's power-loss flag now ordinary RTL. Landed so far: the folded RTL and
+the locked bench pass sign-off's lock, design, bench, coverage and mutant checks at both levels at 0.908 ns; both
+levels have been built to GDS at the new clock with release 2.2's flow and pass sign-off's slack, clock and
+electrical checks (run record "Release 3.0 trial"). Open: the whole sign-off runs, the own checks and the
+hand-off of release 3.0, and the documents that take their figures.
 
-Release 2.1 (commit `8b04c82`), release 2.0.1 (`6638d6f`) and release 1.0 (`8b393ec`)
-stay buildable from their own commits: check one out by its commit, for example with `git worktree add ../jenc-2.1 8b04c82`, and
-run `make signoff` there. In this commit `make` still builds release 2.1's layouts exactly (`build/jenc_lane` and
-`build/jenc`), and `make signoff` signs off release 2.1's top as well as the changed one. The limits files of 2.0.1
-and 1.0 hold the die-area ceilings of their time, so sign-off's lock check, which compares them with today's
-locked limits, reports them as changed there. Their runs are in the run records "Release 2.0.1: the top's models
+Release 2.2 (commit `5f7766e`), release 2.1 (`8b04c82`), release 2.0.1 (`6638d6f`) and release 1.0 (`8b393ec`)
+stay buildable from their own commits: check one out by its commit, for example with `git worktree add ../jenc-2.2 5f7766e`, and
+run `make signoff` there. Release 2.2 added ERROR.PWR_LOST to release 2.1's routed top as a metal-only change.
+The limits files of those releases hold the limits of their time (the 1.0 GHz clock, and for 2.0.1 and 1.0 the
+die-area ceilings), so sign-off's lock check, which compares them with today's locked limits, reports them as
+changed there. Their runs are in the run records "Release 2.0.1: the top's models
 on sign-off's timer reading" and "Release 1.0: clean-checkout sign-off, release runs and hand-off".
 
 ## Targets and results
@@ -118,13 +103,12 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks, also run by `.ci/run`: model self-test, sources, bench, coverage and mutants at both levels, release 2.2's patches applied and the changed design's lock, design and bench checks, the lane flow through global placement with its spare clusters, the constrained check seen failing on a spare flop it does not name, and its equivalence proof, the spare and decap check and the mask layer comparison against bad copies, the floorplan and scan targets on the placed lane and the placed top (channels between macros included), early sign-off of both levels, and the four-state simulations |
+| `make ci` | the landing checks, also run by `.ci/run`: model self-test, sources, bench, coverage and mutants at both levels, the lane flow through global placement with its spare clusters, the constrained check seen failing on a spare flop it does not name, and its equivalence proof, the spare and decap check and the LEF comparison against bad copies, the floorplan and scan targets on the placed lane and the placed top (channels between macros included), early sign-off of both levels, and the four-state simulations |
 | `make lane` | lane synthesis, floorplan, placement, clock tree, routing, ECO, GDS and its LEF and Liberty views |
 | `make top-gds` | the top through the same stages to its merged GDS |
-| `make signoff` | both levels to GDS and release 2.2's change on the top, the sign-off command on the lane, release 2.1's top and the changed top, then the project's own checks and the floorplan and four-state checks of both tops (`signoff/README.rst`), as one run that fails at the end if any step missed |
-| `make handoff` | the hand-off folder `build/handoff/` (integration notes, section Views): the changed top's and the lane's GDS, LEF and Liberty by corner, with the top's models checked against flat timing first, netlists, SPEF, the top's plain SDC of every mode, the UPF, the bumps, the full-load IR maps, both levels' spare lists with the used spares marked, and the mask layers that differ from release 2.1; it checks that the top's LEF and the lane's files equal release 2.1's |
-| `make eco` | release 2.2's change on release 2.1's routed top (`flow/jenc/power_lost_eco.tcl`), into `build/jenc_eco`; `eco-gds`, `eco-views`, `eco-synth` (the patched RTL's netlist), `eco-signoff` and `eco-checks` follow from it (`flow/jenc/eco.mk`) |
-| `make check-spares-decaps` | the spare clusters and decaps of both levels against their rules, also run by `make signoff` (`signoff/README.rst`); `check-spares-decaps-eco` checks the changed top with its list of used spares, and `mask-layers` compares its GDS with release 2.1's layer by layer |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks and the floorplan and four-state checks (`signoff/README.rst`), as one run that fails at the end if any step missed |
+| `make handoff` | the hand-off folder `build/handoff/` (integration notes, section Views): both levels' GDS, LEF and Liberty by corner, with the top's models checked against flat timing first, netlists, SPEF, the top's plain SDC of every mode, the UPF, the bumps, the full-load IR maps and both levels' spare lists; both LEFs are compared with release 2.2's, whose outline and pins they must keep |
+| `make check-spares-decaps` | the spare clusters and decaps of both levels against their rules, also run by `make signoff` (`signoff/README.rst`) |
 | `make lane-metal-eco` | a metal-only change on a copy of the routed lane, judged by sign-off's frozen check; `lane-metal-eco-fault` moves one cell and must see the check fail |
 | `make -f proofs/proofs.mk mutant-proofs` | the proofs that surviving mutants of sign-off's draws change no output, lane mutant 2's among them (`lane02-proof`, 10 minutes); `mutant-benches` runs the bench with the rule checkers on each (run record "Surviving mutants of both levels") |
 
@@ -137,7 +121,6 @@ with one row each in `runs/runs.csv`.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` has the project's simulation models of the kit's SRAMs |
 | `tb/` | the self-checking top-level testbench, frozen |
-| `eco/` | release 2.2's patches of the RTL, testbench and four-state run, applied by make to copies under `build/eco` (`eco/README.rst`) |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, plain OpenROAD Tcl |

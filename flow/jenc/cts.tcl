@@ -157,6 +157,8 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -group_path_count 30 -format end > $build/reports/4_cts.endpoints.txt
 report_design_area > $build/reports/4_cts.area.txt
+source flow/common/cell_mix.tcl
+report_cell_mix $build/reports/4_cts.area.txt
 
 # Lane clocks and the lane read path
 # Each lane's clock pin against the boundary registers that face it, and the read request and return of lane 0,

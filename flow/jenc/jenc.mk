@@ -12,7 +12,7 @@ LANE_GDS ?= $(LANE)/final.gds
 TOP_VIEWS := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 # Every stage reads the lane's views, which change its timing but not always the database it starts from
 TOP_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spare_sites.py \
-	flow/common/decaps.tcl flow/jenc/setup.tcl $(TOP_SDC) $(TOP_VIEWS)
+	flow/common/decaps.tcl flow/common/cell_mix.tcl flow/jenc/setup.tcl $(TOP_SDC) $(TOP_VIEWS)
 
 $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LEF := $(LANE_LEF)
 $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_SLOW := $(LANE_LIB_SLOW)

@@ -36,3 +36,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/r
 report_checks -path_delay max -group_path_count 20 -format end > $build/reports/3_3_placed.endpoints.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/reports/3_3_placed.paths.txt
 report_design_area > $build/reports/3_3_placed.area.txt
+source flow/common/cell_mix.tcl
+report_cell_mix $build/reports/3_3_placed.area.txt

@@ -17,6 +17,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 report_checks -path_delay max -group_path_count 30 -format end > $build/reports/6_final.endpoints.txt
 report_checks -path_delay min -group_path_count 30 -format end > $build/reports/6_final.hold_endpoints.txt
 report_design_area > $build/reports/6_final.area.txt
+source flow/common/cell_mix.tcl
+report_cell_mix $build/reports/6_final.area.txt
 
 # Lane read path of lane 0: request from the merger and return to the repeater register
 set lane_report $build/reports/6_final.lane_read.txt

@@ -45,3 +45,5 @@ report_tns -min >> $build/reports/5_route.slack.txt
 report_checks -path_delay max -group_path_count 30 -format end > $build/reports/5_route.endpoints.txt
 report_checks -path_delay min -group_path_count 30 -format end > $build/reports/5_route.hold_endpoints.txt
 report_design_area > $build/reports/5_route.area.txt
+source flow/common/cell_mix.tcl
+report_cell_mix $build/reports/5_route.area.txt

@@ -165,3 +165,5 @@ foreach corner {ss ff} {
     > $build/reports/4_cts.hold_$corner.txt
 }
 report_design_area > $build/reports/4_cts.area.txt
+source flow/common/cell_mix.tcl
+report_cell_mix $build/reports/4_cts.area.txt

@@ -67,3 +67,5 @@ foreach corner {ss ff} {
 }
 report_clock_skew > $build/reports/final.skew.txt
 report_design_area > $build/reports/final.area.txt
+source flow/common/cell_mix.tcl
+report_cell_mix $build/reports/final.area.txt

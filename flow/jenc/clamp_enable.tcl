@@ -10,6 +10,8 @@
 # - The register has only an inverted output, and global placement puts the inverter behind it, and the buffer
 #   after that, at the middle of their loads, some 80 um to the west, so the net to lane 3 runs there and back.
 #   clamp_enable_driver moves the cells that serve all four lanes beside the register before the repair rounds.
+#   It also puts the register's scan chain successor back on the register's own output, where repair had hung
+#   it in the clamp buffer tree.
 # - clamp_enable_tap, after them, taps the clock again where its arrival comes nearest to 30 ps ahead of the
 #   mean, but only as late as the register's setup slack allows.
 # Both are edits of the routed layout rather than of the placement, because any change ahead of the clock tree
@@ -70,17 +72,35 @@ proc clamp_enable_driver {} {
     utl::error FLW 65 "No driver behind $register reaches all four lanes."
   }
 
+  # Scan step
+  # Repair can hang the register's chain successor deep in the clamp buffer tree, where the step can no longer be
+  # told from the clamp paths to the scan outputs. The successor's scan input then moves onto the register's own
+  # output net.
+  set output [[$register_inst findITerm QN] getNet]
+  lassign [next_chain_item $output] successor successor_pin
+  if {$successor eq "" || $successor_pin ne "SI"} {
+    utl::error FLW 67 "No scan chain successor behind $register."
+  }
+  set successor_input [[$successor findITerm SI] getNet]
+  set scan_touched {}
+  if {$successor_input ne $output} {
+    [$successor findITerm SI] disconnect
+    [$successor findITerm SI] connect $output
+    set scan_touched [list $successor_input $output]
+    utl::info FLW 69 "[$successor getName] takes its scan input straight from $register."
+  }
+
   set trunk [lmap inst $trunk {
     lassign [$inst getLocation] x y
     expr {abs($x - $register_x) + abs($y - $register_y) > 10 * $dbu ? $inst : [continue]}
   }]
-  if {[llength $trunk] == 0} {
+  if {[llength $trunk] == 0 && [llength $scan_touched] == 0} {
     utl::info FLW 68 "The clamp enable's driver stands within 10 um of $register."
     return
   }
   remove_fillers
   global_route -start_incremental
-  set touched {}
+  set touched $scan_touched
   set moved {}
   foreach inst $trunk {
     lassign [$inst getLocation] x y
@@ -92,9 +112,11 @@ proc clamp_enable_driver {} {
       }
     }
   }
-  legalize_only $trunk
+  if {[llength $trunk]} {
+    legalize_only $trunk
+    utl::info FLW 66 "Moved beside $register: [join $moved {, }]."
+  }
   reroute_nets $touched
-  utl::info FLW 66 "Moved beside $register: [join $moved {, }]."
 }
 
 # Clock arrival of a pin at the slow corner, midway between early and late, in ps; empty where it has none

@@ -111,3 +111,9 @@ ci_release22,both,CI,,,,,,,"bash .ci/run on a fresh clone of d53ca4f, empty HOME
 release22_clean,both,make signoff,0.0521,0.000,0.0100,0,0,89454,"make signoff in a fresh clone of 5f7766e, empty build/: exit 0 after 10,366 s; SIGNOFF PASS jenc_lane (29 checks), jenc (30) and jenc-eco (31); every own check of both tops, floorplan, four-state, spare and mask layer checks pass; layouts byte-identical to the record run's"
 release22_handoff,both,make handoff,,,,,,,"make handoff in a fresh clone of 5f7766e: exit 0 after 1,309 s; models within 4.6 (SS), 3.9 (TT), 2.4 (FF) ps; jenc.lef and the lane's files equal release 2.1's"
 release22_eco_release,jenc-eco,sign-off --release,0.0521,0.000,0.0100,0,0,89454,"signoff run signoff/jenc_eco.toml --release -j 12 in the working build of 2ac436a (layouts of the clean run): SIGNOFF PASS, 31 checks, 1,490 s"
+release30_fold_lane,jenc_lane,sign-off sources,,,,,,,"signoff run signoff/jenc_lane.toml --only lock,design,bench,coverage,mutants on the folded RTL (185f7ad) at 0.908 ns: PARTIAL with all 5 passing; 26 of 30 mutants (survivors 2, 4, 5, 26)"
+release30_fold_top,jenc,sign-off sources,,,,,,,"signoff run signoff/jenc.toml --only lock,design,bench,coverage,mutants on the folded RTL at 0.908 ns: PARTIAL with all 5 passing; bench 15 of 15, 4,000 coefficients per 1,000 cycles"
+release30_probe_0909,jenc,bench probe,,,,,,,"--only bench with clk_enc at 0.909 ns in a copy of designs/jenc.json: FAIL, runs test=sparse (lane idle sweep) and test=power (loss sweep), as design review V1 predicts; no sign-off item"
+release30_trial_lane,jenc_lane,routed,0.0352,0.000,0.0141,0,,6820,"trial at 0.908 ns with release 2.2's flow (190ccbf): flow +33.6 placed, +26.7 routed; sign-off --only parasitics,slack,clocks,electrical PASS, port skew 25.3 ps, slew 28.2 ps; --early on the placed lane PASS"
+release30_trial_top,jenc,routed,0.0166,0.000,0.0109,0,,56214,"trial at 0.908 ns (709d947): flow +48.0 placed, -11.2 after the tree, -52.7 at global route before repair and -2.6 after, +24.0 routed with 89 SLVT; sign-off --only parasitics,slack,clocks,electrical PASS, port skew 43.6 ps; flat +26.6/+13.8 register to register"
+release30_lane_ir,jenc_lane,sign-off power and ir,,,,,,,"--only power,ir on the trial lane at 1.1 GHz power: 31.13 mW, drop VDD 0.614%, VSS 0.645% against the 0.8% share"

@@ -34,18 +34,18 @@ jenc-eco,synth_cells,10192
 jenc-eco,timed_endpoints,25833
 jenc-eco,wire_length_um,221716
 jenc_lane,bench_coeff_per_kcycle,4000
-jenc_lane,bench_stream_end_ns,44406
+jenc_lane,bench_stream_end_ns,42102
 jenc_lane,bench_stream_start_ns,19367
 jenc_lane,bench_tlast_latency_cycles,50
-jenc_lane,cell_area_um2,2944.99
+jenc_lane,cell_area_um2,2958.17
 jenc_lane,core_area_um2,12774.3
 jenc_lane,die_area_um2,13034.7
 jenc_lane,excepted_endpoints,0
 jenc_lane,exceptions,2
-jenc_lane,hold_slack_ns,0.010332
-jenc_lane,period_ns,1
-jenc_lane,power_mw,28.323
-jenc_lane,setup_slack_ns,0.051565
-jenc_lane,synth_cells,10586
+jenc_lane,hold_slack_ns,0.014136
+jenc_lane,period_ns,0.908
+jenc_lane,power_mw,31.1301
+jenc_lane,setup_slack_ns,0.035189
+jenc_lane,synth_cells,10768
 jenc_lane,timed_endpoints,26120
-jenc_lane,wire_length_um,117159
+jenc_lane,wire_length_um,115249

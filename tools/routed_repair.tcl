@@ -10,10 +10,14 @@ proc routed_repair_functional {rules} {
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
 
-# Scan shift mode: hold only, with a margin of 10 ps, in at most two rounds. Slew and capacitance were repaired
+# Scan shift mode: hold only, with a margin of 5 ps, in at most two rounds. Slew and capacitance were repaired
 # by the functional rounds; a repair of them here would resize and buffer with no regard to functional setup.
+# Hold repair here has that blindness too: at 0.908 ns one shift path at 8.8 ps set off a 10 ps round whose
+# buffers and resizes on shared input port paths cost the functional mode 24 ps of setup. The chains' steps are
+# top paths that no block view changes, and the slack already holds sign-off's 8 ps of hold uncertainty, so 5 ps
+# is margin enough.
 proc routed_repair_shift_hold {rules} {
-  repair_routed_timing -rounds 2 -hold_margin 10 -skip_design \
+  repair_routed_timing -rounds 2 -hold_margin 5 -skip_design \
     -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }

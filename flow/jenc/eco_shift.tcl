@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # In shift both clock ports carry the tester's one clock, and clk_cfg's tree is some 350 ps shorter than
 # clk_enc's. Each chain step from one clock into the other goes through a lockup latch (flow/jenc/lockup.tcl),
 # and the held crossings' functional D pins have no hold check in shift (constraints/jenc/shift.sdc), so on the
-# committed layout this repair finds hold met at its margin and adds nothing. It stays for the chain steps
+# committed layout this repair finds hold met at its 5 ps margin and adds nothing. It stays for the chain steps
 # within one clock. Setup in shift has 10 ns.
 remove_fillers
 source tools/routed_repair.tcl

@@ -137,17 +137,32 @@ foreach inst [concat $lanes $banks] {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
   -halo_width_x $keep_out -halo_width_y $keep_out -row_min_width 10
 
-# Pins
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] { get_full_name $port }
-}
 set middle [expr {($margin_x + $core_right) / 2}]
-set_io_pin_constraint -pin_names [port_names s_axis_*] -region left:$margin_y-[expr {$lane_y - $keep_out}]
-set_io_pin_constraint -pin_names [port_names m_axis_*] -region right:$margin_y-[expr {$bank_y - $keep_out}]
-set_io_pin_constraint -pin_names [port_names {cfg_* clk_cfg enc_pwr_good clk_enc enc_rst_n}] \
-  -region bottom:[expr {$middle - 100}]-[expr {$middle + 100}]
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5
+
+# Pins
+# The chip's floorplan holds the pins where release 2.2 put them, so every signal pin takes its layer and shape
+# from release 2.2's abstract, as runs/release_2_2_lef/jenc.txt lists it (written from that LEF by
+# signoff/lef_compare.py). Up to release 2.2 the pin placer put them in their regions: the coefficient inputs on
+# the west edge, the stream outputs on the east edge, and the register port, clocks, resets and test pins on the
+# south edge.
+set frozen_pins [dict create]
+set handle [open runs/release_2_2_lef/jenc.txt]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^pin (\S+) port 1 layer (\S+) rect (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} {
+    dict set frozen_pins $name [list $layer $x1 $y1 $x2 $y2]
+  }
+}
+close $handle
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  if {![dict exists $frozen_pins $name]} {
+    utl::error FLW 16 "Port $name has no pin in release 2.2's abstract."
+  }
+  lassign [dict get $frozen_pins $name] layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
 
 # Lane root clock gates
 # Each lane's root gate stands in the first free place of the row right under the keep-out, straight below the

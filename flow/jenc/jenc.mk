@@ -23,7 +23,7 @@ $(TOP)/%.odb $(TOP)/%.gds signoff/jenc.bumps.toml: export LANE_LIB_FAST := $(LAN
 
 # Floorplan, scan swap and power grid
 $(TOP)/2_1_floorplan.stamp: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
-	$(call stamp,$< $(TOP_VIEWS) $(TOP_FLOW) flow/jenc/floorplan.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(TOP_VIEWS) $(TOP_FLOW) flow/jenc/floorplan.tcl runs/release_2_2_lef/jenc.txt,$(PNR_VERSION))
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.stamp
 	$(call layout_stage,$(TOP),flow/jenc/floorplan.tcl,2_1_floorplan)

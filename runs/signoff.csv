@@ -1,38 +1,21 @@
 name,figure,value
 jenc,bench_coeff_per_kcycle,4000
-jenc,bench_stream_end_ns,44406
+jenc,bench_stream_end_ns,42102
 jenc,bench_stream_start_ns,19367
 jenc,bench_tlast_latency_cycles,50
-jenc,cell_area_um2,2536.7
+jenc,cell_area_um2,2630.04
 jenc,core_area_um2,70691.3
 jenc,die_area_um2,89454.2
-jenc,excepted_endpoints,371
+jenc,excepted_endpoints,347
 jenc,exceptions,16
-jenc,hold_slack_ns,0.009973
-jenc,max_delays_ns,11
-jenc,period_ns,1
-jenc,power_mw,129.521
-jenc,setup_slack_ns,0.05213
-jenc,synth_cells,10162
-jenc,timed_endpoints,25830
-jenc,wire_length_um,221463
-jenc-eco,bench_coeff_per_kcycle,4000
-jenc-eco,bench_stream_end_ns,44406
-jenc-eco,bench_stream_start_ns,19367
-jenc-eco,bench_tlast_latency_cycles,50
-jenc-eco,cell_area_um2,2536.7
-jenc-eco,core_area_um2,70691.3
-jenc-eco,die_area_um2,89454.2
-jenc-eco,excepted_endpoints,371
-jenc-eco,exceptions,16
-jenc-eco,hold_slack_ns,0.009974
-jenc-eco,max_delays_ns,11
-jenc-eco,period_ns,1
-jenc-eco,power_mw,129.523
-jenc-eco,setup_slack_ns,0.05211
-jenc-eco,synth_cells,10192
-jenc-eco,timed_endpoints,25833
-jenc-eco,wire_length_um,221716
+jenc,hold_slack_ns,0.003818
+jenc,max_delays_ns,10.908
+jenc,period_ns,0.908
+jenc,power_mw,142.659
+jenc,setup_slack_ns,0.036996
+jenc,synth_cells,10243
+jenc,timed_endpoints,25827
+jenc,wire_length_um,219614
 jenc_lane,bench_coeff_per_kcycle,4000
 jenc_lane,bench_stream_end_ns,42102
 jenc_lane,bench_stream_start_ns,19367

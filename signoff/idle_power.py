@@ -43,6 +43,16 @@ def run(command, log, env=None, timeout=3600, strict=True):
     return text
 
 
+def workload_arguments():
+    """The workload run's plusargs, with clk_enc at the design file's period as sign-off runs it. Without it the
+    bench runs its own default of 1.0 ns."""
+    design = json.load(open("designs/jenc.json"))
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_enc"]
+    if len(periods) != 1:
+        raise PowerError("designs/jenc.json gives no single period for clk_enc")
+    return ["+test=workload", f"+period_ns={periods[0]}"]
+
+
 def rtl_windows(scratch, simulator):
     """Stream start and end of the workload run on the RTL, which the netlist runs must repeat."""
     design = json.load(open("designs/jenc.json"))
@@ -55,7 +65,7 @@ def rtl_windows(scratch, simulator):
         handle.write("\n".join(files) + "\n")
     # Only the window is taken from this run, so its exit status is not judged here; the netlist runs must pass
     # and repeat the window.
-    text = run([simulator, filelist, design["bench"]["top"], "+test=workload"], os.path.join(scratch, "rtl.log"),
+    text = run([simulator, filelist, design["bench"]["top"], *workload_arguments()], os.path.join(scratch, "rtl.log"),
                strict=False)
     found = figures(text)
     if "BENCH PASS" not in text or "stream_start_ns" not in found or "stream_end_ns" not in found:
@@ -151,7 +161,7 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
             jobs = {name: pool.submit(run, [activity_simulator, filelist, "jenc_tb",
                                             os.path.join(scratch, f"{name}.saif"), "jenc_tb.dut",
-                                            str(from_ns * 1000), "+test=workload"],
+                                            str(from_ns * 1000), *workload_arguments()],
                                       os.path.join(scratch, f"{name}.sim.log"))
                     for name, from_ns in windows.items()}
             logs = {name: job.result() for name, job in jobs.items()}

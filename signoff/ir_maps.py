@@ -241,7 +241,7 @@ def main():
         failed |= verdict == "FAIL"
         print(f"{verdict}  {path}: {size // 1000} kB, limit {MAX_PNG_BYTES // 1000} kB")
     print("      note: lane drops come from the busiest lane's full-load power, applied to all four; shares are the "
-          "architecture's split of 2.4% at the workload's power, and sign-off's ir check judges the drop")
+          "limits' split of 2.4% at the workload's power, and sign-off's ir check judges the drop")
     print(f"{'FAIL' if failed else 'pass'}  IR maps in {args.maps}")
     return 1 if failed else 0
 

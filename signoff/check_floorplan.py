@@ -357,8 +357,10 @@ def unescape(name):
 
 
 # Flow settings
+# A single pin's layer is left out, since the top takes each pin's layer from release 2.2's abstract; every pin
+# layer must still lie among the routing layers that the flow names.
 SIGNAL_OPTIONS = {"set_routing_layers": ["-signal", "-clock"], "detailed_route": ["-bottom_routing_layer",
-                  "-top_routing_layer"], "place_pin": ["-layer"], "place_pins": ["-hor_layers", "-ver_layers"]}
+                  "-top_routing_layer"], "place_pins": ["-hor_layers", "-ver_layers"]}
 SUPPLY_OPTIONS = {"add_pdn_stripe": ["-layer"], "add_pdn_ring": ["-layers"], "add_pdn_connect": ["-layers"],
                   "define_pdn_grid": ["-pins"]}
 

@@ -8,9 +8,9 @@ interface specification, and the design itself in the specification.
 Views
 -----
 
-``make handoff`` rebuilds every view from the committed files and collects them in ``build/handoff/``. From
-release 2.2 the top's files are those of the changed top (section Release 2.2 change), and the lane's are
-release 2.1's, byte for byte.
+``make handoff`` rebuilds every view from the committed files and collects them in ``build/handoff/``. In
+release 3.0 the files of both levels are new, built at 1.1 GHz, and only the two LEFs, the UPF and the bump
+file are the same as in release 2.2 (section Release 3.0 change).
 
 ==================================== =======================================================================
 File                                 Contents
@@ -35,9 +35,9 @@ File                                 Contents
 ``jenc_spares.txt``,                 every spare cell of each level: name, type, master, place (um),
 ``jenc_lane_spares.txt``             orientation, used or free, and the net of each pin (section Spare cells
                                      and decaps)
-``jenc_spares_used.txt``             the spares that release 2.2 used, with the net on each pin
-``jenc_mask_layers.txt``             the GDS layers whose shapes differ from release 2.1's, from a
-                                     layer-by-layer comparison of the two GDS
+``jenc_lef_compare.txt``,            the comparison of each level's LEF with release 2.2's: a FAIL line for
+``jenc_lane_lef_compare.txt``        a change of outline or pins, which stops the hand-off, and a note for
+                                     any other difference
 ``ir/jenc_*.voltage.csv``            static drop at full load as the voltage at every cell pin, from the own
                                      checks' run on these same layouts: VDD_ENC, VDD_AON and VSS of the top
                                      (``jenc_NET``), and VDD (VDD_ENC) and VSS of the busiest lane
@@ -117,27 +117,39 @@ by lane).
 
 VDD_ENC feeds only the lanes, and the board may switch it off. There is no power switch on the chip.
 
-Power at full load and at idle, both on the workload run of the testbench at the typical corner (TT) in ``func``,
-from the runs of release 2.0 (run record "Release 2.0: clean-checkout sign-off, release runs and hand-off"):
+Power at full load comes from the workload run of the testbench at the typical corner (TT) in ``func``, with
+``clk_enc`` at 1.1 GHz, in the record runs of the run record "Release 3.0: the 1.1 GHz grade":
 
 ================================== ================ ========================================================
 Figure                             Value            Run
 ================================== ================ ========================================================
-block at full load                 129.9 mW         sign-off's power check of the top: 123.0 mW in the
-                                                    macros (each lane counted with the 28.4 mW of the lane's
-                                                    own run, and the two FIFO banks) and 6.9 mW in the top's
-                                                    standard cells
-one lane at full load              28.4 mW          sign-off's power check of the lane
-standard cells at full load, flat  26.8 mW          ``make check-idle-power``: top 6.8 mW, four lanes 19.9
-                                                    mW
-standard cells at idle, flat       1.64 mW          ``make check-idle-power``: 6.13% of full load
-SRAMs at full load, at idle        59.9 mW, 2.3 mW  ``make check-idle-power``, from the kit's typical views
-                                                    only
+block at full load                 142.66 mW        sign-off's power check of the top: 134.92 mW in the
+                                                    macros (each lane counted with the 31.13 mW of the
+                                                    lane's own run, and the two FIFO banks) and 7.74 mW in
+                                                    the top's standard cells
+one lane at full load              31.13 mW         sign-off's power check of the lane
 ================================== ================ ========================================================
 
-The IR figures use the full-load power. Activity comes from a simulation without cell delays, so glitch power is
-left out, and the SRAMs' power is only what their typical views state, so every figure that includes them is an
-estimate.
+Leakage is 0.525 mW in a lane and 0.267 mW in the top outside its lanes.
+
+The static drop is shared between the levels, 0.8% to the lane and 1.6% to the top. Their sum, 2.4% at the
+workload's power, is the specification's 3% at 1.25 times that power (specification, section IR drop). The SRAMs
+are counted at 3.3 mW (256x128), 2.2 mW (256x64) and 1.65 mW (128x64) each, accessed every cycle at 1.1 GHz.
+Sign-off's ir checks in the same runs read:
+
+======== ========= ========== ==========
+Level    Net       Drop       Share
+======== ========= ========== ==========
+lane     VDD       0.614%     0.8%
+lane     VSS       0.645%     0.8%
+top      VDD_AON   0.536%     1.6%
+top      VDD_ENC   0.775%     1.6%
+top      VSS       0.948%     1.6%
+======== ========= ========== ==========
+
+The lane's VDD is VDD_ENC. The IR figures use the full-load power. Activity comes from a simulation without cell
+delays, so glitch power is left out, and the SRAMs' power is only what their typical views and the estimates
+above state, so every figure that includes them is an estimate.
 
 The PMIC may remove VDD_ENC only while STATUS.LANES_OFF is 1, and must report the rail with ``enc_pwr_good``
 (asynchronous, synchronized inside). Software powers the lanes down by clearing ENABLE, waiting for STATUS.IDLE,
@@ -168,65 +180,73 @@ jenc       94       7 clusters with that mix (each lane's boundary row, the     
 ========== ======== ================================================================ ========== ========
 
 The reach is the largest distance (Manhattan, centre to centre) from a logic cell to the nearest spare, and the
-share is of the level's standard-cell area, spares included. Each lane's spares are on VDD_ENC and the top's on
-VDD_AON, outside the lanes. The hand-off's spare lists give every spare with its place and ties. A free spare
-flop is no clock sink, has no scan connection and joins no chain, so its clock pin is unclocked to a timer, and a
-chip-level check of unclocked registers must leave the free ``spare_*_dff*`` pins out. Release 2.2 used twelve of
-the top's spares, among them ``spare_jenc_c68_dff_1``, which is now a clocked register. A change is routed with the
-cells, fill and decaps left in place. The method was tried on a copy of the routed lane (``make
+share is of the level's standard-cell area, spares included. The table's figures are release 2.1's (run record
+"Release 2.1: spare cells and decaps"). Each lane's spares are on VDD_ENC and the top's on VDD_AON, outside the
+lanes. The hand-off's spare lists give every spare with its place and ties. A free spare flop is no clock sink, has
+no scan connection and joins no chain, so its clock pin is unclocked to a timer, and a chip-level check of
+unclocked registers must leave the free ``spare_*_dff*`` pins out. Release 2.2 used twelve of the top's spares for
+its power-loss flag. Release 3.0 has the flag in its RTL, so every spare of both levels is free again. A change is
+routed with the cells, fill and decaps left in place. The method was tried on a copy of the routed lane (``make
 lane-metal-eco``), and sign-off's frozen check, with the base layers, pins and outline kept, passed on it and
 failed when one cell was moved.
 
 Every gap in the rows that takes one holds a decap cell (the kit's DECAPx1 to DECAPx10), placed before detailed
 routing: first beside each clock buffer and clock gate, which keep four free sites on their right for it, then
-within 3 um of the SRAMs, then everywhere else, with plain fillers only in gaps of one to three sites. The lane
-holds 20,458 decaps and the top 92,772; 96.9% and 99.5% of the clock cells have one in their row within 1 um.
-The kit gives the decap cells no Liberty view and no capacitance figure, so the power and IR figures do not
-count them, and the dynamic drop was not analysed.
+within 3 um of the SRAMs, then everywhere else, with plain fillers only in gaps of one to three sites. In release
+2.1 the lane held 20,458 decaps and the top 92,772, and 96.9% and 99.5% of the clock cells had one in their row
+within 1 um. The kit gives the decap cells no Liberty view and no capacitance figure, so the power and IR figures
+do not count them, and the dynamic drop was not analysed.
 
-Release 2.2 change
+Release 3.0 change
 ------------------
 
-Release 2.2 adds ERROR.PWR_LOST (interface specification, Error flags) to release 2.1's routed top as a
-metal-only change, built from twelve of the top's spares (specification, section Release 2.2: the power-loss
-flag). For the chip this means:
+Release 3.0 is the 1.1 GHz grade, in release 2.2's outline, pins and bump map (specification, section Release
+3.0: the 1.1 GHz grade). For the chip this means:
 
-* The top's GDS, netlist, SPEF, Liberty views and constraints are new, and must replace release 2.1's. The
-  flag adds no port and no timing arc, but the rerouted nets move some existing arcs by up to 0.9 ps
-  (``scan_in[5]`` at SS; 90 of the top's pins have an arc that moved at all), and the models stay within 5 ps
-  of flat timing.
-* ``jenc.lef`` is byte-identical to release 2.1's: the change adds no pin, and M1 to M8 were already closed over
-  the whole die. The lane's files are release 2.1's, byte for byte, and the hand-off checks both.
-* Only metal and via layers changed: ``jenc_mask_layers.txt`` lists them (M2 to M7 and V1 to V6). Every front-end
-  layer, M1, V0, M8 and M9 are as in release 2.1, so a chip already built to release 2.1's base layers takes
-  release 2.2 by its changed metal masks alone.
-* Software can read ERROR[6], which release 2.1 reads as 0.
-* The flag's register is a plain flop from the spares and joins no scan chain. Its next-state logic is not
-  tested by single-capture scan patterns (56 stuck-at faults, about 0.05% of the top's).
-* ``jenc_spares.txt`` marks the twelve used spares, and ``jenc_spares_used.txt`` gives their nets. The next
-  metal-only change must take its spares from the free ones.
+* ``jenc.lef`` and ``jenc_lane.lef`` are byte-identical to release 2.2's, and so are the UPF and the bump file.
+  ``make handoff`` compares both LEFs with release 2.2's and stops on any change of outline or pins.
+* Every other view of both levels is new: GDS, netlists, SPEF, Liberty models at SS, TT and FF, and the SDC of
+  every mode.
+* ``clk_enc`` runs at 1.1 GHz. The SDCs and the testbench use 0.908 ns, within the 0.909 ns limit (section
+  Clocks, resets and test).
+* ERROR[6] (PWR_LOST) is native RTL and behaves as in release 2.2, so software needs no change.
+* The flag's flop is on a scan chain, so the 56 stuck-at faults of its logic, which release 2.2 left outside
+  single-capture scan, are no longer left out.
+* Every spare of both levels is free, as the hand-off's spare lists show.
+* The SRAM power estimates and the split of the IR budget between the levels are new (section Power).
 
-Release 2.1 stays buildable from its own commit, ``8b04c82``, as the README says.
+Release 2.2 stays buildable from its own commit, ``5f7766e``, as the README says.
 
 Clocks, resets and test
 -----------------------
 
-``clk_enc`` runs at 1.0 GHz and ``clk_cfg`` at 200 MHz, asynchronous to each other. Each clock pin needs a
-driver no weaker than a BUFx2. The resets ``enc_rst_n`` and ``cfg_rst_n`` are asynchronous, active low and must
-be held for at least 50 ns. In scan shift both clock pins carry the 100 MHz test clock, with ``scan_en`` and
-``test_mode`` at 1. There are 24 chains: 20 pass through the lanes (five a lane, ``scan_in[0]`` to
-``scan_in[19]``, 929 flops each) and four hold the top's own flops (``scan_in[20]`` to ``scan_in[23]``, 924,
-924, 924 and 921 flops). ``test_mode`` opens every clamp and clock gate, so scan test needs VDD_ENC up. Where a
-top chain passes from one clock's flops to the other's, a lockup latch (``scan_lockup_*``, 26 in all, one at
-each of the 26 clock changes) holds the step, so the two clock pins may be driven from one test clock with
-their trees' skew. Each chain is as many shift cycles long as it has flops; chains pass through the clamps, and
-lane chains come out inverted. The lengths and latches are those that the floorplan check traces on the routed
-layouts (``signoff/check_floorplan.py --stage routed``).
+``clk_enc`` runs at 1.1 GHz (0.908 ns in the SDC, against a limit of 0.909 ns) and ``clk_cfg`` at 200 MHz,
+asynchronous to each other. Each clock pin needs a driver no weaker than a BUFx2. The resets ``enc_rst_n`` and
+``cfg_rst_n`` are asynchronous, active low and must be held for at least 50 ns. In scan shift both clock pins carry
+the 100 MHz test clock, with ``scan_en`` and ``test_mode`` at 1. There are 24 chains: 20 pass through the lanes
+(five a lane, ``scan_in[0]`` to ``scan_in[19]``, 929 flops each) and four hold the top's own flops (``scan_in[20]``
+to ``scan_in[23]``, 924, 924, 924 and 922 flops in release 3.0). ``test_mode`` opens every clamp and clock gate, so
+scan test needs VDD_ENC up. Where a top chain passes from one clock's flops to the other's, a lockup latch
+(``scan_lockup_*``, 8 in all in release 3.0, one at each of the 8 clock changes) holds the step, so the two clock
+pins may be driven from one test clock with their trees' skew. Each chain is as many shift cycles long as it has
+flops; chains pass through the clamps, and lane chains come out inverted. The lengths and latches are those that the
+floorplan check traces on the routed layouts (``signoff/check_floorplan.py --stage routed``).
 
 The block is timed in three modes, each with its own SDC in ``constraints/jenc/``: ``func``, ``lanes_off``
-(the clamps set by case analysis, so no path starts in a lane) and ``shift``. Port budgets are 400 ps on
-``s_axis``, 500 ps on ``m_axis`` and 2.25 ns on the register port, counted from the mean clock arrival at the
-block's registers, with a 10 fF load and a BUFx2 driver on every port.
+(the clamps set by case analysis, so no path starts in a lane) and ``shift``. The port budgets outside the block
+are counted from the mean clock arrival at the block's registers, with a 10 fF load and a BUFx2 driver on every
+port. They stay absolute at 1.1 GHz, because the quantizer's and the DMA's delays do not follow our clock. With
+30 ps of setup uncertainty, the block keeps the rest of the period inside:
+
+===================================  ======================  ==============================
+Ports                                Outside                 Inside
+===================================  ======================  ==============================
+``s_axis_*``                         400 ps                  908 - 400 - 30 = 478 ps
+``m_axis_*``                         500 ps                  908 - 500 - 30 = 378 ps
+``cfg_*`` (on ``clk_cfg``, 5.0 ns)   2.25 ns                 5000 - 2250 - 30 = 2,720 ps
+``scan_en``, ``scan_in``,            454 ps, half the cycle  908 - 454 - 30 = 424 ps
+``scan_out``
+===================================  ======================  ==============================
 
 Timing model of the block
 -------------------------
@@ -247,8 +267,9 @@ are left out of them, which changes no port time in the check below.
 
 The resets and ``enc_pwr_good`` are bounded by one ``clk_enc`` period from the pin to the synchronizer, with
 the clock tree left out (``set_max_delay -ignore_clock_latency``). An arc against the clock pin holds the
-tree's insertion delay, some 410 ps of ``clk_enc`` at SS, which the chip would then take as slack. So the arcs
-of these three pins come from a second model written with ideal clocks, whose clocks keep the routed tree's
+tree's insertion delay (some 410 ps of ``clk_enc`` at SS on the early layout of the run record "Top hand-off
+views and their check against flat timing"), which the chip would then take as slack. So the arcs of these
+three pins come from a second model written with ideal clocks, whose clocks keep the routed tree's
 slew at the synchronizers, and they hold only the path to the synchronizer and its setup time. The chip should
 bound the three pins the same way. Timed as ordinary clocked inputs, they read pessimistic by the insertion
 delay.
@@ -277,8 +298,8 @@ lanes' netlists did not. Sign-off's timer, OpenSTA in OpenROAD, takes every inpu
 2.0.1 the models are written, and the check times both sides, with the inputs taken one by one
 (``tools/timer_reading.tcl``). On the three hold paths probed, two from ``m_axis_tready`` (one through that
 gate) and one from ``s_axis_tuser[0]`` through an AO33 gate, that reading of the flat top equals OpenSTA's (sta
-3.1.0) within 0.1 ps. The lane's models come out byte-identical either way, and the top's three models are the
-only hand-off files that change.
+3.1.0) within 0.1 ps. In release 2.0.1 the lane's models came out byte-identical either way, and the top's three
+models were the only hand-off files that changed. Release 2.0.1's check read:
 
 ======  ==============  ======================================  =======================================
 Corner  Times compared  Worst (ps)                              ``m_axis_tready``, worst (ps)
@@ -288,9 +309,9 @@ TT      2,180           +2.5, ``scan_out[9]``, late arrival     +0.9 (release 2.
 FF      2,180           +2.9, ``scan_out[13]``, late arrival    +1.1 (release 2.0: +5.8)
 ======  ==============  ======================================  =======================================
 
-Of each corner's 2,180 times, 1,086 are the model's own (required times at inputs and arrivals at outputs),
-and the rest are set by the constraints on both sides. The faults, each seen to fail the check, are in this
-table.
+In release 2.0.1, 1,086 of each corner's 2,180 times were the model's own (required times at inputs and arrivals at
+outputs), and the rest were set by the constraints on both sides. The faults, each seen to fail the check, are in
+this table.
 
 ========================================================================  ==========  ==================
 Model or reading                                                          Worst (ps)  Port
@@ -311,13 +332,14 @@ from release 2.0.1's record.
 Open items
 ----------
 
-Release 2.1 is commit ``8b04c82``; the release notes give its runs. It is release 2.0.1 with spare cells and
-decaps in both levels, placed and routed anew in the same outline, pins and bump map. A whole sign-off run of the
-lane and of the top ends in SIGNOFF PASS, in every mode at the slow and fast corners, and the lane's routed
-utilization (53.29%) meets its target. The top's models lie within 5 ps of flat timing at every port (section
-Timing model of the block), and ``signoff/pending`` is empty. The top's netlist holds 9 SLVT cells (0.01%
-counted flat) and 14 lockup latches (``scan_lockup_*``) on its scan chains, which the ECO stages put in on the
-routed layout.
+Release 3.0 is the 1.1 GHz grade of release 2.2, with the power-loss flag in its RTL, placed and routed anew in
+the same outline, pins and bump map; the release notes give its runs. A whole sign-off run of the lane and of the
+top ends in SIGNOFF PASS at 0.908 ns, in every mode at the slow and fast corners, and the lane's routed
+utilization (53.39%) meets its target. The top's models lie within 2.3 ps (SS), 2.5 ps (TT) and 1.6 ps (FF) of
+flat timing at every port (section Timing model of the block), and ``signoff/pending`` is empty. The top's netlist
+holds 67 SLVT cells (0.08% counted flat) and 8 lockup latches (``scan_lockup_*``) on its scan chains, which the
+ECO stages put in on the routed layout. The thinnest margin is the top's hold, +3.8 ps at FF on the clamp enable
+register's scan step into ``u_boundary1.rd_data[56]``, which the flow reads at +8.8 ps.
 
 Estimates, and what was not checked:
 

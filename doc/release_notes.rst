@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 of Hallingdal-JENC is the 1.1 GHz grade of the block. ``clk_enc`` has a limit of 0.909 ns, and the
+SDC and the testbench run it at 0.908 ns, because the testbench draws whole-picosecond half periods (design
+review, finding V1). The outline, pins and bump map are release 2.2's. Release 2.2's power-loss flag (ERROR[6],
+PWR_LOST) is now ordinary RTL, so the spare cells are all free again and the flag's flop is on a scan chain.
+Both levels were synthesized, placed and routed again at the new clock. The specification's section "Release
+3.0: the 1.1 GHz grade" gives the plan, the run record "Release 3.0 trial" the first build at 0.908 ns and its
+paths by class, and the run record "Release 3.0: the 1.1 GHz grade" the closure and the sign-off runs.
+
+What integration and software must take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock. ``clk_enc`` runs at 1.1 GHz, and the block is timed at 0.908 ns against the 0.909 ns limit.
+  ``clk_cfg``, scan shift and the three modes are as before. The outside port budgets stay absolute, so the
+  block keeps 478 ps inside on ``s_axis`` and 378 ps on ``m_axis``, 92 ps less than at 1.0 GHz (integration
+  notes, section Clocks, resets and test).
+* New timing models and views. Every view of both levels is new: ``jenc.gds``, ``jenc_lane.gds``, ``jenc.v``,
+  ``jenc_lane.v``, ``jenc.spef``, ``jenc_lane.spef``, the Liberty models of both levels at SS, TT and FF, and
+  ``jenc_{func,lanes_off,shift}.sdc``.
+* The same footprint. ``jenc.lef`` and ``jenc_lane.lef`` are byte-identical to release 2.2's (SHA-256
+  ``76c5d5de...`` and ``a5141a76...``), and ``jenc.bumps.toml`` and ``jenc.upf`` are unchanged. ``make
+  handoff`` compares both LEFs with summaries of release 2.2's and stops if an outline or a pin differs
+  (``jenc_lef_compare.txt``, ``jenc_lane_lef_compare.txt``).
+* The IR budget. The static drop is split anew, 0.8% to the lane and 1.6% to the top (0.6% and 1.8% before). The
+  sum is still 2.4% at the workload's power, which is 3% at 1.25 times that power. The SRAM estimates for IR
+  follow the clock, to 3.3 mW (256x128), 2.2 mW (256x64) and 1.65 mW (128x64) for a macro accessed every
+  cycle.
+* Power. The block takes 142.66 mW on the workload at TT and a lane 31.13 mW, against release 2.2's 129.52 mW
+  and 28.32 mW at 1.0 GHz (integration notes, section Power).
+* ERROR[6]. PWR_LOST is now native RTL and behaves as release 2.2's flag did (interface specification, Error
+  flags), so software written for release 2.2 needs no change.
+* Spares. No spare is used, and the hand-off's spare lists mark every spare of both levels free. Release 2.2's
+  ``jenc_spares_used.txt`` and ``jenc_mask_layers.txt`` are no longer part of the hand-off.
+
+Status and runs
+~~~~~~~~~~~~~~~
+
+The record runs of the run record "Release 3.0: the 1.1 GHz grade" are whole sign-off runs with ``--record`` on
+the final layouts, whose figures are in ``runs/signoff.csv``. The lane's ran on commit ``03b897e`` and ended in
+SIGNOFF PASS with 28 checks after 446 s. The top's ran at ``9ba6294`` on the layouts of commit ``bc93183`` and
+ended in SIGNOFF PASS with 29 checks after 1,031 s.
+
+Figures beside release 2.2's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 3.0 figures come from the record runs, and release 2.2's from its own sign-off runs, in which the
+lane is release 2.1's. The SDC period is 0.908 ns in release 3.0 and 1.0 ns in release 2.2. The bar for port
+register skew is 5% of the period, 45.4 ps, in release 3.0 and 50 ps in release 2.2.
+
+=======================================  ==============================  ==============================
+Figure                                   Release 3.0                     Release 2.2
+=======================================  ==============================  ==============================
+lane setup, SS                           +35.2 ps                        +51.6 ps
+lane hold, FF                            +14.1 ps                        +10.3 ps
+lane port register skew, SS              25.3 ps                         25.3 ps
+lane clock slew, TT                      28.2 ps                         27.0 ps
+lane drop (share)                        VDD 0.614%, VSS 0.645% (0.8%)   VSS 0.577% (0.6%)
+lane power, workload at TT               31.13 mW                        28.32 mW
+lane cells synthesized, placed           10,768; 15,577                  10,586; 15,340
+lane coverage, lines and branches        100%, 100%                      100%, 100%
+lane mutants, all and control            26 of 30, 20 of 20              26 of 30, 20 of 20
+top setup, SS                            +37.0 ps                        +52.1 ps
+top hold, FF                             +3.8 ps                         +10.0 ps
+top port register skew, SS, TT, FF       35.7, 25.9, 20.9 ps             33.3, 25.2, 21.0 ps
+top clock slew, TT                       36.1 ps                         41.2 ps
+top drop, VDD_AON, VDD_ENC, VSS (share)  0.536%, 0.775%, 0.948% (1.6%)   0.49%, 0.71%, 0.86% (1.8%)
+block power, workload at TT              142.66 mW                       129.52 mW
+top cells synthesized, placed            10,243; 16,617                  10,192; 15,589
+SLVT cells from the routed ECO           67 in the top, none in the      9 in the top
+                                         lane
+top coverage, lines and branches         99.7%, 99.6%                    99.7%, 99.6%
+top mutants, all and control             27 of 30, 17 of 20              27 of 30, 17 of 20
+top equivalence, registers and outputs   3,721 of 3,721; 108 of 108      3,946 of 3,946; 108 of 108
+top DRC, LVS                             0 violations beyond the stock   0 violations beyond the stock
+                                         rules, 0 opens or shorts        rules, 0 opens or shorts
+lane utilization, routed                 53.39%                          53.29%
+flat timing, register to register        setup +35.1 ps, hold +3.8 ps    setup +42.3 ps, hold +13.0 ps
+SLVT share, counted flat                 0.08% of 78,943 instances       0.01% of 76,967
+idle standard-cell power                 6.42% of full load              5.97%
+lane read latency                        7 cycles                        7 cycles
+top chains, lockup latches               4 chains of 922 to 924 flops,   4 chains, 14 latches; the flag
+                                         8 latches; only the 100 free    and 101 free spare flops off
+                                         spare flops off the chains      the chains
+spares, reach over free spares           16.9 um (lane), 18.3 um (top),  16.6 um, 18.2 um; 12 of the
+                                         all free                        top's used
+clock cells with a decap                 97.3% (lane), 92.5% (top)       96.9%, 99.5%
+top models against flat timing           2.3, 2.5, 1.6 ps (SS, TT, FF)   4.6, 3.9, 2.4 ps
+=======================================  ==============================  ==============================
+
+The rows from the lane's utilization down come from the own checks and the hand-off's model check on the same
+layouts (``make own-checks``, the floorplan check and ``make handoff`` in the working build of commit
+``2defd8f``).
+
+Leakage is 0.525 mW in a lane and 0.267 mW in the top outside its lanes, and the top's run counts 53,266 cells
+in all levels. The lane's worst setup path is the scanner's one-cycle search loop, ``pending_q[0]`` to
+``issue_pos_q[1]``. The top's worst setup path runs from ``m_axis_tready`` into the output FIFO's queue
+(``u_merger.u_out_fifo.queue_keep[0]``). The top's worst hold path is the clamp enable register's scan step,
+``u_power_ctrl.clamp_en`` to ``u_boundary1.rd_data[56]/SI``, and the clamp enable register also sets the top's
+port register skew at every corner, 35.7 ps at SS against the bar of 45.4 ps. The routed ECO swaps the
+combinational cells of paths under 20 ps of setup slack to SLVT, which took 67 cells at the top and none in the
+lane.
+
 Release 2.2
 -----------
 

@@ -472,18 +472,22 @@ Three loops must close in one cycle at the slow corner (SS, 0.63 V, 100 C) with 
 and 5% OCV: the scanner's next-nonzero search with its position update, the packer's bit pointer with
 its 28-bit append, and the merger's fill pointer. Only the pointer is inside the merger's loop, and its
 byte shifts are fed forward from registers. The merger's stuffing compaction (8 bytes in, up to 16 out)
-is the worst cone in the top. SLVT cells are at most 25% of all instances, counted flat over both
-levels. Synthesis, placement and repair use LVT and RVT only; the top's last ECO swaps the combinational
-cells of its slowest paths, about forty, for their SLVT twins of the same footprint.
+is the worst cone in the top. At 0.908 ns the scanner's loop is the lane's worst path (+35.2 ps at sign-off),
+while the packer's pointer and the merger's fill pointer keep about 150 ps on the flow's extraction (run record
+"Release 3.0 trial", section Paths by class). SLVT cells are at most 25% of all instances, counted flat over
+both levels. Synthesis, placement and repair use LVT and RVT only. The top's routed ECO swaps the combinational
+cells of every path under 20 ps of setup slack for their SLVT twins of the same footprint, which took 67 cells
+in release 3.0, 0.08% of the 78,943 instances counted flat. The lane needs none.
 
 ============================== ==================================================================
-Port budget                    Derivation
+Port budget                    Derivation at 0.908 ns
 ============================== ==================================================================
-``s_axis_*`` input             400 ps outside, so 570 ps for the port to its first register
-                               after 30 ps of uncertainty
-``m_axis_*`` output            500 ps outside, so 470 ps from the last register to the port
+``s_axis_*`` input             400 ps outside, so 478 ps for the port to its first register
+                               after 30 ps of uncertainty (570 ps at 1.0 ns)
+``m_axis_*`` output            500 ps outside, so 378 ps from the last register to the port
+                               (470 ps at 1.0 ns)
 ``cfg_*``                      2.25 ns outside of the 5.0 ns period, so 2.72 ns inside
-SRAM read data                 240 ps clock-to-output after derate, so about 730 ps for the wire
+SRAM read data                 240 ps clock-to-output after derate, so about 640 ps for the wire
                                to the capture flop
 ============================== ==================================================================
 
@@ -492,10 +496,12 @@ IR drop
 
 The static drop limit is 3% at 1.25 times the dense workload's power. Static drop scales with
 current, so that is 2.4% at the workload's power, which is what sign-off measures. Because the drops of
-the two levels add, the lane's own grid gets 0.6% (4.2 mV of the nominal 0.7 V) and the top 1.8%
-(12.6 mV), from bump to lane pin or top cell. The SRAM estimates for IR are 3.0, 2.0 and 1.5 mW for
-the 256x128, 256x64 and 128x64 macros, each accessed every cycle, so 9.5 mW of SRAM in each lane and
-4.0 mW in the top.
+the two levels add, the lane's own grid gets 0.8% (5.6 mV of the nominal 0.7 V) and the top 1.6%
+(11.2 mV), from bump to lane pin or top cell. Up to release 2.2 the split was 0.6% and 1.8%, and release 3.0
+moved it after release 2.1's measurements (section Release 3.0: the 1.1 GHz grade). The SRAM estimates for IR
+are 3.3, 2.2 and 1.65 mW for the 256x128, 256x64 and 128x64 macros, each accessed every cycle at 1.1 GHz, so
+10.45 mW of SRAM in each lane and 4.4 mW in the top. At 1.1 GHz sign-off reads 0.645% in the lane (VSS) and
+0.948% at the top (VSS).
 
 Idle power
 ~~~~~~~~~~
@@ -504,7 +510,8 @@ Between triggers the block idles with its lanes powered. Idle standard-cell powe
 of the full-load standard-cell power. Leaf gating alone cannot reach this because the clock tree itself
 burns more, so every lane's whole tree stops at its root gate and the top's units stop at their branch
 gates. What is left running is the top's clock trunk up to those gates and the register port. The
-figure follows from the power run on the routed design with the workload's activity and an idle run.
+figure follows from the power run on the routed design with the workload's activity and an idle run. At 1.1
+GHz the standard cells draw 29.3 mW at full load and 1.88 mW at idle, 6.42% (``make check-idle-power``).
 
 Size
 ~~~~
@@ -517,27 +524,27 @@ synthesized and placed figures below, and the design is neither padded nor cut t
 ====================================== ============= ========================= ===========================
 Item                                   Estimate      Corrected plan            Run
 ====================================== ============= ========================= ===========================
-lane, synthesized standard cells       none given    10,586 (8,746 at          lane synthesis
-                                                     ``STAGE_BLOCKS`` 2)       (``make lane-synth``)
-top, synthesized standard cells        none given    10,162                    top synthesis
-                                                                               (``make top-synth``)
-lane, routed instances                 24,000        15,059                    SLVT share check
+lane, synthesized standard cells       none given    10,768 (8,746 at          lane sign-off
+                                                     ``STAGE_BLOCKS`` 2)
+top, synthesized standard cells        none given    10,243                    top sign-off
+lane, routed instances                 24,000        15,581                    SLVT share check
                                                                                (``make check-slvt``)
-top, routed instances                  15,000        14,697                    SLVT share check
-whole block, routed instances counted  about 111,000 74,933                    SLVT share check
+top, routed instances                  15,000        16,619                    SLVT share check
+whole block, routed instances counted  about 111,000 78,943                    SLVT share check
 flat (4 lanes and the top)
 SRAMs placed                           18            18 (4 in each lane, 2 in  placement check of both
                                                      the top)                  sign-off runs
 ====================================== ============= ========================= ===========================
 
-Routed instances count the clock trees, hold buffers, lockup latches and SRAMs, and leave out taps, fill and
-decap cells, as the SLVT share check counts them on the final netlists (release 2.0, in its clean-checkout ``make
-signoff``). Synthesized cells are sign-off's count (``synth_cells`` in ``runs/signoff.csv``); the synthesis
-report's own count is 4 higher in the lane (10,590) and 6 higher in the top (10,168). Both leave out the SRAMs,
-the lanes and the FIFO banks. In release 1.0 the top came to 20,068 routed instances, most of them buffers on the
-wires across its 756 um strip (some 3,600 hold buffers and 5,200 buffers of slew and timing repair). The upright
-top's strip is half as long, and its ECO takes out the hold buffers that the routed layout does not need, so it
-comes to 14,697 with 1,957 hold buffers.
+The figures are release 3.0's, from its record runs and own checks (run record "Release 3.0: the 1.1 GHz
+grade"). Routed instances count the clock trees, hold buffers, lockup latches, spare cells and SRAMs, and leave
+out taps, fill and decap cells, as the SLVT share check counts them on the final netlists. Synthesized cells are
+sign-off's count (``synth_cells`` in ``runs/signoff.csv``). Both leave out the SRAMs, the lanes and the FIFO
+banks. In release 1.0 the top came to 20,068 routed instances, most of them buffers on the wires across its
+756 um strip (some 3,600 hold buffers and 5,200 buffers of slew and timing repair). The upright top's strip is
+half as long, and its ECO takes out the hold buffers that the routed layout does not need. Release 2.0 came to
+10,586 and 10,162 synthesized cells and 15,059 and 14,697 routed instances in the lane and the top, before the
+spare cells of release 2.1 and the folded flag of release 3.0.
 
 Main sizes and margins
 ----------------------
@@ -558,11 +565,11 @@ input credit                   about 7 beats    16 entries       about 9 beats
 root gate hold                 about 6 cycles   15 cycles        about 9 cycles
 lane read                      at most 7 cycles exactly 7        none, fixed by design
 reset length                   30 ns            50 ns            20 ns
-lane utilization, routed       53.03%           51 to 55%        2 points either way, lane sign-off run
+lane utilization, routed       53.39%           51 to 55%        1.6 points up, 2.4 down, floorplan check
 lane die                       13,035 um2       14,560 um2       10% under the ceiling
 top die                        89,454 um2       92,700 um2       3.5% under the ceiling
-IR drop, lane                  0.573% (VDD)     0.6%             0.03 points, lane sign-off run
-IR drop, top                   0.86% (VSS)      1.8%             0.94 points, top sign-off run
+IR drop, lane                  0.645% (VSS)     0.8%             0.16 points, lane sign-off run
+IR drop, top                   0.948% (VSS)     1.6%             0.65 points, top sign-off run
 ============================== ================ ================ ==================================
 
 The worst interval after stuffing is 2 x 1,344 bytes plus a marker, 2,690 bytes or 337 words.

@@ -374,9 +374,9 @@ Release 3.0 review
 ------------------
 
 Release 3.0 runs ``clk_enc`` at 1.1 GHz as a base-layer release (specification, section Release 3.0: the 1.1 GHz
-grade). These are the cases its plan was checked against, with what was done for each. So far V1's probe and
-sign-off's bench, coverage and mutant checks of both levels on the folded RTL at 0.908 ns have run. For V2 to V5
-the last column names the check of the release run that covers the finding.
+grade). These are the cases its plan was checked against, with what was done for each. The last column names
+the check that covers each finding and its result in the record runs of run record "Release 3.0: the 1.1 GHz
+grade" and the own checks on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ the last column names the check of the release run that covers the finding.
        A probe of sign-off's bench check on the top at 0.909 ns failed 2 of 15 items: the sparse run ("lane
        idle sweep: no trial at offset 4") and the power run ("loss sweep: PWR_LOST read 11111111111111111 and
        left by the clear 11111111111111111, not one step each"). At 0.908 ns, on the folded RTL, all 15 bench
-       items pass at the top and 14 at the lane (run record "Release 3.0")
+       items pass at the top and 14 at the lane (run record "Release 3.0 trial")
    * - V2
      - The lane catches 26 of 30 drawn mutants, exactly its bar. An RTL change for timing (a registered reset
        stage, say) draws mutants of its own, and one that the two-state bench cannot see, such as a stuck bit
@@ -409,7 +409,9 @@ the last column names the check of the release run that covers the finding.
      - An RTL change for timing is kept only if sign-off's coverage and mutant checks still pass on it with
        the locked bench. Otherwise the path is closed in another form or by threshold, sizing or skew
      - sign-off's coverage and mutants in both sign-off runs after each RTL change, with the change named in
-       its commit
+       its commit. No RTL change for timing was needed: the flow's repair and its routed SLVT swap closed
+       every class, and the folded RTL keeps 26 of 30 and 20 of 20 in the lane, 27 of 30 and 17 of 20 at the
+       top
    * - V3
      - ``coef_ready`` leaves the lane from the credit path's capture register, and sign-off holds port
        registers within 5% of the period of their mean (45 ps at 0.909 ns), of which the lane used 25.3 ps in
@@ -417,14 +419,17 @@ the last column names the check of the release run that covers the finding.
        0.909 ns, and useful skew on that register would spend the port skew's margin
      - risk
      - SLVT and sizing first on the credit path, and no useful skew on a port register
-     - the lane's sign-off port skew and setup, each beside release 2.2's figure
+     - the lane's sign-off port skew and setup, each beside release 2.2's figure: 25.3 ps (25.3 in release
+       2.2) and +35.2 ps at 0.908 ns (+51.6 ps at 1.0 ns). The credit path keeps 54 ps on the flow's
+       extraction with no SLVT and no useful skew
    * - V4
      - The lane's routed utilization of 53.29% in release 2.1 leaves about 1.7 points (some 220 um2, 7% of its
        cell area) before 55% in its locked outline, and closing a timing gap commonly grows cell area by far
        more
      - risk
      - Upsizing only on failing classes, with utilization reported at each stage
-     - the floorplan check's routed lane utilization (``signoff/check_floorplan.py`` in ``make signoff``)
+     - the floorplan check's routed lane utilization (``signoff/check_floorplan.py`` in ``make signoff``):
+       53.39% (53.29% in release 2.2), with 13 um2 more of cells, taps and SRAMs
    * - V5
      - The plan let a drop reading change the bump map and only listed the differences of the top's LEF, while
        the top must drop into the chip's floorplan unchanged
@@ -433,4 +438,7 @@ the last column names the check of the release run that covers the finding.
        keeps release 2.2's outline and pins exactly
      - the hand-off's LEF comparison of both levels with release 2.2's (``signoff/lef_compare.py``, whose test
        fails a moved, missing or added pin, a pin on another layer, a changed size and another macro name) and
-       the top's bump step
+       the top's bump step. The pin placer moved 248 of the top's pins at first, so the top now takes every
+       pin from release 2.2's abstract, and both LEFs are byte-identical to release 2.2's. The bumps and the
+       grids did not change, and the drops stay within their new shares (0.645% against 0.8% in the lane,
+       0.948% against 1.6% at the top)

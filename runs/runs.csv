@@ -117,3 +117,7 @@ release30_probe_0909,jenc,bench probe,,,,,,,"--only bench with clk_enc at 0.909 
 release30_trial_lane,jenc_lane,routed,0.0352,0.000,0.0141,0,,6820,"trial at 0.908 ns with release 2.2's flow (190ccbf): flow +33.6 placed, +26.7 routed; sign-off --only parasitics,slack,clocks,electrical PASS, port skew 25.3 ps, slew 28.2 ps; --early on the placed lane PASS"
 release30_trial_top,jenc,routed,0.0166,0.000,0.0109,0,,56214,"trial at 0.908 ns (709d947): flow +48.0 placed, -11.2 after the tree, -52.7 at global route before repair and -2.6 after, +24.0 routed with 89 SLVT; sign-off --only parasitics,slack,clocks,electrical PASS, port skew 43.6 ps; flat +26.6/+13.8 register to register"
 release30_lane_ir,jenc_lane,sign-off power and ir,,,,,,,"--only power,ir on the trial lane at 1.1 GHz power: 31.13 mW, drop VDD 0.614%, VSS 0.645% against the 0.8% share"
+release30_record_lane,jenc_lane,sign-off --record,0.0352,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --record -j 8 on the final lane (03b897e, final.def md5 402ff1d3): SIGNOFF PASS, 28 checks, 446 s; drop 0.645%, 31.13 mW"
+release30_record_top,jenc,sign-off --record,0.0370,0.000,0.0038,0,0,89454,"signoff run signoff/jenc.toml --record -j 10 on the final top (bc93183 layouts, run at 9ba6294): SIGNOFF PASS, 29 checks, 1,031 s; port skew 35.7 ps, drop 0.948%, 142.66 mW"
+release30_own_checks,both,own checks,,,,,,,"make own-checks in the working build on the record runs' layouts: flat +35.1/+3.8 ps register to register, SLVT 0.08%, idle 6.42% (after cb06a01), read 7 cycles, scan 24 chains, spares and decaps pass"
+release30_handoff_work,both,make handoff,,,,,,,"make handoff in the working build of 2defd8f: models within 2.3 (SS), 2.5 (TT), 1.6 (FF) ps; both LEFs byte-identical to release 2.2's"

@@ -66,6 +66,29 @@ From the reports:
               mutants        27 of 30 caught, 17 of 20 in control; coverage 99.7 % and 99.6 %
               equiv          3721 of 3721 registers, 108 of 108 outputs
 
+The bench's eleven runs at ``+period_ns=0.908`` (sign-off's bench check reads "the runs applied 0.908 ns") pass
+at both levels on the RTL, and at the top on the synthesized and the final netlist from three random starts and
+from all ones (gatesim, 22 of 22):
+
+====================  =====  ==========================  ==========================
+Run                   RTL    synthesized netlist         final netlist
+====================  =====  ==========================  ==========================
+``test=workload``     pass   pass                        pass
+``test=sparse``       pass   pass                        pass
+``test=backpressure`` pass   pass                        pass
+``test=tables``       pass   pass                        pass
+``test=edge``         pass   pass                        pass
+``test=frames``       pass   pass                        pass
+``test=framing``      pass   pass                        pass
+``test=reset_enc``    pass   pass                        pass
+``test=reset_cfg``    pass   pass                        pass
+``test=reset_min``    pass   pass                        pass
+``test=power``        pass   pass                        pass
+====================  =====  ==========================  ==========================
+
+Leakage at TT is 0.525 mW in a lane and 0.267 mW in the top outside its lanes, against release 2.2's 0.525 and
+0.265 mW, so the 67 SLVT cells cost the top 2 uW.
+
 The top's worst hold path is the clamp enable register's scan step, which the clamp enable edit now wires
 straight from the register. The flow reads it at +8.8 ps and sign-off at +3.8 ps; release 2.2's worst hold was
 +10.0 ps on ``cfg_wdata[10]``.

@@ -121,3 +121,5 @@ release30_record_lane,jenc_lane,sign-off --record,0.0352,0.000,0.0141,0,0,13035,
 release30_record_top,jenc,sign-off --record,0.0370,0.000,0.0038,0,0,89454,"signoff run signoff/jenc.toml --record -j 10 on the final top (bc93183 layouts, run at 9ba6294): SIGNOFF PASS, 29 checks, 1,031 s; port skew 35.7 ps, drop 0.948%, 142.66 mW"
 release30_own_checks,both,own checks,,,,,,,"make own-checks in the working build on the record runs' layouts: flat +35.1/+3.8 ps register to register, SLVT 0.08%, idle 6.42% (after cb06a01), read 7 cycles, scan 24 chains, spares and decaps pass"
 release30_handoff_work,both,make handoff,,,,,,,"make handoff in the working build of 2defd8f: models within 2.3 (SS), 2.5 (TT), 1.6 (FF) ps; both LEFs byte-identical to release 2.2's"
+release30_handoff,both,make handoff,,,,,,,"make handoff in a fresh clone of 2defd8f, empty build/, CORES=8-14: exit 0 after 730 s; layouts byte-identical to the record runs' (lane 402ff1d3, top 9c825264); models within 2.3/2.5/1.6 ps; both LEFs byte-identical to release 2.2's; idle 6.39% on the flow's own extraction"
+release30_metal_eco,jenc_lane,metal-only trial,,,,,,,"make lane-metal-eco lane-metal-eco-fault on release 3.0's routed lane: frozen check passes with base layers, pins and outline kept, and fails on the moved cell hold3733"

@@ -123,3 +123,4 @@ release30_own_checks,both,own checks,,,,,,,"make own-checks in the working build
 release30_handoff_work,both,make handoff,,,,,,,"make handoff in the working build of 2defd8f: models within 2.3 (SS), 2.5 (TT), 1.6 (FF) ps; both LEFs byte-identical to release 2.2's"
 release30_handoff,both,make handoff,,,,,,,"make handoff in a fresh clone of 2defd8f, empty build/, CORES=8-14: exit 0 after 730 s; layouts byte-identical to the record runs' (lane 402ff1d3, top 9c825264); models within 2.3/2.5/1.6 ps; both LEFs byte-identical to release 2.2's; idle 6.39% on the flow's own extraction"
 release30_metal_eco,jenc_lane,metal-only trial,,,,,,,"make lane-metal-eco lane-metal-eco-fault on release 3.0's routed lane: frozen check passes with base layers, pins and outline kept, and fails on the moved cell hold3733"
+release30_ci,both,CI,,,,,,,"bash .ci/run on a fresh clone of e947ee6, empty HOME, CORES=8-14: 15 passed, 0 failed in 1,136 s, under the 20-minute aim, while the clean-checkout make signoff shared the machine"

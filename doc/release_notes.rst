@@ -45,6 +45,15 @@ the final layouts, whose figures are in ``runs/signoff.csv``. The lane's ran on 
 SIGNOFF PASS with 28 checks after 446 s. The top's ran at ``9ba6294`` on the layouts of commit ``bc93183`` and
 ended in SIGNOFF PASS with 29 checks after 1,031 s.
 
+Release 3.0 is commit ``2defd8f``; later commits change documents and run records only. One ``make signoff`` in
+a fresh clone of it with an empty ``build/`` ended with exit 0 after 4,195 s (70 minutes): SIGNOFF PASS for
+``jenc_lane`` (29 checks) and ``jenc`` (30), the lock and record checks among them, on layouts byte-identical to
+those of the record runs (lane ``final.def`` md5 ``402ff1d3``, top ``6_final.def`` ``9c825264``), and every own,
+floorplan and four-state check. ``make handoff`` in a second fresh clone ended with exit 0 after 730 s, with the
+models within 2.5 ps of flat timing and both LEFs byte-identical to release 2.2's. ``.ci/run`` on a fresh clone of
+``e947ee6`` with an empty HOME passed 15 of 15 in 1,136 s, within its 20-minute aim while the clean run shared the
+machine.
+
 Figures beside release 2.2's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -92,9 +101,8 @@ clock cells with a decap                 97.3% (lane), 92.5% (top)       96.9%, 
 top models against flat timing           2.3, 2.5, 1.6 ps (SS, TT, FF)   4.6, 3.9, 2.4 ps
 =======================================  ==============================  ==============================
 
-The rows from the lane's utilization down come from the own checks and the hand-off's model check on the same
-layouts (``make own-checks``, the floorplan check and ``make handoff`` in the working build of commit
-``2defd8f``).
+The rows from the lane's utilization down come from the own checks and the floorplan check of the clean-checkout
+``make signoff`` and from the model check of the fresh-clone ``make handoff``, both of commit ``2defd8f``.
 
 Leakage is 0.525 mW in a lane and 0.267 mW in the top outside its lanes, and the top's run counts 53,266 cells
 in all levels. The lane's worst setup path is the scanner's one-cycle search loop, ``pending_q[0]`` to

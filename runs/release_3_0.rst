@@ -70,21 +70,21 @@ The bench's eleven runs at ``+period_ns=0.908`` (sign-off's bench check reads "t
 at both levels on the RTL, and at the top on the synthesized and the final netlist from three random starts and
 from all ones (gatesim, 22 of 22):
 
-====================  =====  ==========================  ==========================
-Run                   RTL    synthesized netlist         final netlist
-====================  =====  ==========================  ==========================
-``test=workload``     pass   pass                        pass
-``test=sparse``       pass   pass                        pass
-``test=backpressure`` pass   pass                        pass
-``test=tables``       pass   pass                        pass
-``test=edge``         pass   pass                        pass
-``test=frames``       pass   pass                        pass
-``test=framing``      pass   pass                        pass
-``test=reset_enc``    pass   pass                        pass
-``test=reset_cfg``    pass   pass                        pass
-``test=reset_min``    pass   pass                        pass
-``test=power``        pass   pass                        pass
-====================  =====  ==========================  ==========================
+=====================  =====  ==========================  ==========================
+Run                    RTL    synthesized netlist         final netlist
+=====================  =====  ==========================  ==========================
+``test=workload``      pass   pass                        pass
+``test=sparse``        pass   pass                        pass
+``test=backpressure``  pass   pass                        pass
+``test=tables``        pass   pass                        pass
+``test=edge``          pass   pass                        pass
+``test=frames``        pass   pass                        pass
+``test=framing``       pass   pass                        pass
+``test=reset_enc``     pass   pass                        pass
+``test=reset_cfg``     pass   pass                        pass
+``test=reset_min``     pass   pass                        pass
+``test=power``         pass   pass                        pass
+=====================  =====  ==========================  ==========================
 
 Leakage at TT is 0.525 mW in a lane and 0.267 mW in the top outside its lanes, against release 2.2's 0.525 and
 0.265 mW, so the 67 SLVT cells cost the top 2 uW.
@@ -127,3 +127,27 @@ counts from the top's registers as the chip does, passes them.
 The first idle power reading, 7.02%, came from a bench run at its default 1.0 ns: the check did not pass the
 design file's period. It now passes ``+period_ns`` as sign-off does (commit ``cb06a01``), and the IR maps that
 take its full-load power were drawn again.
+
+Release runs
+------------
+
+================================================  ==============================================================
+Run                                               Result
+================================================  ==============================================================
+``make signoff`` in a fresh clone of ``2defd8f``  exit 0 after 4,195 s. SIGNOFF PASS for ``jenc_lane`` (29
+with an empty ``build/``, under ``/work`` so      checks) and ``jenc`` (30), the lock and record checks among
+that the lock check ran                           them; every own check, both floorplan checks and both
+                                                  four-state runs pass. Layouts byte-identical to the record
+                                                  runs' (lane ``402ff1d3``, top ``9c825264``), and every figure
+                                                  of both sign-off runs equal to theirs
+``make handoff`` in a second fresh clone of       exit 0 after 730 s; models within 2.3 (SS), 2.5 (TT) and
+``2defd8f``                                       1.6 ps (FF); both LEFs byte-identical to release 2.2's; the
+                                                  own idle reading on the flow's extraction 6.39% (6.42% on
+                                                  sign-off's)
+``.ci/run`` on a fresh clone of ``e947ee6``,      15 passed, 0 failed in 1,136 s, while the clean run shared
+empty HOME, ``CORES=8-14``                        the machine
+================================================  ==============================================================
+
+Two earlier starts of the clean run were stopped by hand before their sign-off runs: the first to take the
+idle power check's period fix, the second to take the floorplan check's fix, which the working build's floorplan
+check had just shown failing on the top.

@@ -124,3 +124,4 @@ release30_handoff_work,both,make handoff,,,,,,,"make handoff in the working buil
 release30_handoff,both,make handoff,,,,,,,"make handoff in a fresh clone of 2defd8f, empty build/, CORES=8-14: exit 0 after 730 s; layouts byte-identical to the record runs' (lane 402ff1d3, top 9c825264); models within 2.3/2.5/1.6 ps; both LEFs byte-identical to release 2.2's; idle 6.39% on the flow's own extraction"
 release30_metal_eco,jenc_lane,metal-only trial,,,,,,,"make lane-metal-eco lane-metal-eco-fault on release 3.0's routed lane: frozen check passes with base layers, pins and outline kept, and fails on the moved cell hold3733"
 release30_ci,both,CI,,,,,,,"bash .ci/run on a fresh clone of e947ee6, empty HOME, CORES=8-14: 15 passed, 0 failed in 1,136 s, under the 20-minute aim, while the clean-checkout make signoff shared the machine"
+release30_clean,both,make signoff,0.0352,0.000,0.0038,0,0,89454,"make signoff in a fresh clone of 2defd8f, empty build/: exit 0 after 4,195 s; SIGNOFF PASS jenc_lane (29 checks) and jenc (30), record check included; every own, floorplan and four-state check passes; layouts byte-identical to the record runs'"

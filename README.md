@@ -9,11 +9,14 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top of release 3.0 (make top-picture): four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: release 3.0, the 1.1 GHz grade. SIGNOFF PASS for the lane and the top at 0.908 ns, every own check,
-floorplan and four-state check passes, the hand-off's model check and LEF comparison pass, and
-`signoff/pending` is empty (record runs and own checks of commit `2defd8f`'s layouts, run record "Release 3.0:
-the 1.1 GHz grade"). The clean-checkout `make signoff`, the fresh-clone hand-off, the release runs and CI of this
-release are still running, and this README gives their results once they end.** Release 3.0 runs `clk_enc` at 1.1
+**Status: release 3.0, the 1.1 GHz grade, at commit `2defd8f` (later commits change documents and run records
+only). SIGNOFF PASS for the lane and the top at 0.908 ns; every own check, floorplan and four-state check passes;
+the hand-off's model check and LEF comparison pass; `signoff/pending` is empty.** In the release's clean-checkout
+`make signoff` (a fresh clone of `2defd8f` with an empty `build/`, exit 0 after 70 minutes) the whole sign-off runs
+end in SIGNOFF PASS for `jenc_lane` (29 checks) and `jenc` (30), the record check among them, in every mode (func,
+lanes_off, shift) at the slow and fast corners, on layouts byte-identical to those of the record runs; `make
+handoff` in a second fresh clone ended with exit 0; CI passed 15 of 15 in 1,136 s (run record "Release 3.0: the
+1.1 GHz grade"). Release 3.0 runs `clk_enc` at 1.1
 GHz: the limit is 0.909 ns, and the SDC and the bench use 0.908 ns, since the bench draws whole-picosecond half
 periods (design review V1). It keeps release 2.2's outline, pins and bump map, and both LEFs are byte-identical
 to release 2.2's. Release 2.2's power-loss flag (ERROR[6], PWR_LOST) is now ordinary RTL, on a scan chain, and
@@ -36,9 +39,10 @@ runs and hand-off".
 
 ## Targets and results
 
-Figures come from the whole sign-off runs with `--record` of both levels on the final layouts ("lane sign-off",
-"top sign-off"), and the own checks, the floorplan check and `make handoff` on the same layouts in the working
-build of commit `2defd8f` (run record "Release 3.0: the 1.1 GHz grade"). Release 2.2's figure stands beside each,
+Figures come from the clean-checkout `make signoff` of commit `2defd8f` ("lane sign-off" and "top sign-off" are
+its `signoff run` of each level; the own checks, floorplan and four-state checks ran in the same make on the same
+layouts), and the model check from `make handoff` in a fresh clone of the same commit (run record "Release 3.0:
+the 1.1 GHz grade"). The record runs gave the same figures. Release 2.2's figure stands beside each,
 from its own clean-checkout run at 1.0 ns. SRAM views are typical-only, so SRAM timing and power are estimates.
 
 | Target | Specification | Release 3.0 | Release 2.2 | Run | Status |

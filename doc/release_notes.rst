@@ -52,7 +52,8 @@ those of the record runs (lane ``final.def`` md5 ``402ff1d3``, top ``6_final.def
 floorplan and four-state check. ``make handoff`` in a second fresh clone ended with exit 0 after 730 s, with the
 models within 2.5 ps of flat timing and both LEFs byte-identical to release 2.2's. ``.ci/run`` on a fresh clone of
 ``e947ee6`` with an empty HOME passed 15 of 15 in 1,136 s, within its 20-minute aim while the clean run shared the
-machine.
+machine. ``signoff run --release`` passed on the lane (29 checks, 296 s) and on the top (30 checks, 903 s), in the
+working build on the same layouts.
 
 Figures beside release 2.2's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

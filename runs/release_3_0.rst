@@ -146,6 +146,9 @@ that the lock check ran                           them; every own check, both fl
                                                   sign-off's)
 ``.ci/run`` on a fresh clone of ``e947ee6``,      15 passed, 0 failed in 1,136 s, while the clean run shared
 empty HOME, ``CORES=8-14``                        the machine
+``signoff run --release`` of the lane, ``-j 12``  SIGNOFF PASS, 29 checks, 296 s, working build of ``8c4c5c5``
+                                                  (layouts of ``2defd8f``)
+``signoff run --release`` of the top, ``-j 12``   SIGNOFF PASS, 30 checks, 903 s, working build of ``0244d0e``
 ================================================  ==============================================================
 
 Two earlier starts of the clean run were stopped by hand before their sign-off runs: the first to take the

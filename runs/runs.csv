@@ -125,3 +125,5 @@ release30_handoff,both,make handoff,,,,,,,"make handoff in a fresh clone of 2def
 release30_metal_eco,jenc_lane,metal-only trial,,,,,,,"make lane-metal-eco lane-metal-eco-fault on release 3.0's routed lane: frozen check passes with base layers, pins and outline kept, and fails on the moved cell hold3733"
 release30_ci,both,CI,,,,,,,"bash .ci/run on a fresh clone of e947ee6, empty HOME, CORES=8-14: 15 passed, 0 failed in 1,136 s, under the 20-minute aim, while the clean-checkout make signoff shared the machine"
 release30_clean,both,make signoff,0.0352,0.000,0.0038,0,0,89454,"make signoff in a fresh clone of 2defd8f, empty build/: exit 0 after 4,195 s; SIGNOFF PASS jenc_lane (29 checks) and jenc (30), record check included; every own, floorplan and four-state check passes; layouts byte-identical to the record runs'"
+release30_release_lane,jenc_lane,sign-off --release,0.0352,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release -j 12 in the working build of 8c4c5c5 (layouts of 2defd8f): SIGNOFF PASS, 29 checks, 296 s"
+release30_release_top,jenc,sign-off --release,0.0370,0.000,0.0038,0,0,89454,"signoff run signoff/jenc.toml --release -j 12 in the working build of 0244d0e (layouts of 2defd8f): SIGNOFF PASS, 30 checks, 903 s"

@@ -15,9 +15,9 @@ the hand-off's model check and LEF comparison pass; `signoff/pending` is empty.*
 `make signoff` (a fresh clone of `2defd8f` with an empty `build/`, exit 0 after 70 minutes) the whole sign-off runs
 end in SIGNOFF PASS for `jenc_lane` (29 checks) and `jenc` (30), the record check among them, in every mode (func,
 lanes_off, shift) at the slow and fast corners, on layouts byte-identical to those of the record runs; `make
-handoff` in a second fresh clone ended with exit 0; CI passed 15 of 15 in 1,136 s (run record "Release 3.0: the
-1.1 GHz grade"). Release 3.0 runs `clk_enc` at 1.1
-GHz: the limit is 0.909 ns, and the SDC and the bench use 0.908 ns, since the bench draws whole-picosecond half
+handoff` in a second fresh clone ended with exit 0; `signoff run --release` passes on both levels; CI passed 15
+of 15 in 1,136 s (run record "Release 3.0: the 1.1 GHz grade"). Release 3.0 runs `clk_enc` at 1.1 GHz: the limit
+is 0.909 ns, and the SDC and the bench use 0.908 ns, since the bench draws whole-picosecond half
 periods (design review V1). It keeps release 2.2's outline, pins and bump map, and both LEFs are byte-identical
 to release 2.2's. Release 2.2's power-loss flag (ERROR[6], PWR_LOST) is now ordinary RTL, on a scan chain, and
 every spare is free again. Both levels closed with the flow's own repair and its routed SLVT swap (67 cells at the

@@ -129,7 +129,7 @@ Clocks and resets
 ============ ========== ========= ====================================================================
 Clock        Port       Period    Domain
 ============ ========== ========= ====================================================================
-``clk_enc``  clk_enc    1.0 ns    everything but the register port's front end
+``clk_enc``  clk_enc    0.908 ns  everything but the register port's front end (1.0 ns up to release 2.2)
 ``clk_cfg``  clk_cfg    5.0 ns    the register port's front end, asynchronous to ``clk_enc``
 scan shift   both       10 ns     every scan flop, in mode ``shift``
 ============ ========== ========= ====================================================================
@@ -413,8 +413,8 @@ Throughput
 ~~~~~~~~~~
 
 The sensor gives 2.4 Gpixel/s, which in 4:2:0 is 1.5 samples a pixel, 3.6 G coefficients a second.
-With 10% margin that is 3.96 G coefficients a second, or 3.96 coefficients a cycle at 1.0 GHz. The
-input bus carries 4 a cycle.
+With 10% margin that is 3.96 G coefficients a second, or 3.96 coefficients a cycle at 1.0 GHz. At 1.1 GHz
+(release 3.0) the same 3.96 coefficients a cycle serve 2.64 Gpixel/s. The input bus carries 4 a cycle.
 
 Four lanes with the worst interval of 384 + 3 cycles take 4 x 384 coefficients in 387 cycles, which is
 3.969 coefficients a cycle, 0.2% over the target. One more cycle of overhead an interval would miss it
@@ -455,7 +455,8 @@ in flight, and it counts 16 output bytes for each chunk in flight, since stuffin
 The longest top hop of this path is between lane 0's read port, near the east end of lane 0, and the
 merger at the east end of the die, about 580 um of M6 and M7 with repeaters, which is about 16% more
 than the 500 um budgeted for one cycle. This is an estimate from the outline above, and the top's
-timing run decides whether the hop closes at 1.0 ns.
+timing run decides whether the hop closes. At 0.908 ns the lane read's hops keep 106 ps (request) and 237 ps
+(read data) on the flow's extraction (run record "Release 3.0 trial", section Paths by class).
 
 Input credit
 ~~~~~~~~~~~~

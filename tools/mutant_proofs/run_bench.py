@@ -31,13 +31,15 @@ def main():
     parser.add_argument("--design", default="designs/jenc.json")
     parser.add_argument("--rtl", default="rtl", help="folder that holds the RTL to run")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--period-ns", default="1")
+    parser.add_argument("--period-ns", help="clk_enc period; default: the design file's, as sign-off runs it")
     parser.add_argument("--with", dest="extra", nargs="*", default=["tb/jenc_rules.sv"],
                         help="bench files beyond the design's list")
     args = parser.parse_args()
 
     root = os.getcwd()
     design = json.load(open(args.design))
+    if args.period_ns is None:
+        args.period_ns = str(next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_enc"))
     os.makedirs(args.out, exist_ok=True)
     filelist = os.path.join(args.out, "files.f")
     with open(filelist, "w") as handle:

@@ -154,3 +154,12 @@ empty HOME, ``CORES=8-14``                        the machine
 Two earlier starts of the clean run were stopped by hand before their sign-off runs: the first to take the
 idle power check's period fix, the second to take the floorplan check's fix, which the working build's floorplan
 check had just shown failing on the top.
+
+Surviving mutants
+-----------------
+
+Sign-off's draws on the folded RTL leave the same ten survivors as release 2.2's (top 4, 13, 18, 102, 104 and
+107; lane 2, 4, 5 and 26). ``make -f proofs/proofs.mk mutant-proofs mutant-benches`` passes on the folded RTL
+(606 s): the proofs of top 4, 104 and 107 and of lane 2 and 5 hold, the rule checkers kill top 13, 18 and 102 and
+lane 4 and 26, and each survivor's bench run at 0.908 ns gives the result it gave in release 2.2. The mutant
+benches had run at the bench's default of 1.0 ns, and now take the design file's period.

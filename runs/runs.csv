@@ -127,3 +127,4 @@ release30_ci,both,CI,,,,,,,"bash .ci/run on a fresh clone of e947ee6, empty HOME
 release30_clean,both,make signoff,0.0352,0.000,0.0038,0,0,89454,"make signoff in a fresh clone of 2defd8f, empty build/: exit 0 after 4,195 s; SIGNOFF PASS jenc_lane (29 checks) and jenc (30), record check included; every own, floorplan and four-state check passes; layouts byte-identical to the record runs'"
 release30_release_lane,jenc_lane,sign-off --release,0.0352,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release -j 12 in the working build of 8c4c5c5 (layouts of 2defd8f): SIGNOFF PASS, 29 checks, 296 s"
 release30_release_top,jenc,sign-off --release,0.0370,0.000,0.0038,0,0,89454,"signoff run signoff/jenc.toml --release -j 12 in the working build of 0244d0e (layouts of 2defd8f): SIGNOFF PASS, 30 checks, 903 s"
+release30_mutant_proofs,both,mutant proofs,,,,,,,"make -f proofs/proofs.mk mutant-proofs mutant-benches on the folded RTL: every proof holds, every rule checker kills its mutant, the passing survivors pass at 0.908 ns (606 s, then mutant-benches again at 0.908 ns)"

@@ -24,8 +24,8 @@ every spare is free again. Both levels closed with the flow's own repair and its
 top), with no RTL change for timing (run record "Release 3.0 trial"). Open, none of them a target: the top's
 hold margin is +3.8 ps, on the clamp enable register's scan step, where release 2.2 had +10.0 ps; the dynamic
 drop is not analysed, since the kit's decaps have no capacitance figure; whether lane mutant 4 reaches a lane
-output is not decided, and the mutant proofs of `proofs/` were not run again on the folded RTL (run record
-"Surviving mutants of both levels"); global route still reads the top's clock trunks 40 to 60 ps late (release
+output is not decided (run record "Surviving mutants of both levels"; the survivors of release 3.0's draws are
+the same ten, and `make -f proofs/proofs.mk mutant-proofs mutant-benches` passes on the folded RTL); global route still reads the top's clock trunks 40 to 60 ps late (release
 notes, release 2.1).
 
 Release 2.2 (commit `5f7766e`), release 2.1 (`8b04c82`), release 2.0.1 (`6638d6f`) and release 1.0 (`8b393ec`)

@@ -9,24 +9,26 @@ output FIFO. The lanes sit on the switched rail VDD_ENC and the top on VDD_AON. 
 
 ![Routed top of release 3.0 (make top-picture): four lanes along the north edge, output FIFO in the north-east corner, logic strip along the south](doc/top_layout.png)
 
-**Status: release 3.0, the 1.1 GHz grade, at commit `2defd8f` (later commits change documents and run records
-only). SIGNOFF PASS for the lane and the top at 0.908 ns; every own check, floorplan and four-state check passes;
-the hand-off's model check and LEF comparison pass; `signoff/pending` is empty.** In the release's clean-checkout
-`make signoff` (a fresh clone of `2defd8f` with an empty `build/`, exit 0 after 70 minutes) the whole sign-off runs
-end in SIGNOFF PASS for `jenc_lane` (29 checks) and `jenc` (30), the record check among them, in every mode (func,
-lanes_off, shift) at the slow and fast corners, on layouts byte-identical to those of the record runs; `make
-handoff` in a second fresh clone ended with exit 0; `signoff run --release` passes on both levels; CI passed 15
-of 15 in 1,136 s (run record "Release 3.0: the 1.1 GHz grade"). Release 3.0 runs `clk_enc` at 1.1 GHz: the limit
-is 0.909 ns, and the SDC and the bench use 0.908 ns, since the bench draws whole-picosecond half
-periods (design review V1). It keeps release 2.2's outline, pins and bump map, and both LEFs are byte-identical
-to release 2.2's. Release 2.2's power-loss flag (ERROR[6], PWR_LOST) is now ordinary RTL, on a scan chain, and
-every spare is free again. Both levels closed with the flow's own repair and its routed SLVT swap (67 cells at the
-top), with no RTL change for timing (run record "Release 3.0 trial"). Open, none of them a target: the top's
-hold margin is +3.8 ps, on the clamp enable register's scan step, where release 2.2 had +10.0 ps; the dynamic
-drop is not analysed, since the kit's decaps have no capacitance figure; whether lane mutant 4 reaches a lane
-output is not decided (run record "Surviving mutants of both levels"; the survivors of release 3.0's draws are
-the same ten, and `make -f proofs/proofs.mk mutant-proofs mutant-benches` passes on the folded RTL); global route still reads the top's clock trunks 40 to 60 ps late (release
-notes, release 2.1).
+**Status: release 3.0, the 1.1 GHz grade, at commit `2defd8f` (later commits change documents, run records and the
+mutant benches' period only). SIGNOFF PASS for the lane and the top at 0.908 ns; every own check, floorplan and
+four-state check passes; the hand-off's model check and LEF comparison pass; `signoff/pending` is empty.** In the
+release's clean-checkout `make signoff` (a fresh clone of `2defd8f` with an empty `build/`, exit 0 after 70 minutes)
+the whole sign-off runs end in SIGNOFF PASS for `jenc_lane` (29 checks) and `jenc` (30), the record check among
+them, in every mode (func, lanes_off, shift) at the slow and fast corners, on layouts byte-identical to those of the
+record runs; `make handoff` in a second fresh clone ended with exit 0; `signoff run --release` passes on both
+levels; CI passed 15 of 15 in 1,136 s (run record "Release 3.0: the 1.1 GHz grade"). Release 3.0 runs `clk_enc` at
+1.1 GHz: the limit is 0.909 ns, and the SDC and the bench use 0.908 ns, since the bench draws whole-picosecond half
+periods (design review V1). It keeps release 2.2's outline, pins and bump map, and both LEFs are byte-identical to
+release 2.2's. Release 2.2's power-loss flag (ERROR[6], PWR_LOST) is now ordinary RTL, on a scan chain, and every
+spare is free again. Both levels closed with the flow's own repair and its routed SLVT swap (67 cells at the top),
+with no RTL change for timing (run record "Release 3.0 trial"). Open, none of them a target: the top's hold margin
+is +3.8 ps, on the clamp enable register's scan step, where release 2.2 had +10.0 ps and the flow reads +8.8 ps;
+flat timing's port paths read down to -40.2 ps, because flat port budgets count from a lane register's clock, while
+the top's own sign-off passes them; the plan's SLVT window in placement repair was not needed and not built; the
+dynamic drop is not analysed, since the kit's decaps have no capacitance figure; whether lane mutant 4 reaches a
+lane output is not decided (run record "Surviving mutants of both levels"; release 3.0's draws leave the same ten
+survivors, and `make -f proofs/proofs.mk mutant-proofs mutant-benches` passes on the folded RTL); global route still
+reads the top's clock trunks 40 to 60 ps late (release notes, release 2.1).
 
 Release 2.2 (commit `5f7766e`), release 2.1 (`8b04c82`), release 2.0.1 (`6638d6f`) and release 1.0 (`8b393ec`)
 stay buildable from their own commits: check one out by its commit, for example with `git worktree add ../jenc-2.2 5f7766e`, and

@@ -81,3 +81,8 @@ max = 396.31
 figure = "die_height_um"
 min = 225.71
 max = 225.73
+
+# release 3.1: full-load power on the workload at least 10% below release 3.0's 142.66 mW
+[[goal]]
+figure = "power_mw"
+max = 128.4

@@ -45,3 +45,8 @@ max = 80.74
 figure = "die_height_um"
 min = 161.45
 max = 161.47
+
+# release 3.1: full-load power on the workload at least 10% below release 3.0's 31.13 mW
+[[goal]]
+figure = "power_mw"
+max = 28.0

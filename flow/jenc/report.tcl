@@ -6,9 +6,11 @@ source flow/jenc/setup.tcl
 open_stage 6_final
 set_propagated_clock [all_clocks]
 
-# The timer takes extracted wires only from a SPEF, which is read for each corner alone.
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+# Wires as sign-off extracts them (flow/jenc/extract.tcl), read for each corner alone
+# The router's own extraction (6_final.spef) gives some clock trunks up to 17% less capacitance than sign-off's
+# extractor. On release 3.0 it read the worst hold path 5 ps better than sign-off did.
+read_spef -corner slow $build/6_final.signoff.spef
+read_spef -corner fast $build/6_final.signoff.spef
 report_worst_slack -max > $build/reports/6_final.slack.txt
 report_worst_slack -min >> $build/reports/6_final.slack.txt
 report_tns -max >> $build/reports/6_final.slack.txt

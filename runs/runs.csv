@@ -128,3 +128,4 @@ release30_clean,both,make signoff,0.0352,0.000,0.0038,0,0,89454,"make signoff in
 release30_release_lane,jenc_lane,sign-off --release,0.0352,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release -j 12 in the working build of 8c4c5c5 (layouts of 2defd8f): SIGNOFF PASS, 29 checks, 296 s"
 release30_release_top,jenc,sign-off --release,0.0370,0.000,0.0038,0,0,89454,"signoff run signoff/jenc.toml --release -j 12 in the working build of 0244d0e (layouts of 2defd8f): SIGNOFF PASS, 30 checks, 903 s"
 release30_mutant_proofs,both,mutant proofs,,,,,,,"make -f proofs/proofs.mk mutant-proofs mutant-benches on the folded RTL: every proof holds, every rule checker kills its mutant, the passing survivors pass at 0.908 ns (606 s, then mutant-benches again at 0.908 ns)"
+release31_breakdown,both,power breakdown,,,,,,,"python3 signoff/power_breakdown.py on copies of release 3.0's sign-off runs (lane final.def 402ff1d3): groups add to power_mw 31.130 (lane) and 142.659 (top) within 0.01 mW, ten checks each; SRAM clock pins 14.64 mW a lane, 5.71 mW of FIFO banks; duty 0.11/0.11/0.97/0.25/0.25 (banks, AC table, input buffer write and read) and 0.58 (FIFO banks)"

@@ -254,7 +254,7 @@ $(TOP)/1_synth.stamp: FORCE
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	@mkdir -p $(TOP)/logs
 	SYNTH_TOP=jenc SYNTH_OUT=$(TOP)/synth SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=constraints/jenc/func.sdc \
-	SYNTH_KEEP="jenc_ram_256x64 jenc_clock_gate jenc_sync jenc_clamp" SYNTH_PARAMETERS="" \
+	SYNTH_KEEP="jenc_gated_ram_256x64 jenc_clock_gate jenc_sync jenc_clamp" SYNTH_PARAMETERS="" \
 	SYNTH_BLACKBOXES="$(SRAMS) jenc_lane" $(SYNTHESIZE) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 	cp $(TOP)/synth/synth.v $@
 	@grep -h -E "^(cells|registers|area)" $(TOP)/synth/results.txt

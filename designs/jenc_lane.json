@@ -38,6 +38,7 @@
       "rtl/jenc_lane_boundary.sv",
       "rtl/jenc_distributor.sv",
       "rtl/jenc_stuffer.sv",
+      "rtl/jenc_gated_ram_256x64.sv",
       "rtl/jenc_out_fifo.sv",
       "rtl/jenc_merger.sv",
       "rtl/jenc_regs.sv",

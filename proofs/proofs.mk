@@ -6,7 +6,7 @@ PROOFS := build/proofs
 PIN4 := taskset -c 0-3
 LANE_SOURCES := jenc_pkg.sv jenc_ram_256x128.sv jenc_ram_256x64.sv jenc_regfile_128x64.sv jenc_lane_inbuf.sv \
 	jenc_stager.sv jenc_scanner.sv jenc_huffman.sv jenc_packer.sv jenc_coder.sv jenc_lane_banks.sv jenc_lane.sv
-MERGER_SOURCES := jenc_pkg.sv jenc_ram_256x64.sv jenc_stuffer.sv jenc_out_fifo.sv jenc_merger.sv
+MERGER_SOURCES := jenc_pkg.sv jenc_ram_256x64.sv jenc_gated_ram_256x64.sv jenc_stuffer.sv jenc_out_fifo.sv jenc_merger.sv
 
 # Mutants that a rule checker must stop, and those that every run must pass
 KILLED_MUTANTS := top13_hold_bit1 top102_hold_cond top18_coding_idle lane04_packer_tail lane26_pin_activity \
@@ -61,7 +61,7 @@ inbuf-credit:
 # Both RTLs read side by side and matched point by point. Every register keeps its name, so each point is
 # proved over its own cone with the matched points as cuts, and boxes are compared at their pins. The gate
 # hold mutant, and the read request mutant without the reset rule, must each leave points unproven.
-TOP_EQUIV_SOURCES := jenc_pkg.sv jenc_ram_256x64.sv jenc_clock_gate.sv jenc_sync.sv jenc_clamp.sv jenc_gate_hold.sv \
+TOP_EQUIV_SOURCES := jenc_pkg.sv jenc_ram_256x64.sv jenc_gated_ram_256x64.sv jenc_clock_gate.sv jenc_sync.sv jenc_clamp.sv jenc_gate_hold.sv \
 	jenc_repeater.sv jenc_lane_boundary.sv jenc_distributor.sv jenc_stuffer.sv jenc_out_fifo.sv jenc_merger.sv \
 	jenc_regs.sv jenc_cfg_port.sv jenc_power_ctrl.sv jenc.sv
 EQUIV_READ = read_verilog -sv -lib proofs/boxes/macros.sv $(4); \

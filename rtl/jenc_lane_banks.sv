@@ -96,21 +96,23 @@ module jenc_lane_banks (
   end
 
   jenc_ram_256x128 u_bank0 (
-    .clk   (clk),
-    .ce    (bank_write[0] || bank_read[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_addr[0]),
-    .wdata (word_data),
-    .rdata (bank_rdata[0])
+    .clk      (clk),
+    .clock_en (bank_write[0] || bank_read[0]),
+    .ce       (bank_write[0] || bank_read[0]),
+    .we       (bank_write[0]),
+    .addr     (bank_addr[0]),
+    .wdata    (word_data),
+    .rdata    (bank_rdata[0])
   );
 
   jenc_ram_256x128 u_bank1 (
-    .clk   (clk),
-    .ce    (bank_write[1] || bank_read[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_addr[1]),
-    .wdata (word_data),
-    .rdata (bank_rdata[1])
+    .clk      (clk),
+    .clock_en (bank_write[1] || bank_read[1]),
+    .ce       (bank_write[1] || bank_read[1]),
+    .we       (bank_write[1]),
+    .addr     (bank_addr[1]),
+    .wdata    (word_data),
+    .rdata    (bank_rdata[1])
   );
 
   // Read return

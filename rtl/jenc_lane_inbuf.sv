@@ -53,13 +53,15 @@ module jenc_lane_inbuf (
   assign write_word = (in_data & COEF_MASK) | {48'd0, in_last, in_user, 12'd0};
 
   jenc_regfile_128x64 u_regfile (
-    .clk   (clk),
-    .wen   (in_valid),
-    .waddr (write_ptr),
-    .wdata (write_word),
-    .ren   (issue),
-    .raddr (read_ptr),
-    .rdata (sram_rdata)
+    .clk       (clk),
+    .wclock_en (in_valid),
+    .rclock_en (issue),
+    .wen       (in_valid),
+    .waddr     (write_ptr),
+    .wdata     (write_word),
+    .ren       (issue),
+    .raddr     (read_ptr),
+    .rdata     (sram_rdata)
   );
 
   // Prefetch issue

@@ -157,22 +157,26 @@ module jenc_out_fifo (
   assign bank0_addr = row_even;
   assign bank1_addr = row_odd;
 
-  jenc_ram_256x64 u_fifo_bank0 (
-    .clk   (clk),
-    .ce    (bank0_ce),
-    .we    (bank0_we),
-    .addr  (bank0_addr),
-    .wdata (wb_data),
-    .rdata (bank0_rdata)
+  // The banks' clock gates open on their own ce, which comes from registered state only, so m_axis_tready never
+  // reaches a gate's enable.
+  jenc_gated_ram_256x64 u_fifo_bank0 (
+    .clk      (clk),
+    .clock_en (bank0_ce),
+    .ce       (bank0_ce),
+    .we       (bank0_we),
+    .addr     (bank0_addr),
+    .wdata    (wb_data),
+    .rdata    (bank0_rdata)
   );
 
-  jenc_ram_256x64 u_fifo_bank1 (
-    .clk   (clk),
-    .ce    (bank1_ce),
-    .we    (bank1_we),
-    .addr  (bank1_addr),
-    .wdata (wb_data),
-    .rdata (bank1_rdata)
+  jenc_gated_ram_256x64 u_fifo_bank1 (
+    .clk      (clk),
+    .clock_en (bank1_ce),
+    .ce       (bank1_ce),
+    .we       (bank1_we),
+    .addr     (bank1_addr),
+    .wdata    (wb_data),
+    .rdata    (bank1_rdata)
   );
 
   // Landing registers

@@ -11,7 +11,7 @@ proc swap_scan_flops {} {
   set gates 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^ICGx\d+_ASAP7_75t_\w+$} $master_name]} {
+    if {[regexp {^ICGx\w+_ASAP7_75t_\w+$} $master_name]} {
       set enable_pin [$inst findITerm SE]
       if {[$enable_pin getNet] ne "NULL" && [[$enable_pin getNet] getName] eq [$test_mode getName]} continue
       $enable_pin disconnect

@@ -11,19 +11,24 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# FIFO bank clock pins
-# The tree builder would put both banks on a macro tree of their own, clocked well apart from the registers
-# that launch their inputs. Their clock pins leave the net for the build and each joins the nearest register
-# leaf afterwards.
-set bank_clock_pins {}
+# FIFO bank clock gates
+# Each bank's clock pin has a gate of its own in the bank's wrapper. The tree builder would put both gates on a
+# tree of their own, clocked well apart from the registers that launch the banks' inputs, so the gates' clock
+# pins leave the net for the build and each gate joins the nearest register leaf's feed afterwards.
+set bank_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set pin [$inst findITerm clk]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-  lappend bank_clock_pins [list $pin [[$pin getNet] getName]]
-  $pin disconnect
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 44 "[$inst getName] is clocked from [$gate getName], not from a clock gate of its own."
+  }
+  [$pin getNet] setSigType CLOCK
+  set clock_pin [$gate findITerm CLK]
+  lappend bank_gates [list $pin $gate [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
 }
-utl::info FLW 40 "[llength $bank_clock_pins] bank clock pins taken off the clock net."
+utl::info FLW 40 "[llength $bank_gates] bank clock gates taken off the clock net."
 
 # Tree
 # Each lane's clock pin sits behind its root gate and counts with the insertion delay of the lane's Liberty view
@@ -34,9 +39,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 40 -max_slew 50
 
-# Bank clock pins onto the register tree
-# Each pin joins the tree beside the nearest leaf below the clock net that it had, the merger's branch gate, so
-# that it keeps its gated clock. A leaf counts if it reaches that net through buffers and inverters alone, and one that drives
+# Bank clock gates onto the register tree
+# Each gate joins the tree beside the nearest leaf below the clock net that it had, the merger's branch gate, so
+# that it keeps that gate's clock too. A leaf counts if it reaches that net through buffers and inverters alone, and one that drives
 # rising-edge register pins has the net's own sense, however many inverters lie above it.
 proc pin_center {pin} {
   set box [$pin getBBox]
@@ -53,8 +58,8 @@ proc below {net root} {
   }
   return 1
 }
-foreach entry $bank_clock_pins {
-  lassign $entry pin root_name
+foreach entry $bank_gates {
+  lassign $entry pin gate root_name
   set root [$block findNet $root_name]
   lassign [pin_center $pin] x y
   set best ""
@@ -76,21 +81,14 @@ foreach entry $bank_clock_pins {
     utl::error FLW 42 "No register leaf below $root_name for [[$pin getInst] getName]."
   }
 
-  # The bank's clock pin is too heavy to share a leaf buffer with its registers, so it gets a buffer of its own,
-  # of the leaf buffer's size, beside its pin and on the leaf buffer's input, which keeps the leaf's latency.
+  # The gate stands beside its bank's clock pin, on the leaf buffer's input, which keeps the leaf's latency.
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set bank_name [string map {. _ / _} [[$pin getInst] getName]]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_$bank_name]
-  set net [odb::dbNet_create $block clknet_$bank_name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x [expr {$y - $y % 270}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 41 [format "%s/%s on its own %s under %s, whose leaf buffer stands %.1f um away." \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] [[$leaf_buffer getMaster] getName] [$parent getName] \
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] [expr {$y - $y % 270}]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 41 [format "%s/%s gated by %s under %s, whose leaf buffer stands %.1f um away." \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] [$gate getName] [$parent getName] \
     [expr {$best_distance / 1000.0}]]
 }
 

@@ -8,21 +8,34 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# SRAM clock pins
-# The tree builder would put the four SRAMs on a macro tree of their own, clocked well apart from the
-# registers that launch their inputs. We take their clock pins off the net for the build and hang each on the
-# nearest register leaf afterwards.
+# SRAM clocks
+# The SRAM clock pins that have a gate of their own in the SRAM's wrapper (the input buffer and the coded
+# banks) reach the tree through that gate, and the AC table's pin sits on the clock net itself. The tree builder
+# would put the gates and the table on a tree of their own, clocked well apart from the registers that launch
+# the SRAMs' inputs, so we take the gates' clock pins and the table's pin off the net for the build and hang each
+# on the nearest register leaf's feed afterwards.
+set sram_gates {}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [$inst getITerms] {
-    if {![string match *clk [[$pin getMTerm] getName]]} continue
-    if {[$pin getNet] eq "NULL"} continue
-    lappend sram_clock_pins $pin
-    $pin disconnect
+    if {![string match *clk [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      if {[llength [[$pin getNet] getITerms]] != 2} {
+        utl::error FLW 23 "[$gate getName] drives more than the clock pin of [$inst getName]."
+      }
+      [$pin getNet] setSigType CLOCK
+      [$gate findITerm CLK] disconnect
+      lappend sram_gates [list $gate $pin]
+    } else {
+      $pin disconnect
+      lappend sram_clock_pins $pin
+    }
   }
 }
-utl::info FLW 20 "[llength $sram_clock_pins] SRAM clock pins taken off the clock net."
+utl::info FLW 20 "[llength $sram_gates] SRAM clock gates and [llength $sram_clock_pins] SRAM clock pins taken off the clock net."
 
 # Tree
 # Skew is bounded, so that the port registers stay within the 30 ps of the mean that sign-off allows. The slew
@@ -32,11 +45,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 40 -max_slew 40
 
-# SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest register
-# leaf, so that it is clocked about with the registers around it. Hung on a leaf itself, the SRAM's 25 fF a pin
-# slowed that leaf's edges past the clock slew limit. Only leaves that reach clk_enc through buffers alone
-# count, never one behind a clock gate.
+# SRAM clock gates onto the register tree
+# Each gate moves beside its SRAM clock pin and takes its clock from the net that feeds the nearest register
+# leaf, so that the gate stands where a leaf buffer would and the SRAM is clocked about with the registers around
+# it. Only leaves that reach clk_enc through buffers alone count, never one behind a clock gate.
 proc pin_center {pin} {
   set box [$pin getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -66,14 +78,8 @@ foreach inst [$block getInsts] {
   dict set leaves [$net getName] [list [[$driver findITerm A] getNet] [pin_center [$driver findITerm Y]]]
 }
 
-set micron [$block getDbUnitsPerMicron]
-set sram_offset 3.0
-set srams {}
-foreach pin $sram_clock_pins {
-  dict lappend srams [[$pin getInst] getName] $pin
-}
-dict for {name pins} $srams {
-  lassign [pin_center [lindex $pins 0]] x y
+proc nearest_feed {x y} {
+  global leaves
   set best ""
   set best_distance 0
   dict for {leaf_name leaf} $leaves {
@@ -84,17 +90,42 @@ dict for {name pins} $srams {
       set best_distance $distance
     }
   }
-  foreach pin $pins {
-    $pin connect $best
-  }
-  set box [[$block findInst $name] getBBox]
+  return $best
+}
+
+set micron [$block getDbUnitsPerMicron]
+set sram_offset 3.0
+foreach entry $sram_gates {
+  lassign $entry gate pin
+  lassign [pin_center $pin] x y
+  set feed [nearest_feed $x $y]
+  [$gate findITerm CLK] connect $feed
+  set box [[$pin getInst] getBBox]
+  set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
+  set width [[$gate getMaster] getWidth]
+  set gate_x [expr {$side < 0 ? $x - int($sram_offset * $micron) - $width : $x + int($sram_offset * $micron)}]
+  $gate setLocation $gate_x [expr {$y - $y % 270}]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 21 [format "%s/%s gated by %s, clocked from %s." [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$gate getName] [$feed getName]]
+}
+
+# The AC table's pin gets a buffer of its own beside it instead. Hung on a leaf itself, its 25 fF slowed that
+# leaf's edges past the clock slew limit.
+foreach pin $sram_clock_pins {
+  lassign [pin_center $pin] x y
+  set feed [nearest_feed $x $y]
+  $pin connect $feed
+  set name [[$pin getInst] getName]
+  set box [[$pin getInst] getBBox]
   set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -1 : 1}]
   set location [list [expr {$x / double($micron) + $side * $sram_offset}] [expr {$y / double($micron)}]]
-  set load_pins [lmap pin $pins { string cat $name / [[$pin getMTerm] getName] }]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins -location $location \
-    -buffer_name sram_clock_buffer -net_name sram_clock
-  utl::info FLW 21 [format "%s clocked from %s through a buffer of its own." $name [$best getName]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $name/[[$pin getMTerm] getName]] \
+    -location $location -buffer_name sram_clock_buffer -net_name sram_clock
+  utl::info FLW 21 [format "%s/%s clocked from %s through a buffer of its own." $name \
+    [[$pin getMTerm] getName] [$feed getName]]
 }
+global_connect
 
 # Clock buffers off the row ends beside the SRAMs
 # The rows beside an SRAM end at its halo, where the VSS rails run farthest to a strap, and a BUFx12 leaf at such
@@ -133,7 +164,7 @@ estimate_parasitics -placement
 file mkdir $build/reports
 report_clock_skew > $build/reports/4_cts.skew.txt
 file delete $build/reports/4_cts.sram_latency.txt
-foreach pin $sram_clock_pins {
+foreach pin [concat [lmap entry $sram_gates { lindex $entry 1 }] $sram_clock_pins] {
   report_arrival -scene ss [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] >> $build/reports/4_cts.sram_latency.txt
 }
 

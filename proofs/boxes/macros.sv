@@ -40,3 +40,11 @@ module ICGx1_ASAP7_75t_R (
   input  logic SE
 );
 endmodule
+
+module ICGx8DC_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+endmodule

@@ -6,15 +6,16 @@ if {$stage ne "3_3_placed"} {
 }
 set ::slvt_views 1
 source flow/jenc/setup.tcl
-source flow/common/path_classes.tcl
 open_stage $stage
+source flow/common/path_classes.tcl
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 
 # Wires as the stage itself saw them
 if {$stage eq "6_final"} {
-  read_spef -corner slow $build/6_final.spef
+  read_spef -corner slow $build/6_final.signoff.spef
+  read_spef -corner fast $build/6_final.signoff.spef
 } elseif {$stage eq "5_1_grt"} {
   source flow/jenc/wire_rc.tcl
   set_wire_rc -clock -layer M5
@@ -47,3 +48,4 @@ report_path_classes [list \
   [list "clamp enable" [get_cells u_power_ctrl.clamp_en*] {}] \
   [list "register to register" $flops $data_pins] \
   [list "all" {} {}]] $build/reports/$stage.classes.txt slow
+report_sram_clocks $build/reports/$stage.sram_clocks.txt slow fast

@@ -113,7 +113,19 @@ def export_view(level, stage, database, scratch):
     return View(level, netlist, {corner: spef for corner in CORNERS}, layout, stage, source, database)
 
 
+# A development run may name a saved stage of its own, as STAGE:DATABASE (for example cts:build/jenc_lane/4_cts.odb)
+STAGE_OVERRIDES = {"jenc_lane": "JENC_LANE_STAGE", "jenc": "JENC_TOP_STAGE"}
+
+
 def resolve(level, scratch, require_routed=False):
+    override = os.environ.get(STAGE_OVERRIDES[level])
+    if override:
+        stage, _, database = override.partition(":")
+        if stage not in ("routed", "cts", "placed") or not os.path.isfile(database):
+            raise ViewError(f"{STAGE_OVERRIDES[level]}={override} names no saved stage")
+        if require_routed and stage != "routed":
+            raise ViewError(f"{STAGE_OVERRIDES[level]}={override} is not routed")
+        return export_view(level, stage, database, scratch)
     view = signoff_view(level, scratch)
     if view:
         return view

@@ -116,10 +116,10 @@ module jenc_lane_banks (
   );
 
   // Read return
-  // Both macro outputs are captured every cycle with nothing in front, and the
-  // bank and half are chosen after the capture flops. That choice drives
-  // rd_data directly, because a further register would make the read four
-  // cycles long instead of three.
+  // A bank's output is captured in the cycle after its read, with nothing in
+  // front of the flops but the clock gate on their enable, and the bank and
+  // half are chosen after them. That choice drives rd_data directly, because a
+  // further register would make the read four cycles long instead of three.
   logic         read_valid;
   logic         read_from;
   logic         read_half;
@@ -144,8 +144,12 @@ module jenc_lane_banks (
   end
 
   always_ff @(posedge clk) begin
-    capture[0] <= bank_rdata[0];
-    capture[1] <= bank_rdata[1];
+    if (read_valid && !read_from) begin
+      capture[0] <= bank_rdata[0];
+    end
+    if (read_valid && read_from) begin
+      capture[1] <= bank_rdata[1];
+    end
   end
 
   assign rd_data = ({64{return_select[0]}} & capture[0][63:0])

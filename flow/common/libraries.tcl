@@ -23,6 +23,7 @@ set asap7_cell_lefs [lmap vt $asap7_vts { string cat $asap7/lef/asap7sc7p5t_28_$
 set asap7_macro_lefs [lmap sram $asap7_srams { string cat $asap7/lef/$sram.lef }]
 
 # Cells kept out
-# The small and fractional sizes crowd the pins, as the kit's own flow finds. DFFHQx4 has no scan twin, scan
-# flops come in only by the swap after the floorplan, and ICGx1 is the one clock gate.
-set asap7_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* DFFASR* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# The small and fractional sizes crowd the pins, as the kit's own flow finds. DFFHQx4 has no scan twin, and scan
+# flops come in only by the swap after the floorplan. Register clock gates go up to ICGx5, and the larger ones
+# are for the SRAM clocks, which the RTL places itself.
+set asap7_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* DFFASR* SDF* ICGx6* ICGx8*}

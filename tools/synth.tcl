@@ -25,7 +25,7 @@ set_keep_registers
 if {$::env(SYNTH_KEEP) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 }
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 
 # Sources
 set parameters {}

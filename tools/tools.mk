@@ -11,8 +11,13 @@ PIN := taskset -c $(CORES)
 
 # Synthesis: the Makefile gives SYNTH_TOP, SYNTH_OUT, SYNTH_RTL, SYNTH_SDC, SYNTH_KEEP, SYNTH_PARAMETERS and
 # SYNTH_BLACKBOXES; libraries and barred cells come from flow/common/libraries.tcl
-SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
-SYNTHESIZE = SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) $(PIN) gatesyn tools/synth.tcl
+# Register clock gates: one ICGx4 for up to 92 fF of clock pins, so that a gate serves an enable's registers
+# together. A gate's clock pin (2.19 fF) weighs as much as four or five register clock pins (0.48 fF), so an
+# enable of fewer than 4 bits keeps its multiplexer; a floor of 8 bits cost the lane 0.12 mW.
+SYNTH_CLOCK_GATE = ICGx4_ASAP7_75t_R
+SYNTH_CLOCK_GATE_MIN_BITS = 4
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) $(PIN) gatesyn tools/synth.tcl
 SYNTH_VERSION = $(shell gatesyn --version 2>&1 | head -1)
 MACRO_LIBS = $(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(sram).lib)
 

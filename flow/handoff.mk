@@ -79,10 +79,10 @@ handoff: lane lane-views top-gds top-views $(IR_MAP_FILES)
 # Views of both levels
 	cp $(BLOCK_VIEWS) $(LANE_VIEWS) $(HANDOFF)/
 
-# Both LEFs against release 2.2's: outline and pins must be identical, and every other difference is listed
-	python3 signoff/lef_compare.py compare --reference runs/release_2_2_lef/jenc.txt --lef $(TOP)/jenc.lef \
+# Both LEFs against release 3.0's: outline and pins must be identical, and every other difference is listed
+	python3 signoff/lef_compare.py compare --reference runs/release_3_0_lef/jenc.txt --lef $(TOP)/jenc.lef \
 	  --report $(HANDOFF)/jenc_lef_compare.txt
-	python3 signoff/lef_compare.py compare --reference runs/release_2_2_lef/jenc_lane.txt --lef $(LANE)/jenc_lane.lef \
+	python3 signoff/lef_compare.py compare --reference runs/release_3_0_lef/jenc_lane.txt --lef $(LANE)/jenc_lane.lef \
 	  --report $(HANDOFF)/jenc_lane_lef_compare.txt
 
 # Spare lists of both levels, for metal-only changes, from the spare and decap check of these layouts

@@ -169,7 +169,7 @@ class Level:
         self.boxes = {cell: instance_box(c, masters[c["master"]], self.units) for cell, c in layout.components.items()}
         self.centres = {cell: ((box[0] + box[2]) / 2 / self.units, (box[1] + box[3]) / 2 / self.units)
                         for cell, box in self.boxes.items()}
-        pattern = re.compile(rf"^spare_{name}_c(\d\d)_({'|'.join(MIX)})_(\d+)$")
+        pattern = re.compile(rf"^spare_{name}_c(\d\d+)_({'|'.join(MIX)})_(\d+)$")
         self.spares = {}
         self.strays = []
         for cell in layout.components:

@@ -226,6 +226,20 @@ class SparesDecapsTest(unittest.TestCase):
         self.assertIn("11 of 12 (91.7%)", report)
         self.assertIn("icg_0 (ICGx1_ASAP7_75t_R) at (19.980, 7.560): abutted on both sides by logic", report)
 
+    def test_cluster_past_99_passes(self):
+        # The flow numbers clusters from c01 with at least two digits, so the hundredth is c100.
+        for stage in STAGES:
+            self.texts[stage] = self.texts[stage].replace("spare_jenc_lane_c02_", "spare_jenc_lane_c100_")
+        code, stdout, report = self.run_check()
+        self.assertEqual(code, 0, report)
+        self.assertIn("32 spares in 2 clusters", report)
+
+    def test_cluster_with_one_digit_is_a_stray(self):
+        for stage in STAGES:
+            self.texts[stage] = self.texts[stage].replace("spare_jenc_lane_c02_", "spare_jenc_lane_c2_")
+        self.assert_fails("spare mix", "spare_jenc_lane_c2_nand2_1 (NAND2xp33_ASAP7_75t_R) is named as a spare but "
+                          "is none of the mix")
+
     def test_spare_input_on_rail(self):
         self.edit(["final"], " ( spare_jenc_lane_c01_nand2_1 A )", "")
         self.edit(["final"], "( * VSS )", "( * VSS ) ( spare_jenc_lane_c01_nand2_1 A )")

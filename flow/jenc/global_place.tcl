@@ -42,9 +42,11 @@ global_placement -timing_driven -routability_driven -density 0.5 -skip_initial_p
 # Clusters are seeded at the centre of each lane's boundary row, where the clamps stand, and of the distributor,
 # the merger and the output FIFO's logic in the north-east corner. The top's logic is spread so thinly that the
 # clock tree and repair put cells up to 30 um from any cell of the global placement, so the clusters reach every
-# point of the rows, which takes some 95 of them at 18.5 um from their centres. The full mix would then take 6% of the top's cell area against
-# 4%, so the clusters that no seed asked for are lighter: without the AND2, OR2 and XOR2, which the NAND2, NOR2
-# and INV pairs can build, and without the flop with asynchronous set and reset, which no register of the top uses.
+# point of the rows, which takes some 85 of them at 19 um from their centres. The greedy cover depends on where
+# the seeds fall: at 18.5 um it took 93 clusters in release 3.0 and 100 with release 3.1's seeds, 4.1% of the
+# top's smaller logic. The full mix would take 6% of the top's cell area against 4%, so the clusters that no
+# seed asked for are lighter: without the AND2, OR2 and XOR2, which the NAND2, NOR2 and INV pairs can build, and
+# without the flop with asynchronous set and reset, which no register of the top uses.
 source flow/common/spares.tcl
 proc centre_of {insts} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -65,6 +67,6 @@ foreach group {boundary0 boundary1 boundary2 boundary3 distributor merger} {
 lappend seeds [centre_of [lmap inst [$block getInsts] {
   expr {[string match u_merger.u_out_fifo.* [$inst getName]] && [[$inst getMaster] getType] eq "CORE" ? $inst : [continue]}
 }]]
-insert_spares jenc 18.5 $seeds {and2 or2 xor2 dffasr} rows
+insert_spares jenc 19.0 $seeds {and2 or2 xor2 dffasr} rows
 
 save_stage 3_1_global

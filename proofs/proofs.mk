@@ -43,8 +43,8 @@ mutant-proofs: top104-equiv lane107-equiv inbuf-credit lane02-proof
 
 # The input buffer never fills while its source keeps the credit rule, so a write without a beat only ever
 # lands on a free entry. The same model with 20 late beats must fail.
-INBUF_CREDIT_SOURCES := proofs/inbuf_credit/inbuf_credit.sv rtl/jenc_lane_inbuf.sv rtl/jenc_regfile_128x64.sv \
-	rtl/macros/fakeregfile_128x64.sv
+INBUF_CREDIT_SOURCES := proofs/inbuf_credit/inbuf_credit.sv proofs/inbuf_credit/clock_gate.sv rtl/jenc_lane_inbuf.sv \
+	rtl/jenc_regfile_128x64.sv rtl/macros/fakeregfile_128x64.sv
 INBUF_CREDIT_MODEL = read_slang --top inbuf_credit --ignore-assertions -G CREDIT_LAG=$(1) $(INBUF_CREDIT_SOURCES); \
 	prep -top inbuf_credit; flatten; memory_map; opt -full; techmap; opt -fast; dffunmap; \
 	setundef -undriven -anyseq; setundef -init -zero; aigmap; opt_clean; write_aiger -zinit $(2)

@@ -41,3 +41,14 @@ module fakeregfile_128x64 (
                       .wdata(wen_in ? (wdata_in & wmask_in) : 64'd0), .ren(ren_in),
                       .raddr(ren_in ? raddr_in : 7'd0), .rdata(rdata_out));
 endmodule
+
+// The SRAM clock gates: the memories above act on their enables, which are the gates' own, and not on their
+// clocks, so the clock passes straight through.
+module ICGx8DC_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+  assign GCLK = CLK;
+endmodule

@@ -20,6 +20,9 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) $(PIN) gatesyn tools/synth.tcl
 SYNTH_VERSION = $(shell gatesyn --version 2>&1 | head -1)
 MACRO_LIBS = $(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(LIB_DIR)/$(sram).lib)
+# The equivalence reference reads the RTL's own kit cells (the SRAM wrappers' clock gates) from the sequential
+# library, which goes first since the first sets the time unit.
+REFERENCE_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
 
 # Place and route: OpenROAD's commands in laypnr
 PNR = $(PIN) laypnr -threads $(THREADS) -exit
@@ -31,7 +34,7 @@ PNR_VERSION = $(shell laypnr -version 2>&1 | head -1)
 # inputs lie one folder below it.
 define prove_equal
 	@rm -rf $(3) && mkdir -p $(3)/inputs
-	$(PIN) gatesyn ref --top $(1) $(foreach setting,$(5),-G $(setting)) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	$(PIN) gatesyn ref --top $(1) $(foreach setting,$(5),-G $(setting)) $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(3)/inputs/findings.txt -o $(3)/inputs/reference.v $(4) > $(7)_reference.log 2>&1
 	EQ_DB=$(2) EQ_NETLIST=$(3)/inputs/netlist.v $(PNR) tools/eqcheck_netlist.tcl > $(7)_netlist.log 2>&1
 	cp -r $(realpath $(6))/hints $(3)/inputs/hints

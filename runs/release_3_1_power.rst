@@ -231,4 +231,139 @@ of the gates' effect on timing, and the gap to the idle check was not looked int
 Recovery steps
 --------------
 
-The measured savings of each step will follow here.
+The steps went in largest group first. Each was judged on the lane's routed layout with sign-off's power check
+(``signoff run signoff/jenc_lane.toml --only power`` on the step's ``final.def``), and the whole sign-off runs of
+both levels closed the first and the last step. The flow takes a lane from synthesis to its views in about three
+minutes, so the routed figure came as soon as a placement one would have. The idle check's full-load run on the
+saved tree stage gives the placement-stage estimate beside the sign-off figures below.
+
+==============================  ==========  =========  ==========  =====================================
+Step                            Expected    Lane (mW)  Block (mW)  Run
+==============================  ==========  =========  ==========  =====================================
+release 3.0                                 31.130     142.659     release 3.0's record runs
+SRAM clock gates                9.63, 40.9  21.488     101.851     whole sign-off runs of ``9aea0fb``
+coded bank read capture gated   about 0.3   21.175                 ``--only power`` of ``c5cc813``
+one ICGx4 for an enable's bits              19.963     94.476      whole sign-off runs of ``4e235dc``
+top spares at 19 um (final)                 19.963     94.258      record runs of ``8389a32``
+==============================  ==========  =========  ==========  =====================================
+
+The expected savings are the breakdown's, for the SRAMs without the AC table (9.63 mW a lane, and 40.9 mW of
+the block with the FIFO banks' 2.37 mW). The block's column counts each lane at the lane run's figure, as
+sign-off does, so the capture step shows only at the lane. The last row is no power step: the wider gates shrank
+the top's logic, its spare cover at 18.5 um came to 100 clusters and 4.10% of that logic against the 4% rule,
+and at 19 um it takes 85 clusters and 3.58%, which moved the top's placement.
+
+SRAM clock gates. The coded banks, the input buffer's read and write clocks and the output FIFO's banks each
+take their clock through an ICGx8DC in the SRAM's wrapper, opened by that cycle's access. The FIFO's banks open on
+their own ``ce``, which comes from registered state only, so ``m_axis_tready`` never reaches a gate. The tree
+takes each gate's clock pin off the net while it is built and then hangs the gate beside its SRAM clock pin on
+the feed of the nearest register leaf, where release 3.0 had a buffer of its own. The lane saved 9.64 mW against
+the 9.63 expected, and the block 40.81 mW. The AC table keeps its ungated clock. Its gate was built and saves
+0.10 mW (duty 0.966), but sign-off's mutant draw then took the gate's enable stuck at 1, a mutant that changes
+no output and that sign-off's own analysis did not decide within its limit ("Networks are not equivalent" with
+the SRAM cut out, and the idle-pin analysis stopped by its CPU limit). The lane then caught 25 of 30, under its
+85% bar, and by the release's rule the change was not kept.
+
+Bank read capture. The 256 capture flops were the largest group of ungated registers, clocked every cycle while
+the gated banks hold their outputs between reads. They now load in the cycle after their bank's read, still with
+nothing in front of their D pins, and synthesis gates them. The lane keeps 26 of 30 and 20 of 20 mutants.
+
+Gate width. Synthesis had put 641 ICGx1 into the lane, 4 to 7 bits each, since an ICGx1 drives 46 fF. A gate's
+clock pin is 2.19 fF, as much as four or five register clock pins (0.48 fF), so at low enable duty such a gate
+saved almost nothing on the always-running tree. With ICGx4 (92 fF) synthesis gives an enable's bits one gate,
+and the lane has 295 gates of 8 to 63 bits and 109 tree buffers in place of 765. The tree and gates fell from
+2.64 to 1.44 mW in the lane. An 8-bit floor left 60 more registers ungated and cost 0.12 mW, so the floor is 4
+bits.
+
+=============================  ========  ==========  ========  =====
+Lane group (mW)                3.0       SRAM gates  capture   ICGx4
+=============================  ========  ==========  ========  =====
+SRAM clock pins                14.642    5.034       5.034     5.034
+clock buffers and inverters    2.308     2.233       2.215     1.115
+clock gates                    0.367     0.419       0.425     0.323
+register clock pins            1.610     1.605       1.314     1.309
+register data                  0.449     0.449       0.456     0.454
+combinational logic            0.769     0.759       0.743     0.745
+total (with 10.45 estimates)   31.130    21.488      21.175    19.963
+=============================  ========  ==========  ========  =====
+
+=============================  ========  ==========  ======  ======
+Top group, outside lanes (mW)  3.0       SRAM gates  ICGx4   final
+=============================  ========  ==========  ======  ======
+SRAM clock pins (FIFO banks)   5.707     3.462       3.462   3.462
+clock buffers and inverters    2.677     2.688       1.545   1.377
+clock gates                    0.448     0.470       0.362   0.375
+register clock pins            1.921     1.940       1.941   1.940
+register data                  0.907     0.884       0.915   0.915
+combinational logic            1.773     1.750       1.699   1.632
+four lanes                     124.520   85.953      79.850  79.850
+total (with 4.4 estimates)     142.659   101.851     94.476  94.258
+=============================  ========  ==========  ======  ======
+
+The group tables come from ``signoff/power_breakdown.py`` on each step's sign-off run, and every one adds up to
+its run's ``power_mw`` within 0.01 mW. The FIFO banks saved 2.25 mW against the 2.37 expected.
+
+Steps that did not pay. The clock tree had no step of its own, since the wider gates halved it. Sizing was tried
+twice as a recovery stage after the tree, ``repair_timing -recover_power 100`` with setup floors of 60 and 30 ps.
+The timer resized no cell in either run, and the lane's combinational logic and register data come to 1.2 mW
+in all, so a third attempt was not made. Data toggles were not held anywhere: no unit's logic draws more than
+0.3 mW, and the combinational logic is 0.745 mW of the lane.
+
+Power at the tree stage and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle check (``make check-idle-power``) simulates the workload on both levels' netlists and reads full-load and
+idle power at TT. Pointed at the databases saved after the tree (``JENC_LANE_STAGE`` and ``JENC_TOP_STAGE``, with
+wires estimated from placement), its full-load run gives each step's power at the tree stage. With the limits'
+46.2 mW of SRAM estimates added, that estimate lies within 1 mW of sign-off's figure on the routed layout.
+
+===========  ======  ===============  ===========  ===========  ===========  ===========  ===========
+Layouts      Stage   Std cells (mW)   SRAMs (mW)   Block (mW)   Sign-off     Idle (mW)    Idle share
+===========  ======  ===============  ===========  ===========  ===========  ===========  ===========
+3.0          tree    29.761           65.730       141.69       142.659      1.909        6.41%
+3.0          routed  29.340           65.730       141.27       142.659      1.884        6.42%
+SRAM gates   tree    29.687           25.785       101.67       101.851      1.908        6.43%
+SRAM gates   routed  29.490           25.785       101.48       101.851      1.885        6.39%
+ICGx4        tree    22.368           25.785       94.35        94.476       1.483        6.63%
+final        tree    22.210           25.785       94.20        94.258       1.400        6.30%
+final        routed  21.718           25.785       93.70        94.258       1.381        6.36%
+===========  ======  ===============  ===========  ===========  ===========  ===========  ===========
+
+Release 3.0's routed row is its clean-checkout run. The idle share stays near 6.4% while full load falls,
+because the top's ungated trunk fell with the wider gates too, and it stays far under the 15% limit (design
+review, finding W5).
+
+SRAM clocks, hold and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin against its registers, from ``make path-classes`` on the final layouts at SS (arrival and
+setup) and FF (hold). Launch and capture are the mean clock arrivals of the registers that drive the SRAM's
+inputs and take its read data, and the last column counts the hold buffers on its inputs.
+
+=====================  =============  ============  ============  ==========  ==========  ================
+SRAM clock pin         Arrival (ps)   Launch (ps)   Capture (ps)  Setup in    Hold in     Hold buffers
+=====================  =============  ============  ============  ==========  ==========  ================
+lane bank 0, 3.0       279.6          255.9         249.2         202.0       31.4        0
+lane bank 0, 3.1       257.3          226.3         221.0         157.4       23.1        1
+lane bank 1, 3.1       253.9          226.3         222.1         179.0       25.1        0
+AC table, 3.1          266.2          219.7         221.3         333.4       28.1        1
+input buffer, 3.0      314.1          250.3         246.0         361.4       37.3        0
+input buffer, 3.1      234.7          224.5         224.1         379.7       17.1        0
+FIFO bank 0, 3.0       495.3          476.2         475.3         117.6       38.8        18
+FIFO bank 0, 3.1       398.0          371.2         382.5         260.5       29.6        27
+FIFO bank 1, 3.1       402.7          371.2         383.5         243.4       26.3        31
+=====================  =============  ============  ============  ==========  ==========  ================
+
+Each gated SRAM is clocked 10 to 32 ps after the registers that launch its inputs, as release 3.0's SRAMs were
+with a buffer of their own (19 to 64 ps), and hold into the SRAMs keeps 17 ps or more. That took 2 hold buffers
+on SRAM inputs in a lane (0 in release 3.0) and 58 at the top (35), where the FIFO banks' gates stand some 8 ps
+later than release 3.0's buffers did against their registers. The slews at the SRAM clock pins, read from sign-off's timing tables, are 26
+to 44 ps at TT (limit 60 ps) and 41 to 67 ps at SS (the SRAM views allow 227 ps); release 3.0's input buffer read
+clock had 85 ps at TT and 127 ps at SS behind its one buffer for two pins. The register clock pins' worst slew is
+27.6 ps at TT and 39.4 ps at SS in the lane (28.2 and 39.0 in release 3.0) and 35.9 and 52.6 ps at the top (36.1
+and 53.2).
+
+The three one-cycle loops, from ``make path-classes`` at SS on the final layouts (release 3.0's in brackets): the
+scanner's search +52.6 ps (+26.7), the packer's bit pointer +137.6 ps (+150.1) and the merger's fill pointer
++144.8 ps (+151.1). Port register skew at SS is 17.3 ps in the lane (25.3) and 42.3 ps at the top (35.7), where
+the clamp enable register sets it as before; the bar is 45.4 ps.

@@ -442,3 +442,79 @@ grade" and the own checks on the same layouts.
        pin from release 2.2's abstract, and both LEFs are byte-identical to release 2.2's. The bumps and the
        grids did not change, and the drops stay within their new shares (0.645% against 0.8% in the lane,
        0.948% against 1.6% at the top)
+
+Release 3.1 review
+------------------
+
+Release 3.1 gives back at 1.1 GHz the power that the 1.1 GHz grade cost, in release 3.0's function, clock,
+outline, pins and bumps (specification, section Release 3.1: power recovery at 1.1 GHz). These are the cases its
+plan was checked against, with what was done for each. The last column names the check that covers each finding
+and its result in the record runs of run record "Release 3.1: power recovery at 1.1 GHz", and the steps' runs
+of run record "Release 3.1 power breakdown".
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan put each SRAM's clock through a gate beside it, and the design's rule makes every gate an
+       ICGx1. An ICGx1 driving a 25 fF SRAM clock pin gives about 200 to 235 ps of slew at TT (sign-off's bar
+       is 60 ps) and 315 to 385 ps at SS (the SRAM views allow 227 ps). The input buffer's two clock pins
+       would put 50 fF on one gate, above the ICGx1's 46 fF, and a late SRAM clock would cost hold buffers on
+       some 430 SRAM inputs a lane
+     - serious
+     - One gate for each SRAM clock pin, an ICGx8DC in the SRAM's wrapper opened by that port's access. The
+       tree takes the gates off the clock net while it is built and hangs each beside its pin on the feed of
+       the nearest register leaf, where release 3.0 had a buffer of its own
+     - sign-off's clocks and electrical checks at both levels (pass). The SRAM clock pins' slew in sign-off's
+       timing tables is 26 to 44 ps at TT and 41 to 67 ps at SS, where release 3.0's input buffer read clock
+       had 85 and 127 ps. ``make path-classes`` reports each SRAM clock against its registers: the gated
+       SRAMs are clocked 10 to 32 ps after the registers that launch their inputs (19 to 64 ps in release
+       3.0), hold into them keeps 17 ps or more, with 2 hold buffers on SRAM inputs in a lane (0 in release
+       3.0) and 58 at the top (35). The lane's routed utilization is 51.41% (53.39%), within its band
+   * - W2
+     - The plan counted 18 SRAM clock pins (53 mW) and expected the idle check's full-load figure to disagree
+       with sign-off. Sign-off adds the limits' SRAM estimates to each macro (46.2 mW of the block that no
+       change moves), the input buffers' separate read and write clocks make 22 pins (about 65 mW), and the
+       cells alone cannot give 3.1 mW a lane
+     - risk
+     - The plan's figures were corrected, the SRAM clock gates came first, and the breakdown gives the fixed
+       estimates a line of their own
+     - run record "Release 3.1 power breakdown": ``signoff/power_breakdown.py`` adds its groups up to
+       sign-off's ``power_mw`` of each level within 0.01 mW (31.1301 and 142.6594 mW on release 3.0) and fails
+       where they do not (its test in CI). The idle check's 29.34 mW stands beside sign-off's 29.78 mW of
+       cells
+   * - W3
+     - A gate on a lane's edge registers or on the top's output prefetch moves them by a gate's delay against
+       the 45 ps port skew bar. If the FIFO banks' gates opened on a ``ce`` that depended on ``m_axis_tready``,
+       the top's worst setup path (+37 ps) would end at a gate's enable, which sees the clock earlier
+     - risk
+     - Port registers keep their place in the tree, and the SRAM wrapper takes its gate enable as an input. The
+       FIFO banks' gates open on their own ``ce``, which comes from registered state only
+     - top sign-off's port register skew, 42.3 ps at SS (35.7 ps in release 3.0), and the lane's 17.3 ps
+       (25.3); the top's output ports in ``make path-classes``. The top's worst setup path is now
+       ``s_axis_tlast`` into the distributor's gate enable, and ``m_axis_tready`` keeps +147 ps at TT
+   * - W4
+     - Trimming the tree to 60 ps at TT can leave slow edges at SS, and slower clock edges lengthen the three
+       one-cycle loops that closed at 0.908 ns
+     - risk
+     - The slew at SS and the loops' slack are read after each clock-tree step. A slew aim of 55 ps in the
+       lane's tree saved 0.07 mW but took its SS slew from 39.4 to 52.6 ps and 4.8 ps of setup, and it was
+       not kept
+     - sign-off's timing tables and ``make path-classes`` on the final layouts: register clock slew 27.6 ps at
+       TT and 39.4 ps at SS in the lane (28.2 and 39.0 in release 3.0), 35.9 ps at TT and 52.6 ps at SS at the top (36.1 and
+       53.2). The scanner's search loop keeps +52.6 ps (+26.7), the packer's bit pointer +137.6 ps (+150.1)
+       and the merger's fill pointer +144.8 ps (+151.1)
+   * - W5
+     - Register gating, held inputs and downsizing cut full-load cell power but leave leakage and the top's
+       ungated trunk, and gates moved toward their sinks lengthen that trunk, so the idle share moves up from
+       6.42% toward its 15% limit
+     - risk
+     - Idle power is given as a share and in mW after each step
+     - ``make check-idle-power`` after each step (run record "Release 3.1 power breakdown"): 6.42% (1.88 mW)
+       in release 3.0, 6.39% (1.89 mW) with the SRAM clock gates, 6.36% (1.38 mW) on the final layouts. The
+       wider gates cut the top's ungated trunk too

@@ -104,20 +104,25 @@ macros are stubs, so the project keeps its own behavioural models in ``rtl/macro
 ========================= =========================== ============== ======== ====== ===================
 Use                       Macro (wrapper)             Size (um)      Per lane In top Ports
 ========================= =========================== ============== ======== ====== ===================
-input buffer              ``fakeregfile_128x64``      8.36 x 33.6    1               1R1W, one clock
-                          (``jenc_regfile_128x64``)
+input buffer              ``fakeregfile_128x64``      8.36 x 33.6    1               1R1W, one clock,
+                          (``jenc_regfile_128x64``)                                      a gate each port
 AC tables                 ``fakeram_256x64``          16.72 x 42.0   1               1RW
                           (``jenc_ram_256x64``)
-coded banks               ``fakeram_256x128``         16.72 x 84.0   2               1RW
+coded banks               ``fakeram_256x128``         16.72 x 84.0   2               1RW, gated clock
                           (``jenc_ram_256x128``)
-output FIFO               ``fakeram_256x64``          16.72 x 42.0            2      1RW
-                          (``jenc_ram_256x64``)
+output FIFO               ``fakeram_256x64``          16.72 x 42.0            2      1RW, gated clock
+                          (``jenc_gated_ram_256x64``)
 ========================= =========================== ============== ======== ====== ===================
 
 The macro views are typical-only, so they are timed with a 10% derate, and every figure that rests on
 them is an estimate. Their clock-to-output is 218 ps before the derate (240 ps after), so read data
 goes straight into a flop with no logic in front of it, and it is valid only in the cycle after the
 read. The pins sit on M4 along the west long edge in R0, and M5 and above are free over the macros.
+
+From release 3.1 each SRAM clock pin but the AC table's takes its clock through an ICGx8DC of its own in the
+wrapper, which opens in the cycles that use that port (section Release 3.1: power recovery at 1.1 GHz). The
+macro's clock pin draws the same charge on every edge, enabled or not, so a pin that toggled every cycle cost
+2.93 mW at 1.1 GHz.
 
 The table SRAM is read every cycle while a lane codes and has no write mask. Tables are therefore
 written only while the encoder is disabled and idle, and a table entry is staged as two 32-bit halves
@@ -143,7 +148,9 @@ registers, so the power control sees the lane busy about 6 cycles after the laun
 a margin of about 9. The gate is open
 while the lane reset is asserted during a power sequence, forced closed while the lanes are off, and
 open whenever ``test_mode`` is 1. The top's own units have branch gates, and synthesis adds leaf
-gates. Every gate is an ICGx1 behind ``jenc_clock_gate``, with SE on ``test_mode``.
+gates. The root and branch gates are ICGx1 behind ``jenc_clock_gate``. Synthesis gives each register enable of
+at least 4 bits an ICGx4 (ICGx1 of 4 to 7 bits each up to release 3.0), and each gated SRAM clock pin has an
+ICGx8DC in its wrapper. Every gate has its SE on ``test_mode``, the inferred and SRAM gates by the flow.
 
 The clocks meet only in the register port, in the passing of each synchronized reset to the other
 domain, and at ``enc_pwr_good``, which is asynchronous and has its own synchronizer in the power
@@ -512,7 +519,8 @@ of the full-load standard-cell power. Leaf gating alone cannot reach this becaus
 burns more, so every lane's whole tree stops at its root gate and the top's units stop at their branch
 gates. What is left running is the top's clock trunk up to those gates and the register port. The
 figure follows from the power run on the routed design with the workload's activity and an idle run. At 1.1
-GHz the standard cells draw 29.3 mW at full load and 1.88 mW at idle, 6.42% (``make check-idle-power``).
+GHz the standard cells draw 21.7 mW at full load and 1.38 mW at idle, 6.36% (``make check-idle-power``); release 3.0 drew 29.3 mW and 1.88 mW,
+6.42%.
 
 Size
 ~~~~
@@ -712,3 +720,71 @@ sets. The placed layout's worst slack must be within about 5% of the period befo
 Release 3.0 is signed off when both levels pass in every mode against the 0.909 ns limit, with release 2.2's
 figure beside each new one, and flat timing, the SLVT share, idle power, the top's models, spares and decaps and
 the LEF comparison pass as well.
+
+Release 3.1: power recovery at 1.1 GHz
+--------------------------------------
+
+Release 3.1 gives back at the same clock the power that the 1.1 GHz grade cost. Sign-off's power check, at TT
+on the workload with ``clk_enc`` at 0.908 ns, must read at most 28.0 mW for a lane and 128.4 mW for the block,
+each at least 10% under release 3.0's 31.13 and 142.66 mW. The function and the locked testbench, the clock, the
+three modes, the outline, pins and bump map of both levels and every other target are release 3.0's. It is a
+base-layer release.
+
+Power
+~~~~~
+
+Sign-off's figure adds the limits' SRAM estimates (each macro accessed every cycle: 10.45 mW a lane and 4.4 mW in
+the top, 46.2 mW in all) to the Liberty power of every cell and macro, at the activity of the workload run on the
+final netlist. In the kit's SRAM views each clock pin draws 1.345 pJ on every edge, whether the macro is enabled
+or not, about 2.93 mW a pin at 1.1 GHz, and any other pin a hundredth of that. Release 3.0 clocked its 22 SRAM
+clock pins every cycle, which was 47% of a lane's figure. The breakdown on release 3.0's layouts (run record
+"Release 3.1 power breakdown") gives the groups and the access duty of every SRAM:
+
+========================== ============= ============== ================================================
+SRAM                       Enable duty   Clock pin      Clock in release 3.1
+========================== ============= ============== ================================================
+coded bank (2 a lane)      0.110         2.93 mW        ICGx8DC on the bank's access
+input buffer write clock   0.245         2.93 mW        ICGx8DC on the write enable
+input buffer read clock    0.245         2.93 mW        ICGx8DC on the read issue
+AC table                   0.966         2.93 mW        ungated, as in release 3.0
+output FIFO bank (2)       0.584         2.85 mW        ICGx8DC on the bank's ``ce``, from registers
+========================== ============= ============== ================================================
+
+Each gate sits in the SRAM's wrapper, which takes the gate's enable as an input, beside the SRAM's clock pin.
+The FIFO banks' ``ce`` comes from registered state only, so ``m_axis_tready`` does not reach a gate. The flow
+hangs each gate where release 3.0 had a clock buffer of its own for the SRAM, on the feed of the nearest
+register leaf, so the SRAM is clocked about with the registers that launch its inputs. An ICGx1 would have given
+the 25 fF pin some 200 ps of slew at TT (design review, finding W1). The AC table, read in 97% of cycles, would
+save 0.10 mW and keeps its clock: its gate's enable stuck at 1 changes no output, and with it the lane caught 25
+of 30 mutants, under its bar.
+
+The registers went the same way. The coded banks' 256 read capture flops load only in the cycle after their
+bank's read, and synthesis gives each register enable of 4 bits or more one ICGx4 in place of ICGx1 gates of 4
+to 7 bits, whose 2.19 fF clock pins each loaded the always-running tree as much as four or five register clock
+pins. The lane's tree fell from 765 to 109 buffers and its gates from 689 to 295.
+
+========================== ============== ============== ==============
+Figure, sign-off at TT     Release 3.0    Release 3.1    Limit
+========================== ============== ============== ==============
+lane                       31.13 mW       19.96 mW       28.0 mW
+block                      142.66 mW      94.26 mW       128.4 mW
+SRAM estimates (fixed)     46.2 mW        46.2 mW
+SRAM clock pins, block     64.28 mW       23.60 mW
+standard cells, block      29.78 mW       22.05 mW
+========================== ============== ============== ==============
+
+Clocking
+~~~~~~~~
+
+The gated SRAM clocks reach their pins through one ICGx8DC each, at 26 to 44 ps of slew at TT and 41 to 67 ps
+at SS, where the views allow 227 ps. The three one-cycle loops and the 7-cycle lane read are unchanged, and the
+register clock slew and port register skew keep their bars (run record "Release 3.1 power breakdown", section
+SRAM clocks, hold and the clock tree). In shift mode every gate passes the clock with ``test_mode``.
+
+Size
+~~~~
+
+With fewer gates and tree buffers the lane synthesizes to 10,477 cells and routes to 14,377 instances (10,768
+and 15,581 in release 3.0), and its routed utilization is 51.41% (53.39%), within its band of 53% and 2 points.
+The top synthesizes to 9,870 cells and routes to 14,836 instances, 72,344 counted flat. No logic
+was added to keep the lane's utilization up.

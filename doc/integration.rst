@@ -118,34 +118,51 @@ by lane).
 VDD_ENC feeds only the lanes, and the board may switch it off. There is no power switch on the chip.
 
 Power at full load comes from the workload run of the testbench at the typical corner (TT) in ``func``, with
-``clk_enc`` at 1.1 GHz, in the record runs of the run record "Release 3.0: the 1.1 GHz grade":
+``clk_enc`` at 1.1 GHz, in the record runs of the run record "Release 3.1: power recovery at 1.1 GHz". Sign-off's
+figure adds the limits' SRAM estimates to every SRAM, each SRAM counted at one access a cycle (3.3 mW for a
+256x128, 2.2 mW for a 256x64 and 1.65 mW for the 128x64), whether the workload uses it or not. That is 46.2 mW of
+the block, which no change of the layout moves:
 
-================================== ================ ========================================================
-Figure                             Value            Run
-================================== ================ ========================================================
-block at full load                 142.66 mW        sign-off's power check of the top: 134.92 mW in the
-                                                    macros (each lane counted with the 31.13 mW of the
-                                                    lane's own run, and the two FIFO banks) and 7.74 mW in
-                                                    the top's standard cells
-one lane at full load              31.13 mW         sign-off's power check of the lane
-================================== ================ ========================================================
+================================== ================ ================ ==========================================
+Figure                             Release 3.1      Release 3.0      Run
+================================== ================ ================ ==========================================
+block at full load                 94.26 mW         142.66 mW        sign-off's power check of the top, each
+                                                                     lane counted at its own run's figure
+one lane at full load              19.96 mW         31.13 mW         sign-off's power check of the lane
+================================== ================ ================ ==========================================
 
-Leakage is 0.525 mW in a lane and 0.267 mW in the top outside its lanes.
+Where the block's power goes, from ``signoff/power_breakdown.py`` on the same runs (run record "Release 3.1 power
+breakdown"):
+
+================================== ========== ==========
+Group                              3.1 (mW)   3.0 (mW)
+================================== ========== ==========
+SRAM estimates of the limits       46.20      46.20
+SRAM clock pins                    23.60      64.28
+SRAM leakage and other pins        2.41       2.41
+standard cells                     22.05      29.78
+total                              94.26      142.66
+================================== ========== ==========
+
+Each SRAM clock pin draws 1.345 pJ on every edge. In release 3.1 the coded banks, the input buffer's write and
+read clocks and the output FIFO's banks are clocked only in the cycles that access them (duty 11%, 25%, 25% and
+58% on the workload), and the AC tables, read in 97% of cycles, every cycle. Standard-cell leakage is 6 uW in a
+lane and 9 uW in the top outside its lanes.
 
 The static drop is shared between the levels, 0.8% to the lane and 1.6% to the top. Their sum, 2.4% at the
 workload's power, is the specification's 3% at 1.25 times that power (specification, section IR drop). The SRAMs
 are counted at 3.3 mW (256x128), 2.2 mW (256x64) and 1.65 mW (128x64) each, accessed every cycle at 1.1 GHz.
 Sign-off's ir checks in the same runs read:
 
-======== ========= ========== ==========
-Level    Net       Drop       Share
-======== ========= ========== ==========
-lane     VDD       0.614%     0.8%
-lane     VSS       0.645%     0.8%
-top      VDD_AON   0.536%     1.6%
-top      VDD_ENC   0.775%     1.6%
-top      VSS       0.948%     1.6%
-======== ========= ========== ==========
+======== ========= ============ ============ ==========
+Level    Net       Release 3.1  Release 3.0  Share
+======== ========= ============ ============ ==========
+lane     VDD       0.260%       0.614%       0.8%
+lane     VSS       0.460%       0.645%       0.8%
+top      VDD_AON   0.426%       0.536%       1.6%
+top      VDD_ENC   0.497%       0.775%       1.6%
+top      VSS       0.737%       0.948%       1.6%
+======== ========= ============ ============ ==========
 
 The lane's VDD is VDD_ENC. The IR figures use the full-load power. Activity comes from a simulation without cell
 delays, so glitch power is left out, and the SRAMs' power is only what their typical views and the estimates
@@ -197,6 +214,23 @@ within 3 um of the SRAMs, then everywhere else, with plain fillers only in gaps 
 within 1 um. The kit gives the decap cells no Liberty view and no capacitance figure, so the power and IR figures
 do not count them, and the dynamic drop was not analysed.
 
+Release 3.1 change
+------------------
+
+Release 3.1 recovers power at 1.1 GHz in release 3.0's outline, pins and bumps (specification, section Release
+3.1: power recovery at 1.1 GHz). For the chip this means:
+
+* The block takes 94.26 mW on the workload at TT and a lane 19.96 mW, against 142.66 and 31.13 mW (section
+  Power). Both figures hold the SRAM estimates at one access a cycle.
+* ``jenc.lef`` and ``jenc_lane.lef`` are byte-identical to release 3.0's, and so are the UPF and the bump file.
+  ``make handoff`` compares both LEFs with release 3.0's and stops on any change of outline or pins.
+* Every other view of both levels is new: GDS, netlists, SPEF, Liberty models at SS, TT and FF, and the SDC of
+  every mode. The ports' budgets and the clocks are unchanged.
+* The static drop falls with the power (section Power).
+* Software needs no change.
+
+Release 3.0 stays buildable from its own commit, ``2defd8f``, as the README says.
+
 Release 3.0 change
 ------------------
 
@@ -225,9 +259,9 @@ asynchronous to each other. Each clock pin needs a driver no weaker than a BUFx2
 ``cfg_rst_n`` are asynchronous, active low and must be held for at least 50 ns. In scan shift both clock pins carry
 the 100 MHz test clock, with ``scan_en`` and ``test_mode`` at 1. There are 24 chains: 20 pass through the lanes
 (five a lane, ``scan_in[0]`` to ``scan_in[19]``, 929 flops each) and four hold the top's own flops (``scan_in[20]``
-to ``scan_in[23]``, 924, 924, 924 and 922 flops in release 3.0). ``test_mode`` opens every clamp and clock gate, so
+to ``scan_in[23]``, 924, 924, 924 and 922 flops in release 3.1). ``test_mode`` opens every clamp and clock gate, so
 scan test needs VDD_ENC up. Where a top chain passes from one clock's flops to the other's, a lockup latch
-(``scan_lockup_*``, 8 in all in release 3.0, one at each of the 8 clock changes) holds the step, so the two clock
+(``scan_lockup_*``, 4 in all in release 3.1 and 8 in release 3.0, one at each clock change) holds the step, so the two clock
 pins may be driven from one test clock with their trees' skew. Each chain is as many shift cycles long as it has
 flops; chains pass through the clamps, and lane chains come out inverted. The lengths and latches are those that the
 floorplan check traces on the routed layouts (``signoff/check_floorplan.py --stage routed``).
@@ -332,14 +366,15 @@ from release 2.0.1's record.
 Open items
 ----------
 
-Release 3.0 is the 1.1 GHz grade of release 2.2, with the power-loss flag in its RTL, placed and routed anew in
-the same outline, pins and bump map; the release notes give its runs. A whole sign-off run of the lane and of the
-top ends in SIGNOFF PASS at 0.908 ns, in every mode at the slow and fast corners, and the lane's routed
-utilization (53.39%) meets its target. The top's models lie within 2.3 ps (SS), 2.5 ps (TT) and 1.6 ps (FF) of
-flat timing at every port (section Timing model of the block), and ``signoff/pending`` is empty. The top's netlist
-holds 67 SLVT cells (0.08% counted flat) and 8 lockup latches (``scan_lockup_*``) on its scan chains, which the
-ECO stages put in on the routed layout. The thinnest margin is the top's hold, +3.8 ps at FF on the clamp enable
-register's scan step into ``u_boundary1.rd_data[56]``, which the flow reads at +8.8 ps.
+Release 3.1 is release 3.0 with its SRAM clocks gated on access and its register gates widened, placed and routed
+anew in the same outline, pins and bump map; the release notes give its runs. A whole sign-off run of the lane and
+of the top ends in SIGNOFF PASS at 0.908 ns, in every mode at the slow and fast corners, with both power goals met
+(19.96 mW against 28.0, 94.26 mW against 128.4), and the lane's routed utilization (51.41%) is within its band. The
+top's models lie within 1.8 ps (SS), 1.5 ps (TT) and 1.5 ps (FF) of flat timing at every port (section Timing model
+of the block), and ``signoff/pending`` is empty. The top's netlist holds 238 SLVT cells (0.33% counted flat) and 4 lockup latches
+(``scan_lockup_*``) on its scan chains, which the ECO stages put in on the routed layout. The thinnest margins are
+the top's port register skew, 42.3 ps at SS against 45.4 ps, set by the clamp enable register, and the top's hold,
++7.6 ps at FF on ``cfg_addr[2]`` into the register port.
 
 Estimates, and what was not checked:
 
@@ -347,9 +382,9 @@ Estimates, and what was not checked:
   and the lane's timing inside the top on its own Liberty models. DRC and LVS see the SRAMs as their LEF pins.
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
   The kit has no antenna rules, so no antenna check ran.
-* Power comes from a simulation without cell delays, so glitch power is left out. The decap cells have no
-  Liberty view and no capacitance figure, so no power or drop figure counts them, and the dynamic drop was not
-  analysed.
+* Power comes from a simulation without cell delays, so glitch power is left out. The AC tables' clocks are not
+  gated (section Power). The decap cells have no Liberty view and no capacitance figure, so no power or drop
+  figure counts them, and the dynamic drop was not analysed.
 * The top's timing models carry only ``func``; ``lanes_off`` and ``shift`` are given as SDC for the chip's own
   flat timing.
 * Scan chains were shifted in simulation, and the stuck-at fault coverage of a test pattern set was not

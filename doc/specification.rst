@@ -508,8 +508,8 @@ the two levels add, the lane's own grid gets 0.8% (5.6 mV of the nominal 0.7 V) 
 (11.2 mV), from bump to lane pin or top cell. Up to release 2.2 the split was 0.6% and 1.8%, and release 3.0
 moved it after release 2.1's measurements (section Release 3.0: the 1.1 GHz grade). The SRAM estimates for IR
 are 3.3, 2.2 and 1.65 mW for the 256x128, 256x64 and 128x64 macros, each accessed every cycle at 1.1 GHz, so
-10.45 mW of SRAM in each lane and 4.4 mW in the top. At 1.1 GHz sign-off reads 0.645% in the lane (VSS) and
-0.948% at the top (VSS).
+10.45 mW of SRAM in each lane and 4.4 mW in the top. At 1.1 GHz sign-off read 0.645% in the lane (VSS) and
+0.948% at the top (VSS) in release 3.0, and 0.460% and 0.737% in release 3.1, whose cells and SRAM clocks draw less.
 
 Idle power
 ~~~~~~~~~~
@@ -533,20 +533,22 @@ synthesized and placed figures below, and the design is neither padded nor cut t
 ====================================== ============= ========================= ===========================
 Item                                   Estimate      Corrected plan            Run
 ====================================== ============= ========================= ===========================
-lane, synthesized standard cells       none given    10,768 (8,746 at          lane sign-off
-                                                     ``STAGE_BLOCKS`` 2)
-top, synthesized standard cells        none given    10,243                    top sign-off
-lane, routed instances                 24,000        15,581                    SLVT share check
+lane, synthesized standard cells       none given    10,477 (8,746 at          lane sign-off
+                                                     ``STAGE_BLOCKS`` 2 in
+                                                     release 2.0)
+top, synthesized standard cells        none given    9,870                     top sign-off
+lane, routed instances                 24,000        14,377                    SLVT share check
                                                                                (``make check-slvt``)
-top, routed instances                  15,000        16,619                    SLVT share check
-whole block, routed instances counted  about 111,000 78,943                    SLVT share check
+top, routed instances                  15,000        14,836                    SLVT share check
+whole block, routed instances counted  about 111,000 72,344                    SLVT share check
 flat (4 lanes and the top)
 SRAMs placed                           18            18 (4 in each lane, 2 in  placement check of both
                                                      the top)                  sign-off runs
 ====================================== ============= ========================= ===========================
 
-The figures are release 3.0's, from its record runs and own checks (run record "Release 3.0: the 1.1 GHz
-grade"). Routed instances count the clock trees, hold buffers, lockup latches, spare cells and SRAMs, and leave
+The figures are release 3.1's, from its record runs and own checks (run record "Release 3.1: power recovery at
+1.1 GHz"). Release 3.0 came to 10,768 and 10,243 synthesized cells and 15,581, 16,619 and 78,943 routed
+instances, before release 3.1's wider clock gates took out some 350 gates and 650 tree buffers a lane. Routed instances count the clock trees, hold buffers, lockup latches, spare cells and SRAMs, and leave
 out taps, fill and decap cells, as the SLVT share check counts them on the final netlists. Synthesized cells are
 sign-off's count (``synth_cells`` in ``runs/signoff.csv``). Both leave out the SRAMs, the lanes and the FIFO
 banks. In release 1.0 the top came to 20,068 routed instances, most of them buffers on the wires across its
@@ -574,11 +576,13 @@ input credit                   about 7 beats    16 entries       about 9 beats
 root gate hold                 about 6 cycles   15 cycles        about 9 cycles
 lane read                      at most 7 cycles exactly 7        none, fixed by design
 reset length                   30 ns            50 ns            20 ns
-lane utilization, routed       53.39%           51 to 55%        1.6 points up, 2.4 down, floorplan check
+lane utilization, routed       51.41%           51 to 55%        3.6 points up, 0.4 down, floorplan check
 lane die                       13,035 um2       14,560 um2       10% under the ceiling
 top die                        89,454 um2       92,700 um2       3.5% under the ceiling
-IR drop, lane                  0.645% (VSS)     0.8%             0.16 points, lane sign-off run
-IR drop, top                   0.948% (VSS)     1.6%             0.65 points, top sign-off run
+IR drop, lane                  0.460% (VSS)     0.8%             0.34 points, lane sign-off run
+IR drop, top                   0.737% (VSS)     1.6%             0.86 points, top sign-off run
+lane power                     19.96 mW         28.0 mW          8.0 mW, lane sign-off run
+block power                    94.26 mW         128.4 mW         34.1 mW, top sign-off run
 ============================== ================ ================ ==================================
 
 The worst interval after stuffing is 2 x 1,344 bytes plus a marker, 2,690 bytes or 337 words.

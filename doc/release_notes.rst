@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 of Hallingdal-JENC takes the 1.1 GHz grade from 142.66 mW to 94.26 mW on the workload at TT, and a
+lane from 31.13 to 19.96 mW, against the release's limits of 128.4 and 28.0 mW. The function, the clock, the three
+modes, the outline, pins and bump map are release 3.0's. The SRAMs' clock pins, which drew the same charge on
+every edge whether the SRAM was used or not, now take their clock through a gate of their own that opens on the
+SRAM's access, except the AC table's, which is used in 97% of cycles. Synthesis gives each register enable one
+larger clock gate in place of several small ones, which halved the clock trees, and the coded banks' read
+capture is gated. Both levels were synthesized, placed and routed again. The specification's section "Release
+3.1: power recovery at 1.1 GHz" gives the design, the run record "Release 3.1 power breakdown" where the power
+went and what each step gave, and the run record "Release 3.1: power recovery at 1.1 GHz" the sign-off runs.
+
+What integration and software must take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Power. The block takes 94.26 mW on the workload at TT and a lane 19.96 mW (integration notes, section
+  Power). Both include the limits' SRAM estimates, every SRAM counted at one access a cycle (46.2 mW of the
+  block), which the gates do not reduce.
+* New timing models and views. Every view of both levels is new: GDS, netlists, SPEF, the Liberty models of
+  both levels at SS, TT and FF, and the SDC of every mode. The clock inputs of the SRAM gates are internal, so
+  the ports' timing arcs change only by the new layouts.
+* The same footprint. ``jenc.lef`` and ``jenc_lane.lef`` are byte-identical to release 3.0's (and 2.2's), and
+  ``jenc.bumps.toml`` and ``jenc.upf`` are unchanged. ``make handoff`` compares both LEFs with release 3.0's.
+* Software needs no change: registers, timing of the streams and the 7-cycle lane read are as before.
+* Test. The SRAM gates pass the clock while ``test_mode`` is 1, as every other clock gate does.
+
+Status and runs
+~~~~~~~~~~~~~~~
+
+The record runs of the run record "Release 3.1: power recovery at 1.1 GHz" are whole sign-off runs with
+``--record`` on the final layouts, whose figures are in ``runs/signoff.csv`` (commit ``8389a32``). The lane's ended
+in SIGNOFF PASS with 28 checks after 319 s, and the top's in SIGNOFF PASS with 29 checks after 927 s.
+
+Release 3.1 is commit ``8389a32``; later commits change documents, run records, lane mutant 5's patch and the
+landing checks' equivalence reference only. One ``make signoff`` in a fresh clone of it with an empty ``build/``
+ended with exit 0 after 3,840 s (64 minutes): SIGNOFF PASS for ``jenc_lane`` (29 checks) and ``jenc`` (30), the lock
+and record checks among them, on layouts byte-identical to those of the record runs (lane ``final.def`` md5
+``d47c2b13``, top ``6_final.def`` ``7f49011f``), and every own, floorplan and four-state check. ``make handoff`` in
+a second fresh clone ended with exit 0 after 864 s, with the models within 1.8 ps of flat timing and both LEFs
+byte-identical to release 3.0's. ``.ci/run`` on a fresh clone of ``1ed86e3`` with an empty HOME passed 16 of 16 in
+889 s. ``signoff run --release`` passed on the lane (29 checks, 259 s) and on the top (30 checks, 727 s), in the working
+build on the same layouts.
+
+Figures beside release 3.0's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 3.1 figures come from the record runs and release 3.0's from its own. The SDC period is 0.908 ns
+in both, and the bar for port register skew 45.4 ps.
+
+=======================================  ==============================  ==============================
+Figure                                   Release 3.1                     Release 3.0
+=======================================  ==============================  ==============================
+lane power, workload at TT               19.96 mW (limit 28.0)           31.13 mW
+block power, workload at TT              94.26 mW (limit 128.4)          142.66 mW
+SRAM clock pins, block                   23.60 mW                        64.28 mW
+standard cells, block                    22.05 mW                        29.78 mW
+lane setup, SS                           +58.4 ps                        +35.2 ps
+lane hold, FF                            +14.1 ps                        +14.1 ps
+lane port register skew, SS              17.3 ps                         25.3 ps
+lane clock slew, TT                      27.6 ps                         28.2 ps
+lane drop (share)                        VDD 0.260%, VSS 0.460% (0.8%)   VDD 0.614%, VSS 0.645% (0.8%)
+lane cells synthesized, placed           10,477; 14,377                  10,768; 15,577
+lane coverage, lines and branches        100%, 100%                      100%, 100%
+lane mutants, all and control            26 of 30, 20 of 20              26 of 30, 20 of 20
+top setup, SS                            +35.1 ps                        +37.0 ps
+top hold, FF                             +7.6 ps                         +3.8 ps
+top port register skew, SS, TT, FF       42.3, 35.7, 31.9 ps             35.7, 25.9, 20.9 ps
+top clock slew, TT                       35.9 ps                         36.1 ps
+top drop, VDD_AON, VDD_ENC, VSS (share)  0.426%, 0.497%, 0.737% (1.6%)   0.536%, 0.775%, 0.948% (1.6%)
+top cells synthesized                    9,870                           10,243
+top coverage, lines and branches         99.7%, 99.6%                    99.7%, 99.6%
+top mutants, all and control             27 of 30, 17 of 20              27 of 30, 17 of 20
+top equivalence, registers and outputs   3,719 of 3,719; 108 of 108      3,721 of 3,721; 108 of 108
+top DRC, LVS                             0 violations beyond the stock   0 violations beyond the stock
+                                         rules, 0 opens or shorts        rules, 0 opens or shorts
+lane utilization, routed                 51.41%                          53.39%
+flat timing, register to register        setup +43.0 ps, hold +12.4 ps;  setup +35.1 ps, hold +3.8 ps;
+                                         ports too: +15.7, +7.5 ps       ports down to -40.2 ps
+SLVT share, counted flat                 0.33% of 72,344 instances       0.08% of 78,943
+idle standard-cell power                 6.36% (1.38 of 21.72 mW)        6.42% (1.88 of 29.34 mW)
+lane read latency                        7 cycles                        7 cycles
+top chains, lockup latches               4 chains of 922 to 924 flops,   4 chains of 922 to 924 flops,
+                                         4 latches; only the 92 free     8 latches; only the 100 free
+                                         spare flops off the chains      spare flops off the chains
+spares, reach over free spares           16.4 um (lane), 18.8 um (top),  16.9 um (lane), 18.3 um (top),
+                                         all free                        all free
+spare area share                         1.75% (lane), 3.58% (top)       1.71%, 3.53%
+clock cells with a decap                 94.6% (lane), 99.8% (top)       97.3%, 92.5%
+top models against flat timing           1.8, 1.5, 1.5 ps (SS, TT, FF)   2.3, 2.5, 1.6 ps
+LEF comparison                           both byte-identical to          both byte-identical to
+                                         release 3.0's                   release 2.2's
+=======================================  ==============================  ==============================
+
+The rows from the lane's utilization down come from the own checks and the floorplan check of the clean-checkout
+``make signoff`` and from the model check of the fresh-clone ``make handoff``, both of commit ``8389a32``.
+
+The lane's worst setup path is the scanner's one-cycle search loop, ``fetch_comp_q[0]`` to ``sym_value[11]``.
+The top's worst setup path runs from ``s_axis_tlast`` into the distributor's clock gate enable, and
+``m_axis_tready`` keeps +147 ps at TT. The top's worst hold path is the register port's input ``cfg_addr[2]``
+into ``u_cfg_port.hold_addr[2]``, which the flow now reads at +8.7 ps. The clamp enable register sets the top's
+port register skew at every corner, 42.3 ps at SS against 45.4 ps. The routed ECO swapped 238 of the top's cells
+to SLVT on paths under 20 ps of setup slack (67 in release 3.0) and none in the lane.
+
 Release 3.0
 -----------
 

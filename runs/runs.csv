@@ -129,3 +129,17 @@ release30_release_lane,jenc_lane,sign-off --release,0.0352,0.000,0.0141,0,0,1303
 release30_release_top,jenc,sign-off --release,0.0370,0.000,0.0038,0,0,89454,"signoff run signoff/jenc.toml --release -j 12 in the working build of 0244d0e (layouts of 2defd8f): SIGNOFF PASS, 30 checks, 903 s"
 release30_mutant_proofs,both,mutant proofs,,,,,,,"make -f proofs/proofs.mk mutant-proofs mutant-benches on the folded RTL: every proof holds, every rule checker kills its mutant, the passing survivors pass at 0.908 ns (606 s, then mutant-benches again at 0.908 ns)"
 release31_breakdown,both,power breakdown,,,,,,,"python3 signoff/power_breakdown.py on copies of release 3.0's sign-off runs (lane final.def 402ff1d3): groups add to power_mw 31.130 (lane) and 142.659 (top) within 0.01 mW, ten checks each; SRAM clock pins 14.64 mW a lane, 5.71 mW of FIFO banks; duty 0.11/0.11/0.97/0.25/0.25 (banks, AC table, input buffer write and read) and 0.58 (FIFO banks)"
+release31_sram_gates_lane,jenc_lane,sign-off,0.0643,0.000,0.0134,0,0,13035,"signoff run signoff/jenc_lane.toml on the SRAM clock gates (9aea0fb): 28 of 29 checks (record still 3.0's), power 21.488 mW"
+release31_sram_gates_top,jenc,sign-off,0.0281,0.000,0.0087,0,0,89454,"signoff run signoff/jenc.toml on 9aea0fb's layouts: 28 passed, levels and record failing only as the lane was not yet recorded; power 101.85 mW"
+release31_capture_lane,jenc_lane,sign-off --only power,,,,,,,"bank read capture gated (c5cc813): power 21.175 mW, lane layout in its own build folder"
+release31_icg4_lane,jenc_lane,sign-off --only power clocks slack electrical,0.0584,0.000,0.0141,,,,"ICGx4 register gates (4e235dc): power 19.963 mW, clocks, electrical and slack pass; an 8-bit floor gave 20.086 mW"
+release31_slew55_lane,jenc_lane,sign-off --only power clocks slack electrical,0.0536,0.000,0.0140,,,,"tree slew aim 55 ps in place of 40: 19.891 mW, TT slew 36.0 ps, SS 52.6 ps, setup -4.8 ps against the kept tree; not kept"
+release31_sizing_lane,jenc_lane,flow,,,,,,,"repair_timing -recover_power 100 after the tree with setup floors of 60 and 30 ps: no cell resized in either; not kept"
+release31_record_lane,jenc_lane,sign-off --record,0.0584,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --record on final.def d47c2b13: SIGNOFF PASS, 28 checks, 319 s, power 19.963 mW"
+release31_record_top,jenc,sign-off --record,0.0351,0.000,0.0076,0,0,89454,"signoff run signoff/jenc.toml --record on 6_final.def 7f49011f: SIGNOFF PASS, 29 checks, 927 s, power 94.258 mW"
+release31_clean_signoff,both,make signoff,,,,,,,"make signoff in a fresh clone of 8389a32 with an empty build/: exit 0 after 3,840 s; SIGNOFF PASS for jenc_lane (29) and jenc (30), every own, floorplan and four-state check; layouts byte-identical to the record runs'"
+release31_handoff,both,make handoff,,,,,,,"make handoff CORES=8-14 in a second fresh clone of 8389a32: exit 0 after 864 s; models within 1.8 (SS), 1.5 (TT), 1.5 (FF) ps; both LEFs byte-identical to release 3.0's"
+release31_ci,both,.ci/run,,,,,,,"HOME empty, CORES=8-14, fresh clone of 1ed86e3: 16 passed, 0 failed in 889 s"
+release31_release_lane,jenc_lane,sign-off --release,0.0584,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release in the working build of 2c1b819 (layouts of 8389a32): SIGNOFF PASS, 29 checks, 259 s"
+release31_release_top,jenc,sign-off --release,0.0351,0.000,0.0076,0,0,89454,"signoff run signoff/jenc.toml --release in the working build of 2c1b819 (layouts of 8389a32): SIGNOFF PASS, 30 checks, 727 s"
+release31_mutant_benches,both,mutant benches,,,,,,,"make -f proofs/proofs.mk mutant-benches on release 3.1's RTL: the rule checkers kill their six, the five passing survivors pass at 0.908 ns (137 s); mutant-proofs holds for top 104 and 107, the credit model and lane 2, and ends INCONCLUSIVE on top 4"

@@ -35,7 +35,7 @@ File                                 Contents
 ``jenc_spares.txt``,                 every spare cell of each level: name, type, master, place (um),
 ``jenc_lane_spares.txt``             orientation, used or free, and the net of each pin (section Spare cells
                                      and decaps)
-``jenc_lef_compare.txt``,            the comparison of each level's LEF with release 2.2's: a FAIL line for
+``jenc_lef_compare.txt``,            the comparison of each level's LEF with release 3.0's: a FAIL line for
 ``jenc_lane_lef_compare.txt``        a change of outline or pins, which stops the hand-off, and a note for
                                      any other difference
 ``ir/jenc_*.voltage.csv``            static drop at full load as the voltage at every cell pin, from the own

@@ -303,7 +303,10 @@ total (with 4.4 estimates)     142.659   101.851     94.476  94.258
 The group tables come from ``signoff/power_breakdown.py`` on each step's sign-off run, and every one adds up to
 its run's ``power_mw`` within 0.01 mW. The FIFO banks saved 2.25 mW against the 2.37 expected.
 
-Steps that did not pay. The clock tree had no step of its own, since the wider gates halved it. Sizing was tried
+Steps that did not pay. The wider gates halved the clock tree. A tree step of its own, the lane's slew aim at 55
+ps in place of 40, read 19.891 mW, 0.07 mW less, but took the register clock slew from 27.6 to 36.0 ps at TT and
+from 39.4 to 52.6 ps at SS and 4.8 ps of setup from the scanner's loop (design review, finding W4), so it was not
+kept. Sizing was tried
 twice as a recovery stage after the tree, ``repair_timing -recover_power 100`` with setup floors of 60 and 30 ps.
 The timer resized no cell in either run, and the lane's combinational logic and register data come to 1.2 mW
 in all, so a third attempt was not made. Data toggles were not held anywhere: no unit's logic draws more than
@@ -329,7 +332,8 @@ final        tree    22.210           25.785       94.20        94.258       1.4
 final        routed  21.718           25.785       93.70        94.258       1.381        6.36%
 ===========  ======  ===============  ===========  ===========  ===========  ===========  ===========
 
-Release 3.0's routed row is its clean-checkout run. The idle share stays near 6.4% while full load falls,
+Release 3.0's routed row is its clean-checkout run, and the final routed row the clean-checkout run of
+``8389a32``. The idle share stays near 6.4% while full load falls,
 because the top's ungated trunk fell with the wider gates too, and it stays far under the 15% limit (design
 review, finding W5).
 

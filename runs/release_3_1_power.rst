@@ -306,11 +306,10 @@ its run's ``power_mw`` within 0.01 mW. The FIFO banks saved 2.25 mW against the 
 Steps that did not pay. The wider gates halved the clock tree. A tree step of its own, the lane's slew aim at 55
 ps in place of 40, read 19.891 mW, 0.07 mW less, but took the register clock slew from 27.6 to 36.0 ps at TT and
 from 39.4 to 52.6 ps at SS and 4.8 ps of setup from the scanner's loop (design review, finding W4), so it was not
-kept. Sizing was tried
-twice as a recovery stage after the tree, ``repair_timing -recover_power 100`` with setup floors of 60 and 30 ps.
-The timer resized no cell in either run, and the lane's combinational logic and register data come to 1.2 mW
-in all, so a third attempt was not made. Data toggles were not held anywhere: no unit's logic draws more than
-0.3 mW, and the combinational logic is 0.745 mW of the lane.
+kept. Sizing was tried twice as a recovery stage after the tree, ``repair_timing -recover_power 100`` with setup
+floors of 60 and 30 ps. The timer resized no cell in either run, and the lane's combinational logic and register
+data come to 1.2 mW in all, so a third attempt was not made. Data toggles were not held anywhere: no unit's logic
+draws more than 0.3 mW, and the combinational logic is 0.745 mW of the lane.
 
 Power at the tree stage and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -125,7 +125,7 @@ clone of ``8389a32``                              (SS), 1.5 (TT) and 1.5 ps (FF)
                                                   6.33% (6.36% on sign-off's)
 ``.ci/run`` on a fresh clone of ``1ed86e3``,      16 passed, 0 failed in 889 s, beside the clean run
 empty HOME, ``CORES=8-14``
-``signoff run --release`` of the lane             SIGNOFF PASS, 29 checks, 259 s, working build of ``2c1b819``
+``signoff run --release`` of the lane             SIGNOFF PASS, 29 checks, 259 s, working build of ``1ed86e3``
                                                   (layouts of ``8389a32``)
 ``signoff run --release`` of the top              SIGNOFF PASS, 30 checks, 727 s, working build of ``2c1b819``
                                                   (layouts of ``8389a32``)

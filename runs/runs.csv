@@ -140,6 +140,6 @@ release31_record_top,jenc,sign-off --record,0.0351,0.000,0.0076,0,0,89454,"signo
 release31_clean_signoff,both,make signoff,,,,,,,"make signoff in a fresh clone of 8389a32 with an empty build/: exit 0 after 3,840 s; SIGNOFF PASS for jenc_lane (29) and jenc (30), every own, floorplan and four-state check; layouts byte-identical to the record runs'"
 release31_handoff,both,make handoff,,,,,,,"make handoff CORES=8-14 in a second fresh clone of 8389a32: exit 0 after 864 s; models within 1.8 (SS), 1.5 (TT), 1.5 (FF) ps; both LEFs byte-identical to release 3.0's"
 release31_ci,both,.ci/run,,,,,,,"HOME empty, CORES=8-14, fresh clone of 1ed86e3: 16 passed, 0 failed in 889 s"
-release31_release_lane,jenc_lane,sign-off --release,0.0584,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release in the working build of 2c1b819 (layouts of 8389a32): SIGNOFF PASS, 29 checks, 259 s"
+release31_release_lane,jenc_lane,sign-off --release,0.0584,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release in the working build of 1ed86e3 (layouts of 8389a32): SIGNOFF PASS, 29 checks, 259 s"
 release31_release_top,jenc,sign-off --release,0.0351,0.000,0.0076,0,0,89454,"signoff run signoff/jenc.toml --release in the working build of 2c1b819 (layouts of 8389a32): SIGNOFF PASS, 30 checks, 727 s"
 release31_mutant_benches,both,mutant benches,,,,,,,"make -f proofs/proofs.mk mutant-benches on release 3.1's RTL: the rule checkers kill their six, the five passing survivors pass at 0.908 ns (137 s); mutant-proofs holds for top 104 and 107, the credit model and lane 2, and ends INCONCLUSIVE on top 4"

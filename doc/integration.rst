@@ -169,10 +169,11 @@ delays, so glitch power is left out, and the SRAMs' power is only what their typ
 above state, so every figure that includes them is an estimate.
 
 The PMIC may remove VDD_ENC only while STATUS.LANES_OFF is 1, and must report the rail with ``enc_pwr_good``
-(asynchronous, synchronized inside). Software powers the lanes down by clearing ENABLE, waiting for STATUS.IDLE,
-and clearing CTRL.LANE_POWER. The block then sets the clamps, resets the lanes, stops their clocks and sets
-LANES_OFF. Power-up starts once CTRL.LANE_POWER is 1 and ``enc_pwr_good`` is 1, and ends with LANES_ON. The
-tables are lost with the rail, so TABLES_VALID falls and software must load them again before the next frame.
+(asynchronous, synchronized inside). ``enc_pwr_good`` must fall at least 20 ns before VDD_ENC drops below 0.63 V.
+Software powers the lanes down by clearing ENABLE, waiting for STATUS.IDLE, and clearing CTRL.LANE_POWER. The
+block then sets the clamps, resets the lanes, stops their clocks and sets LANES_OFF. Power-up starts once
+CTRL.LANE_POWER is 1 and ``enc_pwr_good`` is 1, and ends with LANES_ON. The tables are lost with the rail, so
+TABLES_VALID falls and software must load them again before the next frame.
 
 Every lane output is clamped to 0 by an ordinary AND gate in the top (``u_boundaryK/u_clamp``), because the
 library has no isolation cell. The UPF's isolation strategy names those instances.

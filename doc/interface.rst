@@ -16,7 +16,7 @@ Top ports
 =================== ===== ====== ===========================================================================
 Port                Dir   Width  Description
 =================== ===== ====== ===========================================================================
-``clk_enc``         in    1      encoder clock, 0.909 ns (1.1 GHz) from release 3.0, 1.0 ns before
+``clk_enc``         in    1      encoder clock, any period from 0.909 ns (1.1 GHz) to 1.0 ns
 ``enc_rst_n``       in    1      encoder reset, asynchronous, active low
 ``clk_cfg``         in    1      register port clock, 5.0 ns, asynchronous to ``clk_enc``
 ``cfg_rst_n``       in    1      register port reset, asynchronous, active low
@@ -101,7 +101,8 @@ coded data, and the marker 0xFF 0xD0+n before interval n+1 (n counts 0 to 7 and 
 frame). No marker follows a frame's last interval. The bytes are packed into 64-bit words, the first
 byte in bits 7:0. A frame starts in a new word. Its last word has ``m_axis_tlast`` at 1 and
 ``m_axis_tkeep`` = 2^n - 1 for its n bytes (1 to 8). Every other word has ``m_axis_tkeep`` at 0xFF and
-``m_axis_tlast`` at 0. The bytes outside ``m_axis_tkeep`` are undefined.
+``m_axis_tlast`` at 0. The bytes outside ``m_axis_tkeep`` are undefined. A frame of no bytes, which only
+entries of length 0 can give, sends no word and is not counted in FRAMES.
 
 For example, with the standard tables a block of zeros codes to 001010 under luma (DC category 0 is
 ``00``, EOB is ``1010``) and to 0000 under chroma, so an interval of six zero blocks is 0x28 0xA2 0x8A
@@ -114,10 +115,10 @@ until ``m_axis_tready`` takes them. ``m_axis_tvalid`` is 0 while ``clk_enc`` is 
 No word waits for a partner in the output FIFO, so a frame's last word leaves without any later input.
 With the input idle after a frame and ``m_axis_tready`` at 1, the frame's last word appears and
 STATUS.IDLE returns to 1 with no further input, within a time set only by the work still inside the
-design. In the worst case that is about 6,100 cycles after the frame's last beat: each lane can hold two
+design. In the worst case that is at most 6,100 cycles after the frame's last beat: each lane can hold two
 coded intervals and about two more in its buffer and stager, so 16 intervals of at most 337 words each
 after stuffing, plus 512 words already in the FIFO, leave at one word a cycle. A frame of one interval
-sent to idle lanes leaves within about 700 cycles of its last beat (at most five blocks of 64 cycles
+sent to idle lanes leaves within 700 cycles of its last beat (at most five blocks of 64 cycles
 still to code, 337 words out, and the pipelines).
 
 Register port
@@ -163,7 +164,8 @@ The write-only windows read 0. Bits not listed read 0 and ignore writes.
 ================ ==========================================================================================
 STATUS bit       Meaning
 ================ ==========================================================================================
-IDLE             no frame in progress, every lane idle, merger and output FIFO empty
+IDLE             no frame in progress, every lane idle, merger and output FIFO empty, and 0 while LANES_ON
+                 is 0
 LANES_ON         power-up done and clamps open (0 after reset)
 LANES_OFF        clamps set, lane reset asserted, lane clocks stopped, so VDD_ENC may fall (1 after reset)
 TABLES_VALID     the same bit as TABLES.TABLES_VALID
@@ -190,8 +192,8 @@ COMPONENT        ``tuser[2:1]`` differs from the block's first beat, or    the b
                  is 3                                                      component, and 3 is coded as Cr
 TLAST_BLOCK      ``tlast`` is 1 on a beat that is not a block's 16th       the ``tlast`` is ignored and the
                                                                            frame goes on
-TLAST_SHORT      ``tlast`` is 1 at the end of block 1 to 5 of an           the interval and the frame end
-                 interval                                                  there, with a shorter interval
+TLAST_SHORT      ``tlast`` is 1 at the end of the first to fifth block of  the interval and the frame end
+                 an interval                                               there, with a shorter interval
 TABLE_WRITE      a table commit arrives while it is not allowed            the commit is dropped
 CODE_LENGTH      a lane codes a symbol whose table entry has length 0      no code bits for that symbol, its
                                                                            magnitude bits are still sent
@@ -218,7 +220,7 @@ categories 0 to 12, each with a luma half and a chroma half. Each half is a 32-b
 ========== =====================================================================================
 Bits       Field
 ========== =====================================================================================
-15:0       code, right-aligned, so its last bit is bit 0
+15:0       code, right-aligned, so its last bit is bit 0, and bits above L are ignored
 20:16      length L, 0 to 16
 31:21      ignored
 ========== =====================================================================================
@@ -231,7 +233,7 @@ An entry is loaded in two writes, luma half first:
 1. A write to DC_LUMA[c] or AC_LUMA[r] stores the luma half in a single 32-bit staging register. This
    write is always accepted.
 2. A write to DC_CHROMA[c] or AC_CHROMA[r] commits {chroma half, staged luma half} as one 64-bit
-   entry to all four lanes.
+   entry to all four lanes. The commit leaves the staging register as it is.
 
 The staging register is shared by all entries, so each luma write must be followed by the chroma write
 of the same entry. A commit is accepted only while CTRL.ENABLE is 0, STATUS.IDLE is 1 and
@@ -249,14 +251,14 @@ Power-up starts when CTRL.LANE_POWER is 1 and STATUS.PWR_GOOD is 1, both as leve
 STATUS.LANES_ON at 1. The tables are invalid after a power-up and must be loaded before TABLES_VALID is
 set.
 
-Power-down starts when CTRL.LANE_POWER is 0 and the encoder is idle (no frame in progress, every lane
-idle and the merger idle). It ends with TABLES_VALID at 0 and STATUS.LANES_OFF at 1, and VDD_ENC may
-fall only after that. The software sequence is: clear CTRL.ENABLE, wait for STATUS.IDLE, clear
-CTRL.LANE_POWER, wait for STATUS.LANES_OFF, then let the PMIC switch VDD_ENC off.
+Power-down starts when CTRL.LANE_POWER is 0 and STATUS.IDLE is 1. It ends with TABLES_VALID at 0 and
+STATUS.LANES_OFF at 1, and VDD_ENC may fall only after that. The software sequence is: clear CTRL.ENABLE,
+wait for STATUS.IDLE, clear CTRL.LANE_POWER, wait for STATUS.LANES_OFF, then let the PMIC switch VDD_ENC
+off.
 
-If STATUS.PWR_GOOD falls while the lanes are on or coming up, the clamps are set at once and the
-power-down sequence follows, with TABLES_VALID cleared, whether or not a frame is in progress, and
-ERROR.PWR_LOST is set. The output of a frame in progress at that moment is not specified. Apart from that case, a sequence that
+If STATUS.PWR_GOOD falls while the lanes are on or coming up, the clamps are set on the third ``clk_enc``
+edge after ``enc_pwr_good`` falls and the power-down sequence follows, with TABLES_VALID cleared, whether
+or not a frame is in progress, and ERROR.PWR_LOST is set. The output of a frame in progress at that moment is not specified. Apart from that case, a sequence that
 has started runs to its end, and the levels are looked at again only then.
 
 Resets
@@ -323,7 +325,8 @@ CTRL.LANE_POWER cleared during a frame           the frame finishes, then power-
 CTRL.LANE_POWER set again before power-down      nothing happens, the lanes stay on
 has started
 CTRL.LANE_POWER changed during a sequence        the sequence runs to its end, then the new level acts
-``enc_pwr_good`` falls during a frame            clamps set at once, power-down follows, the frame's
+``enc_pwr_good`` falls during a frame            clamps set on the third ``clk_enc`` edge after
+                                                 ``enc_pwr_good`` falls, power-down follows, the frame's
                                                  output is not specified, and ERROR.PWR_LOST is set
 register access during either reset              held, served after both resets end
 ================================================ =========================================================
@@ -373,7 +376,8 @@ The lane takes a beat in every cycle with ``coef_valid`` at 1. An interval is ev
 previous ``coef_last`` up to and including the next one, always whole blocks of 16 beats, and at most
 six blocks. ``coef_user[0]`` is 1 only on a ``coef_last`` beat whose frame ended there. The
 distributor sends a beat only while it holds credit for the lane, and 16 free entries cover every beat
-that can still be on its way when ``coef_ready`` falls.
+that can still be on its way when ``coef_ready`` falls, since at most 7 beats reach the lane pin after
+``coef_ready`` falls there.
 
 The lane starts coding an interval only when a bank is free, so its packer never stalls inside an
 interval. After the interval's last word is written, ``ivl_done`` pulses for one cycle with

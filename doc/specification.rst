@@ -139,18 +139,18 @@ Clock        Port       Period    Domain
 scan shift   both       10 ns     every scan flop, in mode ``shift``
 ============ ========== ========= ====================================================================
 
-Each lane gets its clock through a root clock gate in the top, next to the lane's clock pin, so an
-idle lane stops its whole tree. The gate is open while the lane is not idle and for 15 cycles after
-anything is launched toward the lane (a beat, a table write, a read, a release or a change of the lane
-reset). The event reaches the lane pin one cycle after launch and the lane's registered ``lane_idle``
-falls two cycles later, and it comes back to the power control through the boundary and repeater
-registers, so the power control sees the lane busy about 6 cycles after the launch. The 15 cycles leave
-a margin of about 9. The gate is open
-while the lane reset is asserted during a power sequence, forced closed while the lanes are off, and
-open whenever ``test_mode`` is 1. The top's own units have branch gates, and synthesis adds leaf
-gates. The root and branch gates are ICGx1 behind ``jenc_clock_gate``. Synthesis gives each register enable of
-at least 4 bits an ICGx4 (ICGx1 of 4 to 7 bits each up to release 3.0), and each gated SRAM clock pin has an
-ICGx8DC in its wrapper. Every gate has its SE on ``test_mode``, the inferred and SRAM gates by the flow.
+Each lane gets its clock through a root clock gate in the top, next to the lane's clock pin, so an idle
+lane stops its whole tree. The gate is open while the lane is not idle and for 15 cycles after anything is
+launched toward the lane (a beat, a table write, a read, a release or a change of the lane reset). The
+event reaches the lane pin one cycle after launch and the lane's registered ``lane_idle`` falls in the
+next cycle, two cycles after the launch, and it comes back to the power control through the boundary and
+repeater registers, so the power control sees the lane busy about 6 cycles after the launch. The 15 cycles
+leave a margin of about 9. The gate is open while the lane reset is asserted during a power sequence,
+forced closed while the lanes are off, and open whenever ``test_mode`` is 1. The top's own units have
+branch gates, and synthesis adds leaf gates. The root and branch gates are ICGx1 behind
+``jenc_clock_gate``. Synthesis gives each register enable of at least 4 bits an ICGx4 (ICGx1 of 4 to 7
+bits each up to release 3.0), and each gated SRAM clock pin has an ICGx8DC in its wrapper. Every gate has
+its SE on ``test_mode``, the inferred and SRAM gates by the flow.
 
 The clocks meet only in the register port, in the passing of each synchronized reset to the other
 domain, and at ``enc_pwr_good``, which is asynchronous and has its own synchronizer in the power
@@ -243,9 +243,9 @@ Power-down is started by software and ends with VDD_ENC free to fall:
    lane clocks stop.
 4. TABLES_VALID is cleared and STATUS.LANES_OFF rises. Only now may VDD_ENC fall.
 
-If ``enc_pwr_good`` falls while the lanes are on, the clamps are set at once and the same sequence
-follows, with TABLES_VALID cleared. Table contents are lost with the lanes, so the distributor keeps
-``s_axis_tready`` at 0 between frames until software has reloaded them.
+If ``enc_pwr_good`` falls while the lanes are on, the clamps are set on the third ``clk_enc`` edge after
+``enc_pwr_good`` falls and the same sequence follows, with TABLES_VALID cleared. Table contents are lost with
+the lanes, so the distributor keeps ``s_axis_tready`` at 0 between frames until software has reloaded them.
 
 Power grid
 ~~~~~~~~~~
@@ -469,9 +469,9 @@ Input credit
 ~~~~~~~~~~~~
 
 A lane's ``coef_ready`` is 1 while at least 16 of the 128 buffer entries are free. When it falls, at
-most about 7 more beats can arrive: the lane's registered credit, the boundary and repeater registers
+most 7 more beats can arrive: the lane's registered credit, the boundary and repeater registers
 on the way back, the distributor's decision, and the distributor, forward and lane input registers on
-the way in. The 16 entries leave a margin of about 9 beats. The buffer holds 128 beats, 1.3 intervals.
+the way in. The 16 entries leave a margin of 9 beats. The buffer holds 128 beats, 1.3 intervals.
 
 Timing loops and cell mix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +572,7 @@ coded bank                     1,344 bytes      4,096 bytes      3.0 times
 output FIFO                    337 words (one   512 words        1.5 times
                                worst interval
                                after stuffing)
-input credit                   about 7 beats    16 entries       about 9 beats
+input credit                   at most 7 beats  16 entries       9 beats
 root gate hold                 about 6 cycles   15 cycles        about 9 cycles
 lane read                      at most 7 cycles exactly 7        none, fixed by design
 reset length                   30 ns            50 ns            20 ns

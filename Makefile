@@ -127,13 +127,22 @@ $(LANE)/final.gds: $(LANE)/final.def flow/common/def_to_gds.py
 
 lane-gds: $(LANE)/final.gds
 
-# Lane hand-off views: the LEF abstract and one Liberty model a corner, each corner in a session of its own
+# Lane hand-off views: the LEF abstract and one Liberty model a corner, each corner in a session of its own, on
+# sign-off's extraction
 LANE_CORNERS := ss tt ff
 LANE_VIEWS := $(LANE)/jenc_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/jenc_lane_$(corner).lib)
 
-$(LANE)/views.stamp: $(LANE)/final.def FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/views.tcl constraints/jenc_lane/views.sdc \
-	  tools/timer_reading.tcl,$(PNR_VERSION))
+# Lane wires as sign-off extracts them, for the views and the hand-off
+$(LANE)/final.signoff.stamp: $(LANE)/final.def FORCE
+	$(call stamp,$< flow/common/libraries.tcl flow/common/extract.tcl,$(EXTRACT_VERSION))
+
+$(LANE)/final.signoff.spef: $(LANE)/final.signoff.stamp
+	EXTRACT_STAGE=final BUILD_DIR=$(LANE) $(PIN) openroad -no_splash -no_init -threads $(THREADS) -exit \
+	  flow/common/extract.tcl > $(LANE)/logs/7_extract.log 2>&1 || { tail -20 $(LANE)/logs/7_extract.log; exit 1; }
+
+$(LANE)/views.stamp: $(LANE)/final.def $(LANE)/final.signoff.spef FORCE
+	$(call stamp,$< $(LANE)/final.signoff.spef $(FLOW_COMMON) flow/jenc_lane/setup.tcl flow/jenc_lane/views.tcl \
+	  constraints/jenc_lane/views.sdc tools/timer_reading.tcl,$(PNR_VERSION))
 
 $(LANE_VIEWS) &: $(LANE)/views.stamp
 	@for corner in $(LANE_CORNERS); do \

@@ -13,7 +13,7 @@ $(TOP)/6_final.gds: export BUILD_DIR := $(TOP)
 # The LEF abstract and one Liberty model a corner of the functional mode, each corner in a session of its own and
 # with the lane's model of that corner, as the lane's views are written.
 BLOCK_VIEWS := $(TOP)/jenc.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/jenc_$(corner).lib)
-BLOCK_VIEW_INPUTS := $(TOP)/6_final.spef $(foreach corner,$(VIEW_CORNERS),$(LANE)/jenc_lane_$(corner).lib) \
+BLOCK_VIEW_INPUTS := $(TOP)/6_final.signoff.spef $(foreach corner,$(VIEW_CORNERS),$(LANE)/jenc_lane_$(corner).lib) \
 	flow/common/libraries.tcl flow/jenc/views.tcl constraints/jenc/views.sdc constraints/jenc/crossings.sdc \
 	tools/timer_reading.tcl
 
@@ -71,10 +71,10 @@ handoff: lane lane-views top-gds top-views $(IR_MAP_FILES)
 	NETLIST_DB=$(TOP)/6_final.odb NETLIST_OUT=$(HANDOFF)/jenc.v $(PNR) flow/common/write_netlist.tcl \
 	  > $(TOP)/logs/handoff_netlist.log 2>&1 || { tail -20 $(TOP)/logs/handoff_netlist.log; exit 1; }
 	cp $(TOP)/6_final.gds $(HANDOFF)/jenc.gds
-	cp $(TOP)/6_final.spef $(HANDOFF)/jenc.spef
+	cp $(TOP)/6_final.signoff.spef $(HANDOFF)/jenc.spef
 	cp $(LANE)/final.gds $(HANDOFF)/jenc_lane.gds
 	cp $(LANE)/final.v $(HANDOFF)/jenc_lane.v
-	cp $(LANE)/final.spef $(HANDOFF)/jenc_lane.spef
+	cp $(LANE)/final.signoff.spef $(HANDOFF)/jenc_lane.spef
 
 # Views of both levels
 	cp $(BLOCK_VIEWS) $(LANE_VIEWS) $(HANDOFF)/

@@ -144,7 +144,7 @@ def compare(flat, model, flat_ports, model_ports, clocks):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", default="build/jenc", help="build folder of the top, with 6_final.odb and .spef")
+    parser.add_argument("--top", default="build/jenc", help="build folder of the top, with 6_final.odb and 6_final.signoff.spef")
     parser.add_argument("--lane", default="build/jenc_lane", help="build folder of the lane")
     parser.add_argument("--sdc", default="build/handoff/jenc_func.sdc", help="hand-off constraints of func")
     parser.add_argument("--models", default=None, help="folder of jenc_CORNER.lib, default the top's folder")
@@ -170,8 +170,9 @@ def main():
         pnr = os.environ.get("PNR")
         if not pnr:
             raise CheckError("PNR (the layout tool's command from tools/tools.mk) is not set")
-        inputs = [os.path.join(args.top, "6_final.odb"), os.path.join(args.top, "6_final.spef"),
-                  os.path.join(args.lane, "final.odb"), os.path.join(args.lane, "final.spef"), args.sdc]
+        # Both levels' wires as sign-off extracts them, which the models were written from
+        inputs = [os.path.join(args.top, "6_final.odb"), os.path.join(args.top, "6_final.signoff.spef"),
+                  os.path.join(args.lane, "final.odb"), os.path.join(args.lane, "final.signoff.spef"), args.sdc]
         inputs += [models[corner] for corner in args.corners]
         missing = [path for path in inputs if not os.path.isfile(path)]
         if missing:

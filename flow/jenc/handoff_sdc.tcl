@@ -13,7 +13,7 @@ read_timing_views
 read_db $build/6_final.odb
 read_slvt_views
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/6_final.signoff.spef
 }
 read_sdc constraints/jenc/$mode.sdc
 write_sdc $handoff_sdc

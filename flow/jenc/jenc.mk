@@ -116,12 +116,12 @@ $(TOP)/6_1_eco.odb: $(TOP)/6_1_eco.stamp
 EXTRACT_VERSION = $(shell openroad -version 2>&1 | head -1)
 
 $(TOP)/6_final.stamp: $(TOP)/6_1_eco.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) flow/jenc/eco_shift.tcl tools/routed_repair.tcl flow/jenc/extract.tcl flow/jenc/report.tcl flow/jenc/clamp_enable.tcl flow/jenc/routed_edit.tcl,$(PNR_VERSION) $(EXTRACT_VERSION))
+	$(call stamp,$< $(TOP_FLOW) flow/jenc/eco_shift.tcl tools/routed_repair.tcl flow/common/extract.tcl flow/jenc/report.tcl flow/jenc/clamp_enable.tcl flow/jenc/routed_edit.tcl,$(PNR_VERSION) $(EXTRACT_VERSION))
 
 # The final reports read the wires as sign-off extracts them, from the saved DEF
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call layout_stage,$(TOP),flow/jenc/eco_shift.tcl,6_final)
-	EXTRACT_STAGE=6_final BUILD_DIR=$(TOP) $(PIN) openroad -no_splash -no_init -threads $(THREADS) -exit flow/jenc/extract.tcl \
+	EXTRACT_STAGE=6_final EXTRACT_BLOCK_LEFS=$(LANE_LEF) BUILD_DIR=$(TOP) $(PIN) openroad -no_splash -no_init -threads $(THREADS) -exit flow/common/extract.tcl \
 	  > $(TOP)/logs/6_final_extract.log 2>&1 || { tail -20 $(TOP)/logs/6_final_extract.log; exit 1; }
 	$(call layout_stage,$(TOP),flow/jenc/report.tcl,6_final_report)
 	@cat $(TOP)/reports/6_final.shift_hold.txt | head -2

@@ -6,7 +6,7 @@ source flow/jenc/setup.tcl
 open_stage 6_final
 set_propagated_clock [all_clocks]
 
-# Wires as sign-off extracts them (flow/jenc/extract.tcl), read for each corner alone
+# Wires as sign-off extracts them (flow/common/extract.tcl), read for each corner alone
 # The router's own extraction (6_final.spef) gives some clock trunks up to 17% less capacitance than sign-off's
 # extractor. On release 3.0 it read the worst hold path 5 ps better than sign-off did.
 read_spef -corner slow $build/6_final.signoff.spef

@@ -15,7 +15,7 @@ foreach lib [concat [set asap7_${corner}_libs] $asap7_macro_libs [list $::env(LA
 read_db $build/6_final.odb
 read_sdc constraints/jenc/views.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $build/6_final.spef
+read_spef -corner $corner $build/6_final.signoff.spef
 
 # Gates' inputs are timed one by one, as sign-off's timer does (tools/timer_reading.tcl)
 source tools/timer_reading.tcl

@@ -10,7 +10,7 @@ source flow/jenc_lane/setup.tcl
 read_db $build/final.odb
 read_sdc constraints/jenc_lane/views.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $build/final.spef
+read_spef -corner $corner $build/final.signoff.spef
 
 # Gates' inputs are timed one by one, as sign-off's timer does (tools/timer_reading.tcl)
 source tools/timer_reading.tcl

@@ -1,12 +1,13 @@
-# Top level wires of a saved stage as sign-off extracts them, with OpenROAD's extractor on the stage's DEF
+# Wires of a saved stage as sign-off extracts them, with OpenROAD's extractor on the stage's DEF
 
 source flow/common/libraries.tcl
-set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/jenc"}]
+set build $::env(BUILD_DIR)
 set stage $::env(EXTRACT_STAGE)
 
 read_lef $asap7_tech_lef
 set cell_lefs [concat $asap7_cell_lefs [list $asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef]]
-foreach lef [concat $cell_lefs $asap7_macro_lefs [list $::env(LANE_LEF)]] {
+set block_lefs [expr {[info exists ::env(EXTRACT_BLOCK_LEFS)] ? $::env(EXTRACT_BLOCK_LEFS) : {}}]
+foreach lef [concat $cell_lefs $asap7_macro_lefs $block_lefs] {
   read_lef $lef
 }
 read_def $build/$stage.def

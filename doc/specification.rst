@@ -273,6 +273,20 @@ routing uses M1 to M6. Because the 53% is measured after routing, the outline is
 content of the lane and not from synthesis. The routed utilization meets the target when it lies within 2
 points of 53% (51 to 55%), so an outline that is too large misses it as well as one that is too small.
 
+The clock tree, hold buffers and timing repair come after placement, so the placed lane reads lower, and the
+landing checks hold it to a placed band from which the routed figure stays within 51 to 55%. The band takes the
+least and the most growth from placement to routing that the lane's releases showed (run record "Release 3.2:
+function repairs", section Placed utilization):
+
+============================================ =========================== ===========================
+Item                                         Derivation                  Value
+============================================ =========================== ===========================
+growth, placed to routed                     releases 2.0, 2.1, 3.0, 3.1 3.09, 2.98, 3.02, 1.47 points
+lowest placed figure                         51 - 1.47, rounded up       49.6%
+highest placed figure                        55 - 3.09, rounded down     51.9%
+placed band                                                              49.6 to 51.9%
+============================================ =========================== ===========================
+
 Release 1.0 read "2:1" as a width twice the height. The upright 84 um coded banks then set the core's height
 (84.24 um) and with it a 169.56 x 84.24 um core that the cells could not fill: 47.25% routed. In a lane twice
 as tall as it is wide the banks set nothing, and the core follows from the content alone. The routed lane of

@@ -143,3 +143,6 @@ release31_ci,both,.ci/run,,,,,,,"HOME empty, CORES=8-14, fresh clone of 1ed86e3:
 release31_release_lane,jenc_lane,sign-off --release,0.0584,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release in the working build of 1ed86e3 (layouts of 8389a32): SIGNOFF PASS, 29 checks, 259 s"
 release31_release_top,jenc,sign-off --release,0.0351,0.000,0.0076,0,0,89454,"signoff run signoff/jenc.toml --release in the working build of 2c1b819 (layouts of 8389a32): SIGNOFF PASS, 30 checks, 727 s"
 release31_mutant_benches,both,mutant benches,,,,,,,"make -f proofs/proofs.mk mutant-benches on release 3.1's RTL: the rule checkers kill their six, the five passing survivors pass at 0.908 ns (137 s); mutant-proofs holds for top 104 and 107, the credit model and lane 2, and ends INCONCLUSIVE on top 4"
+placed_util_2_1,jenc_lane,placement,,,,,,,"make lane-place in a checkout of 8b04c82 (one thread): 50.31% placed against 53.29% routed, 2.98 points of growth"
+placed_util_3_0,jenc_lane,placement,,,,,,,"make lane-place in a checkout of 2defd8f (one thread): 50.37% placed against 53.39% routed, 3.02 points of growth"
+placed_util_1_0,jenc_lane,placement,,,,,,,"make lane-place in a checkout of 8b393ec (one thread): 44.47% placed; the floorplan check's placed band 49.6 to 51.9% fails it (exit 1)"

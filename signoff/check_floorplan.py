@@ -27,6 +27,9 @@ TARGETS = {
         "chain_port_offset": 0,
         "chain_flops": 1000,
         "utilization_tolerance_pct": 2.0,
+        # Placed band: the routed band less the least and the most growth from placement to routing that the
+        # lane's releases showed, 1.47 and 3.09 points (specification, section Lane outline)
+        "placed_utilization_pct": (49.6, 51.9),
         # The lane's logic fills the columns beside its macros, so only gaps between two macros are channels.
         "channel_um": 10.0,
         "channel_edges": (),
@@ -45,6 +48,7 @@ TARGETS = {
         "chain_port_offset": 0,
         "chain_flops": 1000,
         "utilization_tolerance_pct": None,
+        "placed_utilization_pct": None,
         # The top's logic is the strip south of every macro, so each gap beside or above a macro is a channel.
         "channel_um": 10.0,
         "channel_edges": ("west", "east", "north"),
@@ -680,12 +684,16 @@ def check(level, def_path, flow_dir, lefs, design_json, stage, pending):
         target = targets["utilization_pct"]
         tolerance = targets["utilization_tolerance_pct"]
         detail = (f"{utilization:.2f}% ({counted:.0f} um2 of cells, taps and macros over a core of "
-                  f"{core_area:.0f} um2; target {target:.0f}% within {tolerance:.0f} points on the routed layout)")
-        # The clock tree, hold buffers and repair come after placement, so only the routed figure is judged.
+                  f"{core_area:.0f} um2; target {target:.0f}% within {tolerance:.0f} points on the routed layout")
+        # The clock tree, hold buffers and repair come after placement, so a placed layout is held to the band
+        # from which its routed figure stays within the target.
         if stage == "routed":
-            report.result("utilization", abs(utilization - target) <= tolerance, detail, key="lane_utilization")
+            report.result("utilization", abs(utilization - target) <= tolerance, detail + ")",
+                          key="lane_utilization")
         else:
-            report.note(f"utilization {detail}")
+            low, high = targets["placed_utilization_pct"]
+            report.result("utilization", low <= utilization <= high,
+                          detail + f", {low:.1f} to {high:.1f}% placed)", key="lane_utilization")
 
     # Pin sides
     edges = {"south": lambda box: box[1] == die[1], "north": lambda box: box[3] == die[3],

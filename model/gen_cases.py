@@ -123,6 +123,14 @@ def zero_length_tables():
     return tables
 
 
+def empty_interval_tables():
+    """Standard tables with DC category 0 and EOB at length 0 in both halves, so a zero block codes to no bits."""
+    tables = model.standard_table_set()
+    tables[model.EOB] = 0
+    tables[model.DC_BASE] = 0
+    return tables
+
+
 # Cases
 def case_workload():
     rng = random.Random(101)
@@ -320,6 +328,44 @@ def case_orders():
     return beats, None
 
 
+def zero_interval():
+    return [(component, [0] * 64) for component in INTERVAL_COMPONENTS]
+
+
+def case_zeros():
+    return frame_beats([zero_interval()]), None
+
+
+def case_dense():
+    rng = random.Random(1010)
+    return frame_beats([dense_interval(rng) for _ in range(4)]), None
+
+
+def sized_interval(size, tables, base):
+    """A sparse interval whose stuffed bytes number exactly size."""
+    seed = 0
+    while True:
+        rng = random.Random(base + seed)
+        blocks = sparse_interval(rng, Walk(rng))
+        if len(model.frame_bytes([model.code_interval(blocks, tables)[0]])) == size:
+            return blocks
+        seed += 1
+
+
+def case_empty():
+    tables = empty_interval_tables()
+    beats = frame_beats([zero_interval() for _ in range(5)])
+    beats.extend(frame_beats([sized_interval(30, tables, 11000)]))
+
+    # A coded interval and one or two empty ones, so the frame ends on its last marker at a word boundary,
+    # then a frame that ends on a marker in mid-word
+    for number, (total, empty) in enumerate(((16, 1), (16, 2), (24, 1), (24, 2), (32, 1), (32, 2), (21, 1))):
+        coded = sized_interval(total - 2 * empty, tables, 12000 + 1000 * number)
+        beats.extend(frame_beats([coded] + [zero_interval() for _ in range(empty)]))
+    beats.extend(frame_beats([sized_interval(27, tables, 20000)]))
+    return beats, tables
+
+
 CASES = [
     ("workload", case_workload, 0),
     ("sparse", case_sparse, 0),
@@ -331,6 +377,9 @@ CASES = [
     ("tables2", case_tables2, 0),
     ("stall", case_stall, 0),
     ("orders", case_orders, model.ERR_TLAST_SHORT),
+    ("zeros", case_zeros, 0),
+    ("dense", case_dense, 0),
+    ("empty", case_empty, model.ERR_CODE_LENGTH),
 ]
 
 # Output FIFO words, and the most that the merger can hold besides them
@@ -363,6 +412,10 @@ def check_case(name, result, tables):
             raise AssertionError("stall: intervals end at bytes %s" % ends)
     if name == "orders":
         check_orders(result)
+    if name == "zeros" and result.words != [(1, 0x0F, 0x008AA228)]:
+        raise AssertionError("zeros: words %s" % result.words)
+    if name == "empty":
+        check_empty(result)
 
 
 def interval_ends(stream, count):
@@ -393,6 +446,19 @@ def check_orders(result):
     if not any(len({residue % 3 for residue in seen}) == 3 and len({residue % 2 for residue in seen}) == 2
                for seen in residues):
         raise AssertionError("orders: block counts before intervals %s" % residues)
+
+
+def check_empty(result):
+    """Frames that end in empty intervals: the first of five empty intervals only, then frames whose last
+    marker fills their last word, and one whose last marker ends in mid-word."""
+    lengths = [len(stream) for stream in result.frame_streams]
+    if result.frame_streams[0] != [0xFF, 0xD0, 0xFF, 0xD1, 0xFF, 0xD2, 0xFF, 0xD3]:
+        raise AssertionError("empty: first frame %s" % result.frame_streams[0])
+    if lengths != [8, 30, 16, 16, 24, 24, 32, 32, 21, 27]:
+        raise AssertionError("empty: frames of %s bytes" % lengths)
+    endings = [stream[-2:] for stream in result.frame_streams[2:9]]
+    if endings != [[0xFF, 0xD0], [0xFF, 0xD1]] * 3 + [[0xFF, 0xD0]]:
+        raise AssertionError("empty: frames end in %s" % endings)
 
 
 def generate(directory):

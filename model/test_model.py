@@ -148,6 +148,27 @@ def test_zero_length_entry():
     assert result.errors == model.ERR_CODE_LENGTH
 
 
+def test_empty_intervals():
+    # DC category 0 and EOB of length 0: a zero block codes to nothing, so a frame of five zero intervals is
+    # its four markers, one full word
+    tables = list(STANDARD)
+    tables[model.EOB] = 0
+    tables[model.DC_BASE] = 0
+    result = encode(beats_for([zero_interval()] * 5), tables)
+    assert [interval.coded for interval in result.intervals] == [[]] * 5
+    assert result.frame_streams == [[0xFF, 0xD0, 0xFF, 0xD1, 0xFF, 0xD2, 0xFF, 0xD3]]
+    assert result.words == [(1, 0xFF, 0xD3FFD2FFD1FFD0FF)]
+    assert result.zero_length_uses == 60
+    assert result.errors == model.ERR_CODE_LENGTH
+
+    # Y0 DC 1 is "010" "1" and Y1 steps back by -1, "010" "0", which fills one byte; an empty interval
+    # after it ends the frame on FF D0
+    result = encode(beats_for([[(0, block(1))] + zero_interval()[1:], zero_interval()]), tables)
+    assert result.frame_streams == [[0x54, 0xFF, 0xD0]]
+    assert result.words == [(1, 0x07, 0xD0FF54)]
+    assert result.zero_length_uses == 22
+
+
 def test_framing_errors():
     clean = beats_for([zero_interval()] * 2)
     assert encode(clean).errors == 0

@@ -49,6 +49,22 @@ module jenc_tb;
   localparam real IDLE_BOUND_NS = 3000.0;
   localparam real ACK_IN_RESET_NS = 15.0;
 
+  // Power race sweep: offsets of a frame's first beat from the cycle in which the register port first sees
+  // the write that clears LANE_POWER, each tried RACE_REPEATS times at drifting clock phases
+  localparam int RACE_FIRST = -2;
+  localparam int RACE_LAST = 14;
+  localparam int RACE_REPEATS = 2;
+  localparam int RACE_SETTLE = 40;
+
+  // Power-good loss during a frame
+  localparam int LOSS_POINTS = 4;
+  localparam int LOSS_BEAT = 100;
+  localparam int LOSS_HOLD = 200;
+  localparam int LOSS_OFF_CYCLES = 300;
+
+  // Held request across an enc reset: the master drops cfg_req this many clk_cfg cycles after cfg_ack
+  localparam int HELD_RELEASE_CYCLES = 40;
+
   // Power sequence steps of the specification
   localparam int UP_RESET_CYCLES = 16;
   localparam int UP_SETTLE_CYCLES = 8;
@@ -194,6 +210,8 @@ module jenc_tb;
   int          frames_out_case;
   longint      frame_out_cycle [MAX_FRAMES];
   longint      last_word_cycle;
+  bit          sink_discard;
+  int          words_discarded;
   bit          held_valid;
   logic [72:0] held_word;
 
@@ -213,6 +231,9 @@ module jenc_tb;
   // Register master
   bit          drop_on_cfg_reset;
   int          release_delay;
+  bit          release_we;
+  logic [9:0]  release_addr;
+  logic [31:0] release_wdata;
   realtime     ack_time;
 
   // Handshake phases in which a trial reset fell, indexed by {cfg_req, cfg_ack}
@@ -435,12 +456,12 @@ module jenc_tb;
         if (!request_write && $isunknown(cfg_rdata)) fail($sformatf("cfg_rdata unknown on a read of 0x%03h", request_addr));
       end
       // A slow master may change the fields once cfg_ack is high and drop cfg_req only later. The fields
-      // then ask for a write of 0 to CTRL, which must never happen.
+      // then ask for a write (of 0 to CTRL unless a run chose another), which must never happen.
       if (!give_up && release_delay > 0) begin
         @(negedge clk_cfg);
-        cfg_we = 1'b1;
-        cfg_addr = ADDR_CTRL;
-        cfg_wdata = 32'h0;
+        cfg_we = release_we;
+        cfg_addr = release_addr;
+        cfg_wdata = release_wdata;
         repeat (release_delay) @(negedge clk_cfg);
       end else begin
         @(negedge clk_cfg);
@@ -736,7 +757,9 @@ module jenc_tb;
     held_word = seen;
 
     if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
-      if (!sink_armed) begin
+      if (sink_discard) begin
+        words_discarded++;
+      end else if (!sink_armed) begin
         if (enc_rst_n) fail($sformatf("word %019h with no frame expected", seen));
       end else if (word_index >= word_count) begin
         fail($sformatf("case %s: word %019h beyond the %0d expected", case_name, seen, word_count));
@@ -1785,6 +1808,264 @@ module jenc_tb;
     expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h1, "TABLES after LANE_POWER cleared and set in a frame");
   endtask
 
+  // Writes the two entries that the zeros case codes with, DC category 0 and EOB, and enables the encoder
+  task automatic zeros_tables();
+    write_entry(256, table_mem[256]);
+    write_entry(8'h00, table_mem[8'h00]);
+    cfg_write(ADDR_TABLES, 32'h1);
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+  endtask
+
+  // One frame of the zeros case offered so that its first beat can be taken offset cycles after the clk_enc
+  // cycle in which the register port first sees the write that clears LANE_POWER. A beat taken must
+  // bring the whole frame and its word, then the power-down. A refused beat must stay refused.
+  task automatic race_trial(input int offset, output int measured, output bit taken);
+    int          wait_periods;
+    longint      predicted;
+    realtime     sample_time;
+    logic [31:0] status;
+    load_case("zeros");
+    start_stream_held(0, 0, 0);
+
+    // Planned as in the lane idle sweep
+    @(negedge clk_cfg);
+    wait_periods = 0;
+    forever begin
+      sample_time = $realtime + (real'(wait_periods) + 1.5) * cfg_period_ns;
+      predicted = longint'($floor(sample_time / enc_period_ns + 0.5));
+      if (predicted + offset - 1 >= cycle + 3) break;
+      wait_periods++;
+    end
+    launch_cycle = predicted + offset - 1;
+    beat_stop = MAX_BEATS;
+    repeat (wait_periods) @(negedge clk_cfg);
+    cfg_write(ADDR_CTRL, CTRL_ENABLE);
+    while (cycle < launch_cycle + RACE_SETTLE) @(negedge clk_enc);
+    measured = int'(launch_cycle + 1 - request_cycle);
+    taken = beats_accepted > 0;
+
+    if (taken) begin
+      if (first_beat_cycle != launch_cycle + 1)
+        fail($sformatf("power race at offset %0d: first beat taken %0d cycles after it was offered", measured,
+                       first_beat_cycle - launch_cycle - 1));
+
+      // The power-down may start only once the frame's word has left
+      cfg_read(ADDR_STATUS, status);
+      if (status[STATUS_LANES_ON] !== 1'b1 && frames_out_case == 0)
+        fail($sformatf("power race at offset %0d: STATUS 0x%03h with %0d beats of the frame in and its word not out",
+                       measured, status, beats_accepted));
+      wait_case_done();
+      wait_status(STATUS_LANES_OFF, 1'b1, IDLE_BOUND_NS,
+                  $sformatf("power race at offset %0d, power-down after the frame", measured));
+    end else begin
+      source_on = 1'b0;
+      sink_armed = 1'b0;
+      wait_status(STATUS_LANES_OFF, 1'b1, POWER_BOUND_NS,
+                  $sformatf("power race at offset %0d, power-down with the frame refused", measured));
+      if (beats_accepted != 0)
+        fail($sformatf("power race at offset %0d: a beat was taken after the first was refused", measured));
+    end
+    abort_stream();
+    expect_reg(ADDR_STATUS, 32'h0000_0F1E, 32'h0000_0014, $sformatf("power race at offset %0d, STATUS", measured));
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, $sformatf("power race at offset %0d, TABLES", measured));
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, $sformatf("power race at offset %0d, ERROR", measured));
+  endtask
+
+  // A frame whose first beat is taken must be coded and leave, then the lanes go down. Which side of the
+  // write the first beat falls on is free, so the sweep only asks that both outcomes occur and that no
+  // offset is missing.
+  task automatic test_power_race();
+    int    outcome [int];
+    int    measured;
+    bit    taken;
+    int    low;
+    int    high;
+    int    errors_before;
+    string pattern;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    check_reset_state("after reset");
+    bring_up("zeros");
+    run_case("zeros", 0, 0);
+
+    low = 0;
+    high = 0;
+    for (int trial = 0; trial < (RACE_LAST - RACE_FIRST + 1) * RACE_REPEATS; trial++) begin
+      errors_before = errors;
+      race_trial(RACE_FIRST + trial / RACE_REPEATS, measured, taken);
+      if (trial == 0 || measured < low) low = measured;
+      if (trial == 0 || measured > high) high = measured;
+      if (!outcome.exists(measured)) outcome[measured] = 0;
+      outcome[measured] |= taken ? 1 : 2;
+      if (errors != errors_before) begin
+        fail($sformatf("power race: sweep stopped at offset %0d", measured));
+        return;
+      end
+      power_up();
+      zeros_tables();
+    end
+
+    pattern = "";
+    for (int o = low; o <= high; o++) begin
+      if (!outcome.exists(o)) begin
+        fail($sformatf("power race: no trial at offset %0d", o));
+        pattern = {pattern, "-"};
+      end else begin
+        pattern = {pattern, outcome[o] == 1 ? "T" : (outcome[o] == 2 ? "R" : "B")};
+      end
+    end
+    $display("power race, offsets %0d to %0d: %s (T taken, R refused, B both)", low, high, pattern);
+    if (outcome[low] != 1 || outcome[high] != 2)
+      fail($sformatf("power race: offsets %0d to %0d do not span the write (%s)", low, high, pattern));
+
+    run_case("zeros", 0, 0);
+  endtask
+
+  // Power good falls at one point of a dense frame and returns LOSS_OFF_CYCLES later. The lanes come up by
+  // themselves and the rest of the frame goes in. Its output is free, so every word is taken without a
+  // compare until STATUS.IDLE reads 1. Then the tables are reloaded and the next frame must be exact.
+  // Points: 0 once the 100th beat is in, 1 once the last beat is in and before any lane has finished, 2 at the
+  // frame's first word, while the merger reads lane 0 and the other lanes still code, 3 with the sink stalled
+  // from the first word on, so that words wait in the output while the merger has more lanes to read.
+  task automatic power_loss_point(input int point);
+    string       what;
+    int          errors_before;
+    int          quiet;
+    logic [31:0] data;
+    what = $sformatf("power-good loss at point %0d", point);
+    errors_before = errors;
+    load_case("dense");
+    sink_discard = 1'b1;
+    words_discarded = 0;
+    start_stream(0, 0);
+    if (point == 0) wait_beats(LOSS_BEAT, what);
+    else wait_beats(beat_count, what);
+    if (point >= 2) begin
+      quiet = 0;
+      while (words_discarded == 0 && quiet <= STALL_TIMEOUT) begin
+        @(negedge clk_enc);
+        quiet++;
+      end
+      if (words_discarded == 0) fail({what, ": no word came out"});
+    end
+    if (point == 3) begin
+      sink_hold = 1000000;
+      repeat (LOSS_HOLD) @(negedge clk_enc);
+    end
+    $display("%0.0f ns: %s, %0d beats in, %0d words out", $realtime, what, beats_accepted, words_discarded);
+    enc_pwr_good = 1'b0;
+    repeat (LOSS_OFF_CYCLES) @(negedge clk_enc);
+    expect_reg(ADDR_STATUS, 32'h0000_0016, 32'h0000_0004, {what, ", STATUS with power good low"});
+    expect_reg(ADDR_ERROR, ERR_PWR_LOST, ERR_PWR_LOST, {what, ", ERROR.PWR_LOST"});
+    enc_pwr_good = 1'b1;
+    sink_hold = 0;
+    wait_status(STATUS_LANES_ON, 1'b1, POWER_BOUND_NS, {what, ", power-up by itself"});
+    wait_beats(beat_count, {what, ", rest of the frame"});
+
+    cfg_write(ADDR_CTRL, CTRL_POWER);
+    wait_status(STATUS_IDLE, 1'b1, IDLE_BOUND_NS, {what, ", idle after the frame"});
+    if (errors != errors_before) begin
+      $display("%0.0f ns: %s failed, %0d words taken; the encoder is reset and brought up again", $realtime, what,
+               words_discarded);
+      sink_discard = 1'b0;
+      abort_stream();
+      pulse_resets(1'b1, 1'b0, RESET_NS);
+      bring_up("dense");
+      return;
+    end
+    @(negedge clk_enc);
+    sink_discard = 1'b0;
+    abort_stream();
+    $display("%0.0f ns: %s, idle with %0d words taken", $realtime, what, words_discarded);
+
+    // Reload
+    cfg_read(ADDR_ERROR, data);
+    if (data !== 32'h0) cfg_write(ADDR_ERROR, data);
+    table_loaded = '{default: 'x};
+    write_tables(1'b1);
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ", ERROR after the reload"});
+    cfg_write(ADDR_TABLES, 32'h1);
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h1, {what, ", TABLES after the reload"});
+    cfg_write(ADDR_CTRL, CTRL_RUN);
+    run_case("dense", 0, 0);
+  endtask
+
+  task automatic test_power_loss();
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("dense");
+    for (int point = 0; point < LOSS_POINTS; point++) power_loss_point(point);
+  endtask
+
+  // Frames that end in intervals of no bytes, at full rate, with sink gaps, and with gaps on both sides
+  task automatic test_empty_end();
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    bring_up("empty");
+    run_case("empty", 0, 0);
+    run_case("empty", 0, 60);
+    run_case("empty", 50, 30);
+  endtask
+
+  // A STATUS read whose cfg_ack has risen, then an enc reset delay_ns later while the master still holds
+  // cfg_req with the fields of a write. The access is over, so nothing may be written after the reset and
+  // cfg_ack must not rise again before cfg_req falls.
+  task automatic held_trial(input logic [9:0] addr, input logic [31:0] data, input real delay_ns,
+                            input real length_ns);
+    string       what;
+    logic [31:0] status;
+    bit          low_seen;
+    bit          again;
+    what = $sformatf("held request for a write of %0d to 0x%03h, enc reset %0.1f ns after cfg_ack for %0.1f ns",
+                     data, addr, delay_ns, length_ns);
+    release_we = 1'b1;
+    release_addr = addr;
+    release_wdata = data;
+    release_delay = HELD_RELEASE_CYCLES;
+    low_seen = 0;
+    again = 0;
+    fork
+      cfg_read(ADDR_STATUS, status);
+      begin
+        wait (cfg_ack === 1'b1);
+        #(delay_ns);
+        pulse_resets(1'b1, 1'b0, length_ns);
+      end
+      begin
+        wait (cfg_ack === 1'b1);
+        while (cfg_req === 1'b1) begin
+          @(posedge clk_cfg);
+          if (cfg_ack !== 1'b1) begin
+            low_seen = 1;
+          end else if (low_seen && !again) begin
+            again = 1;
+            fail({what, ": cfg_ack rose again while cfg_req was still held"});
+          end
+        end
+      end
+    join
+    release_delay = 0;
+    release_we = 1'b1;
+    release_addr = ADDR_CTRL;
+    release_wdata = 32'h0;
+    if ((status & 32'h0000_001E) !== 32'h0000_0014) fail($sformatf("%s: STATUS read 0x%08h", what, status));
+    if (!low_seen) fail({what, ": cfg_ack did not fall in the reset"});
+    expect_reg(ADDR_TABLES, 32'hFFFF_FFFF, 32'h0, {what, ", TABLES"});
+    expect_reg(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, {what, ", CTRL"});
+    expect_reg(ADDR_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ", ERROR"});
+  endtask
+
+  task automatic test_reset_held();
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    for (int k = 0; k < 10; k++) begin
+      check_reset_state($sformatf("before held request trial %0d", k));
+      if (k % 2 == 0) held_trial(ADDR_TABLES, 32'h1, 5.0 * (k / 2), MIN_RESET_NS + 2.5 * (k / 2));
+      else held_trial(ADDR_CTRL, CTRL_POWER, 5.0 * (k / 2), MIN_RESET_NS + 2.5 * (k / 2));
+      pulse_resets(1'b1, 1'b0, RESET_NS);
+    end
+
+    // A clean frame
+    bring_up("sparse");
+    run_case("sparse", 0, 0);
+  endtask
+
   // Main sequence
   initial begin
     // The design's assertions hold state that only a reset defines, so they wait for the first reset
@@ -1853,6 +2134,11 @@ module jenc_tb;
     previous_cfg_edge = 0;
     drop_on_cfg_reset = 1'b0;
     release_delay = 0;
+    release_we = 1'b1;
+    release_addr = ADDR_CTRL;
+    release_wdata = 32'h0;
+    sink_discard = 1'b0;
+    words_discarded = 0;
     ack_time = 0;
     phases_hit = '0;
     table_loaded = '{default: 'x};
@@ -1897,7 +2183,8 @@ module jenc_tb;
     join_none
 
     started = 1'b1;
-    if (!(test_name inside {"workload", "sparse", "backpressure", "tables", "edge", "frames", "framing", "reset_enc", "reset_cfg", "reset_min", "power"})) begin
+    if (!(test_name inside {"workload", "sparse", "backpressure", "tables", "edge", "frames", "framing", "reset_enc", "reset_cfg", "reset_min", "power",
+                            "power_race", "power_loss", "empty_end", "reset_held"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_over = 1'b1;
     end
@@ -1994,6 +2281,38 @@ module jenc_tb;
     wait (started);
     if (test_name == "power") begin
       test_power();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "power_race") begin
+      test_power_race();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "power_loss") begin
+      test_power_loss();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "empty_end") begin
+      test_empty_end();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_held") begin
+      test_reset_held();
       end_test();
     end
   end

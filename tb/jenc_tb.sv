@@ -65,6 +65,9 @@ module jenc_tb;
   // Held request across an enc reset: the master drops cfg_req this many clk_cfg cycles after cfg_ack
   localparam int HELD_RELEASE_CYCLES = 40;
 
+  // Failed checks after which one test of a listed run gives up, so that the tests after it still run
+  localparam int LISTED_ERROR_LIMIT = 4;
+
   // Power sequence steps of the specification
   localparam int UP_RESET_CYCLES = 16;
   localparam int UP_SETTLE_CYCLES = 8;
@@ -157,6 +160,7 @@ module jenc_tb;
   real         cfg_period_ns;
   real         cfg_phase_ns;
   real         watchdog_us;
+  string       listed [$];
 
   // Verdict
   int          errors;
@@ -1995,13 +1999,18 @@ module jenc_tb;
     for (int point = 0; point < LOSS_POINTS; point++) power_loss_point(point);
   endtask
 
-  // Frames that end in intervals of no bytes, at full rate, with sink gaps, and with gaps on both sides
+  // Frames that end in intervals of no bytes, at full rate, with sink gaps, and with gaps on both sides. FRAMES
+  // must count every frame of the case, not only the last words that the sink saw.
   task automatic test_empty_end();
+    int source_gaps [3] = '{0, 0, 50};
+    int sink_gaps [3] = '{0, 60, 30};
     pulse_resets(1'b1, 1'b1, RESET_NS);
     bring_up("empty");
-    run_case("empty", 0, 0);
-    run_case("empty", 0, 60);
-    run_case("empty", 50, 30);
+    for (int pass = 0; pass < 3; pass++) begin
+      run_case("empty", source_gaps[pass], sink_gaps[pass]);
+      expect_reg(ADDR_FRAMES, 32'hFFFF_FFFF, 32'((pass + 1) * case_frames),
+                 $sformatf("FRAMES after pass %0d of case empty", pass));
+    end
   endtask
 
   // A STATUS read whose cfg_ack has risen, then an enc reset delay_ns later while the master still holds
@@ -2164,6 +2173,7 @@ module jenc_tb;
       "backpressure": watchdog_us = 400.0;
       default: watchdog_us = 200.0;
     endcase
+    if (list_size(test_name) > 1) watchdog_us = 400.0;
     run_clocks();
     fork
       begin
@@ -2183,12 +2193,39 @@ module jenc_tb;
     join_none
 
     started = 1'b1;
-    if (!(test_name inside {"workload", "sparse", "backpressure", "tables", "edge", "frames", "framing", "reset_enc", "reset_cfg", "reset_min", "power",
-                            "power_race", "power_loss", "empty_end", "reset_held"})) begin
+    split_names(test_name, listed);
+    if (listed.size() > 1) begin
+      foreach (listed[i]) begin
+        if (!(listed[i] inside {"power_race", "power_loss", "empty_end", "reset_held"})) begin
+          fail($sformatf("test %s cannot be listed", listed[i]));
+          run_over = 1'b1;
+        end
+      end
+    end else if (!(test_name inside {"workload", "sparse", "backpressure", "tables", "edge", "frames", "framing", "reset_enc", "reset_cfg", "reset_min", "power",
+                                     "power_race", "power_loss", "empty_end", "reset_held"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_over = 1'b1;
     end
   end
+
+  function automatic void split_names(input string text, ref string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic int list_size(input string text);
+    int count;
+    count = 1;
+    for (int i = 0; i < text.len(); i++) if (text.getc(i) == ",") count++;
+    return count;
+  endfunction
 
   // Anything left in flight shows up as an extra word before the verdict
   task automatic end_test();
@@ -2313,6 +2350,47 @@ module jenc_tb;
     wait (started);
     if (test_name == "reset_held") begin
       test_reset_held();
+      end_test();
+    end
+  end
+
+  // Tests listed in one run follow each other, each from its own resets. A test that reaches its limit of
+  // failed checks is stopped, and the drivers are left as the next test expects them.
+  int listed_limit;
+
+  task automatic run_listed(input string name);
+    listed_limit = errors + LISTED_ERROR_LIMIT;
+    $display("%0.0f ns: test %s", $realtime, name);
+    fork
+      begin
+        case (name)
+          "power_race": test_power_race();
+          "power_loss": test_power_loss();
+          "empty_end": test_empty_end();
+          default: test_reset_held();
+        endcase
+      end
+      wait (errors >= listed_limit);
+    join_any
+    disable fork;
+    if (errors >= listed_limit) $display("%0.0f ns: test %s stopped", $realtime, name);
+    wait (reply_number == request_number);
+    abort_stream();
+    sink_discard = 1'b0;
+    sink_hold = 0;
+    release_delay = 0;
+    release_we = 1'b1;
+    release_addr = ADDR_CTRL;
+    release_wdata = 32'h0;
+    enc_pwr_good = 1'b1;
+    enc_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  initial begin
+    wait (started);
+    if (listed.size() > 1 && !run_over) begin
+      foreach (listed[i]) run_listed(listed[i]);
       end_test();
     end
   end

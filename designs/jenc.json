@@ -74,7 +74,8 @@
       "+test=reset_enc",
       "+test=reset_cfg",
       "+test=reset_min",
-      "+test=power"
+      "+test=power",
+      "+test=power_race,power_loss,empty_end,reset_held"
     ]
   },
   "spec": null,

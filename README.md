@@ -143,7 +143,7 @@ with one row each in `runs/runs.csv`.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` has the project's simulation models of the kit's SRAMs |
-| `tb/` | the self-checking top-level testbench, locked (release 2.2's bench) |
+| `tb/` | the self-checking top-level testbench: release 2.2's eleven runs, unchanged, and four runs for faults of release 3.1 that the release fails (`power_race`, `power_loss`, `empty_end`, `reset_held`) |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, plain OpenROAD Tcl |

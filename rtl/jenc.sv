@@ -89,6 +89,7 @@ module jenc (
   logic       lanes_on;
   logic       lanes_off;
   logic       pwr_good_sync;
+  logic       power_idle;
   logic       tables_invalidate;
   logic       power_lost;
   logic [3:0] lane_idle;
@@ -100,7 +101,7 @@ module jenc (
     .clk               (clk_enc),
     .rst_n             (enc_rst_sync),
     .lane_power        (ctrl_lane_power),
-    .encoder_idle      (status_idle),
+    .encoder_idle      (power_idle),
     .pwr_good          (enc_pwr_good),
     .lane_idle         (lane_idle),
     .lane_activity     (lane_activity),
@@ -743,6 +744,10 @@ module jenc (
   // fallen yet.
   assign err_code_length = |lane_error;
   assign status_idle = ~frame_active & distributor_idle & ~(|far_valid) & ~(|lane_busy) & (&lane_idle) & merger_idle;
+
+  // A frame's first beat can be taken in any cycle with s_axis_tready at 1, and frame_active rises only after
+  // it, so the power-down also waits for the ready flop to close.
+  assign power_idle = status_idle & ~s_axis_tready;
 
   // Credit budget
   // From coef_ready at a lane pin to the last beat that was launched on its old value: boundary register,

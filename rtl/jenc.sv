@@ -88,6 +88,7 @@ module jenc (
   logic [3:0] lane_clk_en;
   logic       lanes_on;
   logic       lanes_off;
+  logic       lanes_down;
   logic       pwr_good_sync;
   logic       power_idle;
   logic       tables_invalidate;
@@ -111,6 +112,7 @@ module jenc (
     .lane_clk_en       (lane_clk_en),
     .lanes_on          (lanes_on),
     .lanes_off         (lanes_off),
+    .lanes_down        (lanes_down),
     .pwr_good_sync     (pwr_good_sync),
     .tables_invalidate (tables_invalidate),
     .power_lost        (power_lost)
@@ -175,6 +177,7 @@ module jenc (
     .ctrl_enable     (ctrl_enable),
     .ctrl_lane_power (ctrl_lane_power),
     .lanes_on        (lanes_on),
+    .lanes_down      (lanes_down),
     .tables_valid    (tables_valid),
     .coef_ready      (coef_ready),
     .coef_valid      (coef_valid),
@@ -231,7 +234,7 @@ module jenc (
   logic [8:0]       rd_addr;
   logic [3:0]       ivl_release;
 
-  assign merger_request = ~merger_idle | (|merge_ivl_done) | frame_sent | (|rd_req) | (|ivl_release);
+  assign merger_request = ~merger_idle | (|merge_ivl_done) | frame_sent | (|rd_req) | (|ivl_release) | lanes_down;
 
   jenc_gate_hold u_merger_hold (
     .clk     (clk_enc),
@@ -250,6 +253,8 @@ module jenc (
   jenc_merger u_merger (
     .clk           (clk_merger),
     .rst_n         (enc_rst_sync),
+    .pwr_good      (pwr_good_sync),
+    .lanes_down    (lanes_down),
     .ivl_done      (merge_ivl_done),
     .ivl_bytes     (merge_ivl_bytes),
     .ivl_last      (merge_ivl_last),
@@ -768,11 +773,12 @@ module jenc (
     !(lane0_rst_n & lane1_rst_n & lane2_rst_n & lane3_rst_n) |-> clamp_en);
 
   // Beats follow the interval order
-  // The expected lane is counted here from the bus alone, apart from the distributor's own lane pointer.
+  // The expected lane is counted here from the bus alone, apart from the distributor's own lane pointer. A
+  // power-down leaves the bus empty and the next beat on it starts a frame.
   logic [1:0] expected_lane;
 
   always_ff @(posedge clk_enc) begin
-    if (!enc_rst_sync) begin
+    if (!enc_rst_sync || lanes_down) begin
       expected_lane <= 2'd0;
     end else if ((|coef_valid) & coef_last) begin
       expected_lane <= coef_user[0] ? 2'd0 : expected_lane + 2'd1;

@@ -17,6 +17,7 @@ module jenc_distributor (
   input  logic        ctrl_enable,
   input  logic        ctrl_lane_power,
   input  logic        lanes_on,
+  input  logic        lanes_down,
   input  logic        tables_valid,
 
   input  logic [3:0]  coef_ready,
@@ -44,6 +45,7 @@ module jenc_distributor (
   logic [2:0] block_q;
   logic [1:0] lane_q;
   logic [1:0] component_q;
+  logic       discard_q;
 
   logic       fire;
   logic       first_beat;
@@ -63,6 +65,7 @@ module jenc_distributor (
   logic [1:0] lane_next;
   logic       new_frame_allowed;
   logic       ready_next;
+  logic       discard_next;
 
   logic [3:0] valid_q;
   logic [63:0] data_q;
@@ -134,6 +137,20 @@ module jenc_distributor (
     end
   end
 
+  // Frame cut by a power-down
+  // The lanes drop every beat they hold when they are reset on the way down, which inside a frame happens only
+  // on a power-good loss. We keep counting the rest of that frame after the power-up and drop its beats up to
+  // its end, so the next frame starts at lane 0 with the lanes and the merger empty.
+  assign discard_next = in_frame_next & (discard_q | lanes_down);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_q <= 1'b0;
+    end else begin
+      discard_q <= discard_next;
+    end
+  end
+
   // Broadcast bus
   // The bus loads on the ready flop alone, without the late tvalid, to keep s_axis_tvalid off the 68-bit enable.
   // A beat that loads without tvalid carries no coef_valid, so the boundaries ignore it.
@@ -144,7 +161,7 @@ module jenc_distributor (
       user_q <= 3'd0;
       last_q <= 1'b0;
     end else begin
-      valid_q <= {4{fire}} & (4'd1 << lane_q);
+      valid_q <= {4{fire & ~discard_q & ~lanes_down}} & (4'd1 << lane_q);
       if (ready_q) begin
         data_q <= s_axis_tdata;
         user_q <= {beat_component, frame_end};
@@ -175,10 +192,12 @@ module jenc_distributor (
 
   // Status and branch clock request
   // The branch gate must stay open while ready_q has to change, or a stale ready could accept a beat for a
-  // lane without credit, and while a pulse register still has to return to 0.
+  // lane without credit, while a frame cut by a power-down is still to be marked, and while a pulse register
+  // still has to return to 0.
   assign frame_active = in_frame_q;
   assign idle = ~(|valid_q);
-  assign clock_request = ~rst_n | s_axis_tvalid | (ready_next ^ ready_q) | (|valid_q) | (|error_q);
+  assign clock_request = ~rst_n | s_axis_tvalid | (ready_next ^ ready_q) | (lanes_down & in_frame_q & ~discard_q) |
+                         (|valid_q) | (|error_q);
 
   // Credit rule
   logic [3:0] credit_seen_q;

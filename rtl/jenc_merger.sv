@@ -6,6 +6,8 @@
 module jenc_merger (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             pwr_good,
+  input  logic             lanes_down,
 
   // Lane events and read data (after boundary and repeater registers)
   input  logic [3:0]       ivl_done,
@@ -33,6 +35,15 @@ module jenc_merger (
   localparam int SLOTS = 12;
   localparam int READ_LATENCY = 7;
 
+  // Lane work cleared on the way down
+  // Everything here but the output FIFO stands for intervals inside the lanes, which their reset on the way
+  // down drops. It is held in reset with them, long enough for the reads and events that left a lane before
+  // its clamps closed to arrive and be dropped. The FIFO keeps its words, so they still leave, and a frame
+  // cut this way has no tlast.
+  logic work_rst_n;
+
+  assign work_rst_n = rst_n & ~lanes_down;
+
   // Event queues, two per lane, head in entry 0
   logic [3:0][1:0][11:0] queue_bytes;
   logic [3:0][1:0]       queue_last;
@@ -40,7 +51,7 @@ module jenc_merger (
   logic [3:0]            queue_pop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       queue_used <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
@@ -50,7 +61,7 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       queue_bytes <= '0;
       queue_last <= '0;
     end else begin
@@ -98,7 +109,7 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       next_lane <= 2'd0;
       active <= 1'b0;
     end else begin
@@ -112,7 +123,7 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       active_lane <= 2'd0;
       active_last <= 1'b0;
       active_empty <= 1'b0;
@@ -132,26 +143,27 @@ module jenc_merger (
   end
 
   // Lane requests
-  // The release leaves one cycle after the interval's last read, so the lane sees it after every read.
+  // The release leaves one cycle after the interval's last read, so the lane sees it after every read. Neither
+  // leaves once power-good is lost, since the lane would already be in reset when it arrived.
   logic       release_due;
   logic [1:0] release_lane;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       rd_req <= '0;
       release_due <= 1'b0;
       ivl_release <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        rd_req[k] <= issue && !active_empty && active_lane == 2'(k);
-        ivl_release[k] <= release_due && release_lane == 2'(k);
+        rd_req[k] <= issue && !active_empty && active_lane == 2'(k) && pwr_good;
+        ivl_release[k] <= release_due && release_lane == 2'(k) && pwr_good;
       end
       release_due <= issue_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       rd_addr <= 9'd0;
       release_lane <= 2'd0;
     end else begin
@@ -188,7 +200,7 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       flight_valid <= '0;
     end else begin
       flight_valid <= {flight_valid[READ_LATENCY-1:0], issue && !active_empty};
@@ -200,7 +212,7 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       alloc_slot <= '0;
       head_slot <= '0;
       slots_used <= '0;
@@ -224,7 +236,7 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       slot_count <= '0;
       slot_end <= '0;
       slot_frame_end <= '0;
@@ -292,7 +304,7 @@ module jenc_merger (
   assign pop = piece_load && !marker_due && head_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       piece_valid <= 1'b0;
       marker_due <= 1'b0;
       marker_index <= 3'd0;
@@ -311,7 +323,7 @@ module jenc_merger (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       piece_data <= '0;
       piece_count <= 4'd0;
       piece_mask <= 8'd0;
@@ -343,7 +355,7 @@ module jenc_merger (
 
   jenc_stuffer u_stuffer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (work_rst_n),
     .piece_valid     (piece_valid),
     .piece_ready     (piece_ready),
     .piece_data      (piece_data),
@@ -383,7 +395,7 @@ module jenc_merger (
 
   // Idle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!work_rst_n) begin
       merger_idle <= 1'b0;
     end else begin
       merger_idle <= queue_used == '0 && !active && !release_due && ivl_release == 4'd0 && slots_used == 4'd0
@@ -392,14 +404,16 @@ module jenc_merger (
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture == $past(|rd_req, READ_LATENCY));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) return_data != 64'd0 |-> capture);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture |-> !slot_ready[capture_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slots_used <= 4'(SLOTS));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> slots_used != 4'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(rd_req) && $onehot0(ivl_release));
+  // A read whose request met a reset is never captured
+  assert property (@(posedge clk) disable iff (work_rst_n !== 1'b1)
+    capture == $past(|rd_req && work_rst_n, READ_LATENCY));
+  assert property (@(posedge clk) disable iff (work_rst_n !== 1'b1) return_data != 64'd0 |-> capture);
+  assert property (@(posedge clk) disable iff (work_rst_n !== 1'b1) capture |-> !slot_ready[capture_slot]);
+  assert property (@(posedge clk) disable iff (work_rst_n !== 1'b1) slots_used <= 4'(SLOTS));
+  assert property (@(posedge clk) disable iff (work_rst_n !== 1'b1) pop |-> slots_used != 4'd0);
+  assert property (@(posedge clk) disable iff (work_rst_n !== 1'b1) $onehot0(rd_req) && $onehot0(ivl_release));
   for (genvar k = 0; k < 4; k++) begin : g_queue_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ivl_done[k] |-> queue_used[k] != 2'd2 || queue_pop[k]);
+    assert property (@(posedge clk) disable iff (work_rst_n !== 1'b1) ivl_done[k] |-> queue_used[k] != 2'd2 || queue_pop[k]);
   end
 
 endmodule

@@ -3,8 +3,9 @@
 // From off, the lanes come up when the power request and the synchronized power-good are both high: 16 clocked
 // cycles in reset, release, 8 more cycles, then the clamps open. They go down when the request falls while the
 // encoder is idle, or at once when power-good falls: clamps and resets first, 8 clocked cycles, then the clocks
-// stop. While the lanes are on, each root gate stays open while its lane is busy or shortly after anything was
-// sent toward it, long enough for the lane's updated idle flag to come back.
+// stop. lanes_down marks those 8 cycles, in which the top clears its own record of the lanes' work. While the
+// lanes are on, each root gate stays open while its lane is busy or shortly after anything was sent toward it,
+// long enough for the lane's updated idle flag to come back.
 module jenc_power_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -22,6 +23,7 @@ module jenc_power_ctrl (
   output logic [3:0] lane_clk_en,
   output logic       lanes_on,
   output logic       lanes_off,
+  output logic       lanes_down,
   output logic       pwr_good_sync,
   output logic       tables_invalidate,
   output logic       power_lost
@@ -121,12 +123,14 @@ module jenc_power_ctrl (
       lane_rst_n <= 1'b0;
       lanes_on <= 1'b0;
       lanes_off <= 1'b1;
+      lanes_down <= 1'b0;
       tables_invalidate <= 1'b0;
     end else begin
       clamp_en <= state_next != ON;
       lane_rst_n <= state_next == UP_SETTLE || state_next == ON;
       lanes_on <= state_next == ON;
       lanes_off <= state_next == OFF;
+      lanes_down <= state_next == DOWN_RESET;
       tables_invalidate <= state == DOWN_RESET && state_next == OFF;
     end
   end

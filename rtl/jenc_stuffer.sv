@@ -85,7 +85,8 @@ module jenc_stuffer (
   // pack_fill counts the bytes held (0..24, the last always a stuffed zero that is not stored). A frame end sets pack_flush, which sends the rest as the
   // frame's last word before the next frame's first byte is taken, so every frame starts a new word.
   // An end item with no bytes flushes from the item register instead, because the word that leaves
-  // in the cycle it would be taken may already be the frame's last.
+  // in the cycle it would be taken may already be the frame's last. For the same reason a word that would
+  // empty the register leaves only once the next item is in, since that item may be such an end.
   logic [183:0] pack_data;
   logic [4:0]   pack_fill;
   logic         pack_flush;
@@ -101,7 +102,7 @@ module jenc_stuffer (
 
   assign empty_end = item_valid && item_frame_end && item_count == 5'd0 && !pack_flush;
   assign ending = pack_flush || empty_end;
-  assign full_word = pack_fill >= 5'd8;
+  assign full_word = pack_fill > 5'd8 || (pack_fill == 5'd8 && item_valid);
   assign final_word = ending && pack_fill != 5'd0 && pack_fill <= 5'd8;
   assign emit = wr_room && (full_word || final_word) && (!final_word || wr_last_room);
   assign flush_done = ending && ((emit && final_word) || pack_fill == 5'd0);

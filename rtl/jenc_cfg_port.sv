@@ -30,6 +30,7 @@ module jenc_cfg_port (
   logic        req_at_enc;
   logic        req_level;
   logic        ack_q;
+  logic        ack_seen;
   logic        ack_level;
   logic        hold_we;
   logic [9:0]  hold_addr;
@@ -70,7 +71,7 @@ module jenc_cfg_port (
   );
 
   // cfg side handshake
-  assign cfg_start = cfg_req & ~req_level & ~ack_q & ~ack_at_cfg;
+  assign cfg_start = cfg_req & ~req_level & ~ack_q & ~ack_at_cfg & ~ack_seen;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_sync || !enc_up_at_cfg) begin
@@ -83,6 +84,20 @@ module jenc_cfg_port (
       ack_q <= 1'b1;
     end else if (ack_q && !cfg_req) begin
       ack_q <= 1'b0;
+    end
+  end
+
+  // Access acknowledged
+  // An enc reset clears ack_q while software may still hold cfg_req with the fields of its next access on the
+  // pins. Once cfg_ack has been 1, the access is over until cfg_req falls, so this flag is left alone by the enc
+  // reset and keeps those fields from starting an access of their own.
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_sync) begin
+      ack_seen <= 1'b0;
+    end else if (!cfg_req) begin
+      ack_seen <= 1'b0;
+    end else if (cfg_ack) begin
+      ack_seen <= 1'b1;
     end
   end
 

@@ -258,8 +258,11 @@ off.
 
 If STATUS.PWR_GOOD falls while the lanes are on or coming up, the clamps are set on the third ``clk_enc``
 edge after ``enc_pwr_good`` falls and the power-down sequence follows, with TABLES_VALID cleared, whether
-or not a frame is in progress, and ERROR.PWR_LOST is set. The output of a frame in progress at that moment is not specified. Apart from that case, a sequence that
-has started runs to its end, and the levels are looked at again only then.
+or not a frame is in progress, and ERROR.PWR_LOST is set. The output of a frame in progress at that
+moment is not specified. Words already in the output FIFO still leave. Once the lanes are on again, the
+rest of that frame is taken and dropped up to its last beat, and STATUS.IDLE returns to 1 when it has
+ended and its output has gone. The next frame is coded from a new word. Apart from that case, a sequence
+that has started runs to its end, and the levels are looked at again only then.
 
 Resets
 ------
@@ -289,14 +292,15 @@ are untouched.
 
 A register access meets a reset as follows:
 
-* A request raised during either reset, or held through it, is served once both resets have ended.
+* A request raised during either reset, or held through it, is served once both resets have ended,
+  unless its ``cfg_ack`` rose before a ``clk_enc`` reset.
 * If ``cfg_rst_n`` falls after the ``clk_enc`` side has taken the request, the access is done exactly
   once (a write lands), and ``cfg_ack`` is not seen for it.
 * If ``enc_rst_n`` falls during an access, the reset clears whatever a write had already changed, and
-  the access is served again after the reset if software still holds ``cfg_req``. An acknowledge that
-  was already crossing to ``clk_cfg`` when the reset fell can still rise in the first 15 ns of the
-  reset. A read acknowledged so returns the value read before the reset, since the read data register
-  is cleared only by the ``clk_cfg`` reset.
+  the access is served again after the reset if software still holds ``cfg_req`` and has not seen its
+  ``cfg_ack``. An acknowledge that was already crossing to ``clk_cfg`` when the reset fell can still
+  rise in the first 15 ns of the reset. A read acknowledged so returns the value read before the reset,
+  since the read data register is cleared only by the ``clk_cfg`` reset.
 * Software repeats any access whose ``cfg_ack`` it did not see.
 * An access that starts in the first cycle after a reset ends is served normally.
 
@@ -327,8 +331,11 @@ has started
 CTRL.LANE_POWER changed during a sequence        the sequence runs to its end, then the new level acts
 ``enc_pwr_good`` falls during a frame            clamps set on the third ``clk_enc`` edge after
                                                  ``enc_pwr_good`` falls, power-down follows, the frame's
-                                                 output is not specified, and ERROR.PWR_LOST is set
-register access during either reset              held, served after both resets end
+                                                 output is not specified, and ERROR.PWR_LOST is set.
+                                                 After the power-up the rest of the frame is taken and
+                                                 dropped
+register access during either reset              held, served after both resets end unless its
+                                                 ``cfg_ack`` rose before a ``clk_enc`` reset
 ================================================ =========================================================
 
 Lane partition

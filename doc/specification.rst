@@ -30,7 +30,8 @@ The merger reads the lanes in interval order, eight bytes a request. It stuffs a
 0xFF, puts ``RSTn`` (0xFF 0xD0+n) between two intervals of a frame and packs the bytes into 64-bit
 words for the output FIFO. The marker count n starts at 0 in every frame and wraps after 7. A frame
 always starts in a new word, and its last word carries ``m_axis_tlast`` with ``tkeep`` marking its
-bytes.
+bytes. A word that the bytes fill exactly is held until the next item shows whether the frame ends there,
+because a frame can end in an interval of no bytes after its last marker.
 
 As an example, a frame of ten intervals goes to lanes 0, 1, 2, 3, 0, 1, 2, 3, 0, 1. Its output is the
 stuffed bytes of interval 0, then 0xFF 0xD0, interval 1, 0xFF 0xD1, and so on up to 0xFF 0xD7 before
@@ -171,7 +172,8 @@ TABLES and FRAMES to 0, and the power control returns to the off state at once w
 lane reset asserted and the lane clocks stopped. The lanes keep whatever state they had, behind the
 clamps, until the next power-up resets them. The enc half of the register handshake returns to idle,
 and the front end sees the synchronized reset and does the same. A request that software holds through
-the reset is served once both resets have ended.
+the reset is served once both resets have ended, unless its ``cfg_ack`` had already risen, since the
+front end remembers an acknowledge through a reset of ``clk_enc`` until ``cfg_req`` falls.
 
 A reset of ``clk_cfg`` alone clears only the front end of the register port and, through the passed
 reset, the enc half of the handshake. Coding, registers, tables and the power state go on untouched.
@@ -238,7 +240,9 @@ Power-down is started by software and ends with VDD_ENC free to fall:
 
 1. Software clears CTRL.ENABLE, which stops new frames at the next frame boundary, and waits for
    STATUS.IDLE.
-2. Software clears CTRL.LANE_POWER. The power control starts once the encoder is idle.
+2. Software clears CTRL.LANE_POWER. The power control starts once the encoder is idle and ``s_axis_tready``
+   is 0, since a frame's first beat taken in the cycle that LANE_POWER is seen cleared counts only from the
+   next cycle.
 3. The clamps are set, the lane reset is asserted with the clocks running for 8 cycles, and then the
    lane clocks stop.
 4. TABLES_VALID is cleared and STATUS.LANES_OFF rises. Only now may VDD_ENC fall.
@@ -246,6 +250,11 @@ Power-down is started by software and ends with VDD_ENC free to fall:
 If ``enc_pwr_good`` falls while the lanes are on, the clamps are set on the third ``clk_enc`` edge after
 ``enc_pwr_good`` falls and the same sequence follows, with TABLES_VALID cleared. Table contents are lost with
 the lanes, so the distributor keeps ``s_axis_tready`` at 0 between frames until software has reloaded them.
+The lanes' reset drops every interval they hold, so for the 8 cycles of every power-down the merger is held
+in reset too, all but its output FIFO, which also drops what the lanes sent before their clamps closed. The
+distributor marks a frame in progress as cut, and after the power-up it takes the rest of that frame and
+drops it up to the frame's last beat. The next frame then starts at lane 0 with the lanes and the merger
+empty. An ordinary power-down waits for STATUS.IDLE, so there the reset finds nothing to drop.
 
 Power grid
 ~~~~~~~~~~

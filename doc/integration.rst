@@ -26,7 +26,7 @@ File                                 Contents
 ``jenc_lane.lef``                    the lane's abstract, pins on M5 at the south edge, supplies on M6
 ``jenc_lane_{ss,tt,ff}.lib``         the lane's timing models, each written with only its own corner loaded
                                      and from constraints without a driving cell
-``jenc.spef``, ``jenc_lane.spef``    parasitics of the routed layouts, from the flow's own extraction
+``jenc.spef``, ``jenc_lane.spef``    parasitics of the routed layouts, extracted as sign-off extracts them
 ``jenc_{func,lanes_off,shift}.sdc``  the top's constraints by mode, written out flat with no file sourced;
                                      each port budget counts from a register's clock pin
                                      (``-reference_pin``)
@@ -287,13 +287,14 @@ Timing model of the block
 -------------------------
 
 The chip times the block through one Liberty cell, ``jenc``, at each corner (``jenc_ss.lib``, ``jenc_tt.lib``,
-``jenc_ff.lib``). ``flow/jenc/views.tcl`` writes each model from the routed top with its extracted wires, the
-lanes standing in as their own models of the same corner, in a session that loads that corner alone. With
-several corners loaded, every model would take the slow corner's clock to output. The session times the inputs
-of each gate one by one, as sign-off's timer does (below). The models are of ``func``.
-Their constraints (``constraints/jenc/views.sdc``) hold its clocks, case analysis, loads and derates, and
-leave out the driving cell and the clock uncertainty, which the chip gives. A driving cell can be counted into
-every arc of a model, and an uncertainty goes into the clock pins' minimum period.
+``jenc_ff.lib``). ``flow/jenc/views.tcl`` writes each model from the routed top with its wires extracted as
+sign-off extracts them (``flow/common/extract.tcl``), the lanes standing in as their own models of the same
+corner, written the same way, in a session that loads that corner alone. With several corners loaded, every model
+would take the slow corner's clock to output. The session times the inputs of each gate one by one, as sign-off's
+timer does (below). The models are of ``func``. Their constraints (``constraints/jenc/views.sdc``) hold its
+clocks, case analysis, loads and derates, and leave out the driving cell and the clock uncertainty, which the chip
+gives. A driving cell can be counted into every arc of a model, and an uncertainty goes into the clock pins'
+minimum period.
 
 The delay arcs of the models (clock to output) hold nominal delays, so the chip's own 5% derate applies to them
 as to any cell. The setup and hold arcs of the inputs already hold the block's derated paths and clock tree. The
@@ -309,14 +310,14 @@ slew at the synchronizers, and they hold only the path to the synchronizer and i
 bound the three pins the same way. Timed as ordinary clocked inputs, they read pessimistic by the insertion
 delay.
 
-``make handoff`` checks every model against the flat timing of the routed top with its four lanes, at the
-same corner and on the same parasitics, before it collects the views (``signoff/model_check.py``). Both read
-the hand-off constraints of ``func``, and every port's arrival and required times are compared, early and late,
-rise and fall. The constraints count each port budget from a register's clock pin inside the block, which the
-model does not have, so each ``-reference_pin`` is first replaced by that pin's clock arrival in the flat
-timing of the corner. Flat and model then time the same constraints, and no flat path gains the shared part
-of two clock paths inside the block, which no model can give. The required times of the two clock ports are
-not compared, since no path starts there.
+``make handoff`` checks every model against the flat timing of the routed top with its four lanes, at the same
+corner and on the same parasitics, sign-off's extraction of both levels, before it collects the views
+(``signoff/model_check.py``). Both read the hand-off constraints of ``func``, and every port's arrival and
+required times are compared, early and late, rise and fall. The constraints count each port budget from a
+register's clock pin inside the block, which the model does not have, so each ``-reference_pin`` is first replaced
+by that pin's clock arrival in the flat timing of the corner. Flat and model then time the same constraints, and
+no flat path gains the shared part of two clock paths inside the block, which no model can give. The required
+times of the two clock ports are not compared, since no path starts there.
 
 The check allows 5 ps between model and flat on every time. A sound model differs from flat where its tables
 are read between their index points at a port's own slew and load, and where the three asynchronous pins take one

@@ -357,6 +357,9 @@ def case_empty():
     beats = frame_beats([zero_interval() for _ in range(5)])
     beats.extend(frame_beats([sized_interval(30, tables, 11000)]))
 
+    # A frame of no bytes between two that code bytes
+    beats.extend(frame_beats([zero_interval()]))
+
     # A coded interval and one or two empty ones, so the frame ends on its last marker at a word boundary,
     # then a frame that ends on a marker in mid-word
     for number, (total, empty) in enumerate(((16, 1), (16, 2), (24, 1), (24, 2), (32, 1), (32, 2), (21, 1))):
@@ -449,14 +452,18 @@ def check_orders(result):
 
 
 def check_empty(result):
-    """Frames that end in empty intervals: the first of five empty intervals only, then frames whose last
-    marker fills their last word, and one whose last marker ends in mid-word."""
+    """Frames that end in empty intervals: the first of five empty intervals only, a frame of no bytes after
+    a coded one, then frames whose last marker fills their last word, and one whose last marker ends in
+    mid-word. The frame of no bytes must give no word and no count."""
     lengths = [len(stream) for stream in result.frame_streams]
     if result.frame_streams[0] != [0xFF, 0xD0, 0xFF, 0xD1, 0xFF, 0xD2, 0xFF, 0xD3]:
         raise AssertionError("empty: first frame %s" % result.frame_streams[0])
-    if lengths != [8, 30, 16, 16, 24, 24, 32, 32, 21, 27]:
+    if lengths != [8, 30, 0, 16, 16, 24, 24, 32, 32, 21, 27]:
         raise AssertionError("empty: frames of %s bytes" % lengths)
-    endings = [stream[-2:] for stream in result.frame_streams[2:9]]
+    words = sum((length + 7) // 8 for length in lengths)
+    if result.frames != len(lengths) - 1 or len(result.words) != words:
+        raise AssertionError("empty: %d frames and %d words counted" % (result.frames, len(result.words)))
+    endings = [stream[-2:] for stream in result.frame_streams[3:10]]
     if endings != [[0xFF, 0xD0], [0xFF, 0xD1]] * 3 + [[0xFF, 0xD0]]:
         raise AssertionError("empty: frames end in %s" % endings)
 

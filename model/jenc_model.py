@@ -378,9 +378,12 @@ def encode(beats, tables):
         if interval.last:
             stream = frame_bytes(pending)
             result.frame_streams.append(stream)
-            result.words.extend(pack_words(stream))
-            result.frames += 1
             pending = []
+
+            # A frame of no bytes sends no word and FRAMES does not count it
+            if stream:
+                result.words.extend(pack_words(stream))
+                result.frames += 1
 
     if result.zero_length_uses:
         result.errors |= ERR_CODE_LENGTH

@@ -168,6 +168,13 @@ def test_empty_intervals():
     assert result.words == [(1, 0x07, 0xD0FF54)]
     assert result.zero_length_uses == 22
 
+    # A frame of one empty interval has no bytes, so it sends no word and is not counted
+    coded = [(0, block(1))] + zero_interval()[1:]
+    result = encode(beats_for([coded]) + beats_for([zero_interval()]) + beats_for([coded]), tables)
+    assert result.frame_streams == [[0x54], [], [0x54]]
+    assert result.words == [(1, 0x01, 0x54)] * 2
+    assert result.frames == 2 and len(result.intervals) == 3
+
 
 def test_framing_errors():
     clean = beats_for([zero_interval()] * 2)

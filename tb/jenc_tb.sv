@@ -1999,8 +1999,9 @@ module jenc_tb;
     for (int point = 0; point < LOSS_POINTS; point++) power_loss_point(point);
   endtask
 
-  // Frames that end in intervals of no bytes, at full rate, with sink gaps, and with gaps on both sides. FRAMES
-  // must count every frame of the case, not only the last words that the sink saw.
+  // Frames that end in intervals of no bytes, and a frame of no bytes, at full rate, with sink gaps, and with
+  // gaps on both sides. The case's frame count leaves out the frame of no bytes, because it sends no word,
+  // and FRAMES must reach that count and not the number of frames sent in.
   task automatic test_empty_end();
     int source_gaps [3] = '{0, 0, 50};
     int sink_gaps [3] = '{0, 60, 30};
@@ -2008,6 +2009,9 @@ module jenc_tb;
     bring_up("empty");
     for (int pass = 0; pass < 3; pass++) begin
       run_case("empty", source_gaps[pass], sink_gaps[pass]);
+      if (frames_in <= case_frames)
+        fail($sformatf("pass %0d of case empty sent %0d frames for %0d with words, so no frame of no bytes",
+                       pass, frames_in, case_frames));
       expect_reg(ADDR_FRAMES, 32'hFFFF_FFFF, 32'((pass + 1) * case_frames),
                  $sformatf("FRAMES after pass %0d of case empty", pass));
     end

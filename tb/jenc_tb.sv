@@ -243,14 +243,17 @@ module jenc_tb;
   // Handshake phases in which a trial reset fell, indexed by {cfg_req, cfg_ack}
   bit [3:0]    phases_hit;
 
-  function automatic int unsigned next_random(inout int unsigned state);
+  // The generators take their state by reference. With an inout argument, the coverage build of Verilator 5.046
+  // made rng_source and rng_sink local to each block that calls them, so every call started again from 0 and
+  // the random gaps froze.
+  function automatic int unsigned next_random(ref int unsigned state);
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
     state = state ^ (state << 5);
     return state;
   endfunction
 
-  function automatic int random_below(inout int unsigned state, input int limit);
+  function automatic int random_below(ref int unsigned state, input int limit);
     return int'(next_random(state) % limit);
   endfunction
 

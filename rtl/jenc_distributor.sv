@@ -65,6 +65,7 @@ module jenc_distributor (
   logic [1:0] lane_next;
   logic       new_frame_allowed;
   logic       ready_next;
+  logic       ready_without_beat;
   logic       discard_next;
 
   logic [3:0] valid_q;
@@ -193,11 +194,13 @@ module jenc_distributor (
   // Status and branch clock request
   // The branch gate must stay open while ready_q has to change, or a stale ready could accept a beat for a
   // lane without credit, while a frame cut by a power-down is still to be marked, and while a pulse register
-  // still has to return to 0.
+  // still has to return to 0. The ready term is taken as if no beat came in, which keeps the late tlast off the
+  // gate's enable: with s_axis_tvalid at 1 the gate is open anyway, and without it ready_next is exactly this.
+  assign ready_without_beat = lanes_on & coef_ready[lane_q] & (in_frame_q | new_frame_allowed);
   assign frame_active = in_frame_q;
   assign idle = ~(|valid_q);
-  assign clock_request = ~rst_n | s_axis_tvalid | (ready_next ^ ready_q) | (lanes_down & in_frame_q & ~discard_q) |
-                         (|valid_q) | (|error_q);
+  assign clock_request = ~rst_n | s_axis_tvalid | (ready_without_beat ^ ready_q) |
+                         (lanes_down & in_frame_q & ~discard_q) | (|valid_q) | (|error_q);
 
   // Credit rule
   logic [3:0] credit_seen_q;

@@ -26,3 +26,86 @@ Release 3.1's lane grows least because its wider register clock gates halved the
 51% less the least growth and 55% less the most, rounded inward: 49.6 to 51.9%. Release 3.1's placed lane
 passes at 49.94%, and release 1.0's placed lane (``8b393ec``, 44.47% in its wide outline) fails the item with
 exit 1.
+
+Function repairs
+----------------
+
+Each fault has a bench run that release 3.1's RTL fails and the repaired RTL passes. The four runs share the
+bench's twelfth entry, ``+test=power_race,power_loss,empty_end,reset_held``, since sign-off takes at most twelve
+runs of a bench. On release 3.1's RTL the eleven earlier runs pass and the new entry fails in each of its runs:
+
+============  ==========================================================================================
+Run           First failing line on release 3.1's RTL
+============  ==========================================================================================
+power_race    ``power race at offset 4: STATUS 0x014 with 2 beats of the frame in and its word not out``
+power_loss    ``power-good loss at point 0, idle after the frame: STATUS bit 0 not 1 within 3000 ns
+              (STATUS 0x00000112)``, and points 2 and 3 as well
+empty_end     ``case empty word 0: got tlast 0 tkeep ff tdata d3ffd2ffd1ffd0ff, expected tlast 1``, and
+              FRAMES reads 3 against 10
+reset_held    ``held request for a write of 1 to 0x003, enc reset 0.0 ns after cfg_ack for 50.0 ns:
+              cfg_ack rose again while cfg_req was still held``, then TABLES reads 1
+============  ==========================================================================================
+
+Power-down under a frame's first beat. The power control left ON when LANE_POWER was 0 and the encoder idle,
+and the encoder counted a frame only from the cycle after its first beat, so a first beat taken in the cycle
+that LANE_POWER was seen cleared powered the lanes down under its frame. The power control now takes the
+encoder as idle only while ``s_axis_tready`` is also 0. The ready flop falls a cycle after LANE_POWER, so an
+ordinary power-down starts one cycle later. On the repaired RTL the sweep takes the frame at offsets up to 4 and
+refuses it from 5, for seeds 1 to 7.
+
+Power-good loss. The lanes' reset on the way down drops every interval they hold, while the distributor kept
+its place in the frame and the merger its interval order, so after the automatic power-up the merger waited
+for an interval that no lane held. The power control now marks the 8 cycles of every power-down
+(``lanes_down``), in which the merger, all but its output FIFO, is held in reset, and no read or release
+leaves once power-good is lost. The reset starts on the fourth ``clk_enc`` edge after the pin falls and ends on
+the twelfth, after the last event or read data that a lane sent before its clamps closed has reached the
+merger. The distributor marks a frame in progress as cut, and after the power-up takes the rest of it and
+drops it up to its last beat. The run drops power-good once the 100th beat is in, once the last beat is in,
+at the first output word and 200 cycles after it with ``tready`` held low. After each loss STATUS.IDLE returns,
+the tables reload with no TABLE_WRITE and the next frame is exact.
+
+Empty interval on a word boundary. The stuffer sent a word as soon as it held 8 bytes, so when the last
+marker of a frame completed a word, the word left before the frame's end, an item of no bytes, arrived, and
+the end then found nothing to flag. A word that would leave the packing register empty now waits until the
+next item is in. Throughput stays 4,000 coefficients a kilocycle and the last word's latency 50 cycles
+(sign-off's bench figures).
+
+Register port after an enc reset. The enc reset cleared the port's acknowledge and request levels, so a
+request that software still held after its ``cfg_ack`` looked new, and the fields of the next access on the
+pins were served. A ``clk_cfg`` flag set while ``cfg_ack`` is 1 and cleared when ``cfg_req`` falls or by the
+``clk_cfg`` reset now blocks a new start. An acknowledged request held through a ``clk_cfg`` reset is still
+served again, as the interface specification allows for a request held through a reset.
+
+Open points of the repairs:
+
+* A cut frame whose rest never comes keeps STATUS.IDLE at 0, and table commits are refused, until a
+  ``clk_enc`` reset. Its remaining beats still set the framing flags.
+* An error pulse that a lane sent before its clamps closed can still set ERROR.CODE_LENGTH.
+* The merger's branch clock runs for about 11 cycles of every power-down.
+* A word inside a frame that fills the stuffer exactly waits there until the frame's next item comes.
+
+Hand-off views on sign-off's extraction
+---------------------------------------
+
+The models and the hand-off SPEF of release 3.1 came from the router's own extraction, which gives clock trunks
+7 to 21% less capacitance than the extraction that sign-off runs (run record "Release 3.1: power recovery at
+1.1 GHz", section Top hold). Both levels' models, the top's hand-off constraints and both hand-off SPEF files
+now come from ``flow/common/extract.tcl`` (OpenROAD's extractor on the saved DEF, with the kit's via
+resistances), and the model check times flat on the same files. Written both ways from release 3.1's layouts,
+the models differ as follows (largest change of any table entry, and of the entry at the smallest slew and
+load, in ps):
+
+=========  ======  ==============  ===================  ========================================
+Level      Corner  Any entry       Smallest slew, load  Where
+=========  ======  ==============  ===================  ========================================
+lane       SS      20.2            11.1                 ``rd_data`` clock to output, ``rd_addr`` setup
+lane       TT      7.7             7.6                  ``rd_addr[6]`` setup
+lane       FF      5.2             5.1                  ``rd_addr[6]`` setup
+top        SS      38.0            17.4                 ``scan_out`` clock to output
+top        TT      19.5            11.1                 ``cfg_rdata``, ``scan_out`` clock to output
+top        FF      15.9            9.1                  ``cfg_rdata``, ``scan_out`` clock to output
+=========  ======  ==============  ===================  ========================================
+
+The mean change at the smallest slew and load is 1.0, 0.6 and 0.5 ps in the lane and 2.3, 1.9 and 1.8 ps in
+the top. The lane's LEF is the same either way. The top's sign-off times the lanes through their models, so from
+this release it reads the lane ports on sign-off's extraction too.

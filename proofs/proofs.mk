@@ -12,9 +12,10 @@ MERGER_SOURCES := jenc_pkg.sv jenc_ram_256x64.sv jenc_gated_ram_256x64.sv jenc_s
 KILLED_MUTANTS := top13_hold_bit1 top102_hold_cond top18_coding_idle lane04_packer_tail lane26_pin_activity \
 	probe_read_in_reset
 PASSING_MUTANTS := top04_stuffer_count top104_far_valid top107_rd_req_reset lane02_pending_bit24 \
-	lane05_inbuf_write
+	lane05_inbuf_write top19_ack_q
 
-.PHONY: rule-bench mutant-benches mutant-proofs inbuf-credit mutant-copies top104-equiv lane107-equiv lane02-proof
+.PHONY: rule-bench mutant-benches mutant-proofs inbuf-credit mutant-copies top104-equiv lane107-equiv lane02-proof \
+	top19-proof
 
 # Every bench run with the rule checkers bound in, on the frozen RTL
 rule-bench:
@@ -37,7 +38,7 @@ mutant-benches:
 
 # The equivalence checker proves the frozen RTL and the mutant's RTL each against the mutant's netlist. It
 # did not decide the other survivors, which the open tools prove below.
-mutant-proofs: top104-equiv lane107-equiv inbuf-credit lane02-proof
+mutant-proofs: top104-equiv lane107-equiv inbuf-credit lane02-proof top19-proof
 	$(PIN4) python3 tools/mutant_proofs/prove.py top04_stuffer_count --top jenc_merger --files $(MERGER_SOURCES) \
 	  --golden-x free
 
@@ -99,3 +100,36 @@ lane107-equiv: mutant-copies
 # find (proofs/lane02/prove.py)
 lane02-proof:
 	$(PIN4) python3 proofs/lane02/prove.py --out $(PROOFS)/lane02
+
+# Top mutant 19: the register port beside its mutant, each with the encoder reset synchronizer in front, as a
+# miter on free-running clocks. The clocks are independent except that at least one clk_enc edge comes between
+# two clk_cfg edges, each reset stays low for 9 clk_cfg edges (one fewer than the 50 ns that the specification
+# asks for), and every synchronizer's first stage may settle to either value when its input has just changed. cfg_req, the access fields and the read data are free. The
+# miter must be proved from the state that both resets leave. The same miter must fail when the ack_seen term
+# is also removed, and when the mutant gets resets of a single clk_cfg edge with five clk_enc edges to each.
+TOP19 := $(PROOFS)/top19
+TOP19_SIDE = read_verilog -formal proofs/cfg_port/sync_settle.v; \
+	read_slang --top cfg_side --ignore-assertions $(1)/jenc_cfg_port.sv proofs/cfg_port/cfg_side.sv; \
+	hierarchy -top cfg_side; proc; flatten; opt_clean; expose -input w:*settle_new; rename cfg_side $(2); \
+	design -stash $(2)
+TOP19_MODEL = $(call TOP19_SIDE,rtl,gold); $(call TOP19_SIDE,$(1),gate); \
+	design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; miter -equiv -flatten gold gate miter; \
+	read_verilog -formal proofs/cfg_port/cfg_port_env.v; chparam -set RESET_EDGES $(2) -set ENC_EDGES $(3) cfg_port_env; \
+	hierarchy -top cfg_port_env; proc; flatten; clk2fflogic; opt -full; techmap; opt -fast; dffunmap; \
+	setundef -undriven -anyseq; setundef -init -zero; aigmap; opt_clean; write_aiger -zinit $(4)
+
+top19-proof:
+	@rm -rf $(TOP19); mkdir -p $(TOP19)/mutant $(TOP19)/broken
+	@cp -r rtl $(TOP19)/mutant/rtl; cp -r rtl $(TOP19)/broken/rtl
+	@patch -s -d $(TOP19)/mutant -p1 -i $(CURDIR)/proofs/mutants/top19_ack_q.patch
+	@patch -s -d $(TOP19)/broken -p1 -i $(CURDIR)/proofs/mutants/top19_ack_q.patch
+	@patch -s -d $(TOP19)/broken -p1 -i $(CURDIR)/proofs/cfg_port/ack_seen_removed.patch
+	$(PIN4) yosys -q -l $(TOP19)/mutant_model.log -p '$(call TOP19_MODEL,$(TOP19)/mutant/rtl,9,1,$(TOP19)/mutant.aig)'
+	$(PIN4) yosys -q -l $(TOP19)/broken_model.log -p '$(call TOP19_MODEL,$(TOP19)/broken/rtl,9,1,$(TOP19)/broken.aig)'
+	$(PIN4) yosys -q -l $(TOP19)/short_model.log -p '$(call TOP19_MODEL,$(TOP19)/mutant/rtl,1,5,$(TOP19)/short.aig)'
+	$(PIN4) yosys-abc -c 'read_aiger $(TOP19)/mutant.aig; strash; pdr' > $(TOP19)/mutant.log 2>&1
+	$(PIN4) yosys-abc -c 'read_aiger $(TOP19)/broken.aig; strash; pdr' > $(TOP19)/broken.log 2>&1
+	$(PIN4) yosys-abc -c 'read_aiger $(TOP19)/short.aig; strash; pdr' > $(TOP19)/short.log 2>&1
+	@grep -h "Property proved" $(TOP19)/mutant.log
+	@grep -h "was asserted in frame" $(TOP19)/broken.log
+	@grep -h "was asserted in frame" $(TOP19)/short.log

@@ -3,19 +3,19 @@ jenc,bench_coeff_per_kcycle,4000
 jenc,bench_stream_end_ns,42102
 jenc,bench_stream_start_ns,19367
 jenc,bench_tlast_latency_cycles,50
-jenc,cell_area_um2,2384.88
+jenc,cell_area_um2,2384.72
 jenc,core_area_um2,70691.3
 jenc,die_area_um2,89454.2
-jenc,excepted_endpoints,331
+jenc,excepted_endpoints,403
 jenc,exceptions,16
-jenc,hold_slack_ns,0.007585
+jenc,hold_slack_ns,0.003872
 jenc,max_delays_ns,10.908
 jenc,period_ns,0.908
-jenc,power_mw,94.2577
-jenc,setup_slack_ns,0.035104
-jenc,synth_cells,9870
-jenc,timed_endpoints,24960
-jenc,wire_length_um,221924
+jenc,power_mw,94.3084
+jenc,setup_slack_ns,0.029949
+jenc,synth_cells,9977
+jenc,timed_endpoints,25032
+jenc,wire_length_um,227075
 jenc_lane,bench_coeff_per_kcycle,4000
 jenc_lane,bench_stream_end_ns,42102
 jenc_lane,bench_stream_start_ns,19367

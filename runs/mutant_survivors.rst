@@ -131,8 +131,9 @@ Part     Claim                                                               Lat
 scanner  frozen against mutant scanner; the stager's offer and                   438         538   10.0 s
          ``bank_available`` are shared inputs, and the fetch reads a table
          that an input offers afresh in every cycle: the control outputs
-         (``head_release``, ``bank_claim``, ``sym_valid``, ``scanner_idle``)
-         are always equal, the symbol data wherever ``sym_valid`` is 1
+         (``head_release``, ``bank_claim``, ``sym_valid``,
+         ``scanner_idle``) are always equal, the symbol data wherever
+         ``sym_valid`` is 1
 lane     the frozen lane with stager and scanner cut out, their outputs        2,678       2,213   54.5 s
          shared, against itself with the symbol data free wherever
          ``sym_valid`` is 0: every lane output, every memory pin as above,
@@ -201,3 +202,38 @@ The before runs were ``signoff run signoff/jenc.toml --only bench,mutants --out
 /var/cache/jenc/c4/mut_top_before -j 4`` and the same for ``signoff/jenc_lane.toml`` with
 ``mut_lane_before``. The trial runs used ``--out /var/cache/jenc/c4/mut_top`` and ``mut_lane`` in the
 exported tree. The committed bench lists are those of ``03a5c91``, so the before runs give their figures.
+
+Release 3.2
+-----------
+
+The repairs of release 3.2 change the top's RTL and add four bench runs, so sign-off draws the top's mutants
+anew. ``signoff run signoff/jenc.toml --only lock,design,bench,coverage,mutants`` on the repaired RTL reads 26 of
+30 (86.7%) over all modules and 18 of 20 (90%) in control logic, against bars of 85% and 70%. The survivors of
+all modules are 4 (the stuffer's count bit, as before), 14 (the merger's gate hold with bit 1 inverted, drawn as
+13 before), 18 (lane 1's coder idle, as before) and 19, new. Those of control logic are 102 and 104, as before.
+Mutant 107 is now set aside by sign-off's rule and drawn again. The lane's RTL and draws are unchanged.
+
+Mutant 19 holds ``~ack_q`` at 1 in ``cfg_start``. The new flag ``ack_seen`` blocks a new start after
+``cfg_ack`` until ``cfg_req`` falls, and in the normal handshake ``ack_at_cfg`` stays at 1 for two more
+``clk_cfg`` edges after ``ack_q`` rises, by which time ``ack_seen`` is set. ``make -f proofs/proofs.mk
+top19-proof`` builds a miter of the register port against the mutant, each side with the top's enc reset
+synchronizer in front, with both clocks free-running apart from at least one ``clk_enc`` edge between two
+``clk_cfg`` edges, every synchronizer's first stage free to settle late by one step, every reset held for at
+least 9 ``clk_cfg`` edges (the specification's 50 ns is 10), and every other input free. ABC's ``pdr`` proves
+that the two never differ, and fails on two variants as it must:
+
+::
+
+    Property proved.  Time =    23.52 sec                                       (mutant)
+    Output 0 of miter "build/proofs/top19/broken" was asserted in frame 152.     (ack_seen also removed)
+    Output 0 of miter "build/proofs/top19/short" was asserted in frame 104.      (resets of one edge)
+
+With resets of 1 to 6 ``clk_cfg`` edges the mutant does change an access, so no bench run that keeps the
+specification's reset length can stop it. The proof also rests on ``clk_enc`` being at least as fast as
+``clk_cfg`` and starts from the state that both resets leave. The invariant that ``ack_q``, ``cfg_req`` and
+none of the other terms of ``cfg_start`` never meet is false on the RTL during an enc reset, so the proof
+compares outputs instead.
+
+``make -f proofs/proofs.mk mutant-benches`` gives every expected verdict on the repaired RTL, with
+``top19_ack_q`` among the mutants that must pass every run. ``make -f proofs/proofs.mk mutant-proofs`` passes
+every step up to top 4's, which ends INCONCLUSIVE as in release 3.1 (exit 2 after 890 s in all).

@@ -109,3 +109,85 @@ top        FF      15.9            9.1                  ``cfg_rdata``, ``scan_ou
 The mean change at the smallest slew and load is 1.0, 0.6 and 0.5 ps in the lane and 2.3, 1.9 and 1.8 ps in
 the top. The lane's LEF is the same either way. The top's sign-off times the lanes through their models, so from
 this release it reads the lane ports on sign-off's extraction too.
+
+Bench in sign-off's coverage build
+----------------------------------
+
+The first run of sign-off's coverage check on the new bench failed in ``backpressure``: after the ``stall`` case
+no beat was ever offered (``case sparse stalled: 0 of 1536 beats accepted``), while the plain build passed for
+seeds 1 to 7. The coverage build failed for every seed, on release 3.1's RTL as well, and adding or removing
+unrelated lines of the bench moved the fault between the source and the sink. The generated model showed why:
+with the random generators taking their state as an ``inout`` argument, the coverage build had made
+``rng_source`` and ``rng_sink`` local to each block that called them, set to 0 on every entry, so each call
+started again from 0 and the random gaps froze. The generators now take their state by reference, which gives
+the same sequences (``backpressure`` reads its longest input stall as 2,234 cycles in both) and keeps both as
+members of the model. The coverage check then passed.
+
+Timing of the repaired top
+--------------------------
+
+The first layout with the repairs read -65.1 ps at placement, on paths from the enc reset synchronizer through
+the merger's new reset term into its clock gates, and -0.54 ps in the final report on sign-off's extraction, from
+``s_axis_tlast`` through 13 cells into the distributor's branch gate enable. The repair rounds, which read the
+router's extraction, had left that path. The gate needs the ready term only when no beat comes in, since it is
+open whenever ``s_axis_tvalid`` is 1, so the request now takes the ready term as if no beat came in, the same
+function without ``s_axis_tlast``. The next layout read, stage by stage:
+
+==========================  =============  ============
+Stage                       Setup (ps)     Hold (ps)
+==========================  =============  ============
+placed                      +39.4
+clock tree                  +20.9          +15.0
+global route                +10.0          -4.1
+routed                      +17.6          +14.4
+final, sign-off extraction  +27.5          +3.9
+==========================  =============  ============
+
+Sign-off read +29.9 ps of setup (``m_axis_tready`` into the output FIFO's clock gate) and +3.9 ps of hold at FF,
+in ``func`` and ``shift``, from the clamp enable register into ``u_boundary1.rd_data[60]``'s scan input. That
+hold margin is the thinnest of the release. The port register skew fell to 29.2 ps at SS (42.3 in release 3.1),
+still set by the clamp enable register.
+
+Runs
+----
+
+=================================================  ==========================================================
+Run                                                Result
+=================================================  ==========================================================
+``signoff run signoff/jenc_lane.toml --record``    SIGNOFF PASS, 28 checks, 848 s, in the working build of
+                                                   ``354554a``; the lane's figures are release 3.1's
+``signoff run signoff/jenc.toml --record``         SIGNOFF PASS, 29 checks, 2,655 s (mutants 2,484 s), same
+                                                   build
+``make signoff``, fresh clone of ``0b4e26b``       exit 0 after 4,625 s: SIGNOFF PASS for ``jenc_lane`` (29
+                                                   checks) and ``jenc`` (30), record check included; every
+                                                   own, floorplan and four-state check passes; lane
+                                                   ``final.def`` md5 ``d47c2b13``, top ``6_final.def``
+                                                   ``a8ab7f1b``, as in the record runs
+``make handoff``, second fresh clone               exit 0 after 913 s; models within 1.2 ps (SS), 0.9 ps
+                                                   (TT) and 0.9 ps (FF) of flat timing; both LEFs
+                                                   byte-identical to release 3.0's
+``.ci/run``, third fresh clone, empty HOME         16 of 16 in 1,329 s, beside the clean-checkout run
+``make -f proofs/proofs.mk mutant-benches``        every verdict as expected, ``top19_ack_q`` passing
+``make -f proofs/proofs.mk mutant-proofs``         every proof holds up to top 4's, which ends INCONCLUSIVE
+                                                   (exit 2 after 890 s)
+=================================================  ==========================================================
+
+From the clean-checkout run's own checks:
+
+::
+
+                            register to register                         all paths, ports too
+    mode       corner     setup ps      hold ps    setup WNS        TNS   hold WNS        TNS
+    func       SS             52.1         35.5          8.8        0.0       27.8        0.0  pass
+    func       FF            354.2          3.9        191.9        0.0       -3.6       -3.6  pass
+    pass  SLVT share 0.03% of 72287 instances, limit 25% (tap, fill and decap cells not counted)
+    pass  lane read latency 1 + 3 + 3 = 7 cycles, limit 7
+    pass  scan shift over 1229 cycles
+    pass  idle standard-cell power 6.43% of full load, limit 15%
+    pass  lockup latches         22 of 22 clock changes on chains have a lockup latch
+
+The flat check's worst port path is ``scan_in[23]`` into ``u_merger.flight_slot[16]``'s scan input at FF. The
+top's sign-off times the same path at +14.7 ps of hold in ``shift``, where its input delay counts from the
+clock pin of ``u_boundary3.rd_data[10]``. The flat check judges registers only, so it passes. Not run in this
+release: ``signoff run --release`` on either level, and the power breakdown, since neither the lane nor the
+SRAM clocks changed.

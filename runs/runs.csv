@@ -146,3 +146,9 @@ release31_mutant_benches,both,mutant benches,,,,,,,"make -f proofs/proofs.mk mut
 placed_util_2_1,jenc_lane,placement,,,,,,,"make lane-place in a checkout of 8b04c82 (one thread): 50.31% placed against 53.29% routed, 2.98 points of growth"
 placed_util_3_0,jenc_lane,placement,,,,,,,"make lane-place in a checkout of 2defd8f (one thread): 50.37% placed against 53.39% routed, 3.02 points of growth"
 placed_util_1_0,jenc_lane,placement,,,,,,,"make lane-place in a checkout of 8b393ec (one thread): 44.47% placed; the floorplan check's placed band 49.6 to 51.9% fails it (exit 1)"
+release32_first_top,jenc,routed ECO,-0.00054,-0.00054,0.00921,0,,,"first top with the four repairs (4045f45 plus the bench fix): placed -65.1 ps (merger clock gates behind the new merger reset), final -0.54 ps on sign-off's extraction from s_axis_tlast into the distributor's gate enable"
+release32_record_lane,jenc_lane,sign-off --record,0.0584,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml -j 4 --record at 354554a's build (layout d47c2b13, as release 3.1): SIGNOFF PASS, 28 checks, 848 s; figures unchanged"
+release32_record_top,jenc,sign-off --record,0.0299,0.000,0.0039,0,0,89454,"signoff run signoff/jenc.toml -j 4 --record at 354554a's build: SIGNOFF PASS, 29 checks, 2,655 s (mutants 2,484 s); 94.31 mW, port skew 29.2 ps, TT slew 38.9 ps, drop 0.738%, mutants 26/30 and 18/20"
+release32_clean,both,make signoff,0.0299,0.000,0.0039,0,0,,"make signoff in a fresh clone of 0b4e26b: exit 0 after 4,625 s; SIGNOFF PASS jenc_lane (29 checks) and jenc (30); own, floorplan and four-state checks pass; layouts d47c2b13 and a8ab7f1b as in the record runs; flat reg-to-reg +52.1/+3.9 ps, every path +8.8/-3.6 ps"
+release32_handoff,jenc,make handoff,,,,,,,"make handoff in a fresh clone of 0b4e26b: exit 0 after 913 s; models on sign-off's extraction within 1.2/0.9/0.9 ps of flat timing; both LEFs byte-identical to release 3.0's"
+release32_ci,both,CI,,,,,,,"bash .ci/run on a fresh clone of 0b4e26b with an empty HOME: 16 passed, 0 failed in 1,329 s, beside the clean-checkout run"

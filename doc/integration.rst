@@ -118,18 +118,18 @@ by lane).
 VDD_ENC feeds only the lanes, and the board may switch it off. There is no power switch on the chip.
 
 Power at full load comes from the workload run of the testbench at the typical corner (TT) in ``func``, with
-``clk_enc`` at 1.1 GHz, in the record runs of the run record "Release 3.1: power recovery at 1.1 GHz". Sign-off's
-figure adds the limits' SRAM estimates to every SRAM, each SRAM counted at one access a cycle (3.3 mW for a
-256x128, 2.2 mW for a 256x64 and 1.65 mW for the 128x64), whether the workload uses it or not. That is 46.2 mW of
-the block, which no change of the layout moves:
+``clk_enc`` at 1.1 GHz, in the record runs of the run records "Release 3.2: function repairs" and "Release 3.1:
+power recovery at 1.1 GHz". Sign-off's figure adds the limits' SRAM estimates to every SRAM, each SRAM counted at
+one access a cycle (3.3 mW for a 256x128, 2.2 mW for a 256x64 and 1.65 mW for the 128x64), whether the workload
+uses it or not. That is 46.2 mW of the block, which no change of the layout moves:
 
-================================== ================ ================ ==========================================
-Figure                             Release 3.1      Release 3.0      Run
-================================== ================ ================ ==========================================
-block at full load                 94.26 mW         142.66 mW        sign-off's power check of the top, each
-                                                                     lane counted at its own run's figure
-one lane at full load              19.96 mW         31.13 mW         sign-off's power check of the lane
-================================== ================ ================ ==========================================
+================================== ============ ============ ============ =====================================
+Figure                             Release 3.2  Release 3.1  Release 3.0  Run
+================================== ============ ============ ============ =====================================
+block at full load                 94.31 mW     94.26 mW     142.66 mW    sign-off's power check of the top,
+                                                                          each lane at its own run's figure
+one lane at full load              19.96 mW     19.96 mW     31.13 mW     sign-off's power check of the lane
+================================== ============ ============ ============ =====================================
 
 Where the block's power goes, from ``signoff/power_breakdown.py`` on the same runs (run record "Release 3.1 power
 breakdown"):
@@ -154,15 +154,15 @@ workload's power, is the specification's 3% at 1.25 times that power (specificat
 are counted at 3.3 mW (256x128), 2.2 mW (256x64) and 1.65 mW (128x64) each, accessed every cycle at 1.1 GHz.
 Sign-off's ir checks in the same runs read:
 
-======== ========= ============ ============ ==========
-Level    Net       Release 3.1  Release 3.0  Share
-======== ========= ============ ============ ==========
-lane     VDD       0.260%       0.614%       0.8%
-lane     VSS       0.460%       0.645%       0.8%
-top      VDD_AON   0.426%       0.536%       1.6%
-top      VDD_ENC   0.497%       0.775%       1.6%
-top      VSS       0.737%       0.948%       1.6%
-======== ========= ============ ============ ==========
+======== ========= ============ ============ ============ ==========
+Level    Net       Release 3.2  Release 3.1  Release 3.0  Share
+======== ========= ============ ============ ============ ==========
+lane     VDD       0.260%       0.260%       0.614%       0.8%
+lane     VSS       0.460%       0.460%       0.645%       0.8%
+top      VDD_AON   0.504%       0.426%       0.536%       1.6%
+top      VDD_ENC   0.497%       0.497%       0.775%       1.6%
+top      VSS       0.738%       0.737%       0.948%       1.6%
+======== ========= ============ ============ ============ ==========
 
 The lane's VDD is VDD_ENC. The IR figures use the full-load power. Activity comes from a simulation without cell
 delays, so glitch power is left out, and the SRAMs' power is only what their typical views and the estimates
@@ -214,6 +214,21 @@ within 3 um of the SRAMs, then everywhere else, with plain fillers only in gaps 
 2.1 the lane held 20,458 decaps and the top 92,772, and 96.9% and 99.5% of the clock cells had one in their row
 within 1 um. The kit gives the decap cells no Liberty view and no capacitance figure, so the power and IR figures
 do not count them, and the dynamic drop was not analysed.
+
+Release 3.2 change
+------------------
+
+Release 3.2 mends four function faults of the top, in release 3.1's outline, pins and bumps (release notes,
+release 3.2). For the chip this means:
+
+* ``jenc.lef`` and ``jenc_lane.lef`` are byte-identical to release 3.0's, and so are the UPF and the bump file.
+* The top's GDS, netlist, SPEF, Liberty models and SDC are new. The lane's GDS and netlist are release 3.1's,
+  and its Liberty models and SPEF are written anew from the extraction that sign-off runs, as the top's are.
+* The board must drop ``enc_pwr_good`` at least 20 ns before VDD_ENC falls below 0.63 V (section Power).
+* The block takes 94.31 mW on the workload at TT, and a lane 19.96 mW.
+* Software needs no change.
+
+Release 3.1 stays buildable from its own commit, ``8389a32``, as the README says.
 
 Release 3.1 change
 ------------------
@@ -368,15 +383,16 @@ from release 2.0.1's record.
 Open items
 ----------
 
-Release 3.1 is release 3.0 with its SRAM clocks gated on access and its register gates widened, placed and routed
-anew in the same outline, pins and bump map; the release notes give its runs. A whole sign-off run of the lane and
-of the top ends in SIGNOFF PASS at 0.908 ns, in every mode at the slow and fast corners, with both power goals met
-(19.96 mW against 28.0, 94.26 mW against 128.4), and the lane's routed utilization (51.41%) is within its band. The
-top's models lie within 1.8 ps (SS), 1.5 ps (TT) and 1.5 ps (FF) of flat timing at every port (section Timing model
-of the block), and ``signoff/pending`` is empty. The top's netlist holds 238 SLVT cells (0.33% counted flat) and 4 lockup latches
-(``scan_lockup_*``) on its scan chains, which the ECO stages put in on the routed layout. The thinnest margins are
-the top's port register skew, 42.3 ps at SS against 45.4 ps, set by the clamp enable register, and the top's hold,
-+7.6 ps at FF on ``cfg_addr[2]`` into the register port.
+Release 3.2 is release 3.1 with four function repairs of the top, laid out anew in the same outline, pins and bump
+map; the release notes give its runs. A whole sign-off run of the lane and of the top ends in SIGNOFF PASS at
+0.908 ns, in every mode at the slow and fast corners, with both power goals met (19.96 mW against 28.0, 94.31 mW
+against 128.4), and the lane's routed utilization (51.41%) is within its band. The top's models lie within 1.2 ps
+(SS), 0.9 ps (TT) and 0.9 ps (FF) of flat timing at every port, both on sign-off's extraction (section Timing
+model of the block), and ``signoff/pending`` is empty. The top's netlist holds 20 SLVT cells (0.03% counted flat)
+and 22 lockup latches (``scan_lockup_*``) on its scan chains, which the ECO stages put in on the routed layout.
+The thinnest margin is the top's hold, +3.9 ps at FF on a scan stitch from the clamp enable register into
+``u_boundary1``. Flat timing reads -3.6 ps of hold at FF on the port path from ``scan_in[23]`` into the first flop
+of top chain 23, which the top's sign-off reads at +14.7 ps in ``shift``.
 
 Estimates, and what was not checked:
 

@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 of Hallingdal-JENC mends four faults of release 3.1's top in cases that the interface
+specification allows, writes the hand-off views from the extraction that sign-off runs, and holds the placed
+lane to a utilization band in the landing checks. The lane's RTL and layout are release 3.1's. The top was
+synthesized, placed and routed again in the same outline, pins and bump map. The run record "Release 3.2:
+function repairs" gives the faults, the repairs and the runs.
+
+What integration and software must take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Function. A frame whose first beat is taken as LANE_POWER is cleared now finishes before the lanes go down. A
+  loss of ``enc_pwr_good`` during a frame no longer leaves the encoder stuck: once the lanes are on again the
+  rest of that frame is taken and dropped, STATUS.IDLE returns to 1 once its output has gone, and the tables can
+  be reloaded (interface specification, Power control). A frame that ends in an interval of no bytes on a word
+  boundary keeps its ``m_axis_tlast``. An access whose ``cfg_ack`` has risen is not served again after a
+  ``clk_enc`` reset (interface specification, Resets).
+* The board. ``enc_pwr_good`` must fall at least 20 ns before VDD_ENC drops below 0.63 V, since the clamps close
+  on the third ``clk_enc`` edge after it falls (integration notes, section Power).
+* New views of the top: GDS, netlist, SPEF, Liberty models and the SDC of every mode. The lane's GDS, netlist
+  and LEF are release 3.1's, and its Liberty models and SPEF are new, since both levels' models and SPEF now come
+  from the extraction that sign-off runs. ``jenc.lef`` and ``jenc_lane.lef`` are byte-identical to release 3.0's,
+  and ``jenc.bumps.toml`` and ``jenc.upf`` are unchanged.
+* Software needs no change. After a power-good loss during a frame it need not reset the encoder, and it waits
+  for STATUS.IDLE and reloads the tables as after any power-up.
+
+Status and runs
+~~~~~~~~~~~~~~~
+
+Release 3.2 is commit ``0b4e26b``; later commits change documents and run records only. The record runs are whole
+sign-off runs with ``--record`` on the final layouts: the lane's ended in SIGNOFF PASS with 28 checks after 848 s,
+and the top's in SIGNOFF PASS with 29 checks after 2,655 s, most of it in the mutant check, which now runs twelve
+bench entries on each mutant. One ``make signoff`` in a fresh clone of ``0b4e26b`` with an empty ``build/`` ended
+with exit 0 after 4,625 s (77 minutes): SIGNOFF PASS for ``jenc_lane`` (29 checks) and ``jenc`` (30), the lock and
+record checks among them, on layouts byte-identical to those of the record runs (lane ``final.def`` md5
+``d47c2b13``, as in release 3.1, top ``6_final.def`` ``a8ab7f1b``), and every own, floorplan and four-state check.
+``make handoff`` in a second fresh clone ended with exit 0 after 913 s, with the models within 1.2 ps of flat
+timing and both LEFs byte-identical to release 3.0's. ``.ci/run`` on a third fresh clone with an empty HOME passed
+16 of 16 in 1,329 s, while the clean-checkout run used the other cores.
+
+Figures beside release 3.1's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's figures are release 3.1's, since its layout is. The top's come from the record run and the own checks
+of the clean-checkout run.
+
+=======================================  ==============================  ==============================
+Figure                                   Release 3.2                     Release 3.1
+=======================================  ==============================  ==============================
+block power, workload at TT              94.31 mW (limit 128.4)          94.26 mW
+top setup, SS                            +29.9 ps                        +35.1 ps
+top hold, FF                             +3.9 ps                         +7.6 ps
+top port register skew, SS, TT, FF       29.2, 21.3, 17.1 ps             42.3, 35.7, 31.9 ps
+top clock slew, TT                       38.9 ps                         35.9 ps
+top drop, VDD_AON, VDD_ENC, VSS (share)  0.504%, 0.497%, 0.738% (1.6%)   0.426%, 0.497%, 0.737% (1.6%)
+top cells synthesized, routed            9,977; 14,779                   9,870; 14,836
+top coverage, lines and branches         99.7%, 99.8%                    99.7%, 99.6%
+top mutants, all and control             26 of 30, 18 of 20              27 of 30, 17 of 20
+top equivalence, registers and outputs   3,725 of 3,725; 108 of 108      3,719 of 3,719; 108 of 108
+flat timing, register to register        setup +52.1 ps, hold +3.9 ps    setup +43.0 ps, hold +12.4 ps
+flat timing, every path                  setup +8.8 ps, hold -3.6 ps     setup +15.7 ps, hold +7.5 ps
+SLVT share, counted flat                 0.03% of 72,287 instances       0.33% of 72,344
+idle standard-cell power                 6.43% (1.40 of 21.77 mW)        6.36% (1.38 of 21.72 mW)
+top chains, lockup latches               4 chains of 922 to 925 flops,   4 chains of 922 to 924 flops,
+                                         22 latches                      4 latches
+spares, reach and area share (top)       18.7 um, 3.62%                  18.8 um, 3.58%
+clock cells with a decap (top)           100%                            99.8%
+top models against flat timing           1.2, 0.9, 0.9 ps (SS, TT, FF)   1.8, 1.5, 1.5 ps on the router's
+                                                                         extraction
+=======================================  ==============================  ==============================
+
+The top's worst setup path runs from ``m_axis_tready`` into the output FIFO's clock gate. Its worst hold path is a
+scan stitch from the clamp enable register into ``u_boundary1.rd_data[60]``, at FF in ``func`` and ``shift``. In
+flat timing the worst port path is ``scan_in[23]`` into the first flop of top chain 23, at -3.6 ps of hold at FF,
+which the flat check leaves to the top's sign-off, where it reads +14.7 ps in ``shift``. The routed ECO swapped 20
+cells to SLVT (238 in release 3.1). The chains were stitched anew by location and change clock 22 times, each with
+a lockup latch.
+
 Release 3.1
 -----------
 

@@ -532,7 +532,8 @@ the two levels add, the lane's own grid gets 0.8% (5.6 mV of the nominal 0.7 V) 
 moved it after release 2.1's measurements (section Release 3.0: the 1.1 GHz grade). The SRAM estimates for IR
 are 3.3, 2.2 and 1.65 mW for the 256x128, 256x64 and 128x64 macros, each accessed every cycle at 1.1 GHz, so
 10.45 mW of SRAM in each lane and 4.4 mW in the top. At 1.1 GHz sign-off read 0.645% in the lane (VSS) and
-0.948% at the top (VSS) in release 3.0, and 0.460% and 0.737% in release 3.1, whose cells and SRAM clocks draw less.
+0.948% at the top (VSS) in release 3.0, and 0.460% and 0.737% in release 3.1, whose cells and SRAM clocks draw
+less (0.460% and 0.738% in release 3.2).
 
 Idle power
 ~~~~~~~~~~
@@ -559,26 +560,28 @@ Item                                   Estimate      Corrected plan            R
 lane, synthesized standard cells       none given    10,477 (8,746 at          lane sign-off
                                                      ``STAGE_BLOCKS`` 2 in
                                                      release 2.0)
-top, synthesized standard cells        none given    9,870                     top sign-off
+top, synthesized standard cells        none given    9,977                     top sign-off
 lane, routed instances                 24,000        14,377                    SLVT share check
                                                                                (``make check-slvt``)
-top, routed instances                  15,000        14,836                    SLVT share check
-whole block, routed instances counted  about 111,000 72,344                    SLVT share check
+top, routed instances                  15,000        14,779                    SLVT share check
+whole block, routed instances counted  about 111,000 72,287                    SLVT share check
 flat (4 lanes and the top)
 SRAMs placed                           18            18 (4 in each lane, 2 in  placement check of both
                                                      the top)                  sign-off runs
 ====================================== ============= ========================= ===========================
 
-The figures are release 3.1's, from its record runs and own checks (run record "Release 3.1: power recovery at
-1.1 GHz"). Release 3.0 came to 10,768 and 10,243 synthesized cells and 15,581, 16,619 and 78,943 routed
-instances, before release 3.1's wider clock gates took out some 350 gates and 650 tree buffers a lane. Routed instances count the clock trees, hold buffers, lockup latches, spare cells and SRAMs, and leave
-out taps, fill and decap cells, as the SLVT share check counts them on the final netlists. Synthesized cells are
-sign-off's count (``synth_cells`` in ``runs/signoff.csv``). Both leave out the SRAMs, the lanes and the FIFO
-banks. In release 1.0 the top came to 20,068 routed instances, most of them buffers on the wires across its
-756 um strip (some 3,600 hold buffers and 5,200 buffers of slew and timing repair). The upright top's strip is
-half as long, and its ECO takes out the hold buffers that the routed layout does not need. Release 2.0 came to
-10,586 and 10,162 synthesized cells and 15,059 and 14,697 routed instances in the lane and the top, before the
-spare cells of release 2.1 and the folded flag of release 3.0.
+The figures are release 3.2's, from its record runs and own checks (run record "Release 3.2: function repairs").
+Release 3.1 came to 9,870 synthesized cells in the top, 14,836 routed instances in the top and 72,344 in all,
+before the repairs of release 3.2 added three flops and their logic to the top. Release 3.0 came to 10,768 and
+10,243 synthesized cells and 15,581, 16,619 and 78,943 routed instances, before release 3.1's wider clock gates
+took out some 350 gates and 650 tree buffers a lane. Routed instances count the clock trees, hold buffers,
+lockup latches, spare cells and SRAMs, and leave out taps, fill and decap cells, as the SLVT share check counts
+them on the final netlists. Synthesized cells are sign-off's count (``synth_cells`` in ``runs/signoff.csv``).
+Both leave out the SRAMs, the lanes and the FIFO banks. In release 1.0 the top came to 20,068 routed instances,
+most of them buffers on the wires across its 756 um strip (some 3,600 hold buffers and 5,200 buffers of slew and
+timing repair). The upright top's strip is half as long, and its ECO takes out the hold buffers that the routed
+layout does not need. Release 2.0 came to 10,586 and 10,162 synthesized cells and 15,059 and 14,697 routed
+instances in the lane and the top, before the spare cells of release 2.1 and the folded flag of release 3.0.
 
 Main sizes and margins
 ----------------------
@@ -603,9 +606,9 @@ lane utilization, routed       51.41%           51 to 55%        3.6 points up, 
 lane die                       13,035 um2       14,560 um2       10% under the ceiling
 top die                        89,454 um2       92,700 um2       3.5% under the ceiling
 IR drop, lane                  0.460% (VSS)     0.8%             0.34 points, lane sign-off run
-IR drop, top                   0.737% (VSS)     1.6%             0.86 points, top sign-off run
+IR drop, top                   0.738% (VSS)     1.6%             0.86 points, top sign-off run
 lane power                     19.96 mW         28.0 mW          8.0 mW, lane sign-off run
-block power                    94.26 mW         128.4 mW         34.1 mW, top sign-off run
+block power                    94.31 mW         128.4 mW         34.1 mW, top sign-off run
 ============================== ================ ================ ==================================
 
 The worst interval after stuffing is 2 x 1,344 bytes plus a marker, 2,690 bytes or 337 words.
@@ -815,3 +818,22 @@ With fewer gates and tree buffers the lane synthesizes to 10,477 cells and route
 and 15,581 in release 3.0), and its routed utilization is 51.41% (53.39%), within its band of 53% and 2 points.
 The top synthesizes to 9,870 cells and routes to 14,836 instances, 72,344 counted flat. No logic
 was added to keep the lane's utilization up.
+
+Release 3.2: function repairs
+-----------------------------
+
+Release 3.2 mends four faults of the top in cases that the interface specification allows, each where the
+rule is written: the power-down waits for ``s_axis_tready`` to close (section Power domains), every power-down
+clears the merger's record of the lanes' work and the rest of a cut frame is dropped (the same section), a word
+that the bytes fill exactly waits for the next item (section Data flow), and the register port remembers an
+acknowledge through a ``clk_enc`` reset (section Clocks and resets). The repairs add three flops, ``lanes_down``
+in the power control, ``discard_q`` in the distributor and ``ack_seen`` in the register port, and the
+distributor's branch clock request now takes its ready term as if no beat came in, the same function without
+``s_axis_tlast``, which had become the top's worst path.
+
+The lane's RTL is unchanged, and so is its layout. The top was laid out anew in the same outline, pins and bump
+map. It synthesizes to 9,977 cells (9,870 in release 3.1) and routes to 14,779 instances, 72,287 counted
+flat. Its worst setup path now runs from ``m_axis_tready`` into the output FIFO's clock gate (+29.9 ps at SS), and
+its worst hold path is a scan stitch from the clamp enable register into a lane boundary (+3.9 ps at FF), the
+thinnest margin of the release. Both levels' hand-off views and SPEF come from the extraction that sign-off
+runs, and the landing checks hold the placed lane to 49.6 to 51.9% (section Lane outline).

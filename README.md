@@ -18,22 +18,23 @@ for `jenc_lane` (29 checks) and `jenc` (30), the record check among them, in eve
 lanes_off, shift) at the slow and fast corners, on layouts byte-identical to those of the record runs; `make
 handoff` in a second fresh clone ended with exit 0, and CI passed 16 of 16 (run record "Release 3.2: function
 repairs").
-Release 3.2 mends four faults of release 3.1's top that the interface specification's cases reach: a frame whose
-first beat met the clearing of LANE_POWER was powered down under, a loss of `enc_pwr_good` during a frame left
-the encoder stuck until a `clk_enc` reset, a frame that ended in an interval of no bytes on a word boundary lost
-its `m_axis_tlast`, and a request held after its `cfg_ack` was served again after a `clk_enc` reset. Each has a
-bench run that release 3.1 fails. The hand-off's Liberty models and SPEF of both levels now come from the
-extraction that sign-off runs, and CI holds the placed lane to the utilization band from which its routed figure
-stays within 51 to 55%. The lane's RTL and layout are release 3.1's, and the top was laid out anew in the same
-outline, pins and bumps, so no ECO or metal change was carried over. Both LEFs are byte-identical to release
+Release 3.2 mends four faults of release 3.1's top that the interface specification's cases reach: the lanes
+powered down under a frame whose first beat was taken as LANE_POWER was cleared, a loss of `enc_pwr_good` during a
+frame left the encoder stuck until a `clk_enc` reset, a frame that ended in an interval of no bytes on a word
+boundary lost its `m_axis_tlast`, and a request held after its `cfg_ack` was served again after a `clk_enc` reset.
+Each has a bench run that release 3.1 fails. The hand-off's Liberty models and SPEF of both levels now come from
+the extraction that sign-off runs, and CI holds the placed lane to the utilization band from which its routed
+figure stays within 51 to 55%. The lane's RTL and layout are release 3.1's, and the top was laid out anew in the
+same outline, pins and bumps, so no ECO or metal change was carried over. Both LEFs are byte-identical to release
 3.0's. Open, none of them a target: the top's hold is +3.9 ps at FF on a scan stitch from the clamp enable
-register, the thinnest margin; the AC tables' clocks are not gated; the flow's repair rounds still read the
-router's own extraction, while its final reports and the hand-off views read sign-off's; the equivalence
-checker does not decide top mutant 4 with the FIFO banks gated (INCONCLUSIVE), so `make -f proofs/proofs.mk
-mutant-proofs` fails at that step while the mutant's bench run passes; top mutant 19 is proved harmless only for
-resets of the specification's length; the dynamic drop is not analysed, since the kit's decaps have no
-capacitance figure; whether lane mutant 4 reaches a lane output is not decided (run record "Surviving mutants of
-both levels"); global route still reads the top's clock trunks 40 to 60 ps late (release notes, release 2.1).
+register, the thinnest margin; flat timing reads -3.6 ps of hold on the port path from `scan_in[23]`, which the
+top's sign-off reads at +14.7 ps; the AC tables' clocks are not gated; the flow's repair rounds still read the
+router's own extraction, while its final reports and the hand-off views read sign-off's; the equivalence checker
+does not decide top mutant 4 with the FIFO banks gated (INCONCLUSIVE), so `make -f proofs/proofs.mk mutant-proofs`
+fails at that step while the mutant's bench run passes; top mutant 19 is proved harmless only for resets of the
+specification's length; the dynamic drop is not analysed, since the kit's decaps have no capacitance figure;
+whether lane mutant 4 reaches a lane output is not decided (run record "Surviving mutants of both levels"); global
+route still reads the top's clock trunks 40 to 60 ps late (release notes, release 2.1).
 
 Release 3.1 (commit `8389a32`), release 3.0 (`2defd8f`), release 2.2 (`5f7766e`), release 2.1 (`8b04c82`),
 release 2.0.1 (`6638d6f`) and release 1.0 (`8b393ec`) stay buildable from their own commits: check one out by

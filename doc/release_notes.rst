@@ -40,7 +40,8 @@ record checks among them, on layouts byte-identical to those of the record runs 
 ``d47c2b13``, as in release 3.1, top ``6_final.def`` ``a8ab7f1b``), and every own, floorplan and four-state check.
 ``make handoff`` in a second fresh clone ended with exit 0 after 913 s, with the models within 1.2 ps of flat
 timing and both LEFs byte-identical to release 3.0's. ``.ci/run`` on a third fresh clone with an empty HOME passed
-16 of 16 in 1,329 s, while the clean-checkout run used the other cores.
+16 of 16 in 1,329 s, while the clean-checkout run used the other cores. ``signoff run --release`` passed on the
+lane (29 checks, 937 s) and on the top (30 checks, 3,232 s), in the working build on the same layouts.
 
 Figures beside release 3.1's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

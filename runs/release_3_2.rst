@@ -167,6 +167,8 @@ Run                                                Result
                                                    (TT) and 0.9 ps (FF) of flat timing; both LEFs
                                                    byte-identical to release 3.0's
 ``.ci/run``, third fresh clone, empty HOME         16 of 16 in 1,329 s, beside the clean-checkout run
+``signoff run --release``, working build           lane SIGNOFF PASS, 29 checks, 937 s, and top SIGNOFF
+                                                   PASS, 30 checks, 3,232 s, on the layouts above
 ``make -f proofs/proofs.mk mutant-benches``        every verdict as expected, ``top19_ack_q`` passing
 ``make -f proofs/proofs.mk mutant-proofs``         every proof holds up to top 4's, which ends INCONCLUSIVE
                                                    (exit 2 after 890 s)
@@ -189,5 +191,4 @@ From the clean-checkout run's own checks:
 The flat check's worst port path is ``scan_in[23]`` into ``u_merger.flight_slot[16]``'s scan input at FF. The
 top's sign-off times the same path at +14.7 ps of hold in ``shift``, where its input delay counts from the
 clock pin of ``u_boundary3.rd_data[10]``. The flat check judges registers only, so it passes. Not run in this
-release: ``signoff run --release`` on either level, and the power breakdown, since neither the lane nor the
-SRAM clocks changed.
+release: the power breakdown, since neither the lane nor the SRAM clocks changed.

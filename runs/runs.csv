@@ -152,3 +152,5 @@ release32_record_top,jenc,sign-off --record,0.0299,0.000,0.0039,0,0,89454,"signo
 release32_clean,both,make signoff,0.0299,0.000,0.0039,0,0,,"make signoff in a fresh clone of 0b4e26b: exit 0 after 4,625 s; SIGNOFF PASS jenc_lane (29 checks) and jenc (30); own, floorplan and four-state checks pass; layouts d47c2b13 and a8ab7f1b as in the record runs; flat reg-to-reg +52.1/+3.9 ps, every path +8.8/-3.6 ps"
 release32_handoff,jenc,make handoff,,,,,,,"make handoff in a fresh clone of 0b4e26b: exit 0 after 913 s; models on sign-off's extraction within 1.2/0.9/0.9 ps of flat timing; both LEFs byte-identical to release 3.0's"
 release32_ci,both,CI,,,,,,,"bash .ci/run on a fresh clone of 0b4e26b with an empty HOME: 16 passed, 0 failed in 1,329 s, beside the clean-checkout run"
+release32_release_lane,jenc_lane,sign-off --release,0.0584,0.000,0.0141,0,0,13035,"signoff run signoff/jenc_lane.toml --release in the working build of 5a0f449 (layout d47c2b13): SIGNOFF PASS, 29 checks, 937 s"
+release32_release_top,jenc,sign-off --release,0.0299,0.000,0.0039,0,0,89454,"signoff run signoff/jenc.toml --release in the working build of 5a0f449 (layout a8ab7f1b): SIGNOFF PASS, 30 checks, 3,232 s"

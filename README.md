@@ -16,8 +16,8 @@ passes, the hand-off's model check and LEF comparison pass, and `signoff/pending
 clean-checkout `make signoff` (a fresh clone with an empty `build/`) the whole sign-off runs end in SIGNOFF PASS
 for `jenc_lane` (29 checks) and `jenc` (30), the record check among them, in every mode (func,
 lanes_off, shift) at the slow and fast corners, on layouts byte-identical to those of the record runs; `make
-handoff` in a second fresh clone ended with exit 0, and CI passed 16 of 16 (run record "Release 3.2: function
-repairs").
+handoff` in a second fresh clone ended with exit 0, `signoff run --release` passes on both levels, and CI passed
+16 of 16 (run record "Release 3.2: function repairs").
 Release 3.2 mends four faults of release 3.1's top that the interface specification's cases reach: the lanes
 powered down under a frame whose first beat was taken as LANE_POWER was cleared, a loss of `enc_pwr_good` during a
 frame left the encoder stuck until a `clk_enc` reset, a frame that ended in an interval of no bytes on a word

@@ -165,7 +165,7 @@ The write-only windows read 0. Bits not listed read 0 and ignore writes.
 STATUS bit       Meaning
 ================ ==========================================================================================
 IDLE             no frame in progress, every lane idle, merger and output FIFO empty, and 0 while LANES_ON
-                 is 0
+                 is 0, but for the first cycle of a power-down
 LANES_ON         power-up done and clamps open (0 after reset)
 LANES_OFF        clamps set, lane reset asserted, lane clocks stopped, so VDD_ENC may fall (1 after reset)
 TABLES_VALID     the same bit as TABLES.TABLES_VALID
